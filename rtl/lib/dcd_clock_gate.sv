@@ -1,0 +1,20 @@
+// ============================================================================
+// dcd_clock_gate.sv
+// Latch-based clock gate with scan enable
+// ============================================================================
+
+module dcd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic clk_gated
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (clk_gated)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// ============================================================================
+// dcd_clock_mux.sv
+// Test clock selection at a domain root
+// ============================================================================
+
+module dcd_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_mux (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (test_mode),
+    .X  (clk_out)
+  );
+
+endmodule
