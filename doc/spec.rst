@@ -1,0 +1,246 @@
+=======================
+dcd_slice specification
+=======================
+
+1. Design
+=========
+
+``dcd_slice`` is the burst demodulator front end for one carrier group of a multi-frequency TDMA
+return link. It takes two channelized sample streams, corrects each scheduled burst for its
+terminal's predicted delay, delay rate, Doppler and Doppler rate, and passes the corrected samples to
+the burst decoder. Pilot blocks in each burst give a residual frequency and frequency rate, which are
+reported and written back into the terminal's trajectory, so the terminal's next burst starts from the
+corrected prediction. Four slices are placed on the gateway demodulator chip.
+
+The block is built in IHP SG13G2 as one flat hardened level and closed at 120 MHz. It holds seven
+SRAM macros and about 31,000 standard cells. A flat level is used because the two correction lanes
+gain nothing from being hardened apart and a second level would split every port budget and the
+IR-drop limit. Flat timing across a hierarchy therefore does not apply.
+
+The ports, packets, registers and the behaviour at them are specified in ``doc/interface.rst``. The
+arithmetic of the correction lanes is in ``doc/lane.rst``, that of the evaluator and the pilot
+estimator in ``doc/estimator.rst``. Chip integration is covered by ``doc/integration.rst``.
+
+2. Data flow and units
+======================
+
+2.1 Units
+---------
+
+The units are listed below in data-flow order. ``LANES`` sets the number of correction lanes and is 2.
+
+================ ================== ================================================================
+Unit             Clock              Function
+================ ================== ================================================================
+``smp_ingress``  clk_smp, clk_core  sample capture, frame marker, overflow count, two dual-clock
+                                    FIFOs on 2P 256x32 SRAMs, gateway time
+``ctl_link``     clk_ctl, clk_core  ``ctl_in`` receive, ``ctl_out`` store-and-forward, two flop
+                                    FIFOs across the domains
+``cfg_regs``     clk_core           packet decode, registers, carrier table, counters, responses
+``slot_seq``     clk_core           slot plan SRAM (two banks), fetch ahead into four entries, start
+                                    on gateway time, lane assignment
+``traj_store``   clk_core           two 512x64 trajectory SRAMs, port arbiter, terminal holds
+``traj_eval``    clk_core           starting values of each burst from the trajectory
+``corr_lane``    clk_core           sample window (2P 512x32), delay and phase accumulators,
+                                    piecewise-parabolic interpolator, rotator
+``pilot_est``    clk_core           pilot correlation, differential phase, arctangent, frequency and
+                                    rate, gated and clamped write-back, one for each lane
+``dec_out``      clk_core           packing and lane arbitration onto ``dec_*``
+``report_tx``    clk_core           residual and bank reports and responses towards ``ctl_out``
+================ ================== ================================================================
+
+2.2 Burst flow
+--------------
+
+Samples of both channels enter the core one pair a cycle at most and advance the gateway time. Each
+lane records one channel into its window at the address given by the gateway time. The sequencer
+fetches slot entries ahead, and for each slot the evaluator reads the terminal's trajectory and gives
+the chosen lane its starting values. The lane holds them in a shadow set until the burst's first
+sample, so it can take the next burst of its channel while the current one drains. From the first
+sample on, the delay accumulator gives the input position of every output sample, the interpolator
+reads four window taps around it, and the rotator removes the Doppler phase. Corrected samples go to
+the decoder and to the lane's pilot estimator, which writes the corrected Doppler terms back into
+the table.
+
+Two lanes give two corrected samples a clock, 240 Ms/s, against the 200 Ms/s that two channels offer.
+The 20% margin lets a lane whose start was delayed by the terminal interlock catch up from its
+window.
+
+2.3 Predict-correct latency
+---------------------------
+
+The latency from the last pilot sample to the corrected trajectory in the table is counted from the
+cycle in which the last pilot sample's last tap is read from the window. It is at most 26 cycles
+without contention. The stage counts are listed below.
+
+============================================================ =======
+Step                                                         Cycles
+============================================================ =======
+window read into its register                                1
+interpolator coefficients and two Horner multiplies          3
+rotator table and complex multiply                           3
+last correlation accumulate                                  1
+differential product with the previous block                 2
+arctangent (CORDIC vectoring, three iterations a cycle)      6
+residual frequency and rate (multiplies by reciprocals)      2
+rate times reference time                                    2
+corrected coefficients                                       1
+register stage to the table arbiter                          1
+SRAM write                                                   1
+total                                                        23
+============================================================ =======
+
+A write-back of the other lane in the same cycle adds one cycle. An assertion in ``corr_lane`` checks
+the bound on every write-back in every simulation.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. They are asynchronous to each other in functional mode.
+
+=========== ======== ============================= =======================================
+Clock       Period   Source and pin                Domain
+=========== ======== ============================= =======================================
+clk_core    8.333 ns chip pad, south edge centre   all processing, SRAMs except FIFO writes
+clk_smp     10.0 ns  channelizer, west edge        sample capture, FIFO write ports
+clk_ctl     20.0 ns  controller bus, south edge    control stream in and out
+clk_scan    40.0 ns  test controller, south edge   every register in scan shift
+=========== ======== ============================= =======================================
+
+Each functional clock passes a clock multiplexer at its root (``u_clk_mux_core``, ``u_clk_mux_smp``,
+``u_clk_mux_ctl``), which selects ``clk_scan`` when ``test_mode`` is 1.
+
+3.2 Modes
+---------
+
+The sign-off modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0, three functional clocks) and
+``shift`` (``test_mode`` = 1, ``scan_en`` = 1, only ``clk_scan``). The flow constraints leave
+``test_mode`` and ``scan_en`` free and declare the functional clocks and ``clk_scan`` physically
+exclusive at the multiplexer outputs, so placement, tree and repair serve both modes.
+
+3.3 Resets
+----------
+
+Each domain has its own reset input, synchronized in ``dcd_reset_sync`` in both directions. The SRAM
+enables are cleared one cycle before the registers of the domain. Registers that drive SRAM inputs
+have no reset, so a reset never changes a macro input inside its hold window. Interface section 8
+lists what a reset of one domain alone does. In scan test the reset inputs act directly.
+
+3.4 Crossings
+-------------
+
+Crossings use three schemes. FIFO pointers cross in Gray code through two-stage synchronizers
+(``dcd_sync``), control words cross in small flop FIFOs of the same kind, and the reset status of
+one domain reaches the other through a two-stage synchronizer. Every crossing is bounded in the
+constraints by a maximum delay of at most 8.0 ns, measured without clock latency.
+
+4. Memories
+===========
+
+The seven macros are listed below. Every macro's ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST
+inputs are tied inactive, and the bit masks are all ones.
+
+====================== ================================= ===== ================= ================
+Use                    Macro                             Count Ports             Size (um)
+====================== ================================= ===== ================= ================
+ingress FIFO           RM_IHPSG13_2P_256x32_c2_bm_bist   2     A clk_smp, B core 702.83 x 136.97
+slot plan              RM_IHPSG13_1P_512x32_c2_bm_bist   1     clk_core          416.64 x 191.34
+trajectory tables      RM_IHPSG13_1P_512x64_c2_bm_bist   2     clk_core          784.48 x 191.34
+sample windows         RM_IHPSG13_2P_512x32_c2_bm_bist   2     clk_core          685.49 x 219.77
+====================== ================================= ===== ================= ================
+
+Their total area is 873,760 um2. A read takes 5.3 ns (256 words) to 6.6 ns (512 words) of the
+8.333 ns period at the slow corner, so every read goes straight into a register placed at the
+macro's pins. The macros need 0.85 to 1.38 ns of hold on their inputs at the slow corner, which the
+skew schedule (section 7.2) reduces by clocking the macros early.
+
+5. Timing budget
+================
+
+At the slow corner (1.08 V, 125 C) with 5% derates, 250 ps of setup uncertainty and a scan
+register's setup time, a register-to-register stage has about 6.5 ns of logic. The trial placement
+is judged with a further 0.2 ns of setup uncertainty, standing for the skew and clock-path derate
+that the tree brings, and must reach a worst setup slack of -0.42 ns or better.
+
+The port budgets are listed below. They count from the mean clock arrival at the port registers,
+which are not skewed. Minimum delays are 0 ns.
+
+============= ========= ======== ========= ===========================================
+Interface     Clock     Input    Output    Note
+============= ========= ======== ========= ===========================================
+``smp_*``     clk_smp   4.0 ns   --        registered at the port
+``dec_*``     clk_core  3.8 ns   3.8 ns    ``dec_ready`` held to the output's budget
+``ctl_*``     clk_ctl   9.0 ns   9.0 ns    registered at the port
+============= ========= ======== ========= ===========================================
+
+The delay and phase accumulators are loops. Each update is a 32-bit three-input add with its load
+select and is written as a carry-save stage and one fast adder, so it completes in one cycle.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, wider than tall because data flows from west to east. Its core area
+is set by a starting utilization of 52%, counted as standard-cell area plus macro area over core
+area, from the synthesized standard-cell area. The figures of the current floorplan are in
+``runs/``.
+
+6.2 Macro placement
+-------------------
+
+Every macro pin lies on the macro's bottom edge. The north row stands in R0 with its pins facing
+south: the slot plan and the two lane windows. The two FIFOs stand on the west edge in R0 and MX,
+facing each other across the ingress logic, where the sample pins enter. The south row stands in MX
+with its pins facing north: the delay table at the west end and the Doppler table at the east end,
+with the gap between them at the centre for the control, clock and test pins. Each macro has at least
+40 um of halo on its pin side, and the channel mouths between macros carry soft placement blockages.
+
+6.3 Pins
+--------
+
+The pins are placed by interface: ``smp_*`` and ``clk_smp`` on the west edge, ``dec_*`` on the east
+edge, and ``ctl_*``, ``clk_ctl``, ``clk_core``, ``clk_scan``, the resets and the test pins in the
+centre of the south edge. The north edge has no signal pins.
+
+7. Clock trees
+==============
+
+7.1 Trees
+---------
+
+Each domain has its own tree from its clock multiplexer, with a fanout of 8 at most at every level.
+In shift mode every tree carries ``clk_scan``, so the ``clk_smp`` and ``clk_ctl`` trees are built to
+``clk_core``'s insertion delay within 0.3 ns. The ``clk_core`` insertion delay is at most 2.7 ns at
+every sink, and unscheduled ``clk_core`` registers stay within 0.6 ns of skew.
+
+7.2 Skew schedule
+-----------------
+
+Skew is scheduled only where the placed or routed timing shows the need. An SRAM read is repaired by
+an earlier clock at the macro, which also lowers the hold needed at every macro input. A later clock
+at a capture register is used only where an early macro clock cannot serve. The schedule lists each
+offset with its reason in ``flow/skew_schedule.tcl``. The achieved latency must land within 150 ps of
+the schedule at the slow corner. Port registers are never scheduled.
+
+8. Power
+========
+
+The supplies are VDD and VSS, with each SRAM's VDDARRAY on VDD. Metal1 rails follow the rows, Metal5
+straps run horizontally and cross the SRAMs' Metal4 supply pins, and TopMetal1 straps run vertically
+and are the block's supply pins. Signals route on Metal1 to Metal5, and TopMetal2 is left to the chip.
+Static IR drop stays within 3% of the supply per rail, fed at the points where the chip's TopMetal2
+straps cross the block's TopMetal1 pins (``doc/integration.rst``).
+
+9. Test
+=======
+
+Every register is a scan register and every clock gate is the kit's gate with a test enable, driven
+by ``scan_en``. There are eight chains: six in ``clk_core``, one in ``clk_smp`` and one in
+``clk_ctl``, so no chain crosses a clock tree and no lockup latch is needed. Chains are stitched by
+placement and never end on a synchronizer's first stage. The scan ports stand in the RTL with
+``scan_out`` tied low there and are listed as inserted in the sign-off configuration.
