@@ -319,22 +319,32 @@ bank.
 --------------
 
 Setting ``CTRL.RUN`` starts the sequencer at the next frame marker with entry 0 of the active bank.
-For each entry it computes the slot's gateway start time ``Ts`` from the start of the frame to which
-the entry belongs; the frame after an end-of-frame entry begins ``FRAME_LEN`` samples after the
-current one. The sequencer fetches entries ahead into a four-entry buffer and sets each slot up at
-least 256 samples before ``Ts``, as soon as a lane is free for it, so the next burst is ready within
-the guard time.
+Frame starts then follow ``FRAME_LEN`` from that marker, and the slot's frame count starts at the
+marker's frame count and advances by one at each end-of-frame entry. For each entry the sequencer
+computes the slot's gateway start time ``Ts`` as the start of the frame to which the entry belongs
+plus the entry's start. It fetches entries ahead into a four-entry buffer. The fetch passes the
+end-of-frame entry of a frame only once that frame has started, so a commit made before frame f
+starts takes effect by frame f+1 at the latest. Entry 127 of a bank ends the frame whatever it holds.
 
-A slot goes to the lane that records its carrier's channel, if that lane can take a new burst. A lane
-can take one burst while it still runs another. Otherwise the slot goes to an idle lane, which then
-records the slot's channel from that moment. After a core reset lane ``k`` records channel ``k mod 2``.
-A slot that no lane has taken 256 samples after ``Ts`` is missed, counted in ``CNT_MISSED`` and
-reported as MISSED. Clearing ``CTRL.RUN`` stops the sequencer after the slots already set up; it
-restarts at entry 0 with the next frame.
+A slot's set-up window opens when the gateway time reaches ``Ts - 264``. From then on the slot is set
+up as soon as a lane is free for it, so the request reaches the evaluator at least 256 samples before
+``Ts`` and the burst is ready within the guard time. Slots are set up in plan order, one at a time.
+The slot goes to the lowest-numbered lane that records its carrier's channel and can take a new burst
+(a lane can take one burst while it still runs another). Otherwise it goes to the lowest-numbered
+idle lane that can take one, which then records the slot's channel from that moment. After a core
+reset lane ``k`` records channel ``k mod 2``. A slot not set up when the gateway time reaches
+``Ts + 256`` is missed, counted in ``CNT_MISSED`` and reported as MISSED (the report can follow up to
+two samples later).
+
+Clearing ``CTRL.RUN`` discards the buffered slots without reports and stops the sequencer. A request
+already offered to the evaluator completes, and bursts already set up run to their end. The sequencer
+restarts at entry 0 with the next frame marker after ``CTRL.RUN`` is set again. ``TIME_NEXT`` written
+while the sequencer runs shifts every later slot, so the controller stops the sequencer first.
 
 The output samples of a burst are the lane's interpolations at sample positions from ``Ts`` plus the
 terminal's delay onwards (``doc/lane.rst``), so a burst's first output can leave only once the
-window holds the samples that it needs.
+window holds the samples that it needs. A slot set up in a lane of the other channel after the
+window has dropped the burst's first samples is cut (6.4).
 
 6.4 Broken bursts
 -----------------
@@ -345,7 +355,8 @@ reader. The lane then ends the burst with a beat that has ``dec_last`` and ``dec
 write-back, releases its hold and reports BROKEN. A discontinuity cuts every burst that is running or
 set up in any lane. A set-up burst cut before its first sample gives no decoder output and reports
 BROKEN. A burst cut after its write-back keeps it, and its report is the one already sent. After a discontinuity no burst starts on either
-channel before the next frame marker, and slots before it are missed.
+channel before the next frame marker. At that marker every slot whose ``Ts`` lies before the
+marker's gateway time is missed and reported, and the plan continues without restarting at entry 0.
 
 7. Registers
 ============

@@ -140,6 +140,7 @@ module cfg_regs #(
   logic [31:0] data_word [4];
 
   logic        rx_take;
+  logic        write_settle;
   logic        packet_open;
   logic [7:0]  field_now;
   logic [3:0]  opcode_now;
@@ -173,7 +174,9 @@ module cfg_regs #(
   // Packet framing
   // --------------------------------------------------------------------------
 
-  assign rx_ready = (state == S_IDLE);
+  // After a register write the decoder waits two cycles, so that a read in
+  // the next packet sees every effect of the write (a bank commit included).
+  assign rx_ready = (state == S_IDLE) & ~write_go & ~write_settle;
   assign rx_take  = rx_valid & rx_ready;
 
   assign packet_open = rx_first | in_packet;
@@ -378,10 +381,12 @@ module cfg_regs #(
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_go    <= 1'b0;
+      write_settle <= 1'b0;
       time_arm    <= 1'b0;
       plan_commit <= 1'b0;
     end else begin
       write_go    <= packet_end & packet_good & (opcode_now == OP_REG_WRITE) & ~rx_flush;
+      write_settle <= write_go;
       time_arm    <= write_go & (write_addr == A_TIME_NEXT);
       plan_commit <= write_go & (write_addr == A_PLAN_COMMIT);
     end

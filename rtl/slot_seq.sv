@@ -186,7 +186,9 @@ module slot_seq #(
 
   assign frame_elapsed = gw_time - frame_start_q;
   assign frame_cross   = running_q && ctrl_run && at_end_q && frame_started_q;
-  assign swap          = commit_pending_q && (frame_cross || !running_q);
+  // A commit made while stopped swaps at once, so a STATUS read that follows
+  // the PLAN_COMMIT write already sees the new bank.
+  assign swap          = running_q ? (commit_pending_q && frame_cross) : (plan_commit || commit_pending_q);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -212,7 +214,7 @@ module slot_seq #(
       frame_count_q    <= '0;
       bank_valid_q     <= 1'b0;
     end else begin
-      commit_pending_q <= plan_commit || (commit_pending_q && !swap);
+      commit_pending_q <= running_q && (plan_commit || (commit_pending_q && !swap));
       active_bank_q    <= active_bank_q ^ swap;
       bank_valid_q     <= frame_cross && commit_pending_q;
 

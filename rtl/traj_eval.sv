@@ -347,6 +347,10 @@ module traj_eval #(
 
   assign add_result = {1'b0, add_a} + {1'b0, add_b} + {16'd0, add_carry_in};
 
+  logic [15:0] pos_low;
+  logic [15:0] pos_high;
+  logic [15:0] freq_low;
+  logic [15:0] freq_high;
   logic pos_low_clk;
   logic pos_high_clk;
   logic freq_low_clk;
@@ -390,27 +394,30 @@ module traj_eval #(
 
   always_ff @(posedge pos_low_clk) begin
     if (capture) begin
-      su_pos[15:0] <= ev_rd_delay[47:32];
+      pos_low <= ev_rd_delay[47:32];
     end else begin
-      su_pos[15:0] <= add_result[15:0];
+      pos_low <= add_result[15:0];
     end
   end
 
   always_ff @(posedge pos_high_clk) begin
     if (capture) begin
-      su_pos[31:16] <= ev_rd_delay[63:48];
+      pos_high <= ev_rd_delay[63:48];
     end else begin
-      su_pos[31:16] <= add_result[15:0];
+      pos_high <= add_result[15:0];
     end
   end
 
   always_ff @(posedge freq_low_clk) begin
-    su_freq[15:0] <= add_result[15:0];
+    freq_low <= add_result[15:0];
   end
 
   always_ff @(posedge freq_high_clk) begin
-    su_freq[31:16] <= add_result[15:0];
+    freq_high <= add_result[15:0];
   end
+
+  assign su_pos  = {pos_high, pos_low};
+  assign su_freq = {freq_high, freq_low};
 
   // Holds the high word of each product in turn; the last is su_daccel.
   always_ff @(posedge daccel_clk) begin

@@ -132,8 +132,10 @@ module dcd_fifo_ctrl #(
 
   assign w_full = (w_gray == {~r_gray_seen_w[PW-1 -: 2], r_gray_seen_w[PW-3:0]});
 
+  // The write side stops running as soon as the read side's flush request is
+  // seen, so a pair refused in that cycle is not taken for an overflow.
   assign w_ready      = w_run_q & ~r_req_seen_w & ~w_full;
-  assign w_run        = w_run_q;
+  assign w_run        = w_run_q & ~r_req_seen_w;
   assign w_peer_flush = w_ack;
   assign w_addr       = w_ptr[ADDR_WIDTH-1:0];
 
