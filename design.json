@@ -26,7 +26,6 @@
     "rtl/dec_out_pack.sv",
     "rtl/pilot_est.sv",
     "rtl/pilot_est_adder.sv",
-    "rtl/pilot_est_compare.sv",
     "rtl/pilot_est_cordic.sv",
     "rtl/pilot_est_cordic_stage.sv",
     "rtl/pilot_est_mult.sv",
@@ -105,6 +104,7 @@
       "+test=empty_slot",
       "+test=bank_change",
       "+test=seed_during_burst",
+      "+test=sequencing",
       "+test=packets"
     ]
   },

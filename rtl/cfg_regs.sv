@@ -380,15 +380,15 @@ module cfg_regs #(
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      write_go    <= 1'b0;
+      write_go     <= 1'b0;
       write_settle <= 1'b0;
-      time_arm    <= 1'b0;
-      plan_commit <= 1'b0;
+      time_arm     <= 1'b0;
+      plan_commit  <= 1'b0;
     end else begin
-      write_go    <= packet_end & packet_good & (opcode_now == OP_REG_WRITE) & ~rx_flush;
+      write_go     <= packet_end & packet_good & (opcode_now == OP_REG_WRITE) & ~rx_flush;
       write_settle <= write_go;
-      time_arm    <= write_go & (write_addr == A_TIME_NEXT);
-      plan_commit <= write_go & (write_addr == A_PLAN_COMMIT);
+      time_arm     <= write_go & (write_addr == A_TIME_NEXT);
+      plan_commit  <= write_go & (write_addr == A_PLAN_COMMIT);
     end
   end
 

@@ -211,8 +211,8 @@ module pilot_est (
   // Correlator
   // --------------------------------------------------------------------------
 
-  // Pilot j = i^m with m = PILOT_PATTERN[2j+1:2j]; y * conj(p) swaps and
-  // negates. A negation adds the complement and a carry in. The symbol for
+  // Pilot j is i^m with m = PILOT_PATTERN[2j+1:2j], so y * conj(p) only swaps
+  // and negates. A negation adds the complement and a carry in. The symbol for
   // the next sample is looked up a cycle ahead, and outside a block the sums
   // restart at every sample, so the index compare stays off this path.
   logic [1:0]  pilot;
@@ -292,8 +292,8 @@ module pilot_est (
 
   assign magnitude_pass = (mag_threshold[31:18] == 14'd0) & (magnitude >= mag_threshold[17:0]);
 
-  // A context load during a block's CORDIC makes its result stale: the
-  // per-block state then already belongs to the next burst.
+  // A context load during a block's CORDIC makes its result stale, because
+  // the per-block state then belongs to the next burst.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cordic_last  <= 1'b0;
@@ -338,7 +338,7 @@ module pilot_est (
     angle <= angle_sum + angle_carry;
   end
 
-  // Running reference: minus the absolute angle of the previous block
+  // Running reference, minus the absolute angle of the previous block
   logic reference_clk;
   logic angle_one_clk;
 
@@ -372,8 +372,8 @@ module pilot_est (
   // Estimate sequence after the last block
   // --------------------------------------------------------------------------
 
-  // last_stage: the last block's CORDIC result is ready, eight cycles after
-  // the last pilot sample; stage[k] follows it by k+1 cycles.
+  // last_stage marks the last block's CORDIC result, eight cycles after the
+  // last pilot sample, and stage[k] follows it by k+1 cycles.
   logic       last_stage;
   logic [5:0] stage;
 
@@ -387,7 +387,7 @@ module pilot_est (
     end
   end
 
-  // Rate angle: last differential angle minus the one of block 1
+  // Rate angle, the last differential angle less that of block 1
   logic [19:0] rate_angle;
   logic [19:0] rate_angle_sum;
   logic [19:0] rate_angle_carry;
@@ -424,7 +424,7 @@ module pilot_est (
     rate_angle_held <= rate_angle[9:0];
   end
 
-  // Shared multiplier: rate, then frequency, then rate times Tm
+  // Shared multiplier for the rate, the frequency and the rate times Tm
   logic [19:0] rate;
   logic [31:0] frequency;
   logic [31:0] est_tm;
@@ -486,15 +486,15 @@ module pilot_est (
   // Clamps
   // --------------------------------------------------------------------------
 
-  // Rate: product >>> 4 limited to +-CLAMP_R[18:0]
+  // Rate, product >>> 4 limited to +-CLAMP_R[18:0]. As for the frequency
+  // below, the value and its range are registered first and limited in the
+  // next cycle, while the multiplier forms the frequency product.
   logic [18:0] rate_limit;
   logic [19:0] rate_limit_negated;
-  logic [19:0] rate_value;
   logic        rate_over_high;
   logic        rate_over_low;
   logic        rate_in_range;
-  logic        rate_not_above;
-  logic        rate_not_below;
+  logic [20:0] rate_margin;
   logic        rate_high;
   logic        rate_low;
   logic [19:0] rate_next;
@@ -502,46 +502,36 @@ module pilot_est (
 
   assign rate_limit         = clamp_r[18:0];
   assign rate_limit_negated = -{1'b0, rate_limit};
-  assign rate_value         = product[23:4];
-  assign rate_over_high     = ~product[51] & (|product[50:23]);
-  assign rate_over_low      = product[51] & ~(&product[50:23]);
   assign rate_in_range      = ~rate_over_high & ~rate_over_low;
+  assign rate_margin        = {1'b0, rate} + {2'b0, rate_limit};
 
-  pilot_est_compare #(
-    .WIDTH (19)
-  ) u_rate_above (
-    .a         (rate_limit),
-    .b         (~rate_value[18:0]),
-    .carry_in  (1'b1),
-    .carry_out (rate_not_above)
-  );
-
-  pilot_est_compare #(
-    .WIDTH (20)
-  ) u_rate_below (
-    .a         (rate_value),
-    .b         ({1'b0, rate_limit}),
-    .carry_in  (1'b0),
-    .carry_out (rate_not_below)
-  );
-
-  assign rate_high    = rate_over_high | (rate_in_range & ~rate_value[19] & ~rate_not_above);
-  assign rate_low     = rate_over_low | (rate_in_range & rate_value[19] & ~rate_not_below);
+  assign rate_high    = rate_over_high | (rate_in_range & ~rate[19] & (rate[18:0] > rate_limit));
+  assign rate_low     = rate_over_low | (rate_in_range & rate[19] & ~rate_margin[20]);
   assign rate_clamped = rate_high | rate_low;
 
   always_comb begin
-    if (rate_high) begin
+    if (stage[1]) begin
+      rate_next = product[23:4];
+    end else if (rate_high) begin
       rate_next = {1'b0, rate_limit};
     end else if (rate_low) begin
       rate_next = rate_limit_negated;
     end else begin
-      rate_next = rate_value;
+      rate_next = rate;
     end
   end
 
-  // Frequency: product >>> 16 limited to +-CLAMP_F[30:0]. The value and its
-  // range are registered first and limited in the next cycle, which is off
-  // the rate's path.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rate_over_high <= 1'b0;
+      rate_over_low  <= 1'b0;
+    end else if (stage[1]) begin
+      rate_over_high <= ~product[51] & (|product[50:23]);
+      rate_over_low  <= product[51] & ~(&product[50:23]);
+    end
+  end
+
+  // Frequency, product >>> 16 limited to +-CLAMP_F[30:0]
   logic [30:0] frequency_limit;
   logic [31:0] frequency_limit_negated;
   logic        frequency_over_high;
@@ -591,7 +581,7 @@ module pilot_est (
 
   dcd_clock_gate u_rate_gate (
     .clk       (core_clk),
-    .enable    (stage[1]),
+    .enable    (stage[1] | stage[2]),
     .scan_en   (scan_en),
     .clk_gated (rate_clk)
   );
@@ -612,7 +602,7 @@ module pilot_est (
   end
 
   // --------------------------------------------------------------------------
-  // Corrected Doppler word: F + df - ((dr * Tm) >>> 20)
+  // Corrected Doppler word F + df - ((dr * Tm) >>> 20)
   // --------------------------------------------------------------------------
 
   logic [31:0] est_f;
@@ -688,7 +678,7 @@ module pilot_est (
 
   dcd_clock_gate u_est_frate_gate (
     .clk       (core_clk),
-    .enable    (load_context | stage[2]),
+    .enable    (load_context | stage[3]),
     .scan_en   (scan_en),
     .clk_gated (est_frate_clk)
   );
@@ -768,7 +758,7 @@ module pilot_est (
 
       if (load_context) begin
         est_clamped <= 1'b0;
-      end else if (stage[1]) begin
+      end else if (stage[2]) begin
         est_clamped <= rate_clamped;
       end else if (stage[4]) begin
         est_clamped <= est_clamped | frequency_clamped;
@@ -794,6 +784,15 @@ module pilot_est (
           rep_status <= STATUS_WRITTEN;
         end
       end
+    end
+  end
+
+  // A lane loads a context only while the estimator holds at most one, so
+  // an estimate never meets a busy estimate context.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(ctx_load && est_holding));
+      assert (!(load_last && est_busy));
     end
   end
 

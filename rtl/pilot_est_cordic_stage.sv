@@ -90,7 +90,7 @@ module pilot_est_cordic_stage #(
     .carry_out ()
   );
 
-  // z + sigma * alpha in carry-save form; the +1 of a subtraction takes the
+  // z + sigma * alpha in carry-save form. The +1 of a subtraction takes the
   // free low bit of the carry vector.
   assign z_row       = positive ? alpha : ~alpha;
   assign z_sum_out   = z_sum_in ^ z_carry_in ^ z_row;

@@ -15,9 +15,9 @@ module pilot_est_mult (
 );
 
   // A signed 20-bit multiplier takes two passes of five Booth digits, high
-  // digits first: the first pass starts from PRELOAD and the second shifts
+  // digits first. The first pass starts from PRELOAD and the second shifts
   // the result up by ten bits. Rows are biased by 2^33 so that none needs
-  // sign extension; PRELOAD takes the biases back out, modulo 2^52.
+  // sign extension, and PRELOAD takes the biases back out modulo 2^52.
   localparam logic [51:0] PRELOAD = 52'hFFD55_5580_0000;
 
   // --------------------------------------------------------------------------

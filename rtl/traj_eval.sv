@@ -1,6 +1,6 @@
 // ============================================================================
 // traj_eval.sv
-// Trajectory evaluator: lane starting values for each slot
+// Lane starting values from the trajectory table
 // ============================================================================
 
 module traj_eval #(
@@ -147,8 +147,8 @@ module traj_eval #(
   // Table words
   // --------------------------------------------------------------------------
 
-  // su_step = 2^24 + (D_rate >>> 8) needs no adder: its top byte is 1 or 0.
-  // Its low 24 bits keep D_rate[31:8] for the multiplier.
+  // su_step = 2^24 + (D_rate >>> 8) needs no adder, because its top byte is
+  // 1 or 0. Its low 24 bits also serve as D_rate[31:8] for the multiplier.
   logic [7:0]  rate_low;
   logic [31:0] delay_rate;
   logic        table_clk;
@@ -174,10 +174,13 @@ module traj_eval #(
   // Products
   // --------------------------------------------------------------------------
 
-  // Steps 0-4: D_rate * Ts, 5-9: F_rate * Ts, 10-14: F_rate * DELAY_SCALE.
-  // Within a product, steps 0-3 add eight multiplier bits each and steps 1-4
-  // resolve the byte that leaves the accumulator; the high word is formed in
-  // the first step of the next product (step 15 for the last).
+  // Products by step:
+  //   0 to 4:   D_rate * Ts
+  //   5 to 9:   F_rate * Ts
+  //   10 to 14: F_rate * DELAY_SCALE
+  // Within a product the first four steps add eight multiplier bits each and
+  // the last four resolve the byte that leaves the accumulator. The high word
+  // is formed in the first step of the next product, or step 15.
   logic [1:0]  product_index;
   logic [2:0]  product_step;
   logic [31:0] multiplier;
@@ -252,8 +255,8 @@ module traj_eval #(
     end
   end
 
-  // High word: the shifted accumulator, the carry of the low word and the
-  // removal of the row biases (2^33 for each of sixteen digits).
+  // High word from the shifted accumulator and the carry of the low word,
+  // less the row biases (2^33 for each of sixteen digits).
   localparam logic [31:0] BIAS_REMOVAL = 32'h5555_5556;
 
   logic [31:0] high_sum;
@@ -419,7 +422,7 @@ module traj_eval #(
   assign su_pos  = {pos_high, pos_low};
   assign su_freq = {freq_high, freq_low};
 
-  // Holds the high word of each product in turn; the last is su_daccel.
+  // Holds the high word of each product in turn, the last being su_daccel
   always_ff @(posedge daccel_clk) begin
     su_daccel <= high_word;
   end

@@ -1,0 +1,112 @@
+# ============================================================================
+# place.tcl
+# Placement, scan stitching and electrical repair
+# ============================================================================
+
+source flow/common.tcl
+source flow/scan.tcl
+
+open_stage $build/3_pdn.odb
+tee -file $build/place_sdc.rpt {read_constraints}
+set_parasitics_model
+dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+save_stage 4_1_global
+
+# ----------------------------------------------------------------------------
+# Scan chains by placement
+# ----------------------------------------------------------------------------
+
+set handle [open $build/scan_chains.rpt w]
+puts $handle [format "%-6s %-9s %8s  %-40s %s" chain clock length first last]
+foreach chain [stitch_scan_chains] {
+    puts $handle [format "%-6s %-9s %8d  %-40s %s" {*}$chain]
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legal placement
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell of each kind for the whole block. Each
+# group of up to eight neighbouring loads gets its own instead.
+proc group_ties {master pin fanout band} {
+    set block [ord::get_db_block]
+    set library [[ord::get_db] findMaster $master]
+    set count 0
+    foreach tie [$block getInsts] {
+        if {[$tie getMaster] ne $library} continue
+        set net [[$tie findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        set bins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $tie} continue
+            lassign [[$iterm getInst] getLocation] x y
+            dict lappend bins [list [expr {$x / $band}] [expr {$y / $band}]] $iterm
+        }
+        foreach key [lsort [dict keys $bins]] {
+            set loads [dict get $bins $key]
+            for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+                set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+                set name "[string map {sg13g2_ {}} $master]_[incr count]"
+                set cell [odb::dbInst_create $block $library $name]
+                set tied [odb::dbNet_create $block "${name}_net"]
+                [$cell findITerm $pin] connect $tied
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $tied
+                }
+                $cell setLocation {*}[[[lindex $group 0] getInst] getLocation]
+                $cell setPlacementStatus PLACED
+            }
+        }
+        if {[llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+            odb::dbInst_destroy $tie
+        }
+    }
+    utl::info FLW 21 "$count $master cells for groups of $fanout loads."
+}
+
+set tie_band [expr {int($tie_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+group_ties {*}$tie_high $tie_fanout $tie_band
+group_ties {*}$tie_low  $tie_fanout $tie_band
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose -report_file_name $build/place_legal.rpt
+utl::info FLW 20 "Placement is legal."
+
+# Every cell on the rails, new buffers and ties included
+tee -file $build/place_power.rpt {catch {check_power_grid -net VDD}}
+tee -file $build/place_power.rpt -append {catch {check_power_grid -net VSS}}
+
+# ----------------------------------------------------------------------------
+# Trial timing
+# ----------------------------------------------------------------------------
+
+# Ideal clocks at the slow corner, with 0.2 ns more setup uncertainty
+# standing in for the skew and clock derate that the tree will bring.
+estimate_parasitics -placement
+set_clock_uncertainty -setup $setup_trial_uncertainty [all_clocks]
+
+tee -file $build/place_timing.rpt {report_worst_slack -max -digits 3}
+tee -file $build/place_timing.rpt -append {report_tns -max -digits 3}
+tee -file $build/place_timing.rpt -append {report_checks -path_delay max -scenes slow -group_path_count 10 -format end}
+tee -file $build/place_timing.rpt -append {report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3}
+write_constraint_check $build/place_check_setup.rpt {-unconstrained_endpoints -no_clock -loops -generated_clocks}
+tee -file $build/place_area.rpt {report_design_area}
+
+save_stage 4_place
+write_verilog $build/4_place.v
