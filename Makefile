@@ -8,7 +8,7 @@ CONFIG   := signoff/dcd_slice.toml
 BUILD    := build
 SIGNOFF  := signoff
 
-.PHONY: all test mutants coverage ci signoff clean
+.PHONY: all test cases-check xcheck mutants coverage early ci signoff clean
 
 all: test
 
@@ -18,6 +18,14 @@ all: test
 
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_test
+
+# Generated cases must match the models that made them
+cases-check:
+	python3 tests/gen_cases.py --check
+
+# Four-state simulation: no control output unknown after reset
+xcheck:
+	sh scripts/xcheck.sh
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff_mutants
@@ -31,7 +39,11 @@ coverage:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test
+# Constraints and taps of the placed block in every mode and corner
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.odb
+
+ci: test cases-check xcheck flow-ci check-floorplan-bad check-reports-bad early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -329,8 +329,10 @@ module corr_lane #(
           end
         end
         ENGINE_RUN: begin
-          if (cut) begin
-            engine_state_q <= (started_q && !advance_q) ? ENGINE_ABORT : ENGINE_IDLE;
+          if (cut && started_q && !advance_q) begin
+            engine_state_q <= ENGINE_ABORT;
+          end else if (cut) begin
+            engine_state_q <= ENGINE_IDLE;
           end else if (emit_sample && last_sample) begin
             engine_state_q <= ENGINE_IDLE;
           end

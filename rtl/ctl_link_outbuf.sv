@@ -70,7 +70,8 @@ module ctl_link_outbuf (
     assign store[entry] = word;
   end
 
-  assign out_last  = store[read_index][32];
+  // The store has no reset, so the flag is qualified to stay known when idle.
+  assign out_last  = out_valid & store[read_index][32];
   assign out_data  = store[read_index][31:0];
   assign out_first = at_start;
 

@@ -18,10 +18,32 @@ module pilot_est_cordic_stage #(
 );
 
   // Arctangent of 2^-i in 2^-20 turn, rounded
-  localparam logic [19:0] ALPHA [14] = '{
-    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213, 20'd2607,
-    20'd1304,   20'd652,   20'd326,   20'd163,   20'd81,    20'd41,   20'd20
-  };
+  function automatic logic [19:0] arctangent(input int index);
+    case (index)
+      0:       arctangent = 20'd131072;
+      1:       arctangent = 20'd77376;
+      2:       arctangent = 20'd40884;
+      3:       arctangent = 20'd20753;
+      4:       arctangent = 20'd10417;
+      5:       arctangent = 20'd5213;
+      6:       arctangent = 20'd2607;
+      7:       arctangent = 20'd1304;
+      8:       arctangent = 20'd652;
+      9:       arctangent = 20'd326;
+      10:      arctangent = 20'd163;
+      11:      arctangent = 20'd81;
+      12:      arctangent = 20'd41;
+      default: arctangent = 20'd20;
+    endcase
+  endfunction
+
+  localparam logic [19:0] ALPHA_0 = arctangent(STAGE);
+  localparam logic [19:0] ALPHA_1 = arctangent(STAGE + 2);
+  localparam logic [19:0] ALPHA_2 = arctangent(STAGE + 4);
+  localparam logic [19:0] ALPHA_3 = arctangent(STAGE + 6);
+  localparam logic [19:0] ALPHA_4 = arctangent(STAGE + 8);
+  localparam logic [19:0] ALPHA_5 = arctangent(STAGE + 10);
+  localparam logic [19:0] ALPHA_6 = arctangent(STAGE + 12);
 
   // Iteration i = 2 * cycle + STAGE
   logic        positive;
@@ -58,13 +80,13 @@ module pilot_est_cordic_stage #(
 
   always_comb begin
     case (cycle)
-      3'd0:    alpha = ALPHA[STAGE];
-      3'd1:    alpha = ALPHA[STAGE + 2];
-      3'd2:    alpha = ALPHA[STAGE + 4];
-      3'd3:    alpha = ALPHA[STAGE + 6];
-      3'd4:    alpha = ALPHA[STAGE + 8];
-      3'd5:    alpha = ALPHA[STAGE + 10];
-      default: alpha = ALPHA[STAGE + 12];
+      3'd0:    alpha = ALPHA_0;
+      3'd1:    alpha = ALPHA_1;
+      3'd2:    alpha = ALPHA_2;
+      3'd3:    alpha = ALPHA_3;
+      3'd4:    alpha = ALPHA_4;
+      3'd5:    alpha = ALPHA_5;
+      default: alpha = ALPHA_6;
     endcase
   end
 
