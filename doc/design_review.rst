@@ -24,7 +24,7 @@ the fix that the design carries, and the test or run that covers it.
        cycles against 26.
      - high
      - The count starts at the window read of the last pilot sample. Stage counts are fixed in
-       ``doc/lane.rst`` and ``doc/estimator.rst`` (7 + 16 = 23 cycles).
+       ``doc/lane.rst`` and ``doc/estimator.rst`` (7 + 17 = 24 cycles).
      - RTL assertion in ``corr_lane`` on every write-back, in every bench run.
    * - R2
      - A terminal's second burst is set up from the old trajectory while the first burst's pilots are

@@ -126,7 +126,10 @@ the frame count by one, and gets ``T = T0 + FRAME_LEN``, where ``T0`` is the gat
 previous frame marker. Dropped samples therefore shift ``T`` only until the next frame marker. Where
 ``TIME_NEXT`` has been written since the last marker, the next marked pair gets ``T = TIME_NEXT`` and
 frame count ``FRAME_NEXT`` instead. After a core reset the first marked pair has ``T = 0`` and frame
-count 0. ``T`` wraps modulo 2^32.
+count 0, unless ``TIME_NEXT`` was armed, which takes priority. ``T`` wraps modulo 2^32. A write of
+``TIME_NEXT`` arms both values, so ``FRAME_NEXT`` is written first. A write in the cycle of a marked
+pair applies to that pair. A marked pair that also carries a discontinuity makes the gateway time
+valid again.
 
 The trajectory of every terminal is referred to ``T = 0`` (section 5).
 
@@ -141,7 +144,9 @@ last by ``ctl_in_last``. A one-word packet has both set. The first word is the h
 opcode in bits [31:28]. A packet is executed only after its last word has been taken and only if its
 length matches its opcode. Otherwise it is discarded and ``CNT_PKT_ERR`` is advanced. A word with
 ``ctl_in_first`` that arrives inside a packet discards the unfinished packet (counted) and starts a
-new one. Words outside a packet (before any ``ctl_in_first``) are discarded without counting.
+new one. Words outside a packet (before any ``ctl_in_first``) are discarded without counting. Each
+discarded packet counts once, when its last word arrives or when a first word cuts it, so a first
+word that cuts a packet and is itself a bad one-word packet counts twice.
 
 After any reset of the control or core domain the block is outside a packet, so the rest of a packet
 cut by the reset is discarded and the next packet that starts with ``ctl_in_first`` is executed.
@@ -279,6 +284,8 @@ are:
   of the old one.
 - A TRAJ_WRITE and a write-back of the same terminal in one cycle: the write-back is written first and
   reported WRITTEN, and the seed overwrites it in a following cycle. The table ends with the seed.
+- A TRAJ_WRITE and an evaluator read of the same terminal in one cycle: the read goes first and
+  returns the old entry, then the write cancels the new hold, so that burst reports CANCELLED.
 - A TRAJ_READ returns the entry as it stands after every write that was granted before it.
 
 6. Bursts and the slot plan
@@ -407,6 +414,9 @@ Pilot, reciprocal, threshold, clamp and scale registers take effect in the cycle
 The controller changes them only while no burst runs, because a burst that sees a change uses the
 new value from that cycle onwards.
 
+``PILOT_COUNT`` holds the value written. The estimator takes a count below 2 as 2 and above 8 as 8,
+and a ``PILOT_SPACING`` below 16 as 16. Response headers carry only the field named in 4.3.
+
 7.2 STATUS
 ----------
 
@@ -422,6 +432,14 @@ Bits    Field
 [11:8]  lane k busy (running or holding a burst), bit 8+k
 [19:16] channel recorded by lane k, bit 16+k
 ======= =================================================
+
+7.3 Scan
+--------
+
+In scan shift (``test_mode`` = 1, ``scan_en`` = 1) chains 0 to 5 hold the ``clk_core`` registers,
+chain 6 the ``clk_smp`` registers and chain 7 the ``clk_ctl`` registers, from ``scan_in[k]`` to
+``scan_out[k]``. Every register of the block is on a chain. In functional mode ``scan_out[k]`` follows
+the last register of chain k.
 
 8. Resets of one domain
 =======================

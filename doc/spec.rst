@@ -70,8 +70,9 @@ window.
 ---------------------------
 
 The latency from the last pilot sample to the corrected trajectory in the table is counted from the
-cycle in which the last pilot sample's last tap is read from the window. It is at most 26 cycles
-without contention. The stage counts are listed below.
+cycle in which the last pilot sample's last tap is read from the window, because the time a sample
+waits in the window is the delay correction itself. It must be at most 26 cycles without contention.
+The stage counts are listed below.
 
 ============================================================ =======
 Step                                                         Cycles
@@ -80,18 +81,24 @@ window read into its register                                1
 interpolator coefficients and two Horner multiplies          3
 rotator table and complex multiply                           3
 last correlation accumulate                                  1
-differential product with the previous block                 2
-arctangent (CORDIC vectoring, three iterations a cycle)      6
-residual frequency and rate (multiplies by reciprocals)      2
+arctangent (CORDIC vectoring, two iterations a cycle)        7
+residual frequency and rate, each clamped                    4
 rate times reference time                                    2
 corrected coefficients                                       1
-register stage to the table arbiter                          1
+grant at the table arbiter                                   1
 SRAM write                                                   1
-total                                                        23
+total                                                        24
 ============================================================ =======
 
-A write-back of the other lane in the same cycle adds one cycle. An assertion in ``corr_lane`` checks
-the bound on every write-back in every simulation.
+The differential phase between pilot blocks is taken as the difference of the CORDIC angles, which
+needs no complex multiply and saves two cycles against the plan's stage list. The arctangent runs two
+iterations a cycle instead of three, because three missed the clock by about 2 ns at the slow corner.
+A sample read ahead of the taps waits in the lane's read-ahead queue, at most three cycles
+(``doc/lane.rst`` section 8), so the bound of 26 holds by construction only while that wait is at
+most two cycles. The assertion in ``corr_lane`` checks the bound on every write-back in every
+simulation and has not fired in any bench run, catch-up after a held terminal included. A
+write-back of the other lane in the same cycle adds one cycle of contention, which the limit does
+not count.
 
 3. Clocks, resets and modes
 ===========================
