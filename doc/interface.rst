@@ -59,7 +59,8 @@ Port                Dir   Width Clock     Function
 =================== ===== ===== ========= =====================================================
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation. A transfer on a valid/ready port takes
-place in a cycle in which both are 1. Once an output valid is 1 it stays 1, with its data unchanged,
+place in a cycle in which both are 1. The data and sideband outputs of a port are not defined while
+its valid is 0. Once an output valid is 1 it stays 1, with its data unchanged,
 until the transfer, except where a reset of its domain clears it.
 
 2.2 Clocks and resets
@@ -239,14 +240,14 @@ met its terminal.
 The table holds one entry for each of 512 terminals, in two 64-bit words written and read together.
 All four values are two's complement and refer to gateway time ``T = 0``.
 
-============ ======== =========================================== ====================
-Value        Word     Meaning                                     Scale (1 LSB)
-============ ======== =========================================== ====================
+============ ========= =========================================== ====================
+Value        Word      Meaning                                     Scale (1 LSB)
+============ ========= =========================================== ====================
 D            0 [63:32] delay at T = 0, in samples                  2^-16 sample
 D rate       0 [31:0]  delay change per sample                     2^-32
 F            1 [63:32] Doppler at T = 0, cycles per sample         2^-36 cycle/sample
 F rate       1 [31:0]  Doppler change per sample                   2^-56 cycle/sample^2
-============ ======== =========================================== ====================
+============ ========= =========================================== ====================
 
 TRAJ_WRITE and TRAJ_DATA carry the four values in the order D, D rate, F, F rate.
 
@@ -401,10 +402,10 @@ Address Name                Type Reset      Function
 0x30    CNT_OVERFLOW        RO   0          sample pairs dropped at a full FIFO (sample domain)
 0x31    CNT_PKT_ERR         RO   0          control packets discarded
 0x32    CNT_PLAN_REJECT     RO   0          plan writes refused
-0x33    CNT_BURSTS          RO   0          bursts started
+0x33    CNT_BURSTS          RO   0          bursts whose first sample was produced
 0x34    CNT_WRITTEN         RO   0          write-backs made
 0x35    CNT_CANCELLED       RO   0          write-backs cancelled by TRAJ_WRITE
-0x36    CNT_BROKEN          RO   0          bursts cut short
+0x36    CNT_BROKEN          RO   0          bursts reported BROKEN
 0x37    CNT_MISSED          RO   0          slots missed
 0x38    CNT_EMPTY           RO   0          bursts below the magnitude threshold
 0x39    CNT_REPORT_DROP     RO   0          reports dropped at a full queue
@@ -427,7 +428,7 @@ Bits    Field
 ======= =================================================
 [0]     active bank
 [1]     commit pending
-[2]     sequencer running
+[2]     sequencer running (from the starting frame marker until RUN is cleared)
 [3]     gateway time valid (a frame marker since reset or discontinuity)
 [11:8]  lane k busy (running or holding a burst), bit 8+k
 [19:16] channel recorded by lane k, bit 16+k
@@ -456,8 +457,9 @@ rst_smp_n      Sample capture and the FIFO write side are cleared, and ``CNT_OVE
 rst_core_n     Every core register returns to its reset value: registers, counters, the
                sequencer (stopped, bank 0), lanes (idle, channel k mod 2), holds, the report
                queue and the packet decoder. ``dec_valid`` and ``ctl_in_ready`` are 0. Both
-               FIFO sides and both control crossings are flushed: pairs offered meanwhile are
-               discarded without counting, a packet partly taken is discarded, and a packet
+               FIFO sides and both control crossings are flushed: pairs offered meanwhile, and
+               until the sample side has seen the flush end (up to ten ``clk_smp`` cycles after
+               the core leaves reset at the specified clocks), are discarded without counting, a packet partly taken is discarded, and a packet
                being sent on ``ctl_out`` is completed.
 rst_ctl_n      The control side is cleared: ``ctl_in_ready`` and ``ctl_out_valid`` are 0, the
                crossings are flushed, the core's packet decoder returns to outside a packet, and
