@@ -6,9 +6,12 @@
 include = "signoff/dcd_slice.limits.toml"
 design  = "design.json"
 
+[vars]
+odb = "build/flow/6_final.odb"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
+odb   = "$odb"
 gds   = "build/flow/6_final.gds"
 
 [[mode]]
@@ -50,3 +53,27 @@ output_ns = [0.0, 16.0]
 name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 3.3]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctl_link.u_in_fifo.u_ctrl.*_reg", "u_ctl_link.u_out_fifo.u_ctrl.*_reg",
+          "u_smp_ingress.u_fifo_ctrl.*_reg", "u_ctl_link.*_peer_flush*_reg",
+          "u_smp_ingress.r_peer_flush_unused_reg", "u_smp_ingress.restart_*_reg",
+          "u_smp_ingress.ovf_gray[*]_reg", "core_mem_enable_reg"]
+reason = "FIFO pointers in Gray code, the flush handshake, the overflow count in Gray code and the core's reset status, each through a two-stage dcd_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_smp_n", "rst_ctl_n"]
+to     = ["u_rst_sync_core.stage1_reg", "u_rst_sync_smp.stage1_reg", "u_rst_sync_ctl.stage1_reg"]
+modes  = ["func"]
+reason = "each reset input enters only its domain's dcd_reset_sync, which synchronizes assertion and release"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctl_link.u_in_fifo.g_entry[*].word[*]_reg", "u_ctl_link.u_out_fifo.g_entry[*].word[*]_reg"]
+reason = "control FIFO words, read only at the address that the synchronized Gray write pointer has passed"
