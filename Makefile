@@ -8,7 +8,7 @@ CONFIG   := signoff/dcd_slice.toml
 BUILD    := build
 SIGNOFF  := signoff
 
-.PHONY: all test cases-check xcheck mutants coverage early ci signoff clean
+.PHONY: all test function cases-check xcheck mutants coverage early ci signoff clean
 
 all: test
 
@@ -33,6 +33,10 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff_coverage
 
+# The function group as CI runs it: bench, coverage and mutants in one run
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
 -include flow/flow.mk
 
 # ----------------------------------------------------------------------------
@@ -43,7 +47,7 @@ coverage:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.odb
 
-ci: test cases-check xcheck flow-ci check-floorplan-bad check-reports-bad early
+ci: function cases-check xcheck flow-ci check-floorplan-bad check-reports-bad early
 
 clean:
 	rm -rf $(BUILD)/*
