@@ -38,6 +38,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 -include flow/flow.mk
+-include flow/scan_check.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -47,7 +48,7 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.odb
 
-ci: function cases-check xcheck flow-ci check-floorplan-bad check-reports-bad early
+ci: function cases-check xcheck flow-ci check-floorplan-bad check-reports-bad scan-shift scan-shift-bad early
 
 clean:
 	rm -rf $(BUILD)/*
