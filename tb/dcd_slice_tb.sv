@@ -161,6 +161,9 @@ module dcd_slice_tb;
     else
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
+    // The calling process stops here; $finish ends the run at the end of
+    // this time step, and the script must not run on into unloaded words.
+    wait (1'b0);
   endtask
 
   task automatic give_up(string text);
