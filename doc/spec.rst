@@ -194,8 +194,23 @@ select and is written as a carry-save stage and one fast adder, so it completes 
 
 The outline is a 3:2 rectangle, wider than tall because data flows from west to east. Its core area
 is set by a starting utilization of 52%, counted as standard-cell area plus macro area over core
-area, from the synthesized standard-cell area. The figures of the current floorplan are in
-``runs/``.
+area, from the standard-cell area after synthesis and the removal of the mapper's buffers. The
+figures below come from flow run 002 (``runs/002-grouped-ties.rst``).
+
+=========================================== ===============
+Quantity                                    Value
+=========================================== ===============
+standard-cell area at the floorplan         1,049,146 um2
+macro area (seven macros)                   873,760 um2
+core area at 52%                            3,697,900 um2
+core, width x height                        2355.4 x 1572.5 um
+north row: macros, gap between them         1787.6 um, 283.9 um
+south row: two tables, centre pin gap       1569.0 um, 786.4 um
+=========================================== ===============
+
+The logic is about 1.8 times the planned 580,000 um2 of standard cells, mostly in the two pilot
+estimators and the interpolators, so the core is 15% larger on each side than the plan's
+2,050 x 1,365 um. Every row and column of the plan still fits.
 
 6.2 Macro placement
 -------------------
@@ -231,7 +246,7 @@ every sink, and unscheduled ``clk_core`` registers stay within 0.6 ns of skew.
 Skew is scheduled only where the placed or routed timing shows the need. An SRAM read is repaired by
 an earlier clock at the macro, which also lowers the hold needed at every macro input. A later clock
 at a capture register is used only where an early macro clock cannot serve. The schedule lists each
-offset with its reason in ``flow/skew_schedule.tcl``. The achieved latency must land within 150 ps of
+offset with its reason in ``flow/skew_schedule.csv``. The achieved latency must land within 150 ps of
 the schedule at the slow corner. Port registers are never scheduled.
 
 8. Power

@@ -31,9 +31,10 @@ synth_hash     := $(call hash_of,Synthesis,flow/synth.tcl flow/abc.script $(SYNT
 floorplan_hash := $(call hash_of,Floorplan,flow/common.tcl flow/floorplan.tcl flow/scan.tcl,$(synth_hash))
 pdn_hash       := $(call hash_of,Power grid,flow/common.tcl flow/pdn.tcl,$(floorplan_hash))
 place_hash     := $(call hash_of,Placement and scan,flow/common.tcl flow/place.tcl flow/scan.tcl $(SDC_FILES),$(pdn_hash))
-cts_hash       := $(call hash_of,Clock tree,flow/common.tcl flow/cts.tcl flow/skew_schedule.csv $(SDC_FILES),$(place_hash))
-route_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/route.tcl $(SDC_FILES),$(cts_hash))
-final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/final.tcl,$(route_hash))
+cts_hash       := $(call hash_of,Clock tree,flow/common.tcl flow/clock.tcl flow/cts.tcl flow/skew_schedule.csv $(SDC_FILES),$(place_hash))
+route_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/route.tcl $(SDC_FILES),$(cts_hash))
+eco_hash       := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl $(SDC_FILES),$(route_hash))
+final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/final.tcl flow/skew_schedule.csv,$(eco_hash))
 gds_hash       := $(call hash_of,Routing and finishing,flow/gds.py,$(final_hash))
 
 stamp = $(FLOW_BUILD)/$(1).$($(1)_hash).stamp
@@ -48,7 +49,8 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan pdn place cts route final gds flow-ci check-floorplan check-floorplan-bad check-reports-bad
+.PHONY: synth floorplan pdn place cts route eco final gds views power-sources flow-ci check-floorplan \
+        check-floorplan-bad check-reports-bad check-clocks check-clocks-bad
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -60,6 +62,7 @@ pdn: $(call stamp,pdn)
 place: $(call stamp,place)
 cts: $(call stamp,cts)
 route: $(call stamp,route)
+eco: $(call stamp,eco)
 final: $(call stamp,final)
 gds: $(call stamp,gds)
 
@@ -81,11 +84,42 @@ $(call stamp,cts): $(call stamp,place)
 $(call stamp,route): $(call stamp,cts)
 	$(call run_stage,route,$(OPENROAD_RUN) flow/route.tcl)
 
-$(call stamp,final): $(call stamp,route)
+# Repairs what extraction shows on the routed block, if anything
+$(call stamp,eco): $(call stamp,route)
+	$(call run_stage,eco,(EXTRACT_NAME=5_route $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco.tcl))
+
+$(call stamp,final): $(call stamp,eco)
 	$(call run_stage,final,$(OPENROAD_RUN) flow/final.tcl)
 
 $(call stamp,gds): $(call stamp,final)
-	$(call run_stage,gds,$(KLAYOUT) -b -r flow/gds.py -rd build=$(FLOW_BUILD))
+	$(call run_stage,gds,$(KLAYOUT) -b -r flow/gds.py -rd build=$(FLOW_BUILD) -rd picture=runs/layout.png)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS := build/views
+
+# One session a corner, so that no view takes another corner's delays
+views: $(call stamp,gds)
+	@mkdir -p $(VIEWS)
+	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/dcd_slice.gds
+	cp $(FLOW_BUILD)/6_final.spef $(VIEWS)/dcd_slice_typ.spef
+	cp $(FLOW_BUILD)/6_final_slow.spef $(VIEWS)/dcd_slice_slow.spef
+	cp $(FLOW_BUILD)/6_final_fast.spef $(VIEWS)/dcd_slice_fast.spef
+	cp $(FLOW_BUILD)/scan_chains.rpt $(VIEWS)/scan_chains.txt
+	for corner in slow typ fast; do \
+	    VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEWS=$(VIEWS) $(OPENROAD_RUN) flow/views.tcl > $(VIEWS)/views_$$mode.log 2>&1 \
+	        || { tail -20 $(VIEWS)/views_$$mode.log; exit 1; }; \
+	done
+	ls -l $(VIEWS)
+
+power-sources: pdn
+	$(OPENROAD_RUN) scripts/power_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -98,6 +132,21 @@ flow-ci: place
 	MODE=shift $(OPENROAD_RUN) scripts/check_mode.tcl
 	$(PYTHON) scripts/check_reports.py $(FLOW_BUILD)
 	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# Clock latencies and hold buffers of the routed block
+check-clocks: final
+	$(OPENROAD_RUN) scripts/check_clocks.tcl
+
+# The check must reject a routed block with a late register, a scheduled
+# clock far from its offset and too many hold cells.
+check-clocks-bad: final
+	CLOCK_CASE=tests/cases/clocks_bad.tcl $(OPENROAD_RUN) scripts/check_clocks.tcl \
+	    > $(FLOW_BUILD)/check_clocks_bad.log 2>&1; test $$? -ne 0
+	grep -q "^FAIL insertion_delay" $(FLOW_BUILD)/check_clocks_bad.log
+	grep -q "^FAIL unscheduled_skew" $(FLOW_BUILD)/check_clocks_bad.log
+	grep -q "^FAIL schedule_error" $(FLOW_BUILD)/check_clocks_bad.log
+	grep -q "^FAIL hold_share" $(FLOW_BUILD)/check_clocks_bad.log
+	grep -q "^CLOCK CHECK FAIL" $(FLOW_BUILD)/check_clocks_bad.log
 
 check-floorplan: place
 	$(OPENROAD_RUN) scripts/check_floorplan.tcl

@@ -1,3 +1,4 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,cells
 001-first-placement,2026-12-20,uncommitted,place,-0.311,-2.812,-0.691,,,1138382,73198
 002-grouped-ties,2026-12-20,uncommitted,place,-0.073,-0.176,-0.689,,,1098701,68196
+003-clock-trees,2026-12-20,uncommitted,cts,0.016,0.000,0.029,,,1205157,69973

@@ -3,16 +3,16 @@
 # Sign-off configuration of the dcd_slice block
 # ============================================================================
 
-include = "signoff/dcd_slice.limits.toml"
+include = ["signoff/dcd_slice.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [vars]
-odb = "build/flow/6_final.odb"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "$odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,321 @@
+# ============================================================================
+# clock.tcl
+# Clock latency queries and skew schedule edits
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Schedule file
+# ----------------------------------------------------------------------------
+
+# One dict a group: name, clock, instances, pins, offset, reason
+proc read_schedule {file} {
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set groups {}
+    set header 1
+    foreach line $lines {
+        if {[string trim $line] eq "" || [string match "#*" $line]} continue
+        if {$header} { set header 0; continue }
+        set fields [split $line ,]
+        if {[llength $fields] < 6} { utl::error FLW 40 "Schedule line not understood: $line" }
+        lassign $fields name clock instances pins offset
+        if {![string is double -strict $offset]} { utl::error FLW 41 "Schedule offset not a number: $line" }
+        lappend groups [dict create name $name clock $clock instances $instances pins $pins \
+            offset $offset reason [join [lrange $fields 5 end] ,]]
+    }
+    if {![llength $groups]} { utl::error FLW 42 "No groups in $file." }
+    return $groups
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Pins of the instances that match a group's pattern
+proc schedule_iterms {pattern pins} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        foreach pin $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} { utl::error FLW 43 "[$inst getName] has no pin $pin." }
+            lappend found $iterm
+        }
+    }
+    if {![llength $found]} { utl::error FLW 44 "No instance matches $pattern." }
+    return $found
+}
+
+# Pins grouped by instance, in name order
+proc group_by_instance {iterms} {
+    set groups {}
+    foreach iterm $iterms { dict lappend groups [[$iterm getInst] getName] $iterm }
+    return [lmap name [lsort [dict keys $groups]] {dict get $groups $name}]
+}
+
+# ----------------------------------------------------------------------------
+# Tree structure
+# ----------------------------------------------------------------------------
+
+proc clock_mux {clock} {
+    global scan_domains
+    foreach {domain mux chains} $scan_domains {
+        if {$domain eq $clock} { return [[ord::get_db_block] findInst "$mux.u_mux"] }
+    }
+    utl::error FLW 45 "No clock mux for $clock."
+}
+
+proc root_net {clock} {
+    return [[[clock_mux $clock] findITerm X] getNet]
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc load_count {net} {
+    return [expr {[llength [$net getITerms]] - 1}]
+}
+
+# Nets of a domain's ungated tree: the root and every net below it through
+# buffers and delay cells
+proc tree_nets {clock} {
+    set found {}
+    set pending [list [root_net $clock]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
+            set output [[$iterm getInst] findITerm X]
+            if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------------
+
+proc sta_pin {iterm} {
+    return [sta::find_pin [iterm_name $iterm]]
+}
+
+# Late latency of a rising clock at a pin, in ns at one corner
+proc pin_latency {pin clock {corner slow}} {
+    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    set key [list $clock $corner rise]
+    if {![dict exists $times $key]} { return "" }
+    return [expr {[dict get $times $key] * 1e9}]
+}
+
+# Register clock pins of a clock, macros and clock gates left out
+proc register_clock_pins {clock} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_name [[$pin instance] cell]]
+        if {[string match RM_* $cell] || [string match *lgcp* $cell]} continue
+        if {[pin_latency $pin $clock] eq ""} continue
+        lappend found $pin
+    }
+    return $found
+}
+
+proc mean_register_latency {clock {corner slow}} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin [register_clock_pins $clock] {
+        set total [expr {$total + [pin_latency $pin $clock $corner]}]
+        incr count
+    }
+    if {!$count} { utl::error FLW 46 "No register of $clock has a propagated latency." }
+    return [expr {$total / $count}]
+}
+
+proc latency_range {clock} {
+    set values [lmap pin [register_clock_pins $clock] {pin_latency $pin $clock}]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+proc report_clock_latency_summary {} {
+    sta::worst_slack_cmd max
+    puts [format "%-9s %8s %8s %8s %8s" clock sinks min_ns mean_ns max_ns]
+    foreach clock {clk_core clk_smp clk_ctl} {
+        lassign [latency_range $clock] low high count
+        puts [format "%-9s %8d %8.3f %8.3f %8.3f" $clock $count $low [mean_register_latency $clock] $high]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Root delay for the shift-mode balance
+# ----------------------------------------------------------------------------
+
+# Delay cells go in at the root, one at a time, coarse ones first. A cell
+# that leaves the domain later than it was early comes out again.
+proc match_root_delay {clock target cells} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[clock_mux $clock] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set added 0
+    set gap [expr {$target - [mean_register_latency $clock]}]
+    foreach cell $cells {
+        while {$gap > 0.02 && $added < 24} {
+            set root [root_net $clock]
+            set name "${clock}_delay_[incr added]"
+            insert_buffer -net [$root getName] -buffer_cell $cell -location $location \
+                -buffer_name $name -net_name "${clock}_delay"
+            estimate_parasitics -placement
+            set before $gap
+            set gap [expr {$target - [mean_register_latency $clock]}]
+            if {abs($gap) < abs($before)} continue
+
+            # Undo: the root takes the cell's loads back
+            foreach iterm [$root getITerms] {
+                if {[$iterm isInputSignal]} { set inst [$iterm getInst] }
+            }
+            set output [[$inst findITerm X] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                $iterm disconnect
+                $iterm connect $root
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr added -1
+            estimate_parasitics -placement
+            set gap [expr {$target - [mean_register_latency $clock]}]
+            break
+        }
+    }
+    return $added
+}
+
+# ----------------------------------------------------------------------------
+# Scheduled sinks
+# ----------------------------------------------------------------------------
+
+# Sinks of one macro get a buffer of their own outside the macro's pin
+# halo. Its input joins the tree net whose arrival, with the buffer's own
+# delay, lands nearest the target. Nets at the fanout limit, and those of
+# the weak delay cells, are passed over, and a far net costs a little.
+proc hang_sinks {group clock iterms target buffer} {
+    global halo_pin
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set macro [[lindex $iterms 0] getInst]
+    set box [$macro getBBox]
+
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set pin_box [$iterm getBBox]
+        incr x [$pin_box xCenter]
+        incr y [$pin_box yCenter]
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set clearance [expr {int(($halo_pin + 4.0) * $dbu)}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $clearance}]
+    } else {
+        set y [expr {[$box yMax] + $clearance}]
+    }
+
+    set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] "schedule_${group}_*"]]
+    set name "schedule_${group}_$index"
+    set master [[ord::get_db] findMaster $buffer]
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$cell findITerm X] connect $net
+    foreach iterm $iterms { $iterm connect $net }
+    set input [$cell findITerm A]
+
+    set own_delay 0.3
+    set chosen NULL
+    set tried {}
+    for {set round 0} {$round < 5} {incr round} {
+        sta::worst_slack_cmd max
+        set best ""
+        foreach candidate [tree_nets $clock] {
+            if {$candidate ne $chosen && [load_count $candidate] >= 8} continue
+            if {$candidate in $tried} continue
+            set driver [driver_iterm $candidate]
+            if {$driver eq "NULL" || [string match schedule_* [[$driver getInst] getName]]} continue
+            if {[string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} continue
+            set arrival [pin_latency [sta_pin $driver] $clock]
+            if {$arrival eq ""} continue
+            lassign [[$driver getInst] getLocation] dx dy
+            set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+            set cost [expr {abs($arrival + $own_delay - $target) + 0.0001 * $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $candidate $arrival] }
+        }
+        if {$best eq ""} break
+        lassign $best cost candidate arrival
+        if {$chosen ne "NULL"} { $input disconnect }
+        $input connect $candidate
+        set chosen $candidate
+        lappend tried $candidate
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set reached [pin_latency [sta_pin [lindex $iterms 0]] $clock]
+        set own_delay [expr {$reached - $arrival}]
+        dict set results $candidate [expr {abs($reached - $target)}]
+        if {abs($reached - $target) < 0.04} break
+    }
+    if {![info exists results]} { utl::error FLW 48 "No tree net of $clock can take $name." }
+
+    # Back to the closest net tried
+    set closest [lindex [lsort -real -stride 2 -index 1 $results] 0]
+    if {$closest ne $chosen} {
+        $input disconnect
+        $input connect $closest
+        set chosen $closest
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set reached [pin_latency [sta_pin [lindex $iterms 0]] $clock]
+    }
+    utl::info FLW 49 [format "%s on %s: %.3f ns against %.3f ns." $name [$chosen getName] $reached $target]
+}
+
+# Achieved latency of every scheduled pin against its target
+proc report_schedule {schedule} {
+    sta::worst_slack_cmd max
+    puts [format "%-10s %-60s %8s %8s %8s" group pin target_ns latency_ns error_ns]
+    foreach group $schedule {
+        dict with group {
+            set target [expr {[mean_register_latency $clock] + $offset}]
+            foreach iterm [schedule_iterms $instances $pins] {
+                set latency [pin_latency [sta_pin $iterm] $clock]
+                puts [format "%-10s %-60s %8.3f %8.3f %8.3f" $name [iterm_name $iterm] $target $latency \
+                    [expr {$latency - $target}]]
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing summary
+# ----------------------------------------------------------------------------
+
+proc report_timing_summary {label} {
+    puts "== $label"
+    foreach corner {slow fast} {
+        puts [format "%-5s setup WNS %8.3f TNS %10.3f   hold WNS %8.3f TNS %10.3f" $corner \
+            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    }
+}

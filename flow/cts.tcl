@@ -1,0 +1,131 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, skew schedule and timing repair
+# ============================================================================
+
+source flow/common.tcl
+source flow/clock.tcl
+
+open_stage $build/4_place.odb
+read_constraints
+set_parasitics_model
+dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Scheduled sinks off the tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins are taken off before the tree is built, because the
+# builder would put every macro on a macro tree of its own. They are hung
+# on the register tree afterwards at their scheduled offset.
+set schedule [read_schedule flow/skew_schedule.csv]
+set detached {}
+foreach group $schedule {
+    dict with group {
+        foreach iterm [schedule_iterms $instances $pins] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} { utl::error FLW 30 "[iterm_name $iterm] has no clock." }
+            if {$net ne [root_net $clock]} {
+                utl::error FLW 31 "[iterm_name $iterm] is not on the $clock root net."
+            }
+            $iterm disconnect
+            dict lappend detached $name $iterm
+        }
+    }
+}
+utl::info FLW 32 "[llength [concat {*}[dict values $detached]]] scheduled clock pins taken off the tree."
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# Fanout of 8 at every level, the library's limit
+clock_tree_synthesis \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -balance_levels \
+    -repair_clock_nets \
+    -apply_ndr none
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+tee -file $build/cts_trees.rpt {report_clock_latency_summary}
+
+save_stage 4_1_tree
+
+# ----------------------------------------------------------------------------
+# Skew schedule
+# ----------------------------------------------------------------------------
+
+foreach group $schedule {
+    dict with group {
+        set target [expr {[mean_register_latency $clock] + $offset}]
+        foreach macro [group_by_instance [dict get $detached $name]] {
+            hang_sinks $name $clock $macro $target $cts_hang_buffer
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Shift-mode balance
+# ----------------------------------------------------------------------------
+
+# In shift mode clk_scan runs through all three trees, so the small
+# clk_smp and clk_ctl trees get delay cells at their roots until they
+# arrive with clk_core. The scheduled macros load the clk_core tree, so
+# this comes after them.
+set core_mean [mean_register_latency clk_core]
+foreach clock {clk_smp clk_ctl} {
+    set added [match_root_delay $clock $core_mean $cts_delay_cells]
+    set mean [mean_register_latency $clock]
+    utl::info FLW 33 [format "%s: %d delay cells, mean %.3f ns against %.3f ns." $clock $added $mean $core_mean]
+    if {abs($mean - $core_mean) > $cts_match_tolerance} {
+        utl::error FLW 34 [format "%s stays %.3f ns from clk_core." $clock [expr {$core_mean - $mean}]]
+    }
+}
+
+tee -file $build/cts_trees.rpt -append {report_clock_latency_summary}
+tee -file $build/cts_schedule.rpt [list report_schedule $schedule]
+
+# ----------------------------------------------------------------------------
+# Timing repair with the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the mean register arrival once the tree exists.
+tee -file $build/cts_sdc.rpt {read_constraints 1}
+estimate_parasitics -placement
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+tee -file $build/cts_timing.rpt {report_timing_summary "before repair"}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose -report_file_name $build/cts_legal.rpt
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports and checkpoint
+# ----------------------------------------------------------------------------
+
+tee -file $build/cts_timing.rpt -append {report_timing_summary "after repair"}
+tee -file $build/cts_timing.rpt -append {report_checks -path_delay max -group_path_count 10 -format end}
+tee -file $build/cts_timing.rpt -append {report_checks -path_delay min -group_path_count 10 -format end}
+tee -file $build/cts_timing.rpt -append {report_checks -path_delay max -fields {slew capacitance fanout} -digits 3}
+tee -file $build/cts_trees.rpt -append {report_clock_latency_summary}
+tee -file $build/cts_area.rpt {report_design_area}
+
+save_stage 4_cts

@@ -1,0 +1,106 @@
+# ============================================================================
+# eco.tcl
+# Repair of the routed block on extracted parasitics
+# ============================================================================
+
+source flow/common.tcl
+source flow/clock.tcl
+
+open_stage $build/5_route.odb
+read_constraints 1
+dont_use_cells
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# extract.tcl wrote them from the routed database beforehand.
+foreach {corner scale} $rc_scale {
+    read_spef -corner $corner $build/5_route_$corner.spef
+}
+
+proc violations {} {
+    set count 0
+    foreach corner {slow fast} {
+        if {[sta::worst_slack -scene $corner -max] < 0} { incr count }
+        if {[sta::worst_slack -scene $corner -min] < 0} { incr count }
+    }
+    incr count [sta::max_slew_violation_count]
+    incr count [sta::max_capacitance_violation_count]
+    return $count
+}
+
+tee -file $build/eco_timing.rpt {report_timing_summary "routed, extracted"}
+tee -file $build/eco_timing.rpt -append {report_check_types -max_slew -max_capacitance -violators}
+
+# A clean block is passed on unchanged.
+if {![violations]} {
+    utl::info FLW 70 "No violation on the routed block."
+    file copy -force $build/5_route.odb $build/5_eco.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Sizing and buffering
+# ----------------------------------------------------------------------------
+
+# Cells that exist now keep their place; only new and resized cells move.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            continue
+        }
+    }
+    lappend moved $inst
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+
+# The router keeps old wires, so every net of a new, resized or moved cell
+# loses its wiring and is routed again.
+set rerouted 0
+foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+utl::info FLW 71 "[llength $moved] cells changed, $rerouted nets to route again."
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+detailed_route \
+    -output_drc $build/eco_drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_antennas -report_file $build/eco_antennas.rpt
+save_stage 5_eco
