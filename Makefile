@@ -50,5 +50,14 @@ early: place
 
 ci: function cases-check xcheck flow-ci check-floorplan-bad check-reports-bad scan-shift scan-shift-bad early
 
+# ----------------------------------------------------------------------------
+# Full sign-off: the block to GDS, the sign-off command, and the own scripts
+# ----------------------------------------------------------------------------
+
+signoff: gds
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff_full
+	$(MAKE) check-clocks check-clocks-bad check-floorplan xcheck
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/flow/6_final.v SCAN_REPORT=$(BUILD)/flow/scan_chains.rpt
+
 clean:
 	rm -rf $(BUILD)/*

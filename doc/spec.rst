@@ -195,17 +195,17 @@ select and is written as a carry-save stage and one fast adder, so it completes 
 The outline is a 3:2 rectangle, wider than tall because data flows from west to east. Its core area
 is set by a starting utilization of 52%, counted as standard-cell area plus macro area over core
 area, from the standard-cell area after synthesis and the removal of the mapper's buffers. The
-figures below come from flow run 002 (``runs/002-grouped-ties.rst``).
+figures below come from the floorplan of flow runs 003 to 005.
 
 =========================================== ===============
 Quantity                                    Value
 =========================================== ===============
-standard-cell area at the floorplan         1,049,146 um2
+standard-cell area at the floorplan         1,036,088 um2
 macro area (seven macros)                   873,760 um2
-core area at 52%                            3,697,900 um2
-core, width x height                        2355.4 x 1572.5 um
-north row: macros, gap between them         1787.6 um, 283.9 um
-south row: two tables, centre pin gap       1569.0 um, 786.4 um
+core area at 52%                            3,673,200 um2
+core, width x height                        2347.2 x 1564.9 um
+north row: macros, gap between them         1787.6 um, 279.8 um
+south row: two tables, centre pin gap       1569.0 um, 778.2 um
 =========================================== ===============
 
 The logic is about 1.8 times the planned 580,000 um2 of standard cells, mostly in the two pilot

@@ -70,6 +70,23 @@ proc root_net {clock} {
     return [[[clock_mux $clock] findITerm X] getNet]
 }
 
+# The three clock muxes stand side by side just inside the clk_core pin,
+# where clk_scan also enters, so every tree starts at the south centre.
+proc place_clock_muxes {} {
+    global scan_domains
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+    set x [expr {[$pin xCenter] - 10 * $dbu}]
+    set y [expr {[[$block getCoreArea] yMin] + 4 * $dbu}]
+    foreach {clock mux chains} $scan_domains {
+        set inst [clock_mux $clock]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + 10 * $dbu}]
+    }
+}
+
 proc driver_iterm {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -99,6 +116,55 @@ proc tree_nets {clock} {
         }
     }
     return $found
+}
+
+# The builder can leave a root buffer with more than 8 loads. Every load
+# of such a net gets one more buffer of the driver's size, in groups of 8 by
+# position, so the branches below stay balanced.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [load_count $net] > $limit} { lappend nets $net }
+    }
+    foreach net $nets {
+        set driver [driver_iterm $net]
+        set master [[$driver getInst] getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            set master [[ord::get_db] findMaster sg13g2_buf_16]
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+        set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+        for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+            set group [lrange $loads $first [expr {$first + $limit - 1}]]
+            set name "[$net getName]_split_[expr {$first / $limit}]"
+            set cell [odb::dbInst_create $block $master $name]
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$cell findITerm X] connect $output
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$cell findITerm A] connect $net
+        }
+        if {[load_count $net] > $limit} { utl::error FLW 36 "[$net getName] still drives [load_count $net] loads." }
+        incr split
+    }
+    return $split
 }
 
 # ----------------------------------------------------------------------------
@@ -142,6 +208,21 @@ proc mean_register_latency {clock {corner slow}} {
     return [expr {$total / $count}]
 }
 
+# Mean clk_scan latency at the registers of one domain, as in shift mode
+proc mean_shift_latency {domain {corner slow}} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin [register_clock_pins $domain] {
+        set latency [pin_latency $pin clk_scan $corner]
+        if {$latency eq ""} continue
+        set total [expr {$total + $latency}]
+        incr count
+    }
+    if {!$count} { utl::error FLW 37 "No register of $domain has a clk_scan latency." }
+    return [expr {$total / $count}]
+}
+
 proc latency_range {clock} {
     set values [lmap pin [register_clock_pins $clock] {pin_latency $pin $clock}]
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
@@ -149,10 +230,11 @@ proc latency_range {clock} {
 
 proc report_clock_latency_summary {} {
     sta::worst_slack_cmd max
-    puts [format "%-9s %8s %8s %8s %8s" clock sinks min_ns mean_ns max_ns]
+    puts [format "%-9s %8s %8s %8s %8s %8s" clock sinks min_ns mean_ns max_ns shift_ns]
     foreach clock {clk_core clk_smp clk_ctl} {
         lassign [latency_range $clock] low high count
-        puts [format "%-9s %8d %8.3f %8.3f %8.3f" $clock $count $low [mean_register_latency $clock] $high]
+        puts [format "%-9s %8d %8.3f %8.3f %8.3f %8.3f" $clock $count $low [mean_register_latency $clock] $high \
+            [mean_shift_latency $clock]]
     }
 }
 
@@ -168,7 +250,7 @@ proc match_root_delay {clock target cells} {
     lassign [[clock_mux $clock] getLocation] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set added 0
-    set gap [expr {$target - [mean_register_latency $clock]}]
+    set gap [expr {$target - [mean_shift_latency $clock]}]
     foreach cell $cells {
         while {$gap > 0.02 && $added < 24} {
             set root [root_net $clock]
@@ -177,7 +259,7 @@ proc match_root_delay {clock target cells} {
                 -buffer_name $name -net_name "${clock}_delay"
             estimate_parasitics -placement
             set before $gap
-            set gap [expr {$target - [mean_register_latency $clock]}]
+            set gap [expr {$target - [mean_shift_latency $clock]}]
             if {abs($gap) < abs($before)} continue
 
             # Undo: the root takes the cell's loads back
@@ -194,7 +276,7 @@ proc match_root_delay {clock target cells} {
             odb::dbNet_destroy $output
             incr added -1
             estimate_parasitics -placement
-            set gap [expr {$target - [mean_register_latency $clock]}]
+            set gap [expr {$target - [mean_shift_latency $clock]}]
             break
         }
     }
@@ -238,7 +320,7 @@ proc hang_sinks {group clock iterms target buffer} {
     set cell [odb::dbInst_create $block $master $name]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
     [$cell findITerm X] connect $net
     foreach iterm $iterms { $iterm connect $net }

@@ -42,6 +42,9 @@ utl::info FLW 32 "[llength [concat {*}[dict values $detached]]] scheduled clock 
 # Trees
 # ----------------------------------------------------------------------------
 
+place_clock_muxes
+detailed_placement
+
 # Fanout of 8 at every level, the library's limit
 clock_tree_synthesis \
     -buf_list $cts_buffers \
@@ -50,9 +53,13 @@ clock_tree_synthesis \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
+    -macro_clustering_size $cts_cluster_size \
+    -macro_clustering_max_diameter $cts_gate_diameter \
     -balance_levels \
     -repair_clock_nets \
     -apply_ndr none
+
+utl::info FLW 35 "[split_clock_fanout $cts_cluster_size] clock nets split to a fanout of $cts_cluster_size."
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -82,11 +89,12 @@ foreach group $schedule {
 # clk_smp and clk_ctl trees get delay cells at their roots until they
 # arrive with clk_core. The scheduled macros load the clk_core tree, so
 # this comes after them.
-set core_mean [mean_register_latency clk_core]
+set core_mean [mean_shift_latency clk_core]
 foreach clock {clk_smp clk_ctl} {
     set added [match_root_delay $clock $core_mean $cts_delay_cells]
-    set mean [mean_register_latency $clock]
-    utl::info FLW 33 [format "%s: %d delay cells, mean %.3f ns against %.3f ns." $clock $added $mean $core_mean]
+    set mean [mean_shift_latency $clock]
+    utl::info FLW 33 [format "%s: %d delay cells, clk_scan mean %.3f ns against %.3f ns." \
+        $clock $added $mean $core_mean]
     if {abs($mean - $core_mean) > $cts_match_tolerance} {
         utl::error FLW 34 [format "%s stays %.3f ns from clk_core." $clock [expr {$core_mean - $mean}]]
     }

@@ -8,6 +8,7 @@ source flow/clock.tcl
 
 open_stage $build/5_route.odb
 read_constraints 1
+set_parasitics_model
 dont_use_cells
 set block [ord::get_db_block]
 

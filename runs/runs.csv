@@ -2,3 +2,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,c
 001-first-placement,2026-12-20,uncommitted,place,-0.311,-2.812,-0.691,,,1138382,73198
 002-grouped-ties,2026-12-20,uncommitted,place,-0.073,-0.176,-0.689,,,1098701,68196
 003-clock-trees,2026-12-20,uncommitted,cts,0.016,0.000,0.029,,,1205157,69973
+004-first-route,2026-12-20,uncommitted,route,-5.660,-1247.485,-0.915,0,0,1205157,70084
+005-first-signoff,2026-12-20,93bcf09,signoff,-5.357,-997.2,-0.862,0,0,1205631,70060

@@ -11,11 +11,70 @@ level with seven SRAM macros, closed at 120 MHz.
 
 ## Targets and results
 
-STATUS_TABLE
+The table gives each target of the specification with the figure measured and the run that made it.
+Function figures come from `make ci` on a clean checkout of commit `5a3e908`. Physical figures come
+from the flow runs and the sign-off run recorded in `runs/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | bench `test=workload`, CI at `5a3e908` |
+| Terminal's second burst uses its corrected trajectory | shown by a test | passes, same channel and across channels | bench `test=second_burst` |
+| Predict-correct latency | at most 26 cycles | 24 cycles by design; assertion holds in every run | RTL assertion, all bench runs |
+| Line and branch coverage | at least 90% each | 99.0%, 98.2% | CI at `5a3e908` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | CI at `5a3e908` |
+| Control outputs known after reset | none unknown | none unknown (476 samples) | `make xcheck` |
+| Scan shift through every chain | eight chains | 8 chains, 8,456 registers, all bits correct | `make scan-shift`, placed netlist |
+| Outline | 3:2 at 52% starting utilization | core 2347.2 x 1564.9 um at 52.0% (1,036,088 um2 of cells, 873,758 um2 of macros) | floorplan of runs 003 to 005 |
+| Setup, slow corner, 8.333 ns, OCV 5%, 250 ps | slack at least 0 | -5.357 ns extracted (+0.016 ns estimated after the tree, run 003) | sign-off run 005 |
+| Hold, slow and fast corners, 50 ps | slack at least 0 | -0.862 ns, -0.387 ns extracted (+0.065, +0.029 estimated, run 003) | sign-off run 005 |
+| clk_core insertion delay, every sink | at most 2.7 ns | 3.934 ns extracted (2.358 ns estimated, run 003) | `check_clocks`, run 005 |
+| Skew among unscheduled clk_core registers | at most 0.6 ns | 1.729 ns extracted (0.442 ns estimated, run 003) | `check_clocks`, run 005 |
+| Scheduled latency error | within 150 ps | 271 ps extracted (75 ps estimated, run 003) | `check_clocks`, run 005 |
+| Hold buffers | under 8% of cell area | 0.33% (244 cells) | `check_clocks`, run 005 |
+| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.208 ns, +0.013 ns | run 003 |
+| Port budgets, uncertainty, derates in both modes | as specified | `sdc`, `constrained`, `exceptions` pass | `make early`, CI at `5a3e908` |
+| Logic cells | about 31,000 planned | 52,861 (59,948 counted by sign-off, run 005) | run 002 |
+| Scan shift mode timing | setup and hold in mode `shift` | setup +2.953 ns slow; hold as in `func` | sign-off run 005 |
+| Static IR drop per rail | at most 3% | 0.09% (1.1 mV), fed at 496 points | sign-off run 005, route of run 004 |
+| Signal layers | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5 used, nothing above | sign-off `routing` check, run 005 |
+| Router violations, antennas | none | 0, 0 | run 004, sign-off run 005 |
+
+Run 005 is the sign-off command on the route of run 004. Figures marked as estimated were taken on
+placement parasitics with the LEF's wire values, and were met there. The status section gives the
+cause of the difference.
 
 ## Status
 
-STATUS_TEXT
+The block is **not signed off**. It has been taken through routing once (flow run 004, database
+`build/route_a` from commit `93bcf09`'s flow on the netlist of run 003), and the sign-off command was run on
+that routed database in both modes and at the slow, typical and fast corners. That run (record
+`runs/005-first-signoff.rst`) gives SIGNOFF FAIL. Passing: lock, design, bench, gatesim, size, equiv,
+rtl, structure, crossings, placement, macros, grid, routing (0 router violations), antenna, power, ir,
+parasitics, corners, sdc, constrained, exceptions. Failing: slack (setup -5.357 ns at the slow corner,
+hold -0.862 ns), electrical (273 slew and 124 capacitance pins over their limits), clocks (clock-pin
+slew 375.5 ps at the typical corner). Not run on that database: drc and lvs, because no GDS was streamed
+from it. Each miss stands in `signoff/pending` with its figure and cause.
+
+The cause of the timing misses is known (run 004): placement, clock tree and repair estimated wires
+with the technology LEF's layer values, which give about a sixth of the extracted resistance and half
+of its capacitance, so long nets were left unbuffered. The flow's wire model has been fitted to the
+extraction (flow/common.tcl) and the flow was started again from the floorplan. With that model the
+placed block reads a setup WNS of -0.885 ns at the trial judgement's 0.45 ns uncertainty, so the trial
+gate of -0.42 ns, met in run 002 under the LEF's wire values (-0.073 ns), is missed on the honest
+estimate; that run had not finished routing when this record was made.
+
+RTL freeze has not been declared. Function is closed on the RTL: every bench run passes, coverage and
+mutants meet their bars, and the block passes CI (`make ci`) from a clean checkout.
+
+Own scripts and their state:
+
+| Script | Target | State |
+|---|---|---|
+| `make xcheck` | no control output unknown after reset | passes (RTL) |
+| `make scan-shift` | every chain shifts | passes on the placed netlist; not run on the routed one |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes (run 002) |
+| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | fails on the route of run 004: latest clk_core sink 3.934 ns (limit 2.7), skew 1.729 ns (limit 0.6); the tree reports of run 003 gave 2.358 and 0.442 ns on placement parasitics |
+| flat timing across a hierarchy | one flat level | not applicable: the block is a single hardened level |
 
 ## Using the repository
 
