@@ -42,3 +42,26 @@ Setup WNS (ns)         -0.42 gate   -0.311
 
 Global routing was not run. The placer's own congestion estimate left
 12.6% of its tiles overflowed, which routing will have to show.
+
+Cells by unit after the first synthesis are listed below (Yosys, hierarchy
+kept for the count, mapper buffers not counted). The plan sets ``LANES`` to
+the value that brings the block nearest 31,000 cells. Two lanes give 52,798,
+and a third lane with its window and estimator (about 19,500 cells) would
+give about 72,000, so ``LANES`` stays 2.
+
+===========================  ======
+Unit                         Cells
+===========================  ======
+corr_lane with pilot_est, 0  19,516
+corr_lane with pilot_est, 1  19,494
+cfg_regs                     3,504
+traj_eval                    2,590
+slot_seq                     2,334
+smp_ingress                  1,301
+ctl_link                     1,257
+report_tx                    980
+dec_out                      956
+traj_store                   851
+clock muxes, reset syncs     15
+total                        52,798
+===========================  ======

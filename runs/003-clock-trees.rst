@@ -1,5 +1,5 @@
 003 Clock trees and skew schedule
-================================
+=================================
 
 The clock tree stage was added and run on the placement of commit
 ``5756af3``. Every tree is built from its domain's clock mux with a fanout

@@ -45,17 +45,17 @@ extraction, and the flow runs again from the floorplan.
 The table compares the estimates before routing with the extracted
 block. Slacks are in ns at the slow corner unless marked.
 
-==============================  ===============  ===============
-Figure                          Estimated (003)  Extracted (004)
-==============================  ===============  ===============
-Setup WNS                       0.016            -5.660
-Setup TNS                       0.000            -1247.5
-Hold WNS slow, fast             0.065, 0.029     -0.915, -0.421
-clk_core latest register        2.358            2.793
-Signal R, C per um (model)      0.52 ohm, 0.093 fF  3.0 ohm, 0.164 fF
-Router violations               not routed       0
-Overflow                        not routed       0
-==============================  ===============  ===============
+==============================  ===================  ===============
+Figure                          Estimated (003)      Extracted (004)
+==============================  ===================  ===============
+Setup WNS                       0.016                -5.660
+Setup TNS                       0.000                -1247.5
+Hold WNS slow, fast             0.065, 0.029         -0.915, -0.421
+clk_core latest register        2.358                2.793
+Signal R, C per um (model)      0.52 ohm, 0.093 fF   3.0 ohm, 0.164 fF
+Router violations               not routed           0
+Overflow                        not routed           0
+==============================  ===================  ===============
 
-No ECO was run on this database. Its DRC, LVS and IR drop were not
-checked.
+No ECO was run on this database. Run 005 ran the sign-off command on it;
+DRC and LVS were not run, because no GDS was streamed from it.
