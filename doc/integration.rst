@@ -7,15 +7,16 @@ dcd_slice chip integration notes
 
 ``dcd_slice`` is delivered as a hardened block for four placements on the gateway demodulator
 chip. The hand-off views are built by ``make views`` into ``build/views/``: GDS, LEF abstract,
-Liberty timing models at the slow, typical and fast corners, the routed netlist, SPEF at each corner
-and the sign-off SDC of each mode. The views are built from the routed database, so they are never
-older than the layout they describe.
+Liberty timing models at the slow, typical and fast corners (each written in a session of its own),
+the routed netlist, SPEF at each corner and the SDC of each mode. The views are built from the final
+database, so they are never older than the layout they describe. No view has been built yet from a
+database that meets timing.
 
 2. Pins
 =======
 
-The block pins lie on Metal3 (east and west edges) and Metal2 (south edge), placed by interface as
-``doc/spec.rst`` section 6.3 lists. The north edge has no signal pins, so slices can abut there. The
+The block pins lie on Metal3 on the east and west edges and on Metal4 on the south edge, placed by
+interface as ``doc/spec.rst`` section 6.3 lists. The north edge has no signal pins, so slices can abut there. The
 clock pins ``clk_core``, ``clk_ctl`` and ``clk_scan`` stand at the centre of the south edge and
 ``clk_smp`` on the west edge, next to the sample pins.
 
@@ -44,4 +45,5 @@ adds only its own clock latency to the block pins.
 
 Scan test uses ``test_mode`` = 1 and ``clk_scan`` on every register, with eight chains from
 ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 5 are in the ``clk_core`` domain, chain 6 in
-``clk_smp`` and chain 7 in ``clk_ctl``. The chain order is in ``build/views/scan_chains.txt``.
+``clk_smp`` and chain 7 in ``clk_ctl``. The flow writes the chain order to
+``build/flow/scan_chains.rpt``.
