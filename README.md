@@ -45,9 +45,8 @@ cause of the difference.
 
 ## Status
 
-The block is **not signed off**. It has been taken through routing once (flow run 004, database
-`build/route_a` from commit `93bcf09`'s flow on the netlist of run 003), and the sign-off command was run on
-that routed database in both modes and at the slow, typical and fast corners. That run (record
+The block is **not signed off**. It has been taken through routing once (flow run 004, with the flow
+scripts of commit `93bcf09`), and the sign-off command was run on that routed database in both modes and at the slow, typical and fast corners. That run (record
 `runs/005-first-signoff.rst`) gives SIGNOFF FAIL. Passing: lock, design, bench, gatesim, size, equiv,
 rtl, structure, crossings, placement, macros, grid, routing (0 router violations), antenna, power, ir,
 parasitics, corners, sdc, constrained, exceptions. Failing: slack (setup -5.357 ns at the slow corner,
@@ -66,14 +65,27 @@ estimate; that run had not finished routing when this record was made.
 RTL freeze has not been declared. Function is closed on the RTL: every bench run passes, coverage and
 mutants meet their bars, and the block passes CI (`make ci`) from a clean checkout.
 
+Known weaknesses, each found by a test, a review or by reasoning, and not yet removed:
+
+- The predict-correct bound of 26 cycles holds by construction only while a read-ahead sample waits
+  at most two cycles in the lane's queue; the queue allows three, which would give 27. The RTL
+  assertion has not fired in any run (`doc/spec.rst` section 2.3).
+- A `CNT_OVERFLOW` read in the one core cycle in which a sample-domain reset clears the counter can
+  return a torn value.
+- Three mutants survive the bench: 2 and 16 change only the sample FIFO's flush handshake in ways that
+  no port shows (one more of 600 pairs admitted during a flush), and 97 changes `ctl_out_last` only
+  while `ctl_out_valid` is 0, where the interface leaves it undefined.
+- The block is 1.7 times the planned cell count, mostly in the two pilot estimators (7,600 cells each
+  against 3,500) and the interpolators.
+
 Own scripts and their state:
 
 | Script | Target | State |
 |---|---|---|
 | `make xcheck` | no control output unknown after reset | passes (RTL) |
-| `make scan-shift` | every chain shifts | passes on the placed netlist; not run on the routed one |
+| `make scan-shift` | every chain shifts | passes on the placed netlist (CI); not run on the routed one |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes (run 002) |
-| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | fails on the route of run 004: latest clk_core sink 3.934 ns (limit 2.7), skew 1.729 ns (limit 0.6); the tree reports of run 003 gave 2.358 and 0.442 ns on placement parasitics |
+| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | fails on the route of run 004: latest clk_core sink 3.934 ns (limit 2.7), skew 1.729 ns (limit 0.6), schedule error 271 ps (limit 150); hold share 0.33% passes; the tree reports of run 003 gave 2.358 and 0.442 ns on placement parasitics |
 | flat timing across a hierarchy | one flat level | not applicable: the block is a single hardened level |
 
 ## Using the repository
@@ -82,15 +94,17 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
 | Step | Make target | What it does |
 |---|---|---|
-| function | `make test` | `signoff run signoff/dcd_slice.toml --only lock,design,bench`: lock, design description and the twelve bench runs on the RTL |
+| function | `make function` | `signoff run signoff/dcd_slice.toml --only lock,design,bench,coverage,mutants`: lock, design description, the twelve bench runs on the RTL, coverage and mutants (`make test` runs the first three alone) |
 | cases | `make cases-check` | the generated test cases still match the reference models |
 | four-state | `make xcheck` | Icarus simulation: no control output unknown after reset |
 | flow | `make flow-ci` | synthesis, floorplan, power grid and placement, with the report checks of both modes and the floorplan and scan check |
 | bad inputs | `make check-floorplan-bad check-reports-bad` | the own checks fail on damaged inputs |
+| scan | `make scan-shift scan-shift-bad` | shift through every chain of the placed netlist, and the failure on a cut chain |
 | early | `make early` | `signoff run --early` on the placed database |
 
-`make signoff` builds the block from a clean checkout to GDS and runs the full sign-off and the own
-scripts. `make views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into
+CI takes about 23 minutes on an idle machine (the flow through placement is most of it). `make signoff`
+builds the block from a clean checkout to GDS and runs the full sign-off and the own scripts; it has
+not yet been run end to end. `make views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into
 `build/views/`.
 
 Required tools, all used where they are installed: `signoff` (the sign-off command; only its
