@@ -39,8 +39,12 @@ The cause is the wire model. Placement, the clock tree and their repairs
 used the technology LEF's layer values, while the extracted block has
 0.164 fF/um and 3.0 ohm/um on average (18.8 ohm/fF on signal nets and
 14.8 on clock nets). The LEF values give about a sixth of that
-resistance and half the capacitance. The model is now fitted to this
-extraction, and the flow runs again from the floorplan.
+resistance and half the capacitance. Wire values fitted to this
+extraction (3.0e-3 ohm and 1.65e-4 pF per um on signal nets, 2.2e-3 ohm and
+1.50e-4 pF on clock nets) are the next run's change. A trial placement with
+them read -0.885 ns at 0.45 ns uncertainty, and its report check found 234
+unconstrained endpoints on SRAM BIST pins whose tie nets repair had
+buffered, so the fitted model is not yet in the committed flow.
 
 The table compares the estimates before routing with the extracted
 block. Slacks are in ns at the slow corner unless marked.

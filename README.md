@@ -56,11 +56,12 @@ from it. Each miss stands in `signoff/pending` with its figure and cause.
 
 The cause of the timing misses is known (run 004): placement, clock tree and repair estimated wires
 with the technology LEF's layer values, which give about a sixth of the extracted resistance and half
-of its capacitance, so long nets were left unbuffered. The flow's wire model has been fitted to the
-extraction (flow/common.tcl) and the flow was started again from the floorplan. With that model the
-placed block reads a setup WNS of -0.885 ns at the trial judgement's 0.45 ns uncertainty, so the trial
-gate of -0.42 ns, met in run 002 under the LEF's wire values (-0.073 ns), is missed on the honest
-estimate; that run had not finished routing when this record was made.
+of its capacitance, so long nets were left unbuffered. Wire values fitted to the extraction
+are recorded in run 004. A trial placement with them reads a setup WNS of -0.885 ns at the trial
+judgement's 0.45 ns uncertainty, so the trial gate of -0.42 ns, met in run 002 under the LEF's wire
+values (-0.073 ns), is missed on the realistic estimate. That trial also buffered the tie nets of the
+SRAM BIST pins, which the flow's report check then counts as 234 unconstrained endpoints, so the fitted
+model is not yet in the committed flow.
 
 RTL freeze has not been declared. Function is closed on the RTL: every bench run passes, coverage and
 mutants meet their bars, and the block passes CI (`make ci`) from a clean checkout.
