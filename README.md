@@ -12,8 +12,9 @@ level with seven SRAM macros, closed at 120 MHz.
 ## Targets and results
 
 The table gives each target of the specification with the figure measured and the run that made it.
-Function figures come from `make ci` on a clean checkout of commit `5a3e908`. Physical figures come
-from the flow runs and the sign-off run recorded in `runs/`.
+Function figures come from `make ci` on a clean checkout of commit `5a3e908`; `make ci` passed again
+on a clean checkout of `0a93a39` with an empty HOME (31 minutes on a loaded machine). Physical figures
+come from the flow runs and the sign-off run recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
