@@ -36,10 +36,13 @@ proc read_constraints {{tree_built 0}} {
     read_sdc constraints/flow.sdc
 }
 
+# Wire resistance and capacitance per um, fitted to the kit's extraction
+# of a routed run of this block (vias included). The technology LEF's
+# layer values give about a sixth of the resistance and half the
+# capacitance, which hid long nets from placement and repair.
 proc set_parasitics_model {} {
-    global signal_layers clock_layers
-    set_wire_rc -signal -layers {Metal2 Metal3}
-    set_wire_rc -clock -layers {Metal4 Metal5}
+    set_wire_rc -signal -resistance 3.0e-3 -capacitance 1.65e-4
+    set_wire_rc -clock  -resistance 2.2e-3 -capacitance 1.50e-4
 }
 
 proc dont_use_cells {} {

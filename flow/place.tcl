@@ -78,6 +78,16 @@ set tie_band [expr {int($tie_reach * [[ord::get_db_block] getDbUnitsPerMicron])}
 group_ties {*}$tie_high $tie_fanout $tie_band
 group_ties {*}$tie_low  $tie_fanout $tie_band
 
+# Repair leaves the tie nets alone. A buffer on one, as repair put on the
+# long SRAM BIST tie nets, hides the constant from the timer and leaves
+# the macro pins behind it unconstrained.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
