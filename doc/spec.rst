@@ -266,3 +266,13 @@ by ``scan_en``. There are eight chains: six in ``clk_core``, one in ``clk_smp`` 
 ``clk_ctl``, so no chain crosses a clock tree and no lockup latch is needed. Chains are stitched by
 placement and never end on a synchronizer's first stage. The scan ports stand in the RTL with
 ``scan_out`` tied low there and are listed as inserted in the sign-off configuration.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at the contents of ``rtl/`` in commit ``5756af3``. The runs on the full-size block
+after that commit called for no RTL change: placement with setup repair meets the trial timing gate,
+and the remaining timing, clock and electrical work is physical. A later change to ``rtl/`` needs a
+reason from a report line, a review finding or a failing test, named in its commit message and in
+``doc/design_review.rst``, and is followed by the bench, coverage, mutant, equivalence and gate-level
+checks of CI.

@@ -151,7 +151,7 @@ proc split_clock_fanout {limit} {
             set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
             $cell setLocation $x $y
             $cell setPlacementStatus PLACED
-            set output [odb::dbNet_create $block $name]
+            set output [odb::dbNet_create $block "${name}_net"]
             $output setSigType CLOCK
             [$cell findITerm X] connect $output
             foreach load $group {
@@ -287,17 +287,23 @@ proc match_root_delay {clock target cells} {
 # Scheduled sinks
 # ----------------------------------------------------------------------------
 
-# Sinks of one macro get a buffer of their own outside the macro's pin
-# halo. Its input joins the tree net whose arrival, with the buffer's own
-# delay, lands nearest the target. Nets at the fanout limit, and those of
+# Sinks of one macro get a buffer of their own. Its input joins the tree
+# net whose arrival, with the buffer's own delay, lands nearest the
+# target, and it stands halfway between that net's driver and the macro's
+# pins, so neither wire is long. Nets at the fanout limit, and those of
 # the weak delay cells, are passed over, and a far net costs a little.
-proc hang_sinks {group clock iterms target buffer} {
+# The buffer's delay is taken as 0.15 ns and 0.1 ns a mm of path, plus a
+# correction that the caller learns from the previous pass; a second call
+# for the same macro keeps its buffer and chooses again. Returns the
+# buffer's name and the predicted latency.
+proc hang_sinks {group clock iterms target buffer correction} {
     global halo_pin
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set macro [[lindex $iterms 0] getInst]
     set box [$macro getBBox]
 
+    # Point just outside the pin halo
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -314,63 +320,76 @@ proc hang_sinks {group clock iterms target buffer} {
         set y [expr {[$box yMax] + $clearance}]
     }
 
-    set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] "schedule_${group}_*"]]
-    set name "schedule_${group}_$index"
-    set master [[ord::get_db] findMaster $buffer]
-    set cell [odb::dbInst_create $block $master $name]
-    $cell setLocation $x $y
+    # Own buffer, new or from an earlier call
+    set net [[lindex $iterms 0] getNet]
+    if {$net ne "NULL" && [string match schedule_* [[[driver_iterm $net] getInst] getName]]} {
+        set cell [[driver_iterm $net] getInst]
+        set name [$cell getName]
+        [$cell findITerm A] disconnect
+    } else {
+        set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] "schedule_${group}_*"]]
+        set name "schedule_${group}_$index"
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+        $cell setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "${name}_clock"]
+        $net setSigType CLOCK
+        [$cell findITerm X] connect $net
+        foreach iterm $iterms { $iterm connect $net }
+    }
+
+    sta::worst_slack_cmd max
+    set best ""
+    foreach candidate [tree_nets $clock] {
+        if {[load_count $candidate] >= 8} continue
+        set driver [driver_iterm $candidate]
+        if {$driver eq "NULL" || [string match schedule_* [[$driver getInst] getName]]} continue
+        if {[string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} continue
+        set arrival [pin_latency [sta_pin $driver] $clock]
+        if {$arrival eq ""} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+        set predicted [expr {$arrival + 0.15 + $correction + 0.0001 * $distance}]
+        set cost [expr {abs($predicted - $target) + 0.0002 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $candidate $predicted $dx $dy] }
+    }
+    if {$best eq ""} { utl::error FLW 48 "No tree net of $clock can take $name." }
+    lassign $best cost candidate predicted dx dy
+    [$cell findITerm A] connect $candidate
+    $cell setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
     $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_clock"]
-    $net setSigType CLOCK
-    [$cell findITerm X] connect $net
-    foreach iterm $iterms { $iterm connect $net }
-    set input [$cell findITerm A]
+    return [list $name $predicted]
+}
 
-    set own_delay 0.3
-    set chosen NULL
-    set tried {}
-    for {set round 0} {$round < 5} {incr round} {
-        sta::worst_slack_cmd max
-        set best ""
-        foreach candidate [tree_nets $clock] {
-            if {$candidate ne $chosen && [load_count $candidate] >= 8} continue
-            if {$candidate in $tried} continue
-            set driver [driver_iterm $candidate]
-            if {$driver eq "NULL" || [string match schedule_* [[$driver getInst] getName]]} continue
-            if {[string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} continue
-            set arrival [pin_latency [sta_pin $driver] $clock]
-            if {$arrival eq ""} continue
-            lassign [[$driver getInst] getLocation] dx dy
-            set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-            set cost [expr {abs($arrival + $own_delay - $target) + 0.0001 * $distance}]
-            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $candidate $arrival] }
+# Passes over the schedule: each hangs every macro that is more than
+# 60 ps from its target, at a target taken from the mean that the
+# previous pass left, since every hung macro loads the tree a little.
+proc apply_schedule {schedule detached buffer passes} {
+    set corrections {}
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set changed 0
+        foreach group $schedule {
+            dict with group {
+                set target [expr {[mean_register_latency $clock] + $offset}]
+                foreach macro [group_by_instance [dict get $detached $name]] {
+                    set key [[[lindex $macro 0] getInst] getName]
+                    set correction 0.0
+                    if {[dict exists $corrections $key]} {
+                        lassign [dict get $corrections $key] correction predicted
+                        set reached [pin_latency [sta_pin [lindex $macro 0]] $clock]
+                        if {abs($reached - $target) < 0.06} continue
+                        set correction [expr {$correction + $reached - $predicted}]
+                    }
+                    lassign [hang_sinks $name $clock $macro $target $buffer $correction] buffer_name predicted
+                    dict set corrections $key [list $correction $predicted]
+                    incr changed
+                }
+            }
         }
-        if {$best eq ""} break
-        lassign $best cost candidate arrival
-        if {$chosen ne "NULL"} { $input disconnect }
-        $input connect $candidate
-        set chosen $candidate
-        lappend tried $candidate
         estimate_parasitics -placement
         sta::worst_slack_cmd max
-        set reached [pin_latency [sta_pin [lindex $iterms 0]] $clock]
-        set own_delay [expr {$reached - $arrival}]
-        dict set results $candidate [expr {abs($reached - $target)}]
-        if {abs($reached - $target) < 0.04} break
+        utl::info FLW 49 "Schedule pass $pass: $changed macros hung."
+        if {!$changed} break
     }
-    if {![info exists results]} { utl::error FLW 48 "No tree net of $clock can take $name." }
-
-    # Back to the closest net tried
-    set closest [lindex [lsort -real -stride 2 -index 1 $results] 0]
-    if {$closest ne $chosen} {
-        $input disconnect
-        $input connect $closest
-        set chosen $closest
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        set reached [pin_latency [sta_pin [lindex $iterms 0]] $clock]
-    }
-    utl::info FLW 49 [format "%s on %s: %.3f ns against %.3f ns." $name [$chosen getName] $reached $target]
 }
 
 # Achieved latency of every scheduled pin against its target

@@ -45,7 +45,11 @@ utl::info FLW 32 "[llength [concat {*}[dict values $detached]]] scheduled clock 
 place_clock_muxes
 detailed_placement
 
-# Fanout of 8 at every level, the library's limit
+# Fanout of 8 at every level, the library's limit. Two levels of sink
+# clusters and 400 um between trunk buffers took the latest clk_core
+# register from 2.77 to 2.38 ns on placement parasitics: the H-tree's
+# binary levels and the repeaters on its long trunks were most of the
+# insertion delay.
 clock_tree_synthesis \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
@@ -55,7 +59,7 @@ clock_tree_synthesis \
     -distance_between_buffers $cts_buffer_distance \
     -macro_clustering_size $cts_cluster_size \
     -macro_clustering_max_diameter $cts_gate_diameter \
-    -balance_levels \
+    -sink_clustering_levels 2 \
     -repair_clock_nets \
     -apply_ndr none
 
@@ -72,14 +76,7 @@ save_stage 4_1_tree
 # Skew schedule
 # ----------------------------------------------------------------------------
 
-foreach group $schedule {
-    dict with group {
-        set target [expr {[mean_register_latency $clock] + $offset}]
-        foreach macro [group_by_instance [dict get $detached $name]] {
-            hang_sinks $name $clock $macro $target $cts_hang_buffer
-        }
-    }
-}
+apply_schedule $schedule $detached $cts_hang_buffer 4
 
 # ----------------------------------------------------------------------------
 # Shift-mode balance

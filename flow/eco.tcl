@@ -46,32 +46,46 @@ if {![violations]} {
 # Sizing and buffering
 # ----------------------------------------------------------------------------
 
-# Cells that exist now keep their place; only new and resized cells move.
+# Each net's pins and their cells' places and masters, to find afterwards
+# every net whose wiring no longer fits
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return [lsort $pins]
+}
+
 set before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_signature $net]
+}
+set placed {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The repairs judge unchanged nets by their extracted parasitics and the
+# nets they change by the fitted wire model. Pin swaps and buffer removal
+# are left out, so that few nets change.
 remove_fillers
-global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
-set moved {}
+# Cells that exist now keep their place; only new and resized cells move.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name]} {
-        if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            $inst setPlacementStatus LOCKED
-            continue
-        }
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
     }
-    lappend moved $inst
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -79,22 +93,21 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Incremental route
+# Route of the changed nets
 # ----------------------------------------------------------------------------
 
-# The router keeps old wires, so every net of a new, resized or moved cell
-# loses its wiring and is routed again.
+# Every net whose pins, or whose cells' places or masters, changed loses
+# its wiring and is routed again; the rest keep theirs.
 set rerouted 0
-foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
 }
-utl::info FLW 71 "[llength $moved] cells changed, $rerouted nets to route again."
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+utl::info FLW 71 "$rerouted nets to route again."
+global_route -congestion_iterations 50 -congestion_report_file $build/eco_congestion.rpt
 
 detailed_route \
     -output_drc $build/eco_drc.rpt \

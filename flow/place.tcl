@@ -91,6 +91,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+detailed_placement
+
+# Setup repair on the placement, with ideal clocks and the flow
+# constraints' uncertainty. The slack before it is kept for the record.
+estimate_parasitics -placement
+tee -file $build/place_timing_unrepaired.rpt {report_worst_slack -max -digits 3}
+tee -file $build/place_timing_unrepaired.rpt -append {report_tns -max -digits 3}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 detailed_placement
 optimize_mirroring

@@ -139,7 +139,7 @@ set cts_root_buffer  sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_gate_diameter 150
-set cts_buffer_distance 200
+set cts_buffer_distance 400
 set cts_match_tolerance 0.3
 set cts_delay_cells  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set cts_hang_buffer  sg13g2_buf_8
