@@ -55,7 +55,7 @@ cat "$out/trace.log"
 [ -s "$out/lengths.args" ] || cannot_run "no chain lengths were read from $report"
 
 # Build
-if ! iverilog -g2012 -s scan_shift_tb -o "$out/sim.vvp" \
+if ! iverilog -g2012 -I tb -s scan_shift_tb -o "$out/sim.vvp" \
     "$out/cells.v" "$out/netlist.v" tb/scan_shift_tb.sv > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   cannot_run "the bench does not build; see $out/build.log"

@@ -16,7 +16,7 @@ if ! command -v iverilog >/dev/null || ! command -v vvp >/dev/null; then
   echo "XCHECK FAIL: Icarus Verilog is not installed"
   exit 1
 fi
-if ! iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" \
+if ! iverilog -g2012 -I tb -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" \
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \

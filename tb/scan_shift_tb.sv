@@ -9,71 +9,11 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam int MARGIN = 256;
 
-  logic        clk_core = 1'b0;
-  logic        clk_smp = 1'b0;
-  logic        clk_ctl = 1'b0;
-  logic        clk_scan = 1'b0;
-  logic        rst_core_n = 1'b1;
-  logic        rst_smp_n = 1'b1;
-  logic        rst_ctl_n = 1'b1;
-  logic        smp_valid = 1'b0;
-  logic        smp_frame = 1'b0;
-  logic [47:0] smp_data = '0;
-  logic        dec_valid;
-  logic        dec_ready = 1'b0;
-  logic [63:0] dec_data;
-  logic        dec_first;
-  logic        dec_last;
-  logic        dec_error;
-  logic [8:0]  dec_term;
-  logic        ctl_in_valid = 1'b0;
-  logic        ctl_in_ready;
-  logic [31:0] ctl_in_data = '0;
-  logic        ctl_in_first = 1'b0;
-  logic        ctl_in_last = 1'b0;
-  logic        ctl_out_valid;
-  logic        ctl_out_ready = 1'b0;
-  logic [31:0] ctl_out_data;
-  logic        ctl_out_first;
-  logic        ctl_out_last;
-  logic        test_mode = 1'b1;
-  logic        scan_en = 1'b1;
-  logic [7:0]  scan_in = '0;
-  logic [7:0]  scan_out;
+`define DCD_RESET_INIT 1'b1
+`define DCD_TEST_INIT 1'b1
+`include "dcd_slice_ports.svh"
 
-  dcd_slice dut (
-    .clk_core      (clk_core),
-    .clk_smp       (clk_smp),
-    .clk_ctl       (clk_ctl),
-    .clk_scan      (clk_scan),
-    .rst_core_n    (rst_core_n),
-    .rst_smp_n     (rst_smp_n),
-    .rst_ctl_n     (rst_ctl_n),
-    .smp_valid     (smp_valid),
-    .smp_frame     (smp_frame),
-    .smp_data      (smp_data),
-    .dec_valid     (dec_valid),
-    .dec_ready     (dec_ready),
-    .dec_data      (dec_data),
-    .dec_first     (dec_first),
-    .dec_last      (dec_last),
-    .dec_error     (dec_error),
-    .dec_term      (dec_term),
-    .ctl_in_valid  (ctl_in_valid),
-    .ctl_in_ready  (ctl_in_ready),
-    .ctl_in_data   (ctl_in_data),
-    .ctl_in_first  (ctl_in_first),
-    .ctl_in_last   (ctl_in_last),
-    .ctl_out_valid (ctl_out_valid),
-    .ctl_out_ready (ctl_out_ready),
-    .ctl_out_data  (ctl_out_data),
-    .ctl_out_first (ctl_out_first),
-    .ctl_out_last  (ctl_out_last),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  dcd_slice dut (.*);
 
   // The functional clocks keep running, so a clock mux left on its
   // functional input shifts at the wrong rate and fails the check.
