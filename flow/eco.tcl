@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/clock.tcl
+source flow/ties.tcl
 
 open_stage $build/5_route.odb
 read_constraints 1
@@ -96,6 +97,10 @@ foreach inst [$block getInsts] {
 # Route of the changed nets
 # ----------------------------------------------------------------------------
 
+# Fill goes in ahead of the router, around the legalized new cells.
+filler_placement $fill_cells
+global_connect
+
 # Every net whose pins, or whose cells' places or masters, changed loses
 # its wiring and is routed again; the rest keep theirs.
 set rerouted 0
@@ -114,7 +119,21 @@ detailed_route \
     -droute_end_iter $route_end_iteration \
     -verbose 1
 
-filler_placement $fill_cells
+# Rerouted nets can break the antenna rules again; diodes need free sites.
+if {[check_antennas -report_file $build/eco_antennas.rpt]} {
+    remove_fillers
+    unset_dont_use [get_lib_cells $antenna_cell]
+    mark_tie_nets 0
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
+    mark_tie_nets 1
+    filler_placement $fill_cells
+    global_connect
+    detailed_route \
+        -output_drc $build/eco_drc.rpt \
+        -droute_end_iter $route_end_iteration \
+        -verbose 1
+    check_antennas -report_file $build/eco_antennas.rpt
+}
+
 global_connect
-check_antennas -report_file $build/eco_antennas.rpt
 save_stage 5_eco

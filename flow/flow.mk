@@ -33,7 +33,7 @@ pdn_hash       := $(call hash_of,Power grid,flow/common.tcl flow/pdn.tcl,$(floor
 place_hash     := $(call hash_of,Placement and scan,flow/common.tcl flow/place.tcl flow/scan.tcl $(SDC_FILES),$(pdn_hash))
 cts_hash       := $(call hash_of,Clock tree,flow/common.tcl flow/clock.tcl flow/cts.tcl flow/skew_schedule.csv $(SDC_FILES),$(place_hash))
 route_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/route.tcl $(SDC_FILES),$(cts_hash))
-eco_hash       := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/extract.tcl flow/eco.tcl $(SDC_FILES),$(route_hash))
+eco_hash       := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/ties.tcl flow/extract.tcl flow/eco.tcl $(SDC_FILES),$(route_hash))
 final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/final.tcl flow/skew_schedule.csv,$(eco_hash))
 gds_hash       := $(call hash_of,Routing and finishing,flow/gds.py,$(final_hash))
 
