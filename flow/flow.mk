@@ -84,9 +84,12 @@ $(call stamp,cts): $(call stamp,place)
 $(call stamp,route): $(call stamp,cts)
 	$(call run_stage,route,$(OPENROAD_RUN) flow/route.tcl)
 
-# Repairs what extraction shows on the routed block, if anything
+# Repairs what extraction shows on the routed block, if anything, in two
+# rounds, each on the extraction of the one before
+ECO_ROUND = EXTRACT_NAME=$(1) $(OPENROAD_RUN) flow/extract.tcl && ECO_FROM=$(1) ECO_TO=$(2) $(OPENROAD_RUN) flow/eco.tcl
+
 $(call stamp,eco): $(call stamp,route)
-	$(call run_stage,eco,(EXTRACT_NAME=5_route $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/eco.tcl))
+	$(call run_stage,eco,($(call ECO_ROUND,5_route,5_eco_1) && $(call ECO_ROUND,5_eco_1,5_eco)))
 
 $(call stamp,final): $(call stamp,eco)
 	$(call run_stage,final,$(OPENROAD_RUN) flow/final.tcl)

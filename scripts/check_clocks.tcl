@@ -6,17 +6,8 @@
 source flow/common.tcl
 source flow/clock.tcl
 
-set failures 0
-
-proc verdict {name ok detail} {
-    global failures
-    if {$ok} {
-        puts [format "PASS %-18s %s" $name $detail]
-    } else {
-        puts [format "FAIL %-18s %s" $name $detail]
-        incr failures
-    }
-}
+set verdict_width 18
+source scripts/verdict.tcl
 
 # Limits of the specification
 set insertion_limit 2.7

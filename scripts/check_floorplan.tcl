@@ -7,17 +7,9 @@ source flow/settings.tcl
 source flow/scan.tcl
 
 set build $::env(FLOW_BUILD)
-set failures 0
 
-proc verdict {name ok detail} {
-    global failures
-    if {$ok} {
-        puts [format "PASS %-22s %s" $name $detail]
-    } else {
-        puts [format "FAIL %-22s %s" $name $detail]
-        incr failures
-    }
-}
+set verdict_width 22
+source scripts/verdict.tcl
 
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
