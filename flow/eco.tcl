@@ -50,6 +50,18 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# PREFIX_N with the counter's next value N that no cell or net of an
+# earlier round already has
+proc fresh_name {prefix counter} {
+    upvar $counter count
+    set block [ord::get_db_block]
+    while 1 {
+        set name "${prefix}_[incr count]"
+        if {[$block findInst $name] eq "NULL" && [$block findNet $name] eq "NULL"
+            && [$block findNet "${name}_net"] eq "NULL"} { return $name }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Tie cells at the macro pins
 # ----------------------------------------------------------------------------
@@ -64,6 +76,7 @@ proc regroup_macro_ties {group span} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set count 0
+    set made 0
     set ties {}
     foreach inst [$block getInsts] {
         if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { lappend ties $inst }
@@ -107,7 +120,8 @@ proc regroup_macro_ties {group span} {
             } else {
                 set y [expr {[$box yMin] - $clearance}]
             }
-            set name "[string map {sg13g2_ {}} $master_name]_macro_[incr count]"
+            set name [fresh_name "[string map {sg13g2_ {}} $master_name]_macro" count]
+            incr made
             set cell [odb::dbInst_create $block [$tie getMaster] $name]
             set tied [odb::dbNet_create $block "${name}_net"]
             [$cell findITerm [[$output getMTerm] getName]] connect $tied
@@ -124,7 +138,7 @@ proc regroup_macro_ties {group span} {
             odb::dbInst_destroy $tie
         }
     }
-    utl::info FLW 72 "$count tie cells at macro pins."
+    utl::info FLW 72 "$made tie cells at macro pins."
 }
 
 mark_tie_nets 0
@@ -243,21 +257,27 @@ proc leaf_net {net} {
 
 proc buffer_overloaded_nets {clock_wire_limit} {
     set count 0
+    set drives 0
     foreach net [overloaded_nets] {
         if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [driver_iterm $net] eq "NULL"} continue
+        set name [fresh_name eco_drive count]
+        incr drives
         insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [buffer_location $net] \
-            -buffer_name "eco_drive_[incr count]" -net_name "eco_drive_${count}_net"
+            -buffer_name $name -net_name "${name}_net"
     }
     set clocks 0
+    set clock_drives 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [driver_iterm $net] eq "NULL" || ![leaf_net $net]} continue
         set sta_net [get_nets -quiet [$net getName]]
         if {![llength $sta_net]} continue
         if {[sta::Net_wire_capacitance $sta_net [sta::cmd_scene] max] * 1e12 < $clock_wire_limit} continue
+        set name [fresh_name eco_clock clocks]
+        incr clock_drives
         insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [sink_centre $net] \
-            -buffer_name "eco_clock_[incr clocks]" -net_name "eco_clock_${clocks}_net"
+            -buffer_name $name -net_name "${name}_net"
     }
-    utl::info FLW 73 "$count signal nets and $clocks clock nets buffered."
+    utl::info FLW 73 "$drives signal nets and $clock_drives clock nets buffered."
 }
 
 # The repairs judge unchanged nets by their extracted parasitics. Pin
