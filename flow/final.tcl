@@ -6,7 +6,7 @@
 source flow/common.tcl
 source flow/clock.tcl
 
-open_stage $build/5_eco.odb
+open_stage $build/5_patch.odb
 read_constraints 1
 
 # ----------------------------------------------------------------------------

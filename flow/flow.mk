@@ -34,7 +34,8 @@ place_hash     := $(call hash_of,Placement and scan,flow/common.tcl flow/place.t
 cts_hash       := $(call hash_of,Clock tree,flow/common.tcl flow/clock.tcl flow/cts.tcl flow/skew_schedule.csv $(SDC_FILES),$(place_hash))
 route_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/route.tcl $(SDC_FILES),$(cts_hash))
 eco_hash       := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/ties.tcl flow/extract.tcl flow/eco.tcl $(SDC_FILES),$(route_hash))
-final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/final.tcl flow/skew_schedule.csv,$(eco_hash))
+patch_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/ties.tcl flow/extract.tcl flow/patch.tcl $(SDC_FILES),$(eco_hash))
+final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/final.tcl flow/skew_schedule.csv,$(patch_hash))
 gds_hash       := $(call hash_of,Routing and finishing,flow/gds.py,$(final_hash))
 
 stamp = $(FLOW_BUILD)/$(1).$($(1)_hash).stamp
@@ -49,7 +50,7 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan pdn place cts route eco final gds views power-sources flow-ci check-floorplan \
+.PHONY: synth floorplan pdn place cts route eco patch final gds views power-sources flow-ci check-floorplan \
         check-floorplan-bad check-reports-bad check-clocks check-clocks-bad
 
 # ----------------------------------------------------------------------------
@@ -63,6 +64,7 @@ place: $(call stamp,place)
 cts: $(call stamp,cts)
 route: $(call stamp,route)
 eco: $(call stamp,eco)
+patch: $(call stamp,patch)
 final: $(call stamp,final)
 gds: $(call stamp,gds)
 
@@ -91,7 +93,11 @@ ECO_ROUND = EXTRACT_NAME=$(1) $(OPENROAD_RUN) flow/extract.tcl && ECO_FROM=$(1) 
 $(call stamp,eco): $(call stamp,route)
 	$(call run_stage,eco,($(call ECO_ROUND,5_route,5_eco_1) && $(call ECO_ROUND,5_eco_1,5_eco)))
 
-$(call stamp,final): $(call stamp,eco)
+# Last fixes on the extraction of the repaired block
+$(call stamp,patch): $(call stamp,eco)
+	$(call run_stage,patch,(EXTRACT_NAME=5_eco $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/patch.tcl))
+
+$(call stamp,final): $(call stamp,patch)
 	$(call run_stage,final,$(OPENROAD_RUN) flow/final.tcl)
 
 $(call stamp,gds): $(call stamp,final)

@@ -17,7 +17,7 @@ set_thread_count $threads
 # Several corners in one session give the fast view the slow clock-to-output.
 set table [concat $corners $corner_typ]
 set index [lsearch -exact [lmap {name cell_suffix sram_suffix} $table {set name}] $corner]
-if {$index < 0} { utl::error FLW 80 "Unknown corner $corner." }
+if {$index < 0} { utl::error FLW 95 "Unknown corner $corner." }
 lassign [lrange $table [expr {3 * $index}] [expr {3 * $index + 2}]] name cell_suffix sram_suffix
 define_corners $corner
 foreach lib [corner_libs $cell_suffix $sram_suffix] { read_liberty -corner $corner $lib }
