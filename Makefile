@@ -54,10 +54,13 @@ ci: function cases-check xcheck flow-ci check-floorplan-bad check-reports-bad sc
 # Full sign-off: the block to GDS, the sign-off command, and the own scripts
 # ----------------------------------------------------------------------------
 
+# Every part runs even when an earlier one fails; the target fails if any did.
 signoff: gds
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff_full
-	$(MAKE) check-clocks check-clocks-bad check-floorplan xcheck
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/flow/6_final.v SCAN_REPORT=$(BUILD)/flow/scan_chains.rpt
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff_full || status=1; \
+	$(MAKE) -k check-clocks check-clocks-bad check-floorplan xcheck scan-shift \
+	    SCAN_NETLIST=$(BUILD)/flow/6_final.v SCAN_REPORT=$(BUILD)/flow/scan_chains.rpt || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

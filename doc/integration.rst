@@ -9,8 +9,8 @@ dcd_slice chip integration notes
 chip. The hand-off views are built by ``make views`` into ``build/views/``: GDS, LEF abstract,
 Liberty timing models at the slow, typical and fast corners (each written in a session of its own),
 the routed netlist, SPEF at each corner and the SDC of each mode. The views are built from the final
-database, so they are never older than the layout they describe. No view has been built yet from a
-database that meets timing.
+database, so they are never older than the layout they describe. They were last built from the
+final database of run 008, which meets setup and hold but not every electrical and clock limit.
 
 2. Pins
 =======
