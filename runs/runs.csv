@@ -5,4 +5,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,c
 004-first-route,2026-12-20,uncommitted,route,-5.660,-1247.485,-0.915,0,0,1205157,70084
 005-first-signoff,2026-12-20,93bcf09,signoff,-5.357,-997.2,-0.862,0,0,1205631,70060
 006-fitted-wires,2026-12-20,1aae8c3,route (stopped),-0.885,-42.590,,0,,,
-007-closure-route,2026-12-20,61045a4,signoff,-0.154,-0.311,0.025,0,,1224209,
+007-closure-route,2026-12-20,61045a4,signoff,-0.154,-0.311,0.021,0,0,1228928,72854
+008-closure-eco,2026-12-20,8266c3e,signoff,0.206,0.000,0.029,0,0,1242648,73896
