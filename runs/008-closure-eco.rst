@@ -60,9 +60,10 @@ sinks (24 nets), and hold was repaired at a 0.06 ns margin (346 cells);
    slow  setup WNS   -0.120 TNS     -0.671   hold WNS    0.090 TNS      0.000
    fast  setup WNS    2.764 TNS      0.000   hold WNS    0.008 TNS      0.000
 
-The flow's own extraction reads setup about 0.12 ns worse than sign-off:
-its slow corner scales the nominal capacitance by 1.12, where sign-off
-reads the kit's rule sets.
+The flow's own extraction reads setup 0.33 ns worse than the sign-off
+run below (-0.120 against +0.206 ns). Both scale the kit's nominal rules
+by 1.12 at the slow corner; the cause of the difference has not been
+traced.
 
 Sign-off. The full run (``signoff run signoff/dcd_slice.toml --record``,
 both modes, slow, typical and fast corners, every check; 58 minutes,

@@ -9,7 +9,7 @@ level with seven SRAM macros, for 120 MHz.
 
 ![dcd_slice layout](runs/layout.png)
 
-## Tar## Targets and results
+## Targets and results
 
 The table gives each target of the specification with the figure measured and the run that made it.
 Function figures come from the sign-off run of run 008 (commit `8266c3e`), which repeats the bench,
@@ -66,9 +66,9 @@ The clock misses share one cause, read off the routed database in run 007: clock
 data nets in the corridor east of the west FIFO column are routed around that column, up to 2 mm for
 a net whose pins lie 300 um apart. The ECO and patch stages buffered those nets amid their sinks,
 which mended the slew of 49 of the 53 clock pins and added their buffer and detour to the latency.
-The cure lies before routing: a wider corridor or the slot buffer placed clear of it in the
-floorplan, and clock nets routed first. The flow's own extraction reads setup about 0.12 ns worse
-than sign-off (its slow corner scales the nominal capacitance by 1.12).
+A cure before routing is proposed and untried: a wider corridor or the slot buffer placed clear of it in the
+floorplan, and clock nets routed first. The flow's own extraction reads setup 0.33 ns worse
+than sign-off (-0.120 against +0.206 ns); the cause has not been traced.
 
 RTL freeze is declared at the contents of `rtl/` in commit `5756af3` (`doc/spec.rst` section 10);
 no run after it asked for an RTL change. Function is closed on the RTL: every bench run passes, and
@@ -110,7 +110,7 @@ Own scripts and their state:
 Each own check fails on a bad input in CI or in `make signoff`: `check-floorplan-bad`,
 `check-reports-bad`, `scan-shift-bad`, `check-clocks-bad`.
 
-ng the repository
+## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
