@@ -13,8 +13,8 @@ level with seven SRAM macros, for 120 MHz.
 
 The table gives each target of the specification with the figure measured and the run that made it.
 Function figures come from the sign-off run of run 008 (commit `8266c3e`), which repeats the bench,
-coverage and mutant checks of CI; `make ci` passed on a clean checkout of `8266c3e` with an empty
-HOME (23.5 minutes, with the sign-off run beside it). Physical figures come from the flow runs and the sign-off run recorded in `runs/`.
+coverage and mutant checks of CI; `make ci` passed on clean checkouts of `8266c3e` and `34c26dc`
+with an empty HOME (23.5 and 15 minutes). Physical figures come from the flow runs and the sign-off run recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -124,7 +124,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | scan | `make scan-shift scan-shift-bad` | shift through every chain of the placed netlist, and the failure on a cut chain |
 | early | `make early` | `signoff run --early` on the placed database |
 
-CI took 23.5 minutes at `8266c3e` (the flow through placement is most of
+CI took 15 minutes at `34c26dc` (the flow through placement is most of
 it). `make gds` builds the block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn,
 place, cts, route, eco, patch, final, gds), each redone only when the content of its inputs changes.
 `make signoff` builds the block from a clean checkout to GDS, runs the full sign-off and every own
