@@ -89,8 +89,13 @@ Known weaknesses, each found by a test, a review or by reasoning, and not yet re
   against 3,500) and the interpolators. `pilot_est_mult` and `traj_eval_mult` are near copies of one
   multiplier and could share a module.
 - The second ECO round places again the SRAM tie cells that the first placed (596 tie nets routed
-  again for nothing), and `flow/patch.tcl` repeats the net-signature and reroute steps of
-  `flow/eco.tcl` instead of sharing them.
+  again for nothing). `flow/patch.tcl` writes again what `flow/eco.tcl` has (the net signature,
+  the reroute of changed nets, the clock-leaf test and sink centre), the antenna repair after
+  detailed routing stands in `route.tcl`, `eco.tcl` and `patch.tcl` alike, and `route.tcl` keeps
+  its own copy of `mark_tie_nets` beside `flow/ties.tcl`; these want one shared file of ECO
+  procedures. Not mended yet because any edit changes the stage hashes of the route, ECO and patch
+  stages, whose three hours of runs stand behind run 008. The ECO stage's hash also does not cover
+  its two-round recipe in `flow/flow.mk`.
 - Run 008's ECO stamp was written by hand: its second round was run from the first round's database
   after a fix that changes only the second round's cell names (`runs/008-closure-eco.rst`).
 - The hand-off views (`make views`) were built from the final database of run 008, which does not
