@@ -6,7 +6,7 @@
 source flow/common.tcl
 source flow/clock.tcl
 
-open_stage $build/5_patch.odb
+open_stage $build/5_fix.odb
 
 # ----------------------------------------------------------------------------
 # Hand-off files

@@ -44,6 +44,10 @@ route_recipe     = $(OPENROAD_RUN) flow/route.tcl
 # the repair and routes the clock nets again whole.
 eco_1_recipe     = ($(call ECO_ROUND,5_route,5_eco_1,))
 patch_recipe     = (EXTRACT_NAME=5_eco_1 $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/patch.tcl)
+# The fix stage sizes on the patch stage's extraction and routes only the
+# changed nets; a connectivity break that the router reports stops it.
+fix_recipe       = (EXTRACT_NAME=5_patch $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/fix.tcl) 2>&1 \
+                   | tee $(FLOW_BUILD)/fix_run.log; test $${PIPESTATUS[0]} -eq 0 && ! grep "checkConnectivity" $(FLOW_BUILD)/fix_run.log
 final_recipe     = $(OPENROAD_RUN) flow/final.tcl
 gds_recipe       = $(KLAYOUT) -b -r flow/gds.py -rd build=$(FLOW_BUILD) -rd picture=runs/layout.png
 
@@ -55,7 +59,8 @@ cts_hash       := $(call hash_of,Clock tree,flow/common.tcl flow/clock.tcl flow/
 route_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/route.tcl $(SDC_FILES),$(cts_hash) $(route_recipe))
 eco_1_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/extract.tcl flow/eco.tcl $(SDC_FILES),$(route_hash) $(eco_1_recipe))
 patch_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/extract.tcl flow/patch.tcl $(SDC_FILES),$(eco_1_hash) $(patch_recipe))
-final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/final.tcl flow/skew_schedule.csv,$(patch_hash) $(final_recipe))
+fix_hash       := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/extract.tcl flow/fix.tcl $(SDC_FILES),$(patch_hash) $(fix_recipe))
+final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/final.tcl flow/skew_schedule.csv,$(fix_hash) $(final_recipe))
 gds_hash       := $(call hash_of,Routing and finishing,flow/gds.py,$(final_hash) $(gds_recipe))
 
 stamp = $(FLOW_BUILD)/$(1).$($(1)_hash).stamp
@@ -68,7 +73,7 @@ define run_stage
 	@echo $($(1)_hash) > $(call stamp,$(1))
 endef
 
-.PHONY: synth floorplan pdn place cts route eco_1 eco patch final gds views power-sources flow-ci check-floorplan \
+.PHONY: synth floorplan pdn place cts route eco_1 eco patch fix final gds views power-sources flow-ci check-floorplan \
         check-clock-nets check-clock-nets-bad \
         check-floorplan-bad check-reports-bad check-clocks check-clocks-bad
 
@@ -77,7 +82,7 @@ endef
 # ----------------------------------------------------------------------------
 
 # Each stage runs its recipe after the stage before it, in this order
-STAGES := synth floorplan pdn place cts route eco_1 patch final gds
+STAGES := synth floorplan pdn place cts route eco_1 patch fix final gds
 
 define stage_rule
 $(1): $(call stamp,$(1))
