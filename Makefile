@@ -8,7 +8,7 @@ CONFIG   := signoff/dcd_slice.toml
 BUILD    := build
 SIGNOFF  := signoff
 
-.PHONY: all test function cases-check xcheck mutants coverage early ci signoff path-excerpts path-excerpts-bad clean
+.PHONY: all test function cases-check xcheck mutants coverage early ci signoff release path-excerpts path-excerpts-bad clean
 
 all: test
 
@@ -65,6 +65,10 @@ signoff: gds
 	$(MAKE) -k check-clocks check-clocks-bad check-clock-nets check-clock-nets-bad check-floorplan xcheck directed scan-shift \
 	    SCAN_NETLIST=$(BUILD)/flow/6_final.v SCAN_REPORT=$(BUILD)/flow/scan_chains.rpt || status=1; \
 	exit $$status
+
+# The release bars: every check, nothing open
+release: gds
+	$(SIGNOFF) run $(CONFIG) --release --out $(BUILD)/signoff_release
 
 # ----------------------------------------------------------------------------
 # Run records

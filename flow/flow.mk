@@ -46,8 +46,8 @@ eco_1_recipe     = ($(call ECO_ROUND,5_route,5_eco_1,))
 patch_recipe     = (EXTRACT_NAME=5_eco_1 $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/patch.tcl)
 # The fix stage sizes on the patch stage's extraction and routes only the
 # changed nets; a connectivity break that the router reports stops it.
-fix_recipe       = (EXTRACT_NAME=5_patch $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/fix.tcl) 2>&1 \
-                   | tee $(FLOW_BUILD)/fix_run.log; test $${PIPESTATUS[0]} -eq 0 && ! grep "checkConnectivity" $(FLOW_BUILD)/fix_run.log
+fix_recipe       = ((EXTRACT_NAME=5_patch $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/fix.tcl) 2>&1 \
+                   | tee $(FLOW_BUILD)/fix_run.log; test $${PIPESTATUS[0]} -eq 0 && ! grep "checkConnectivity" $(FLOW_BUILD)/fix_run.log)
 final_recipe     = $(OPENROAD_RUN) flow/final.tcl
 gds_recipe       = $(KLAYOUT) -b -r flow/gds.py -rd build=$(FLOW_BUILD) -rd picture=runs/layout.png
 
