@@ -140,24 +140,163 @@ proc size_overloaded_drivers {} {
     return $sized
 }
 
-# Slew and capacitance by sizing the drivers, then setup on the failing
-# paths (sizing, pin swaps, cloning and buffers at the gates; the held
-# registers keep their masters and take no buffer at their pins), then
-# hold with delay cells, the registers free again: a hold buffer joins a
-# data net only.
+# Data paths are sized only. A pin swap or a clone gives its nets new
+# pins, whose extracted wire is then dropped: in a first trial the repair
+# read +0.046 ns after 11 swaps and the routed block -0.073 ns.
 size_overloaded_drivers
-repair_timing -setup -setup_margin $fix_setup_margin -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin $fix_setup_margin \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 foreach inst [lsort -unique $held] { $inst setDoNotTouch 0 }
+
+# ----------------------------------------------------------------------------
+# Capture clock of the endpoints left
+# ----------------------------------------------------------------------------
+
+# The endpoints that sizing cannot mend end ripple carries of 40 levels
+# (two-input cells have no drive above _2 here) whose capture register
+# sits 0.25 ns earlier on its gated tree than the launch register. Their
+# leaf buffer is sized down, which delays the capture clock of its few
+# registers. A size is kept only if the endpoints gain, setup elsewhere
+# and hold do not lose, and the leaf's clock pins stay under the slew
+# limit below (slow corner; 150 ps at the typical corner is the bar).
+set leaf_setup_target 0.05
+set leaf_slew_limit   0.13
+set leaf_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+
+proc failing_endpoints {} {
+    tee -quiet -variable text {report_checks -path_delay max -group_path_count 100 -slack_max 0 -format end}
+    set ends {}
+    foreach line [split $text "\n"] {
+        if {[string match "*VIOLATED*" $line] && [string match "*_reg/D" [lindex $line 0]]} {
+            lappend ends [lindex $line 0]
+        }
+    }
+    return [lsort -unique $ends]
+}
+
+# The buffer that drives only register clock pins, including this one
+proc capture_leaf {endpoint} {
+    set clock_pin [get_pins [regsub {/D$} $endpoint /CLK]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return "" }
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        if {![[[$iterm getInst] getMaster] isSequential]} { return "" }
+    }
+    return $inst
+}
+
+proc leaf_slew {inst} {
+    set slew 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm} continue
+            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            foreach edge {rise fall} { set slew [expr {max($slew, [get_property $pin slew_max_$edge])}] }
+        }
+    }
+    return $slew
+}
+
+proc endpoint_slack {endpoints} {
+    return [tcl::mathfunc::min {*}[lmap end $endpoints {get_property [get_pins $end] slack_max}]]
+}
+
+# The buffer that drives this buffer's input, if it drives only buffers
+proc parent_buffer {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set driver [driver_iterm [$input getNet]]
+    if {$driver eq "NULL"} { return "" }
+    set parent [$driver getInst]
+    if {![string match sg13g2_buf_* [[$parent getMaster] getName]]} { return "" }
+    foreach iterm [[$input getNet] getITerms] {
+        if {$iterm eq $driver} continue
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { return "" }
+    }
+    return $parent
+}
+
+# Try each smaller master on BUFFER; keep the one that gives ENDS the most
+# slack within the bars, stopping at TARGET. Returns the slack kept.
+proc size_clock_buffer {buffer ends target slew_limit masters} {
+    set db [ord::get_db]
+    set original [[$buffer getMaster] getName]
+    set original_area [[$buffer getMaster] getArea]
+    set setup [sta::worst_slack -scene slow -max]
+    set hold  [sta::worst_slack -scene fast -min]
+    set best $original
+    set best_slack [endpoint_slack $ends]
+    foreach master $masters {
+        if {[[$db findMaster $master] getArea] >= $original_area} continue
+        $buffer swapMaster [$db findMaster $master]
+        set slack [endpoint_slack $ends]
+        set setup_after [sta::worst_slack -scene slow -max]
+        set other [expr {$setup_after >= min($setup, 0.0) - 1e-6 || $setup_after >= $slack - 1e-6}]
+        if {$other && [sta::worst_slack -scene fast -min] >= min($hold, 0.0)
+            && [leaf_slew $buffer] <= $slew_limit && $slack > $best_slack} {
+            set best $master
+            set best_slack $slack
+            if {$slack >= $target} break
+        }
+    }
+    $buffer swapMaster [$db findMaster $best]
+    utl::info FLW 104 "[$buffer getName] $original to $best, [llength $ends] endpoints at [format %.3f $best_slack] ns."
+    return [list [expr {$best ne $original}] $best_slack]
+}
+
+# Leaf first, then the buffer above it if the leaf alone falls short
+proc size_capture_leaves {target slew_limit masters} {
+    set leaves {}
+    foreach end [failing_endpoints] {
+        set leaf [capture_leaf $end]
+        if {$leaf eq ""} {
+            utl::warn FLW 103 "No leaf buffer to size for $end."
+            continue
+        }
+        dict lappend leaves $leaf $end
+    }
+    set sized {}
+    dict for {leaf ends} $leaves {
+        lassign [size_clock_buffer $leaf $ends $target $slew_limit $masters] changed slack
+        if {$changed} { lappend sized $leaf }
+        if {$slack >= $target} continue
+        set parent [parent_buffer $leaf]
+        if {$parent eq "" || $parent in $sized} continue
+        lassign [size_clock_buffer $parent $ends $target $slew_limit $masters] changed slack
+        if {$changed} { lappend sized $parent }
+    }
+    return $sized
+}
+
+set sized_leaves [size_capture_leaves $leaf_setup_target $leaf_slew_limit $leaf_masters]
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
 repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $hold_buffer_percent
 
 tee -file $report -append {report_timing_summary "repaired, before routing"}
 tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
 if {[info exists ::env(FIX_DRY_RUN)]} { exit }
 
-# No clock net may change here: the repair read their arrivals as routed.
+# Only the nets at a sized leaf buffer may change among the clock nets:
+# the repair read the others' arrivals as routed.
+set leaf_nets {}
+foreach leaf $sized_leaves {
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm getNet] ne "NULL"} { lappend leaf_nets [[$iterm getNet] getName] }
+    }
+}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set name [$net getName]
+    if {$name in $leaf_nets} continue
     if {![dict exists $clock_wires $name] || [dict get $clock_wires $name] ne [net_signature $net]} {
         utl::error FLW 100 "Clock net $name changed in the fix stage."
     }
