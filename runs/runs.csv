@@ -10,3 +10,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,c
 009-placement-and-trees,2026-12-20,bd306e0,cts,0.030,0.000,0.013,,,1223327,
 009-closure,2026-12-20,adae3eb,signoff,-0.067,-0.162,-0.713,0,0,1234892,
 010-patch-default-rule,2026-12-20,ffb5f0e,signoff,-0.045,-0.148,0.028,0,0,1234903,
+011-fix-stage,2026-12-21,db38284,signoff,0.023,0.000,0.031,0,0,1234901,
