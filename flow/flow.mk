@@ -107,8 +107,8 @@ TIMING_VIEWS := func:slow func:typ func:fast shift:slow
 # One session a mode and corner, so that no view takes another corner's
 # delays. VIEWS_SOURCE= takes the views of a finished database as it is.
 views: $(VIEWS_SOURCE)
-	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
+	rm -rf $(VIEWS)/dcd_slice* $(VIEWS)/views_*.log $(VIEWS)/scan_chains.txt $(VIEWS)/check
 	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/dcd_slice.gds
 	cp $(FLOW_BUILD)/6_final.spef $(VIEWS)/dcd_slice_typ.spef
 	cp $(FLOW_BUILD)/6_final_slow.spef $(VIEWS)/dcd_slice_slow.spef
