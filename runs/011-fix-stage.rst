@@ -51,8 +51,9 @@ pins stay under 0.13 ns at the slow corner:
 The leaf nets' clock pins read 0.121 ns and 0.092 ns at the slow corner. The global router tracks
 the edits (``global_route -start_incremental``), which also keeps the resizer's first resize on a
 routed database from crashing in the router's change callback. Detailed routing of the changed nets
-converged to no violation in four passes (84, 11, 15, 0), with no connectivity error (the recipe
-fails on one), and no antenna repair was needed. The stage took 10 minutes with its extraction, and
+converged to no violation in four passes (84, 11, 15, 0), with no connectivity error, and no
+antenna repair was needed. The recipe fails on a connectivity break that the router reports; the
+guard was seen to fail once, by hand, on a log with such a line planted (not a CI case). The stage took 10 minutes with its extraction, and
 the final database and GDS 3 minutes more, at 8 threads.
 
 Final database
