@@ -160,7 +160,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | scan | `make scan-shift scan-shift-bad` | shift through every chain of the placed netlist, and the failure on a cut chain |
 | early | `make early` | `signoff run --early` on the placed database |
 
-CI passed on clean checkouts of `866ea74`, `ed46284`, `36c3887` and `db38284` (release 1.0) with an empty HOME, in 18.3, 22.1, 22.2 and 21.8 minutes. `make gds` builds the
+CI passed on clean checkouts of `866ea74`, `ed46284`, `36c3887`, `db38284` (release 1.0) and `443b884` with an empty HOME, in 18.3, 22.1, 22.2, 21.8 and 20.8 minutes. `make gds` builds the
 block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn, place, cts, route, eco_1,
 patch, fix, final, gds). Each stage's stamp is named after a hash of its scripts, its settings, its
 recipe with the thread count and the previous stage's hash, so a stage is redone only when the
