@@ -10,11 +10,12 @@
 # every clock net again, which moves the capture clocks and lengthens some
 # nets; in run 010 that left 5 setup endpoints at -0.045 ns and one SRAM
 # address pin over its slew limit. Here those are repaired on the patch
-# stage's own extraction by sizing, pin swaps and cloning, and hold by delay
-# cells on data nets. No clock net is touched, so the clock arrivals that
-# the repair read stay as they are. New buffers on the setup paths are left
-# out: the resizer builds them from global routes, which an extracted block
-# does not match (RSZ-0074).
+# stage's own extraction: drivers and data-path cells are sized, the leaf
+# buffer of a capture register still short is sized down, and hold takes
+# delay cells on data nets. Only the nets at a resized leaf buffer change
+# among the clock nets. New buffers on the setup paths are left out: the
+# resizer builds them from global routes, which an extracted block does
+# not match (RSZ-0074).
 
 source flow/common.tcl
 source flow/clock.tcl
@@ -74,8 +75,8 @@ foreach {layer adjustment} $route_adjustment {
 }
 global_route -start_incremental
 
-# The clock nets' drivers and sinks keep their masters, so that no clock
-# net changes.
+# The clock nets' drivers and sinks keep their masters through the
+# data-path repairs.
 set held {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
