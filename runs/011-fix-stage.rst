@@ -115,3 +115,12 @@ Views
 minutes. The timing models agree with the flat block within 23 ps at every compared port (214 of
 225 ports in func at the slow, typical and fast corners, 220 in shift at the slow corner), and the
 LEF abstract matches the GDS. The damaged model and the moved pin failed as they must.
+
+Comment change
+--------------
+
+Commit ``5cf4997`` changes only comments in ``flow/fix.tcl``, which changes the fix stage's hash. The
+fix, final and gds stages were run again on run 011's patched block (12 minutes). The final DEF and
+netlist are equal byte for byte to those that release 1.0 signed off, ``strmcmp`` finds the GDS
+equal, and the final timing report is unchanged, so the sign-off of run 011 stands for the flow of
+later commits as well.
