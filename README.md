@@ -60,6 +60,8 @@ every clock net again, and a fix stage. The fix stage sizes data-path cells on t
 extraction, sizes down the leaf clock buffer of any capture register still short of setup, and
 routes only the changed nets (`runs/011-fix-stage.rst`). On run 010's patched block it took setup
 from -0.045 ns to +0.023 ns and cleared the Doppler table's `A_ADDR[0]` slew by sizing its driver.
+Later commits change the flow only in comments of `flow/fix.tcl` and in the views recipe, and
+rebuild the same final database (equal DEF, netlist and GDS).
 
 Run 011 is signed off. On clean checkouts of `db38284` whose build folder held the flow stages of
 run 011, `make release` gave SIGNOFF PASS (30 checks passed, 4 not applicable) in 19.7 minutes, and
