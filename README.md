@@ -98,7 +98,9 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   above and falls below 2/3 within the burst; the read-ahead limit would have to follow the step.
   That change stands on branch `latency-bound`, where `make directed` meets 26 cycles on six step
   cases and the held limit fails at 27, but no layout of it has been signed off.
-  A held output early in a burst at step 1.0 may give 27 as well (review row R22); no test drives it.
+  A held output early in a burst at step 1.0 may give 27 as well (review row R22); no test on this
+  branch drives it. On branch `latency-bound` a directed test drives it and measures 24 cycles in
+  40 bursts, because the read-ahead limit counts the reads in flight with the queue.
 - The `CNT_OVERFLOW` guard rests on the restart request reaching its synchronizer within a core
   period of the overflow bits (R23); run 010 meets it with 5.8 ns to spare, but no constraint
   holds it.
