@@ -124,6 +124,9 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   their nets lose their extracted wire (`runs/011-fix-stage.rst`).
 - The flow's own fanout report lists one patch-stage buffer at 10 loads against 8, two of them
   antenna diodes; the sign-off's electrical check passes it.
+- The pin placer may put a pin at the minimum pitch beside the 0.3 um `clk_core` shape, which breaks
+  Metal4 spacing. Run 011's pins are clean, but a flow run of branch `latency-bound` met it at
+  `ctl_out_data[23]`; the branch keeps the other pins 2 um clear of `clk_core`.
 - `split_fanout_nets` in `flow/patch.tcl` repeats the grouping of `split_clock_fanout` in
   `flow/clock.tcl`, the placed-cell snapshot and the lock around legalization stand in `eco.tcl`,
   `patch.tcl` and `fix.tcl` alike, and `eco.tcl` and `patch.tcl` read the extraction twice around the
