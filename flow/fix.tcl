@@ -55,10 +55,6 @@ set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-set clock_wires {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} { dict set clock_wires [$net getName] [net_signature $net] }
-}
 
 # ----------------------------------------------------------------------------
 # Repairs
@@ -298,7 +294,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set name [$net getName]
     if {$name in $leaf_nets} continue
-    if {![dict exists $clock_wires $name] || [dict get $clock_wires $name] ne [net_signature $net]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
         utl::error FLW 100 "Clock net $name changed in the fix stage."
     }
 }
@@ -324,7 +320,7 @@ global_connect
 set rerouted [unroute_changed_nets $before]
 set clock_rerouted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && [dict exists $clock_wires [$net getName]]} {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && [dict exists $before [$net getName]]} {
         incr clock_rerouted
     }
 }
