@@ -75,7 +75,7 @@ endef
 
 .PHONY: synth floorplan pdn place cts route eco_1 eco patch fix final gds views power-sources flow-ci check-floorplan \
         check-clock-nets check-clock-nets-bad \
-        check-floorplan-bad check-reports-bad check-clocks check-clocks-bad
+        check-floorplan-bad check-reports-bad check-clocks check-clocks-bad insertion-table
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -202,6 +202,16 @@ check-clocks-bad: final
 	grep -q "^FAIL schedule_error" $(FLOW_BUILD)/check_clocks_bad.log
 	grep -q "^FAIL hold_share" $(FLOW_BUILD)/check_clocks_bad.log
 	grep -q "^CLOCK CHECK FAIL" $(FLOW_BUILD)/check_clocks_bad.log
+
+# Register clock arrivals by corner and mode, one session each
+insertion-table: final
+	rm -f $(FLOW_BUILD)/insertion_table.txt
+	for mode in func shift; do for corner in slow typ fast; do \
+	    CORNER=$$corner MODE=$$mode TABLE_OUT=$(FLOW_BUILD)/insertion_table.txt \
+	        $(OPENROAD_RUN) scripts/insertion_table.tcl > $(FLOW_BUILD)/insertion_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(FLOW_BUILD)/insertion_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(FLOW_BUILD)/insertion_table.txt
 
 # Routed length of every clock net against its pins' box
 check-clock-nets: final
