@@ -331,3 +331,91 @@ the pins, and a mean Steiner ratio that leaves single leaves over 1.5) are in
      - Open. The present gap between the FIFOs is 297.7 um, and every hung buffer of runs 012 and
        013 stands 44 to 45 um outside its pin edge.
      - Not covered.
+
+4. Third clock-tree form
+========================
+
+The third form of the clock trees (leaves of 6 clock pins, the late branches brought forward after
+the trees are built, the scheduled buffer kept on the pins' side of a macro, and a leaf split) was
+tried in runs 014 and 015 (``runs/014-late-branches.rst``) and not taken. Its tree stage and the
+specification text written for it were reviewed against the requirements by a reader with no part in
+them, with probes on the placed databases of the trials at placement parasitics and the slow corner.
+The figures below were measured so unless the row says otherwise. The fixes named below went into
+the trial flow of run 015 and are not in the block's flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - A scheduled buffer placed at its macro's pins draws its whole input wire on the trunk net
+       that feeds it. The plan macro's buffer hung from a second-level net of ``clk_core`` with
+       1,299 um of wire, and that net lies above the latest register (``i_part2_q[21]_reg`` of lane
+       0's rotator, 2.662 ns). Without that wire the register comes at 2.596 ns, so the schedule gave
+       back most of what the late-branch step gained (2.603 ns after the step, 2.680 ns after the
+       schedule).
+     - high
+     - Fixed in the trial flow of run 015: where the buffer stands more than 400 um from the net's driver,
+       a second buffer next to the driver takes the wire. A trial that only penalised such nets left
+       the plan macro 0.449 ns from its schedule. With the second buffer the schedule raises the
+       latest register from 2.616 to 2.645 ns, and every scheduled pin lies within 53 ps at
+       placement. Routed, the plan macro still came 0.160 ns early (row R37).
+     - ``check-clocks`` (insertion and schedule error on the final database).
+   * - R32
+     - The late-branch step accepted any gain of at least half the needed one, and its lower bound
+       was tied to the target. A branch of 153 registers that needed 44 ps was moved 0.347 ns
+       earlier and became the earliest of the block, leaving a spread of 0.546 ns after repair.
+     - medium
+     - Fixed in the trial flow of run 015: a move may gain at most 50 ps more than it needs, and its
+       registers must stay within 0.5 ns of the latest register of the round. The spread after
+       repair is 0.399 ns.
+     - ``check-clocks`` (unscheduled skew).
+   * - R33
+     - A receiving net also delays the registers already below it (1,156 registers came more than
+       10 ps later, worst 61 ps), and the clock multiplexer's and clock gates' output nets could
+       receive a move, which delays a whole domain.
+     - medium
+     - Fixed in the trial flow of run 015: a domain's root net takes no move, and after each round
+       the moves onto the clock path of a register that became the latest are taken back.
+     - ``cts_trees.rpt`` figures.
+   * - R34
+     - The late-branch step aims at the mean register latency plus 0.07 ns, with no link to the
+       2.35 ns budget of section 7.1 or the 2.7 ns limit. The latest register stays over the budget.
+     - medium
+     - Open. The budget stays a listed miss (``tree_latency_budget``).
+     - ``cts_trees.rpt`` levels.
+   * - R35
+     - The schedule's passes can end by count with macros still being hung (four in the last pass
+       of a trial, ±0.091 ns left), no check follows in the tree stage, and ``cts_schedule.rpt`` is
+       written before the hung buffers are legalized and before repair moves the mean.
+     - low
+     - Open, also in the block's flow. The schedule error is checked on the final database only.
+     - ``check-clocks`` (schedule error).
+   * - R36
+     - A trial leaf split (a leaf whose spanning tree exceeds 1.4 times its pin box gets a second
+       buffer) found no free load above 122 of 243 such leaves, its peer search took nets up to
+       389 um away without counting their wire, and the spanning tree flags spread pins rather than
+       the pins on a line or an L that the trial's note named, while it overstates small nets by up
+       to 1.5 times.
+     - medium
+     - Not taken. The leaf ratio stays a listed miss (``clock_leaf_ratio``). A remedy that needs no
+       free load (handing sinks between sibling leaves) and a Steiner estimate are left for a later
+       tree.
+     - ``check-clock-nets``.
+   * - R37
+     - The tree stage times a long trunk wire three to four times slower than it routes, because
+       the flow's clock wire values (2.2 ohm and 0.15 fF a micron) are fitted to leaf nets on Metal2
+       and Metal3, and long trunk nets route on Metal4 and Metal5. In run 014 the plan macro's
+       buffer input wire (1.3 mm) was timed at 0.239 ns and extracted at 0.055 ns, and the SRAM
+       capture gate's (1 mm) at 0.162 and 0.053 ns, so the routed plan macro came 0.19 ns before
+       its schedule and the 32 capture registers 0.62 ns before the latest register. The block's
+       flow has the same fault, with shorter wires on the scheduled buffers.
+     - high
+     - Open. Trunk nets must be timed with values fitted to routed trunk nets, or on global routes,
+       before the schedule is set and branches are moved.
+     - ``check-clocks`` (unscheduled skew, schedule error).

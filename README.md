@@ -95,8 +95,18 @@ each in `signoff/pending` with its figure and cause:
 Run 013 (`runs/013-leaf-clusters.rst`) is a trial flow on run 012's placement with leaf clusters of
 6 clock pins and the scheduled FIFO buffer kept on the pins' side of the macro. It cut the leaf nets
 over 1.5 to 20 of 1,835 (worst 1.67) and the schedule error to 0.107 ns, but its trees came 0.2 ns
-later (latest sink 2.915 ns, skew 0.718 ns) and its setup missed, so it was not taken. It is the
-third attempt at the clock leaf ratio, after the trees of run 008 and those of runs 009 to 012.
+later (latest sink 2.915 ns, skew 0.718 ns) and its setup missed, so it was not taken.
+
+Runs 014 and 015 (`runs/014-late-branches.rst`) are the third form of the trees, again as trials on
+run 012's placement: after the trees are built, the latest branches are moved to earlier trunk nets
+of their own gating domain, on top of run 013's changes. At placement the latest `clk_core` register
+came at 2.662 ns (run 012: 2.841 ns). Routed, run 014 meets the insertion limit (2.682 ns) and has
+23 leaf nets over 1.5 (worst 1.69), but its unscheduled skew is 0.621 ns and the plan macro lands
+0.192 ns before its schedule, and its setup and fanout were not closed. Run 015, with the fixes of a
+review of run 014's tree stage (`doc/design_review.rst` section 4), routed worse. Neither was taken.
+Both misses come from long trunk wires, which the tree stage times three to four times slower than
+they route (review row R37). With the trees of runs 009 to 012, of run 013 and of runs 014 and 015,
+three forms have been tried, and each misses at least one clock target.
 
 Release 1.0 (commit `db38284`, run 011, `doc/release.rst`) remains the last release, of the frozen
 RTL with its 27-cycle latency miss; its `make signoff` also failed on `check-clock-nets`.
@@ -132,10 +142,17 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   and `traj_eval_mult` are near copies of one multiplier.
 - `flow/eco.tcl` keeps a hook for a random rip-up order (`ECO_ROUTE_SEED`) that no recipe sets
   since the second ECO round was dropped, and `flow/eco_procs.tcl` keeps `sink_centre`, which no
-  stage calls; removing either changes the route or ECO stage hash. Both are removed in the flow
-  of run 013.
-- The flow's fitted clock-wire values read the trees 0.14 to 0.19 ns later on placement parasitics
-  than the extraction of the routed block, so the trees are judged on a pessimistic figure.
+  stage calls; removing either changes the route or ECO stage hash. Both are removed in the trial
+  flows of runs 013 to 015.
+- The flow's fitted clock-wire values are those of leaf nets on Metal2 and Metal3, so the tree stage
+  times a long trunk wire on Metal4 and Metal5 three to four times slower than it routes (review row
+  R37: 0.239 ns against 0.055 ns for 1.3 mm in run 014). The skew schedule and the balance are set on
+  that estimate, which put the plan macro 0.19 ns early and a branch 0.62 ns before the latest
+  register in run 014.
+- The extraction's pinless-net repair (`FLW-0096`) sits in `flow/patch.tcl` alone, and
+  `flow/fix.tcl` repeats the corner scaling of `flow/extract.tcl`; the trial flow of runs 014 and
+  015 moves both into one shared file. `size_overloaded_drivers` in `flow/fix.tcl` counts a driver
+  with no larger master as sized, so its loop always runs its four passes.
 - The ECO, patch and fix stages read the stage hashes' `Routing and finishing` settings; the
   settings of earlier sections reach them only through the chained hashes of earlier stages.
 - Setup is met with 10 ps at the slow corner. Its closest endpoints end ripple carries of the lane
@@ -199,7 +216,9 @@ recipe with the thread count and the previous stage's hash, so a stage is redone
 content of its inputs changes. `make signoff` builds the block to GDS, runs the full sign-off and
 every own script, and fails if any of them fails (63 minutes on a clean checkout with the flow
 stages of run 012 in its build folder, on a shared machine; the flow itself takes about 2 hours 15
-minutes at 8 threads). `make release` runs the sign-off's release bars (22 minutes on run 012). `make views` writes the
+minutes at 8 threads). `make release` runs the sign-off's release bars (22 minutes on run 012). `make insertion-table`
+lists the register clock arrivals of the final database by clock, corner and mode, one corner a
+session (`doc/integration.rst` section 3.1). `make views` writes the
 hand-off views into `build/views/` (`doc/integration.rst` section 8), and `make check-timing-model
 check-lef-gds` compares them with the block.
 
