@@ -84,9 +84,21 @@ The worst leaf is at 1.69 (``clknet_leaf_298_core_clk_regs``). Setup ended at -0
 ``g_lane[0].u_corr_lane.interpolated_i[13]_reg``) and hold at +0.045 ns (fast). The flow's report
 also lists two ECO drivers at a fanout of 12 against 8. The sign-off command was not run on it.
 
-Run 015 was worse once routed. Before its ECO round the latest register was at 2.747 ns (skew
-0.677 ns, plan macro -0.160 ns from its schedule), against 2.657 ns in run 014 at the same point,
-and the extracted setup was -3.285 ns against -1.396 ns.
+Run 015 came out better on the clocks and worse on setup. Before its ECO round the latest register
+was at 2.747 ns (run 014: 2.657 ns), but the patch stage, which routes every clock net again on the
+default rule, brought it to:
+
+.. code-block:: text
+
+   PASS insertion_delay    7796 sinks, 9 scheduled, 0 unclocked, latest 2.638 ns at g_lane[0].u_corr_lane.in_ch0[12]_reg/CLK, limit 2.7
+   PASS unscheduled_skew   7787 registers from 2.106 to 2.638 ns, skew 0.532, limit 0.6
+   FAIL schedule_error     9 scheduled pins, worst error -0.154 ns at u_slot_seq.u_port.u_plan_mem.u_mem/A_CLK, limit 0.15
+   PASS hold_share         781 hold cells, 12753 of 1245651 um2, 1.02%, limit 8%
+   FAIL leaf_ratio 23 of 1835 leaf nets over 1.5
+
+Its worst leaf is at 1.66. Setup ended at -0.126 ns (TNS -1.888 ns) on 11 ripple-carry captures of
+lane 0's pilot estimator (``product_sum``, ``product_carry``), which the fix stage's capture leaf
+sizing could not reach, and hold at +0.051 ns (fast).
 
 Long trunk wires
 ----------------
@@ -137,9 +149,11 @@ Decision
 
 Neither run is taken. Run 014 meets the insertion limit and cuts the leaf nets over 1.5 from 43 to
 23 (worst 4.23 to 1.69), but misses the skew limit, which run 012 meets, and the schedule error by
-more than run 012, and its setup and fanout are not closed. The block stays at run 012. The three
-forms of the trees (runs 009 to 012, run 013, runs 014 and 015) each miss at least one clock target,
-and the misses stay in ``signoff/pending`` with their best figures.
+more than run 012, and its setup and fanout are not closed. Run 015 meets insertion (2.638 ns) and
+skew (0.532 ns), misses the plan macro's schedule by 4 ps and the leaf ratio, and misses setup by
+0.126 ns. The block stays at run 012. The three forms of the trees (runs 009 to 012, run 013, runs
+014 and 015) each miss at least one clock target, and the misses stay in ``signoff/pending`` with
+their best figures.
 
 Run 014 took 1 h 58 min of flow from the tree stage (cts 7 min, route 42 min, eco_1 35 min, patch
 19 min, fix 12 min, final and gds 3 min), with run 015 running beside it.

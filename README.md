@@ -103,9 +103,10 @@ of their own gating domain, on top of run 013's changes. At placement the latest
 came at 2.662 ns (run 012: 2.841 ns). Routed, run 014 meets the insertion limit (2.682 ns) and has
 23 leaf nets over 1.5 (worst 1.69), but its unscheduled skew is 0.621 ns and the plan macro lands
 0.192 ns before its schedule, and its setup and fanout were not closed. Run 015, with the fixes of a
-review of run 014's tree stage (`doc/design_review.rst` section 4), routed worse. Neither was taken.
-Both misses come from long trunk wires, which the tree stage times three to four times slower than
-they route (review row R37). With the trees of runs 009 to 012, of run 013 and of runs 014 and 015,
+review of run 014's tree stage (`doc/design_review.rst` section 4), meets insertion (2.638 ns) and
+skew (0.532 ns) but misses the plan macro's schedule by 4 ps (-0.154 ns), the leaf ratio (23, worst
+1.66) and setup (-0.126 ns). Neither was taken. The schedule and skew misses come from long trunk
+wires, which the tree stage times three to four times slower than they route (review row R37). With the trees of runs 009 to 012, of run 013 and of runs 014 and 015,
 three forms have been tried, and each misses at least one clock target.
 
 Release 1.0 (commit `db38284`, run 011, `doc/release.rst`) remains the last release, of the frozen
