@@ -419,3 +419,26 @@ the trial flow of run 015 and are not in the block's flow.
      - Open. Trunk nets must be timed with values fitted to routed trunk nets, or on global routes,
        before the schedule is set and branches are moved.
      - ``check-clocks`` (unscheduled skew, schedule error).
+   * - R38
+     - The undo in ``match_root_delay`` (``flow/clock.tcl``) takes the last load of the root net
+       for the delay cell it has just inserted. ``insert_buffer`` puts the cell behind a new net
+       from the multiplexer and leaves it driving the former root net, so the undo removes a tree
+       buffer and leaves the cell. In a trial whose rule made the undo run, ``clk_ctl`` kept a
+       coarse cell, lost a root buffer and came 0.17 ns after ``clk_core`` in shift mode, with the
+       log counting no cell.
+     - medium
+     - Open in the block's flow, where no undo ran in run 012 (every cell inserted was kept, so its
+       trees are as logged). Fixed in the trial flow that follows run 015: the cell is found by its
+       numbered name on the former root net, and its input net is joined back. On the tree of that
+       trial six cells were inserted and no other cell removed.
+     - Not covered.
+   * - R39
+     - The shift balance inserts coarse delay cells while each one brings the domain nearer to
+       ``clk_core``, so the last coarse cell can overshoot by nearly half its delay. With the trunk
+       wires timed at their routed delay, ``clk_smp`` came 0.27 ns after ``clk_core`` against the
+       0.3 ns limit. Run 012 has +0.227 ns at the final database.
+     - medium
+     - Open in the block's flow. Fixed in the trial flow that follows run 015: a cell that leaves
+       the domain more than 50 ps after ``clk_core`` comes out and a finer one is tried.
+     - ``final_clocks.rpt`` (shift column).
+
