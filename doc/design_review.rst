@@ -337,11 +337,12 @@ the pins, and a mean Steiner ratio that leaves single leaves over 1.5) are in
 
 The third form of the clock trees (leaves of 6 clock pins, the late branches brought forward after
 the trees are built, the scheduled buffer kept on the pins' side of a macro, and a leaf split) was
-tried in runs 014 and 015 (``runs/014-late-branches.rst``) and not taken. Its tree stage and the
+tried in runs 014 and 015 (``runs/014-late-branches.rst``) and, with the trunk wires timed at their
+routed delay, in run 016 (``runs/016-trunk-wire-values.rst``). None of them was taken. Its tree stage and the
 specification text written for it were reviewed against the requirements by a reader with no part in
 them, with probes on the placed databases of the trials at placement parasitics and the slow corner.
 The figures below were measured so unless the row says otherwise. The fixes named below went into
-the trial flow of run 015 and are not in the block's flow.
+the trial flows and are not in the block's flow.
 
 .. list-table::
    :header-rows: 1
@@ -416,8 +417,10 @@ the trial flow of run 015 and are not in the block's flow.
        its schedule and the 32 capture registers 0.62 ns before the latest register. The block's
        flow has the same fault, with shorter wires on the scheduled buffers.
      - high
-     - Open. Trunk nets must be timed with values fitted to routed trunk nets, or on global routes,
-       before the schedule is set and branches are moved.
+     - Open in the block's flow. The trial flow of run 016 times clock wires at 1.1 ohm a micron in
+       the tree stage, which times trunk wires of 100 to 800 um at 0.5 to 0.9 of their routed delay,
+       and its routed block meets every limit of ``check-clocks`` (latest 2.628 ns, skew 0.494 ns,
+       plan macro -0.134 ns, ``runs/016-trunk-wire-values.rst``).
      - ``check-clocks`` (unscheduled skew, schedule error).
    * - R38
      - The undo in ``match_root_delay`` (``flow/clock.tcl``) takes the last load of the root net
@@ -428,9 +431,9 @@ the trial flow of run 015 and are not in the block's flow.
        log counting no cell.
      - medium
      - Open in the block's flow, where no undo ran in run 012 (every cell inserted was kept, so its
-       trees are as logged). Fixed in the trial flow that follows run 015: the cell is found by its
-       numbered name on the former root net, and its input net is joined back. On the tree of that
-       trial six cells were inserted and no other cell removed.
+       trees are as logged). Fixed in the trial flow of run 016: the cell is found by its
+       numbered name on the former root net, and its input net is joined back. In run 016 six cells
+       were inserted and no other cell removed.
      - Not covered.
    * - R39
      - The shift balance inserts coarse delay cells while each one brings the domain nearer to
@@ -438,7 +441,8 @@ the trial flow of run 015 and are not in the block's flow.
        wires timed at their routed delay, ``clk_smp`` came 0.27 ns after ``clk_core`` against the
        0.3 ns limit. Run 012 has +0.227 ns at the final database.
      - medium
-     - Open in the block's flow. Fixed in the trial flow that follows run 015: a cell that leaves
-       the domain more than 50 ps after ``clk_core`` comes out and a finer one is tried.
+     - Open in the block's flow. Fixed in the trial flow of run 016: a cell that leaves the domain
+       more than 50 ps after ``clk_core`` comes out and a finer one is tried. Run 016 ends with
+       ``clk_smp`` and ``clk_ctl`` 0.040 and 0.030 ns before ``clk_core`` in shift mode.
      - ``final_clocks.rpt`` (shift column).
 

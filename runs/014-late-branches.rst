@@ -3,9 +3,9 @@
 
 Runs 014 and 015 are the third form of the clock trees, as trials on side branches of the flow that
 did not land. Both take the synthesis, floorplan and placement stamps of run 012 and rebuild the
-trees and everything after them at 8 threads. The flow of run 015, which holds run 014's changes and
-the fixes made after it, is kept as a patch against commit ``12dcfde`` in
-``runs/014-trial-flow.diff``.
+trees and everything after them at 8 threads. The flow of run 016 (``runs/016-trunk-wire-values.rst``),
+which holds the changes of runs 014 and 015 and the fixes made after them, is kept as a patch
+against commit ``12dcfde`` in ``runs/014-trial-flow.diff``.
 
 Cause
 -----

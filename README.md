@@ -106,8 +106,17 @@ came at 2.662 ns (run 012: 2.841 ns). Routed, run 014 meets the insertion limit 
 review of run 014's tree stage (`doc/design_review.rst` section 4), meets insertion (2.638 ns) and
 skew (0.532 ns) but misses the plan macro's schedule by 4 ps (-0.154 ns), the leaf ratio (23, worst
 1.66) and setup (-0.126 ns). Neither was taken. The schedule and skew misses come from long trunk
-wires, which the tree stage times three to four times slower than they route (review row R37). With the trees of runs 009 to 012, of run 013 and of runs 014 and 015,
-three forms have been tried, and each misses at least one clock target.
+wires, which the tree stage times three to four times slower than they route (review row R37).
+
+Run 016 (`runs/016-trunk-wire-values.rst`) is a fourth form, again a trial: run 015's flow with the
+tree stage's clock wires timed at 1.1 ohm a micron instead of 2.2, and the shift balance mended
+(review rows R38 and R39). Its routed block is the first to meet every limit of `check-clocks`
+(latest `clk_core` sink 2.628 ns, skew 0.494 ns, worst schedule error -0.134 ns, hold cells 0.67%),
+with 18 leaf nets over 1.5 (worst 1.70) and `clk_smp` and `clk_ctl` within 0.04 ns of `clk_core` in
+shift mode. Its last stages left setup at -0.017 ns, a hold miss of -0.056 ns at one input of the
+Doppler table and one net at a fanout of 13, so it was not taken and the sign-off command was not run
+on it. Its flow is kept as `runs/014-trial-flow.diff`. Four forms of the trees have been tried; each
+misses at least one target, and the fourth misses only the leaf ratio among the clock targets.
 
 Release 1.0 (commit `db38284`, run 011, `doc/release.rst`) remains the last release, of the frozen
 RTL with its 27-cycle latency miss; its `make signoff` also failed on `check-clock-nets`.
@@ -144,15 +153,16 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 - `flow/eco.tcl` keeps a hook for a random rip-up order (`ECO_ROUTE_SEED`) that no recipe sets
   since the second ECO round was dropped, and `flow/eco_procs.tcl` keeps `sink_centre`, which no
   stage calls; removing either changes the route or ECO stage hash. Both are removed in the trial
-  flows of runs 013 to 015.
+  flows of runs 013 to 016.
 - The flow's fitted clock-wire values are those of leaf nets on Metal2 and Metal3, so the tree stage
   times a long trunk wire on Metal4 and Metal5 three to four times slower than it routes (review row
   R37: 0.239 ns against 0.055 ns for 1.3 mm in run 014). The skew schedule and the balance are set on
   that estimate, which put the plan macro 0.19 ns early and a branch 0.62 ns before the latest
-  register in run 014.
+  register in run 014. The trial flow of run 016 times them at 1.1 ohm a micron and meets every
+  clock limit but the leaf ratio.
 - The extraction's pinless-net repair (`FLW-0096`) sits in `flow/patch.tcl` alone, and
-  `flow/fix.tcl` repeats the corner scaling of `flow/extract.tcl`; the trial flow of runs 014 and
-  015 moves both into one shared file. `size_overloaded_drivers` in `flow/fix.tcl` counts a driver
+  `flow/fix.tcl` repeats the corner scaling of `flow/extract.tcl`; the trial flow of runs 014 to
+  016 moves both into one shared file. `size_overloaded_drivers` in `flow/fix.tcl` counts a driver
   with no larger master as sized, so its loop always runs its four passes.
 - The ECO, patch and fix stages read the stage hashes' `Routing and finishing` settings; the
   settings of earlier sections reach them only through the chained hashes of earlier stages.
