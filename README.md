@@ -219,8 +219,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | scan | `make scan-shift scan-shift-bad` | shift through every chain of the placed netlist, and the failure on a cut chain |
 | early | `make early` | `signoff run --early` on the placed database |
 
-CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012) and
-`e41f997` with an empty HOME, in 21.8, 20.8, 23 and 22 minutes. `make gds` builds the
+CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
+`e41f997`, `0fa7788` and `b0a7c8a` with an empty HOME, in 21.8, 20.8, 23, 22, 22 and 22 minutes. `make gds` builds the
 block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn, place, cts, route, eco_1,
 patch, fix, final, gds). Each stage's stamp is named after a hash of its scripts, its settings, its
 recipe with the thread count and the previous stage's hash, so a stage is redone only when the
