@@ -338,9 +338,10 @@ the pins, and a mean Steiner ratio that leaves single leaves over 1.5) are in
 The third form of the clock trees (leaves of 6 clock pins, the late branches brought forward after
 the trees are built, the scheduled buffer kept on the pins' side of a macro, and a leaf split) was
 tried in runs 014 and 015 (``runs/014-late-branches.rst``) and, with the trunk wires timed at their
-routed delay, in run 016 (``runs/016-trunk-wire-values.rst``). None of them was taken. Its tree stage and the
-specification text written for it were reviewed against the requirements by a reader with no part in
-them, with probes on the placed databases of the trials at placement parasitics and the slow corner.
+routed delay, in run 016 (``runs/016-trunk-wire-values.rst``). None of them was taken. Its tree
+stage and the specification text written for it were reviewed against the requirements by a reader
+with no part in them, with probes on the placed databases of the trials at placement parasitics and
+the slow corner.
 The figures below were measured so unless the row says otherwise. The fixes named below went into
 the trial flows and are not in the block's flow.
 
@@ -365,7 +366,7 @@ the trial flows and are not in the block's flow.
        a second buffer next to the driver takes the wire. A trial that only penalised such nets left
        the plan macro 0.449 ns from its schedule. With the second buffer the schedule raises the
        latest register from 2.616 to 2.645 ns, and every scheduled pin lies within 53 ps at
-       placement. Routed, the plan macro still came 0.160 ns early (row R37).
+       placement. On run 015's final database the plan macro still came 0.154 ns early (row R37).
      - ``check-clocks`` (insertion and schedule error on the final database).
    * - R32
      - The late-branch step accepted any gain of at least half the needed one, and its lower bound
