@@ -98,24 +98,10 @@ proc load_count {net} {
     return [expr {[llength [$net getITerms]] - 1}]
 }
 
-# Nets of a domain's ungated tree: the root and every net below it through
+# Nets of a clock's ungated tree: the root and every net below it through
 # buffers and delay cells
 proc tree_nets {clock} {
-    set found {}
-    set pending [list [root_net $clock]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[[$iterm getInst] getMaster] getName]
-            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
-            set output [[$iterm getInst] findITerm X]
-            if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-        }
-    }
-    return $found
+    return [domain_nets [root_net $clock]]
 }
 
 # The builder can leave a root buffer with more than 8 loads. Every load
@@ -176,9 +162,8 @@ proc split_clock_fanout {limit} {
 proc clock_leaf {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} continue
-        if {[string match *lgcp* $master]} continue
+        set inst [$iterm getInst]
+        if {[is_tree_buffer $inst] || [is_clock_gate $inst]} continue
         if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return 1 }
     }
     return 0
@@ -312,6 +297,261 @@ proc apply_trunk_rule {name layers} {
         incr count
     }
     return $count
+}
+
+# ----------------------------------------------------------------------------
+# Late branches
+# ----------------------------------------------------------------------------
+
+proc is_tree_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc is_clock_gate {inst} {
+    return [string match *lgcp* [[$inst getMaster] getName]]
+}
+
+proc tree_input {inst} {
+    return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+}
+
+proc tree_output {inst} {
+    return [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]
+}
+
+# Net at the top of a net's gating domain: the clock mux or gate output
+# above it through buffers
+proc domain_root {net} {
+    while {1} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Nets of one gating domain, from its root down through buffers
+proc domain_nets {root} {
+    set found {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_tree_buffer [$iterm getInst]]} continue
+            set output [[$iterm getInst] findITerm X]
+            if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+    return $found
+}
+
+# Nets and clock pins below a net, through buffers and clock gates
+proc tree_below {net} {
+    set nets {}
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_tree_buffer $inst] || ([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+                set output [tree_output $inst]
+                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return [list $nets $sinks]
+}
+
+# A trunk net: every load is a buffer, a delay cell or a clock gate. Unlike
+# a net that is no clock leaf, it has no other load either, such as a
+# register's data pin.
+proc drives_buffers_only {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_tree_buffer $inst] && ![is_clock_gate $inst]} { return 0 }
+    }
+    return 1
+}
+
+proc sink_span {sinks latencies} {
+    set values {}
+    foreach iterm $sinks {
+        if {[dict exists $latencies $iterm]} { lappend values [dict get $latencies $iterm] }
+    }
+    if {![llength $values]} { return {} }
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc register_latencies {clock} {
+    set latencies {}
+    foreach pin [register_clock_pins $clock] {
+        dict set latencies [sta::sta_to_db_pin $pin] [pin_latency $pin $clock]
+    }
+    return $latencies
+}
+
+# The builder pads the register tree with delay buffers to its own estimate
+# of the gated branches, and some of its upper clusters span 300 to 400 um.
+# The registers below them came 0.2 to 0.3 ns after the rest of the tree
+# (2.87 ns against 2.65 ns at placement in run 012). Each round takes every
+# register later than the target, and moves the input of the highest
+# buffer or clock gate above it whose registers lie no more than 0.15 ns
+# under the target to a trunk net of the same gating domain that is
+# reached earlier, within reach of it. The domain's root net takes no
+# move, since its load delays the whole domain. A move stays where its
+# registers come earlier and none of them falls more than the window
+# under the latest register. The moves onto the clock path of a register
+# that the round made the latest go back. The wire is taken at 0.4 ps a
+# um, and a move may gain at most 50 ps more than it needs, because a
+# branch that needed 44 ps was moved 0.35 ns and became the earliest.
+proc advance_late_branches {clock target window reach rounds} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set kept 0
+    set refused {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        sta::worst_slack_cmd max
+        set latencies [register_latencies $clock]
+        set late {}
+        dict for {iterm latency} $latencies {
+            if {$latency > $target} { lappend late $iterm $latency }
+        }
+        if {![llength $late]} break
+        set late [lsort -real -decreasing -stride 2 -index 1 $late]
+        set latest [lindex $late 1]
+        set floor [expr {max($target, $latest) - $window}]
+
+        set arrivals {}
+        set taken {}
+        set moved_nets [dict create]
+        set moves {}
+        set kept_moves {}
+        set below {}
+        set tried {}
+        foreach {sink latency} $late {
+            if {[dict exists $moved_nets [$sink getNet]]} continue
+            set path [clock_path $sink]
+            set choice ""
+            foreach step [lrange $path 1 end] {
+                set inst [[lindex $step 2] getInst]
+                if {![dict exists $below $inst]} {
+                    lassign [tree_below [[tree_output $inst] getNet]] nets sinks
+                    dict set below $inst [list $nets $sinks {*}[sink_span $sinks $latencies]]
+                }
+                lassign [dict get $below $inst] nets sinks low high
+                if {$low eq "" || $low <= $target - 0.15} continue
+                set choice [list $inst $nets $sinks $low $high]
+                break
+            }
+            if {$choice eq ""} continue
+            lassign $choice inst nets sinks low high
+            if {[dict exists $tried $inst]} continue
+            dict set tried $inst 1
+            set input [tree_input $inst]
+            set old [$input getNet]
+            if {[dict exists $moved_nets $old]} continue
+            if {[llength [lmap net $nets {expr {[dict exists $moved_nets $net] ? $net : [continue]}}]]} continue
+            set wanted [expr {min($high - $target + 0.02, $low - $floor)}]
+            set at_input [pin_latency [sta_pin $input] $clock]
+            lassign [$inst getLocation] x y
+
+            set best ""
+            set root [domain_root $old]
+            foreach net [domain_nets $root] {
+                if {$net eq $old || $net eq $root || [lsearch -exact $nets $net] >= 0 || [dict exists $refused [list $inst $net]]} continue
+                if {[dict exists $moved_nets $net] || ![drives_buffers_only $net]} continue
+                set loads [load_count $net]
+                if {[dict exists $taken $net]} { incr loads [dict get $taken $net] }
+                if {$loads >= 8} continue
+                set driver [driver_iterm $net]
+                if {$driver eq "NULL"} continue
+                if {![dict exists $arrivals $net]} { dict set arrivals $net [pin_latency [sta_pin $driver] $clock] }
+                set arrival [dict get $arrivals $net]
+                if {$arrival eq ""} continue
+                lassign [[$driver getInst] getLocation] dx dy
+                set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+                if {$distance > $reach} continue
+                set gain [expr {$at_input - $arrival - 0.0004 * $distance}]
+                if {$gain < 0.5 * $wanted || $gain > $wanted + 0.05} continue
+                set cost [expr {abs($gain - $wanted)}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $gain] }
+            }
+            if {$best eq ""} {
+                utl::info FLW 27 [format "%s: %d registers %.3f-%.3f ns, no trunk net within reach." \
+                    [$inst getName] [llength $sinks] $low $high]
+                continue
+            }
+            lassign $best cost net gain
+            $input disconnect
+            $input connect $net
+            dict incr taken $net
+            foreach moved [list $old {*}$nets] { dict set moved_nets $moved 1 }
+            lappend moves [list $input $old $net $sinks $low $high $gain]
+        }
+        if {![llength $moves]} break
+
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set undone 0
+        foreach move $moves {
+            lassign $move input old net sinks low high gain
+            set values [lmap iterm $sinks {expr {[dict exists $latencies $iterm] ? [pin_latency [sta_pin $iterm] $clock] : [continue]}}]
+            set new_low [tcl::mathfunc::min {*}$values]
+            set new_high [tcl::mathfunc::max {*}$values]
+            set name [[$input getInst] getName]
+            utl::info FLW 28 [format "%s from %s to %s: %.3f-%.3f ns to %.3f-%.3f ns, %.3f ns expected." \
+                $name [$old getName] [$net getName] $low $high $new_low $new_high $gain]
+            if {$new_high < $high - 0.01 && $new_low >= $floor} {
+                lappend kept_moves $move
+                continue
+            }
+            $input disconnect
+            $input connect $old
+            dict set refused [list [$input getInst] $net] 1
+            incr undone
+        }
+        if {$undone} { estimate_parasitics -placement }
+
+        # A receiving net also delays the registers already below it. Moves
+        # onto the clock path of a register that became the latest go back.
+        sta::worst_slack_cmd max
+        set after [register_latencies $clock]
+        set new_latest [tcl::mathfunc::max {*}[dict values $after]]
+        if {$new_latest > $latest + 0.005} {
+            set worst ""
+            dict for {iterm latency} $after {
+                if {$latency == $new_latest} { set worst $iterm }
+            }
+            set path_nets [lmap step [clock_path $worst] {[lindex $step 2] getNet}]
+            set staying {}
+            foreach move $kept_moves {
+                lassign $move input old net
+                if {[lsearch -exact $path_nets $net] < 0} {
+                    lappend staying $move
+                    continue
+                }
+                $input disconnect
+                $input connect $old
+                dict set refused [list [$input getInst] $net] 1
+                incr undone
+            }
+            set kept_moves $staying
+            estimate_parasitics -placement
+        }
+        incr kept [llength $kept_moves]
+        utl::info FLW 26 [format "%s round %d: %d registers over %.3f ns, %d branches moved, %d kept." \
+            $clock $round [expr {[llength $late] / 2}] $target [llength $moves] [expr {[llength $moves] - $undone}]]
+    }
+    return $kept
 }
 
 # ----------------------------------------------------------------------------
@@ -467,7 +707,10 @@ proc report_latency_levels {} {
 # ----------------------------------------------------------------------------
 
 # Delay cells go in at the root, one at a time, coarse ones first. A cell
-# that leaves the domain later than it was early comes out again.
+# that leaves the domain later than it was early, or more than 50 ps
+# after the target, comes out again and a finer one is tried: the second
+# coarse cell left clk_smp 0.27 ns late once the trunk wires were timed
+# at their routed delay.
 proc match_root_delay {clock target cells} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -484,20 +727,30 @@ proc match_root_delay {clock target cells} {
             estimate_parasitics -placement
             set before $gap
             set gap [expr {$target - [mean_shift_latency $clock]}]
-            if {abs($gap) < abs($before)} continue
+            if {abs($gap) < abs($before) && $gap > -0.05} continue
 
-            # Undo: the root takes the cell's loads back
-            foreach iterm [$root getITerms] {
-                if {[$iterm isInputSignal]} { set inst [$iterm getInst] }
+            # Undo: the cell's input net, on the multiplexer's side, is
+            # joined back to its output net. The cell takes a numbered name
+            # and drives the former root net.
+            set inst ""
+            foreach iterm [concat [list [driver_iterm $root]] [$root getITerms]] {
+                if {$iterm eq "NULL"} continue
+                set candidate [$iterm getInst]
+                if {[string match "${name}*" [$candidate getName]] && [[$candidate getMaster] getName] eq $cell} {
+                    set inst $candidate
+                    break
+                }
             }
+            if {$inst eq ""} { utl::error FLW 47 "Delay cell $name not found on [$root getName]." }
+            set feed [[$inst findITerm A] getNet]
             set output [[$inst findITerm X] getNet]
-            foreach iterm [$output getITerms] {
+            foreach iterm [$feed getITerms] {
                 if {[$iterm getInst] eq $inst} continue
                 $iterm disconnect
-                $iterm connect $root
+                $iterm connect $output
             }
             odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
+            odb::dbNet_destroy $feed
             incr added -1
             estimate_parasitics -placement
             set gap [expr {$target - [mean_shift_latency $clock]}]
@@ -514,14 +767,21 @@ proc match_root_delay {clock target cells} {
 # Sinks of one macro get a buffer of their own. Its input joins the tree
 # net whose arrival, with the buffer's own delay, lands nearest the
 # target, and it stands halfway between that net's driver and the macro's
-# pins, so neither wire is long. Nets at the fanout limit, and those of
-# the weak delay cells, are passed over, and a far net costs a little.
+# pins, so neither wire is long. Where a macro or its keep-out lies
+# between that point and the pins, the buffer stands at the pins instead,
+# because legalized from there the FIFO read buffer went to the far side
+# of the FIFO and its leaf net ran round the macro. Where the buffer then
+# stands more than the reach from the net's driver, a second buffer next
+# to the driver takes the wire, which would otherwise load the trunk net
+# (1.3 mm on a net above the latest register made it 66 ps later). Nets
+# at the fanout limit, and those of the weak delay cells, are passed over,
+# and a far net costs a little.
 # The buffer's delay is taken as 0.15 ns and 0.1 ns a mm of path, plus a
 # correction that the caller learns from the previous pass; a second call
 # for the same macro keeps its buffer and chooses again. Returns the
 # buffer's name and the predicted latency.
 proc hang_sinks {group clock iterms target buffer correction} {
-    global halo_pin
+    global halo_pin cts_hang_reach
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set macro [[lindex $iterms 0] getInst]
@@ -549,7 +809,12 @@ proc hang_sinks {group clock iterms target buffer correction} {
     if {$net ne "NULL" && [string match schedule_* [[[driver_iterm $net] getInst] getName]]} {
         set cell [[driver_iterm $net] getInst]
         set name [$cell getName]
+        set feed [[$cell findITerm A] getNet]
         [$cell findITerm A] disconnect
+        if {$feed ne "NULL" && [$feed getName] eq "${name}_feed"} {
+            odb::dbInst_destroy [[driver_iterm $feed] getInst]
+            odb::dbNet_destroy $feed
+        }
     } else {
         set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] "schedule_${group}_*"]]
         set name "schedule_${group}_$index"
@@ -562,6 +827,7 @@ proc hang_sinks {group clock iterms target buffer correction} {
     }
 
     sta::worst_slack_cmd max
+    set keepout [macro_boxes [expr {int($halo_pin * $dbu)}]]
     set best ""
     foreach candidate [tree_nets $clock] {
         if {[load_count $candidate] >= 8} continue
@@ -574,12 +840,32 @@ proc hang_sinks {group clock iterms target buffer correction} {
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
         set predicted [expr {$arrival + 0.15 + $correction + 0.0001 * $distance}]
         set cost [expr {abs($predicted - $target) + 0.0002 * $distance}]
-        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $candidate $predicted $dx $dy] }
+        set middle [list [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]]
+        set driven 0
+        if {[box_hit [points_box [list $middle [list $x $y]]] $keepout] ne ""} {
+            set middle [list $x $y]
+            if {$distance > $cts_hang_reach} {
+                set driven 1
+                set predicted [expr {$predicted + 0.1}]
+                set cost [expr {abs($predicted - $target) + 0.0002 * $distance}]
+            }
+        }
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $candidate $predicted $middle $driven $dx $dy] }
     }
     if {$best eq ""} { utl::error FLW 48 "No tree net of $clock can take $name." }
-    lassign $best cost candidate predicted dx dy
+    lassign $best cost candidate predicted middle driven dx dy
+    if {$driven} {
+        set drive [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "${name}_drive"]
+        $drive setLocation $dx $dy
+        $drive setPlacementStatus PLACED
+        set feed [odb::dbNet_create $block "${name}_feed"]
+        $feed setSigType CLOCK
+        [$drive findITerm A] connect $candidate
+        [$drive findITerm X] connect $feed
+        set candidate $feed
+    }
     [$cell findITerm A] connect $candidate
-    $cell setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
+    $cell setLocation {*}$middle
     $cell setPlacementStatus PLACED
     return [list $name $predicted]
 }

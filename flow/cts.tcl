@@ -9,6 +9,15 @@ source flow/clock.tcl
 open_stage $build/4_place.odb
 read_constraints
 set_parasitics_model
+
+# The fitted clock wire resistance is that of short leaf nets, where vias
+# weigh in. On run 014 it timed trunk wires of 200 to 800 um 1.5 to 1.7
+# times slower than they routed, and wires over 800 um 3.7 times, which
+# put the scheduled plan macro 0.19 ns early and a gated branch 0.62 ns
+# before the latest register. Half the resistance times them at 0.5 to
+# 0.9 of their routed delay from 100 to 800 um, more evenly than the 1.0
+# to 1.7 before, and leaf nets as before.
+set_wire_rc -clock -resistance $cts_clock_resistance -capacitance 1.50e-4
 dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
@@ -59,7 +68,7 @@ clock_tree_synthesis \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
     -sink_clustering_enable \
-    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_size $cts_leaf_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
     -macro_clustering_size $cts_cluster_size \
@@ -75,8 +84,17 @@ detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
 tee -file $build/cts_trees.rpt {report_clock_latency_summary}
+
+# ----------------------------------------------------------------------------
+# Late branches
+# ----------------------------------------------------------------------------
+
+set target [expr {[mean_register_latency clk_core] + $cts_advance_above_mean}]
+set advanced [advance_late_branches clk_core $target $cts_advance_window $cts_advance_reach $cts_advance_rounds]
+utl::info FLW 29 [format "%d clk_core branches moved to earlier trunk nets, target %.3f ns." $advanced $target]
+
+tee -file $build/cts_trees.rpt -append {report_clock_latency_summary}
 
 save_stage 4_1_tree
 

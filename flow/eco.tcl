@@ -185,14 +185,10 @@ set rerouted [unroute_changed_nets $before]
 utl::info FLW 71 "$rerouted nets to route again."
 global_route -congestion_iterations 50 -congestion_report_file $build/${to}_congestion.rpt
 
-# ECO_ROUTE_SEED orders the router's rip-up at random. The second round
-# of run 009 broke the connectivity of 114 clock nets in the fourth
-# search-and-repair pass with the default order (DRT checkConnectivity).
-set seed_option [expr {[info exists ::env(ECO_ROUTE_SEED)] ? [list -or_seed $::env(ECO_ROUTE_SEED)] : {}}]
 detailed_route \
     -output_drc $build/${to}_drc.rpt \
     -droute_end_iter $route_end_iteration \
-    -verbose 1 {*}$seed_option
+    -verbose 1
 
 repair_routed_antennas $to
 

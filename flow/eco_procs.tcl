@@ -211,21 +211,6 @@ proc long_clock_leaf {net limit} {
     return [expr {[sta::Net_wire_capacitance $sta_net [sta::cmd_scene] max] * 1e12 >= $limit}]
 }
 
-# Mean place of the sinks, in um
-proc sink_centre {net} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
-                 [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
-}
-
 # ----------------------------------------------------------------------------
 # Antennas after detailed routing
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/spef.tcl
 
 # Extraction drops the router's patches from the database in memory, so
 # it runs in a session of its own and saves nothing back.
@@ -22,9 +23,6 @@ close $handle
 if {![string match "*\\*C_UNIT 1 PF*" $text] || ![string match "*\\*D_NET*" $text]} {
     utl::error FLW 90 "Extraction of $name found no routed net."
 }
-foreach {corner scale} $rc_scale {
-    set handle [open $build/${name}_$corner.spef w]
-    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    close $handle
-}
+unset text
+write_corner_spefs $name
 utl::info FLW 91 "Parasitics of $name written for [dict keys $rc_scale]."

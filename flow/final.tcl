@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/clock.tcl
+source flow/spef.tcl
 
 open_stage $build/5_fix.odb
 
@@ -27,16 +28,9 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final.spef
 
-set handle [open $build/6_final.spef]
-set text [read $handle]
-close $handle
-foreach {corner scale} $rc_scale {
-    set handle [open $build/6_final_$corner.spef w]
-    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    close $handle
-    read_spef -corner $corner $build/6_final_$corner.spef
+dict for {corner file} [write_corner_spefs 6_final] {
+    read_spef -corner $corner $file
 }
-unset text
 
 # Port budgets take their reference registers from the propagated clock
 # arrival, so the constraints follow the extraction, which is read again

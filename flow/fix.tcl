@@ -1,54 +1,63 @@
 # ============================================================================
 # fix.tcl
-# Last fixes on the routed block: the misses that the patch stage's own
-# reroute left, with only the changed nets routed again
+# Last fixes on the routed block, in rounds: each repairs on the previous
+# database's own extraction and routes only the changed nets again
 # ============================================================================
 
-# Reads 5_patch and its extraction (5_patch_CORNER.spef), writes 5_fix.
+# Round 1 reads 5_patch and its extraction (5_patch_CORNER.spef) and writes
+# 5_fix_1; round 2 reads 5_fix_1 and its extraction and writes 5_fix.
 #
 # The patch stage repairs on the extraction of the ECO round and then routes
 # every clock net again, which moves the capture clocks and lengthens some
 # nets; in run 010 that left 5 setup endpoints at -0.045 ns and one SRAM
-# address pin over its slew limit. Here those are repaired on the patch
-# stage's own extraction: drivers and data-path cells are sized, the leaf
-# buffer of a capture register still short is sized down, and hold takes
-# delay cells on data nets. Only the nets at a resized leaf buffer change
-# among the clock nets. New buffers on the setup paths are left out: the
-# resizer builds them from global routes, which an extracted block does
-# not match (RSZ-0074).
+# address pin over its slew limit. Here those are repaired on the routed
+# block's own extraction: drivers and data-path cells are sized, the leaf
+# buffer of a capture register still short is sized down, the register
+# that launches a path still short takes the scan flop of twice the drive,
+# and hold takes delay cells on data nets. Only the nets at a resized leaf
+# buffer or register change among the clock nets. New buffers on the setup
+# paths are left out: the resizer builds them from global routes, which an
+# extracted block does not match (RSZ-0074).
+#
+# A net whose driver is sized is routed again, and its old extraction no
+# longer holds: in run 016 one SRAM data input's driver was sized for
+# slew, its net came back 0.07 pF shorter, and the input missed hold by
+# 0.056 ns at the slow corner although the repair had read +0.160 ns.
+# Round 2 therefore repairs hold, slew and setup again on round 1's own
+# extraction; it changes nothing where nothing is left to repair.
 
 source flow/common.tcl
 source flow/clock.tcl
 source flow/eco_procs.tcl
+source flow/spef.tcl
 
-open_stage $build/5_patch.odb
+set fix_round $::env(FIX_ROUND)
+set fix_from [dict get {1 5_patch 2 5_fix_1} $fix_round]
+set fix_to   [dict get {1 5_fix_1 2 5_fix} $fix_round]
+
+open_stage $build/$fix_from.odb
 set_parasitics_model
 dont_use_cells
 set block [ord::get_db_block]
 
-# The patch stage's extraction, its wire capacitance raised by MARGIN
-proc read_patch_extraction {margin} {
-    global build rc_scale
-    foreach {corner scale} $rc_scale {
-        set file $build/5_patch_$corner.spef
-        if {$margin != 1.0} {
-            set handle [open $file]
-            set text [read $handle]
-            close $handle
-            set file $build/5_patch_${corner}_margin.spef
-            set handle [open $file w]
-            puts -nonewline $handle [regsub {\*C_UNIT [0-9.]+ PF} $text "*C_UNIT [expr {$scale * $margin}] PF"]
-            close $handle
-        }
+# The input database's extraction, its wire capacitance raised by MARGIN
+proc read_extraction {margin} {
+    global build rc_scale fix_from
+    if {$margin == 1.0} {
+        set files [lmap {corner scale} $rc_scale {list $corner $build/${fix_from}_$corner.spef}]
+    } else {
+        set files [write_corner_spefs $fix_from $margin _margin]
+    }
+    dict for {corner file} [concat {*}$files] {
         read_spef -corner $corner $file
     }
 }
 
 # Port budgets take their reference registers from the propagated clock
 # arrival, so the extraction is read ahead of the constraints as well.
-read_patch_extraction 1.0
+read_extraction 1.0
 read_constraints 1
-read_patch_extraction 1.0
+read_extraction 1.0
 
 # Setup margin: the resized cells' nets are routed again and their
 # neighbours' wires may move a little. Hold margin: the flow's extraction
@@ -56,8 +65,8 @@ read_patch_extraction 1.0
 set fix_setup_margin 0.08
 set fix_hold_margin  0.03
 
-set report $build/fix_timing.rpt
-tee -file $report {report_timing_summary "patched block, extracted"}
+set report $build/fix_${fix_round}_timing.rpt
+tee -file $report [list report_timing_summary "$fix_from, extracted"]
 tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # ----------------------------------------------------------------------------
@@ -111,7 +120,10 @@ proc violating_on {net} {
     return 0
 }
 
-proc size_overloaded_drivers {} {
+# REGISTERS admits the registers' scan flops of higher drive, which the
+# mapped logic keeps out, once the clock sinks are no longer held.
+proc size_overloaded_drivers {{registers 0}} {
+    global sized_registers
     tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
     set drivers {}
     foreach line [split $text "\n"] {
@@ -135,7 +147,9 @@ proc size_overloaded_drivers {} {
         set choices {}
         foreach equiv [get_lib_cells [regsub {_[0-9]+$} $master {}]_*] {
             set equiv_name [get_name $equiv]
-            if {![regexp {_[0-9]+$} $equiv_name] || [get_property $equiv dont_use]
+            set admitted [expr {![get_property $equiv dont_use]
+                || ($registers && [[[ord::get_db] findMaster $equiv_name] isSequential])}]
+            if {![regexp {_[0-9]+$} $equiv_name] || !$admitted
                 || [get_property $equiv area] <= $area} continue
             lappend choices [list [get_property $equiv area] $equiv_name]
         }
@@ -145,7 +159,9 @@ proc size_overloaded_drivers {} {
             $inst swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
             if {![violating_on $net]} break
         }
+        if {[[$inst getMaster] getName] eq $master} continue
         incr sized
+        if {[[$inst getMaster] isSequential]} { lappend sized_registers $inst }
         utl::info FLW 102 "$name sized to [[$inst getMaster] getName]."
     }
     return $sized
@@ -158,12 +174,20 @@ proc size_overloaded_drivers {} {
 # flow read just under it, once the sizing here had raised the pin load of
 # its net. Drivers are sized on wire capacitance 3% above the extraction,
 # and again until no more is sized, since each size loads the net above.
-read_patch_extraction 1.03
+set sized_registers {}
+read_extraction 1.03
 for {set pass 0} {$pass < 4 && [size_overloaded_drivers]} {incr pass} {}
-read_patch_extraction 1.0
+read_extraction 1.0
 repair_timing -setup -setup_margin $fix_setup_margin \
     -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 foreach inst [lsort -unique $held] { $inst setDoNotTouch 0 }
+
+# A register over its own output's load or slew limit (run 016: a
+# configuration read-back register at 300 fF against 300) takes its scan
+# flop of higher drive, on the same 3% wire margin.
+read_extraction 1.03
+size_overloaded_drivers 1
+read_extraction 1.0
 
 # ----------------------------------------------------------------------------
 # Capture clock of the endpoints left
@@ -180,13 +204,17 @@ set leaf_setup_target 0.05
 set leaf_slew_limit   0.13
 set leaf_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 
-proc failing_endpoints {} {
-    tee -quiet -variable text {report_checks -path_delay max -group_path_count 100 -slack_max 0 -format end}
+# Register data inputs whose setup slack is under BELOW
+proc failing_endpoints {{below 0.0}} {
+    tee -quiet -variable text [list report_checks -path_delay max -group_path_count 100 \
+                                   -slack_max $below -format end -digits 4]
     set ends {}
     foreach line [split $text "\n"] {
-        if {[string match "*VIOLATED*" $line] && [string match "*_reg/D" [lindex $line 0]]} {
-            lappend ends [lindex $line 0]
-        }
+        if {![string match "*_reg/D" [lindex $line 0]]
+            || ![regexp {\((MET|VIOLATED)\)$} [string trim $line]]} continue
+        set slack [lindex $line end-1]
+        if {![string is double -strict $slack]} { utl::error FLW 105 "Unread endpoint line: $line" }
+        if {$slack < $below} { lappend ends [lindex $line 0] }
     }
     return [lsort -unique $ends]
 }
@@ -301,7 +329,62 @@ proc size_capture_leaves {target slew_limit masters} {
     return $sized
 }
 
-set sized_leaves [size_capture_leaves $leaf_setup_target $leaf_slew_limit $leaf_masters]
+# ----------------------------------------------------------------------------
+# Launch register of the endpoints left
+# ----------------------------------------------------------------------------
+
+# Run 016's last endpoint (-0.017 ns) starts at a scan flop of the smallest
+# drive whose output fans out to 8 pins: 0.63 ns from clock to output at a
+# 0.45 ns slew, where the flop of twice the drive has the same function,
+# scan and reset. The launch register of each endpoint under the leaf
+# target takes it where the endpoint gains at least 5 ps and the worst
+# setup elsewhere does not lose. Its clock pin loads its leaf a little
+# more, and hold repair follows.
+set register_twins {
+    sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+    sg13g2_sdfrbp_1  sg13g2_sdfrbp_2
+}
+
+proc size_launch_registers {below twins} {
+    global sized_registers
+    set db [ord::get_db]
+    foreach end [failing_endpoints $below] {
+        set path [find_timing_paths -to [get_pins $end] -path_delay max]
+        if {![llength $path]} continue
+        set start [get_property [lindex $path 0] startpoint]
+        if {[sta::object_type $start] ne "Pin"} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+        if {$inst eq "NULL" || $inst in $sized_registers} continue
+        set master [[$inst getMaster] getName]
+        if {![dict exists $twins $master]} continue
+        set slack [endpoint_slack [list $end]]
+        set setup [sta::worst_slack -scene slow -max]
+        $inst swapMaster [$db findMaster [dict get $twins $master]]
+        set slack_after [endpoint_slack [list $end]]
+        set setup_after [sta::worst_slack -scene slow -max]
+        if {$slack_after >= $slack + 0.005
+            && ($setup_after >= min($setup, 0.0) - 1e-6 || $setup_after >= $slack_after - 1e-6)} {
+            lappend sized_registers $inst
+            utl::info FLW 106 "[$inst getName] $master to [dict get $twins $master], $end [format %.3f $slack] to [format %.3f $slack_after] ns."
+        } else {
+            $inst swapMaster [$db findMaster $master]
+        }
+    }
+}
+
+# Launch registers first, then the leaf buffers of the endpoints still
+# short. A sized leaf delays the launch clock of its other registers, so
+# the two steps repeat while an endpoint is short and a step changes a cell.
+set sized_leaves {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    if {$pass > 1 && ![llength [failing_endpoints]]} break
+    set registers_before [llength $sized_registers]
+    size_launch_registers $leaf_setup_target $register_twins
+    set leaves [size_capture_leaves $leaf_setup_target $leaf_slew_limit $leaf_masters]
+    lappend sized_leaves {*}$leaves
+    if {![llength $leaves] && [llength $sized_registers] == $registers_before} break
+}
+set sized_leaves [lsort -unique $sized_leaves]
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -310,13 +393,14 @@ set sized_leaves [size_capture_leaves $leaf_setup_target $leaf_slew_limit $leaf_
 repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $hold_buffer_percent
 
 tee -file $report -append {report_timing_summary "repaired, before routing"}
+tee -file $report -append [list report_checks -path_delay max -group_path_count 10 -slack_max $leaf_setup_target -format end]
 tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
 if {[info exists ::env(FIX_DRY_RUN)]} { exit }
 
-# Only the nets at a sized leaf buffer may change among the clock nets:
-# the repair read the others' arrivals as routed.
+# Only the nets at a sized leaf buffer or register may change among the
+# clock nets: the repair read the others' arrivals as routed.
 set leaf_nets {}
-foreach leaf $sized_leaves {
+foreach leaf [concat $sized_leaves $sized_registers] {
     foreach iterm [$leaf getITerms] {
         if {[$iterm getNet] ne "NULL"} { lappend leaf_nets [[$iterm getNet] getName] }
     }
@@ -357,10 +441,10 @@ foreach net [$block getNets] {
 }
 utl::info FLW 101 "$rerouted changed nets to route again, $clock_rerouted of them clock nets."
 
-global_route -end_incremental -congestion_report_file $build/fix_congestion.rpt
-detailed_route -output_drc $build/fix_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+global_route -end_incremental -congestion_report_file $build/fix_${fix_round}_congestion.rpt
+detailed_route -output_drc $build/fix_${fix_round}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
-repair_routed_antennas fix
+repair_routed_antennas fix_$fix_round
 
 global_connect
-save_stage 5_fix
+save_stage $fix_to

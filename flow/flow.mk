@@ -44,9 +44,11 @@ route_recipe     = $(OPENROAD_RUN) flow/route.tcl
 # the repair and routes the clock nets again whole.
 eco_1_recipe     = ($(call ECO_ROUND,5_route,5_eco_1,))
 patch_recipe     = (EXTRACT_NAME=5_eco_1 $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/patch.tcl)
-# The fix stage sizes on the patch stage's extraction and routes only the
-# changed nets; a connectivity break that the router reports stops it.
-fix_recipe       = ((EXTRACT_NAME=5_patch $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/fix.tcl) 2>&1 \
+# The fix stage repairs in two rounds, each on the extraction of the
+# database before it (5_patch, then 5_fix_1), and routes only the changed
+# nets; a connectivity break that the router reports stops it.
+FIX_ROUND_RUN    = EXTRACT_NAME=$(1) $(OPENROAD_RUN) flow/extract.tcl && FIX_ROUND=$(2) $(OPENROAD_RUN) flow/fix.tcl
+fix_recipe       = (($(call FIX_ROUND_RUN,5_patch,1) && $(call FIX_ROUND_RUN,5_fix_1,2)) 2>&1 \
                    | tee $(FLOW_BUILD)/fix_run.log; test $${PIPESTATUS[0]} -eq 0 && ! grep "checkConnectivity" $(FLOW_BUILD)/fix_run.log)
 final_recipe     = $(OPENROAD_RUN) flow/final.tcl
 gds_recipe       = $(KLAYOUT) -b -r flow/gds.py -rd build=$(FLOW_BUILD) -rd picture=runs/layout.png
@@ -57,10 +59,10 @@ pdn_hash       := $(call hash_of,Power grid,flow/common.tcl flow/pdn.tcl,$(floor
 place_hash     := $(call hash_of,Placement and scan,flow/common.tcl flow/place.tcl flow/scan.tcl $(SDC_FILES),$(pdn_hash) $(place_recipe))
 cts_hash       := $(call hash_of,Clock tree,flow/common.tcl flow/clock.tcl flow/cts.tcl flow/skew_schedule.csv $(SDC_FILES),$(place_hash) $(cts_recipe))
 route_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/route.tcl $(SDC_FILES),$(cts_hash) $(route_recipe))
-eco_1_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/extract.tcl flow/eco.tcl $(SDC_FILES),$(route_hash) $(eco_1_recipe))
-patch_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/extract.tcl flow/patch.tcl $(SDC_FILES),$(eco_1_hash) $(patch_recipe))
-fix_hash       := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/extract.tcl flow/fix.tcl $(SDC_FILES),$(patch_hash) $(fix_recipe))
-final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/final.tcl flow/skew_schedule.csv,$(fix_hash) $(final_recipe))
+eco_1_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/eco.tcl $(SDC_FILES),$(route_hash) $(eco_1_recipe))
+patch_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/patch.tcl $(SDC_FILES),$(eco_1_hash) $(patch_recipe))
+fix_hash       := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/fix.tcl $(SDC_FILES),$(patch_hash) $(fix_recipe))
+final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/spef.tcl flow/final.tcl flow/skew_schedule.csv,$(fix_hash) $(final_recipe))
 gds_hash       := $(call hash_of,Routing and finishing,flow/gds.py,$(final_hash) $(gds_recipe))
 
 stamp = $(FLOW_BUILD)/$(1).$($(1)_hash).stamp

@@ -15,45 +15,14 @@ set_parasitics_model
 dont_use_cells
 set block [ord::get_db_block]
 
-# The extraction can give a net no pins, an empty *CONN section that the
-# SPEF reader rejects. It did so for clk_core after an ECO round whose
-# detailed route left a path of one point at the pin. Such a net is left
-# out of the copy that is read and timed without wire until every clock
-# net is routed again below.
-proc readable_spef {name corner} {
-    global build
-    set handle [open $build/${name}_$corner.spef]
-    set text [read $handle]
-    close $handle
-    set names {}
-    while {[set at [string first "*CONN\n*CAP\n" $text]] >= 0} {
-        set first [string last "*D_NET " $text $at]
-        set last [string first "*END\n" $text $at]
-        if {$first < 0 || $last < 0} { utl::error FLW 95 "Cannot parse ${name}_$corner.spef." }
-        set index [lindex [string range $text $first [expr {$at - 1}]] 1]
-        set net $index
-        regexp -line "^[string map {* \\*} $index] (\\S+)\$" $text -> net
-        lappend names $net
-        set text [string replace $text $first [expr {$last + 4}]]
-    }
-    if {![llength $names]} { return $build/${name}_$corner.spef }
-    utl::warn FLW 96 "${name}_$corner.spef: [llength $names] nets without pins left out: $names."
-    set handle [open $build/${name}_${corner}_read.spef w]
-    puts -nonewline $handle $text
-    close $handle
-    return $build/${name}_${corner}_read.spef
-}
-
 # Port budgets take their reference registers from the propagated clock
 # arrival, so the extraction is read ahead of the constraints as well.
-set spef_files {}
 foreach {corner scale} $rc_scale {
-    dict set spef_files $corner [readable_spef 5_eco_1 $corner]
-    read_spef -corner $corner [dict get $spef_files $corner]
+    read_spef -corner $corner $build/5_eco_1_$corner.spef
 }
 read_constraints 1
 foreach {corner scale} $rc_scale {
-    read_spef -corner $corner [dict get $spef_files $corner]
+    read_spef -corner $corner $build/5_eco_1_$corner.spef
 }
 
 # A clock leaf net with more wire than this (pF) leaves its clock pins

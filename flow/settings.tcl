@@ -137,9 +137,16 @@ set async_ports      {rst_core_n rst_smp_n rst_ctl_n}
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set cts_cluster_size 8
+set cts_leaf_size    6
 set cts_cluster_diameter 60
 set cts_gate_diameter 150
 set cts_buffer_distance 400
+set cts_clock_resistance 1.1e-3
+set cts_advance_above_mean 0.07
+set cts_advance_window 0.5
+set cts_advance_reach  400
+set cts_advance_rounds 10
+set cts_hang_reach   400
 set cts_match_tolerance 0.3
 set cts_delay_cells  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set cts_hang_buffer  sg13g2_buf_8
