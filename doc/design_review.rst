@@ -338,12 +338,12 @@ the pins, and a mean Steiner ratio that leaves single leaves over 1.5) are in
 The third form of the clock trees (leaves of 6 clock pins, the late branches brought forward after
 the trees are built, the scheduled buffer kept on the pins' side of a macro, and a leaf split) was
 tried in runs 014 and 015 (``runs/014-late-branches.rst``) and, with the trunk wires timed at their
-routed delay, in run 016 (``runs/016-trunk-wire-values.rst``). None of them was taken. Its tree
-stage and the specification text written for it were reviewed against the requirements by a reader
-with no part in them, with probes on the placed databases of the trials at placement parasitics and
-the slow corner.
-The figures below were measured so unless the row says otherwise. The fixes named below went into
-the trial flows and are not in the block's flow.
+routed delay, in run 016 (``runs/016-trunk-wire-values.rst``). Run 017 (``runs/017-fix-rounds.rst``)
+takes run 016's flow into the block's flow, without the leaf split. The tree stage and the
+specification text written for it were reviewed against the requirements by a reader with no part
+in them, with probes on the placed databases of the trials at placement parasitics and the slow
+corner. The figures below were measured so unless the row says otherwise. The fixes named below
+went into the trial flows of runs 015 and 016 and, with them, into the block's flow in run 017.
 
 .. list-table::
    :header-rows: 1
@@ -362,18 +362,19 @@ the trial flows and are not in the block's flow.
        back most of what the late-branch step gained (2.603 ns after the step, 2.680 ns after the
        schedule).
      - high
-     - Fixed in the trial flow of run 015: where the buffer stands more than 400 um from the net's driver,
+     - Fixed in ``flow/clock.tcl`` (run 015 on): where the buffer stands more than 400 um from the net's driver,
        a second buffer next to the driver takes the wire. A trial that only penalised such nets left
        the plan macro 0.449 ns from its schedule. With the second buffer the schedule raises the
        latest register from 2.616 to 2.645 ns, and every scheduled pin lies within 53 ps at
-       placement. On run 015's final database the plan macro still came 0.154 ns early (row R37).
+       placement. On run 015's final database the plan macro still came 0.154 ns early (row R37); on
+       run 017's, 0.134 ns early, within the limit.
      - ``check-clocks`` (insertion and schedule error on the final database).
    * - R32
      - The late-branch step accepted any gain of at least half the needed one, and its lower bound
        was tied to the target. A branch of 153 registers that needed 44 ps was moved 0.347 ns
        earlier and became the earliest of the block, leaving a spread of 0.546 ns after repair.
      - medium
-     - Fixed in the trial flow of run 015: a move may gain at most 50 ps more than it needs, and its
+     - Fixed in ``flow/clock.tcl`` (run 015 on): a move may gain at most 50 ps more than it needs, and its
        registers must stay within 0.5 ns of the latest register of the round. The spread after
        repair is 0.399 ns.
      - ``check-clocks`` (unscheduled skew).
@@ -382,7 +383,7 @@ the trial flows and are not in the block's flow.
        10 ps later, worst 61 ps), and the clock multiplexer's and clock gates' output nets could
        receive a move, which delays a whole domain.
      - medium
-     - Fixed in the trial flow of run 015: a domain's root net takes no move, and after each round
+     - Fixed in ``flow/clock.tcl`` (run 015 on): a domain's root net takes no move, and after each round
        the moves onto the clock path of a register that became the latest are taken back.
      - ``cts_trees.rpt`` figures.
    * - R34
@@ -396,7 +397,7 @@ the trial flows and are not in the block's flow.
        of a trial, ±0.091 ns left), no check follows in the tree stage, and ``cts_schedule.rpt`` is
        written before the hung buffers are legalized and before repair moves the mean.
      - low
-     - Open, also in the block's flow. The schedule error is checked on the final database only.
+     - Open. The schedule error is checked on the final database only.
      - ``check-clocks`` (schedule error).
    * - R36
      - A trial leaf split (a leaf whose spanning tree exceeds 1.4 times its pin box gets a second
@@ -418,10 +419,10 @@ the trial flows and are not in the block's flow.
        its schedule and the 32 capture registers 0.62 ns before the latest register. The block's
        flow has the same fault, with shorter wires on the scheduled buffers.
      - high
-     - Open in the block's flow. The trial flow of run 016 times clock wires at 1.1 ohm a micron in
-       the tree stage, which times trunk wires of 100 to 800 um at 0.5 to 0.9 of their routed delay,
-       and its routed block meets every limit of ``check-clocks`` (latest 2.628 ns, skew 0.494 ns,
-       plan macro -0.134 ns, ``runs/016-trunk-wire-values.rst``).
+     - Fixed in ``flow/cts.tcl`` (run 016 on): the tree stage times clock wires at 1.1 ohm a micron,
+       which times trunk wires of 100 to 800 um at 0.5 to 0.9 of their routed delay. The routed
+       block of run 017 meets every limit of ``check-clocks`` (latest 2.628 ns, skew 0.494 ns, plan
+       macro -0.134 ns, ``runs/017-fix-rounds.rst``).
      - ``check-clocks`` (unscheduled skew, schedule error).
    * - R38
      - The undo in ``match_root_delay`` (``flow/clock.tcl``) takes the last load of the root net
@@ -431,10 +432,9 @@ the trial flows and are not in the block's flow.
        coarse cell, lost a root buffer and came 0.17 ns after ``clk_core`` in shift mode, with the
        log counting no cell.
      - medium
-     - Open in the block's flow, where no undo ran in run 012 (every cell inserted was kept, so its
-       trees are as logged). Fixed in the trial flow of run 016: the cell is found by its
-       numbered name on the former root net, and its input net is joined back. In run 016 six cells
-       were inserted and no other cell removed.
+     - Fixed in ``flow/clock.tcl`` (run 016 on): the cell is found by its numbered name on the
+       former root net, and its input net is joined back. In runs 016 and 017 six cells were
+       inserted and no other cell removed. No undo ran in run 012, so its trees are as logged.
      - Not covered.
    * - R39
      - The shift balance inserts coarse delay cells while each one brings the domain nearer to
@@ -442,8 +442,8 @@ the trial flows and are not in the block's flow.
        wires timed at their routed delay, ``clk_smp`` came 0.27 ns after ``clk_core`` against the
        0.3 ns limit. Run 012 has +0.227 ns at the final database.
      - medium
-     - Open in the block's flow. Fixed in the trial flow of run 016: a cell that leaves the domain
-       more than 50 ps after ``clk_core`` comes out and a finer one is tried. Run 016 ends with
-       ``clk_smp`` and ``clk_ctl`` 0.040 and 0.030 ns before ``clk_core`` in shift mode.
+     - Fixed in ``flow/clock.tcl`` (run 016 on): a cell that leaves the domain more than 50 ps after
+       ``clk_core`` comes out and a finer one is tried. Runs 016 and 017 end with ``clk_smp`` and
+       ``clk_ctl`` 0.040 and 0.030 ns before ``clk_core`` in shift mode.
      - ``final_clocks.rpt`` (shift column).
 

@@ -339,45 +339,84 @@ there. A multiplexer held at the south pin, or fed by a buffer at the pin, makes
 every branch to the sink farthest from the pin, which cost 0.13 ns and 0.42 ns in trial runs on the
 placement of run 008.
 
-Leaf clusters hold at most 8 clock pins, with a target diameter of 60 um that the builder meets for
-most leaves but not all (in a trial tree on the placement of run 008, 571 of 1551 register leaves
-spanned more than 60 um, the largest 451 um). At the extracted wire values (about 0.15 fF and
-2.2 ohm a micron) 8 clock pins and 100 um of wire are about 40 fF, against the roughly 100 fF at
-which a leaf buffer's output reaches the 150 ps clock-pin slew of the typical corner, so a leaf wire
-may be several hundred microns long before the slew limit. A leaf net that is routed around a macro
-is not. Each leaf buffer whose net reaches across a macro or its keep-out is therefore moved to the
-median of its sinks. A leaf whose sinks lie on both sides of a macro gets a second buffer for the
-far side, driven from the net above when that net has a free load, so both sides keep one leaf
-level. Otherwise the leaf stays across the macro and is counted in the clock-tree log.
+Leaf clusters are built for at most 6 clock pins (a few ``clk_smp`` leaves take 7), with a target
+diameter of 60 um that the builder meets for most leaves but not all (in a trial tree on the
+placement of run 008, 571 of 1551 register leaves spanned more than 60 um, the largest 451 um). The
+rectilinear Steiner tree of pins spread over a box is on average about 1.4 times the box's half
+perimeter for 9 pins (a buffer and 8 sinks) and about 1.25 for 7, so 8-pin leaves left many routed
+leaf nets over the 1.5 limit of section 7.2 (43 in run 012). At the extracted wire values (about
+0.15 fF and 2.2 ohm a micron) 6 clock pins and 100 um of wire are about 35 fF, against the roughly
+100 fF at which a leaf buffer's output reaches the 150 ps clock-pin slew of the typical corner, so a
+leaf wire may be several hundred microns long before the slew limit. A leaf net that is routed
+around a macro is not. Each leaf buffer whose net reaches across a macro or its keep-out is
+therefore moved to the median of its sinks. A leaf whose sinks lie on both sides of a macro gets a
+second buffer for the far side, driven from the net above when that net has a free load, so both
+sides keep one leaf level. Otherwise the leaf stays across the macro and is counted in the
+clock-tree log.
+
+The tree stage times clock wires at 1.1 ohm a micron, half the fitted value of the leaf nets. Long
+trunk nets are routed on Metal4 and Metal5 and their routed delay grows about in proportion to their
+length, so the fitted value timed trunk wires of 200 to 800 um 1.5 to 1.7 times slower than they
+routed, and wires over 800 um 3.7 times (run 014). The builder, the late-branch step and the skew
+schedule all work on that estimate.
+
+The builder balances the ungated register tree against the gated branches with delay buffers at its
+root, on its own estimate of the gated branches, and some of its upper clusters span 300 to 400 um,
+so the registers below them come after the rest of the tree. After the trees are built, the late
+``clk_core`` registers are therefore brought forward in rounds. The target is the mean register
+latency before the first round plus 0.07 ns. For each register later than the target, the highest
+buffer or clock gate above it whose registers lie no more than 0.15 ns under the target has its
+input moved to a trunk net of the same gating domain that is reached earlier and lies within 400 um,
+never to the domain's root net (the clock multiplexer or clock gate output). The move may gain at
+most 50 ps more than its latest register needs. It is kept only where its registers come earlier
+and none falls more than 0.5 ns under the latest register of the round, and the moves onto the clock
+path of a register that the round made the latest are taken back. A move never crosses a clock
+gate, because the receiving net lies in the moved cell's own gating domain. Branches with no such
+net within reach stay as built and are listed in the clock-tree log.
+
+In shift mode ``clk_scan`` runs through all three trees, so the ``clk_smp`` and ``clk_ctl`` trees get
+delay cells at their roots, coarse ones first, until their mean register latency is within 20 ps of
+``clk_core``'s. A cell that leaves the domain later than it was early, or more than 50 ps after
+``clk_core``, comes out again and a finer one is tried, so the balance does not overshoot.
 
 7.2 Clock routing
 -----------------
 
 Every clock net that drives only buffers and clock gates (the trunk) is routed on Metal4 and Metal5
-with a non-default rule of double width and double spacing (``clock_trunk``). Leaf nets, and the
-few nets that drive buffers and registers together, use the signal layers and the default rule, so
-they reach the clock pins directly. The global router routes the clock nets before
-the signal nets, and detailed routing follows its guides. The ratio of routed length to the pins'
-bounding box is reported for every clock net (``scripts/clock_nets.py``), and no leaf net may exceed
-1.5. The ECO stages may size clock buffers but add none to a leaf net.
+with a non-default rule of double width and double spacing (``clock_trunk``). Leaf nets, and the few
+nets that drive buffers and registers together, use the signal layers and the default rule, so they
+reach the clock pins directly. The global router routes the clock nets before the signal nets, and
+detailed routing follows its guides. The ratio of routed length to the pins' bounding box is
+reported for every clock net (``scripts/clock_nets.py``), and no leaf net may exceed 1.5. The ECO
+stages may size clock buffers but add none to a leaf net.
 
 The patch stage routes every clock net again, after the signal routes are finished, because the
 router reported broken clock nets on any database that an ECO round had written (run 009). It does
 so on the default rule: on the wide rule, among the finished signal routes, trunk nets detoured up
 to 4.3 times their box and the latest register came 1 ns late. The trunk of the final database is
-therefore on the default rule, and its latency (2.719 ns at the latest register in run 012, 2.544 ns
-in runs 010 and 011) comes from the tree as built and routed, with no buffer added after the trees.
+therefore on the default rule, and its latency (2.628 ns at the latest register in run 017, 2.719 ns
+in run 012, 2.544 ns in runs 010 and 011) comes from the tree as built and routed, with no buffer
+added after the trees.
 
-The fix stage after the patch may size a leaf buffer down to delay the clock of a capture register
-whose setup sizing cannot mend. It keeps a size only if no other setup or hold path loses and the
-leaf's clock pins stay under 0.13 ns at the slow corner. In run 011 two gated leaves went from
-``buf_16`` to ``buf_2``, one with four of the lane 1 pilot estimator's write-back registers
-(``est_f_clk``) and one with five accumulator registers of the trajectory evaluator (``acc_clk``).
-Both capture ripple carries whose launch registers lie about 0.25 ns later on their own trees. In
-run 012 three leaves of lane 0 were sized, two of the pipeline clock (``pipe_clk``, to ``buf_2`` and
-``buf_8``) and one of the estimator's product registers (``result_clk``, to ``buf_2``), whose net
-also carries the tree builder's dummy load. A load that drives nothing does not keep a leaf from
-being sized.
+The fix stage after the patch repairs in two rounds, each on the extraction of the database before
+it, and routes only the nets that it changed. A net whose driver is sized is routed again, and its
+old extraction no longer holds (in run 016 an SRAM data input came back 0.07 pF shorter and missed
+hold by 0.056 ns), so the second round repairs hold, slew and setup again on the first round's
+routes. The resizer's sizing leaves the clock nets' drivers and sinks as they are. A register whose
+own output is over its load limit, or that launches a path still short of 0.05 ns, takes the scan
+flop of twice the drive, which has the same function, scan and reset; a launch register is kept at
+it only where its endpoint gains at least 5 ps and setup elsewhere does not lose. A capture register
+still short may then have its leaf buffer sized down to delay its clock. A size is kept only if no
+other setup or hold path loses and the leaf's clock pins stay under 0.13 ns at the slow corner. A
+sized leaf also delays the launch clock of its other registers, so the two steps repeat, at most
+three times, while an endpoint is short. In run 012 three leaves of lane 0 were sized, two of the
+pipeline clock (``pipe_clk``, to ``buf_2`` and ``buf_8``) and one of the estimator's product
+registers (``result_clk``, to ``buf_2``), whose net also carries the tree builder's dummy load. A
+load that drives nothing does not keep a leaf from being sized. In run 017 two launch registers of
+lane 0 took the flop of twice the drive (the interpolator's ``inner2_q[1]_reg``, whose endpoint went
+from -0.122 to +0.014 ns, and the pilot estimator's ``angle_carry[5]_reg``), and three leaves were
+sized, two of the pipeline clock and one of the product registers; the second round added one hold
+cell at the Doppler table's data input.
 
 7.3 Skew schedule
 -----------------
@@ -387,6 +426,14 @@ an earlier clock at the macro, which also lowers the hold needed at every macro 
 at a capture register is used only where an early macro clock cannot serve. The schedule lists each
 offset with its reason in ``flow/skew_schedule.csv``. The achieved latency must land within 150 ps of
 the schedule at the slow corner. Port registers are never scheduled.
+
+The clock pins of a scheduled macro are taken off the tree before it is built and get a buffer of
+their own afterwards. Its input joins the tree net whose arrival, with the buffer's delay, lands
+nearest the offset, and it stands halfway between that net's driver and the macro's pins. Where a
+macro or its keep-out lies between that point and the pins, the buffer stands at the pins instead,
+because a buffer legalized on the far side of the macro leaves its leaf net running round it. Where
+the buffer then stands more than 400 um from the net's driver, a second buffer next to the driver
+takes the long wire, which would otherwise load the trunk net.
 
 8. Power
 ========
