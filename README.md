@@ -7,14 +7,15 @@ corrected samples to the burst decoder, and writes the residual frequency and ra
 burst's pilots back into the terminal's trajectory. It is built in IHP SG13G2 as one flat hardened
 level with seven SRAM macros, for 120 MHz.
 
-<img src="runs/layout.png" alt="dcd_slice layout, final database of run 012" width="480">
+<img src="runs/layout.png" alt="dcd_slice layout, final database of run 017" width="480">
 
-The sign-off command passes the block of run 012: `signoff run signoff/dcd_slice.toml --release` on
-a clean checkout of commit `c4b589b` gave SIGNOFF PASS (30 checks passed, 4 not applicable). The
-block is **not signed off** as a whole, because two of the project's own scripts fail in
-`make signoff` (`check-clocks`, `check-clock-nets`). Five of the project's own targets are missed
-and listed below, two of them clock targets that release 1.0 (commit `db38284`, run 011,
-`doc/release.rst`) met on the frozen RTL.
+The sign-off command passes the block of run 017: `make signoff` on a clean checkout of commit
+`7485a8a` gave SIGNOFF PASS (30 checks passed, 4 not applicable), and so did `make release`. The
+block is **not signed off** as a whole, because one of the project's own scripts fails in `make
+signoff`: `check-clock-nets` finds 18 of 1,835 clock leaf nets routed over 1.5 times their pins' box
+(worst 1.70). Two more of the project's own targets are missed and listed below, the tree latency
+budget at placement and the contended predict-correct latency. Release 1.0 (commit `db38284`, run
+011, `doc/release.rst`) remains the last release.
 
 ## Targets and results
 
@@ -24,108 +25,89 @@ and the sign-off run recorded in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | `make function`, `0c23f98`; release run of run 012 |
+| Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | `make function`, `0c23f98`; sign-off run of run 017 |
 | Terminal's second burst uses its corrected trajectory | shown by a test | passes, same channel and across channels | bench `test=second_burst`, `0c23f98` |
 | Predict-correct latency, without contention | at most 26 cycles | 26 at every step from 0.5 to 1.5, also where the step crosses 0.75 within the burst (eight step cases); 24 after a held output at step 1.0 | `make directed`, `0c23f98` |
 | Predict-correct latency, contended, held cycles left out (the `corr_lane` assertion) | at most 26 cycles | **27** for a write-back held 4 cycles at step 0.76 (listed miss, review row R26) | `make directed`, `0c23f98` |
 | `CNT_OVERFLOW` at a sample reset | never torn | 84 reads around the reset, none torn; the frozen RTL's form tears 7 | `make directed`, `0c23f98` |
 | Line and branch coverage | at least 90% each | 99.04% lines, 98.17% branches | `make function`, `0c23f98` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (one control mutant equivalent, set aside) | `make function`, `0c23f98` |
-| Control outputs known after reset | none unknown | none unknown (476 samples) | `make xcheck`, `c4b589b` |
-| Scan shift through every chain | eight chains | 8 chains, 8,484 registers, all bits correct | `make scan-shift`, CI and run 012 |
-| Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | die 2378.88 x 1602.72 um = 3,812,680 um2, core 2354.88 x 1572.48 um at 51.9% | floorplan of run 012, `543013c` |
+| Control outputs known after reset | none unknown | none unknown (476 samples) | `make xcheck`, `c4b589b`; `make signoff` of run 017 |
+| Scan shift through every chain | eight chains | 8 chains, 8,484 registers, all bits correct | `make scan-shift`, CI and `make signoff` of run 017 |
+| Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | die 2378.88 x 1602.72 um = 3,812,679 um2, core 2354.88 x 1572.48 um at 51.9% | floorplan of run 012 (`543013c`), taken by run 017 |
 | Trial setup gate, placed, uncertainty + 0.2 ns | at least -0.42 ns | -0.171 ns (TNS -0.830) after placement repair | run 012, `543013c` |
-| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.010 ns (func, slow); typical +2.495 ns, fast +3.139 ns; shift slow +3.559 ns | release run of run 012, `c4b589b` |
-| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.037 ns (fast, both modes); typical +0.059 ns, slow +0.097 ns | release run of run 012, `c4b589b` |
-| Electrical: slew, capacitance, fanout | within Liberty and SDC limits | met (`electrical`, 19 of 19 items) | release run of run 012, `c4b589b` |
-| Clock-pin slew, typical corner | at most 150 ps | 98.9 ps worst | release run of run 012, `c4b589b` |
-| clk_core insertion delay, every sink | at most 2.7 ns | **2.719 ns** at `g_lane[0].u_corr_lane.in_ch0[12]_reg`, 9 scheduled SRAM pins included | `check-clocks`, run 012 |
-| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.521 ns (2.198 to 2.719 ns) | `check-clocks`, run 012 |
-| Scheduled latency error | within 150 ps | **174 ps** at the second FIFO's read clock | `check-clocks`, run 012 |
-| Hold buffers | under 8% of cell area | 1.31% (998 cells) | `check-clocks`, run 012 |
-| Clock leaf nets, routed length against pin box | at most 1.5 | **43 of 1,721 over**, worst 4.23 | `check-clock-nets`, run 012 |
-| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.227 ns, -0.017 ns | `final_clocks.rpt`, run 012 |
-| Port budgets, uncertainty, derates in both modes | as specified | `sdc`, `constrained`, `exceptions` pass | release run of run 012, `c4b589b` |
-| Static IR drop per rail | at most 3% | worst rail 0.072% (0.86 mV), fed at the TopMetal2 crossing points | release run of run 012, `c4b589b` |
-| Power, `test=workload` activity | recorded | 73.1 mW | release run of run 012, `c4b589b` |
-| Signal layers | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5 used, nothing above | sign-off `routing` check, run 012 |
-| DRC, LVS | clean | clean: 0 violations (macros as black boxes, density not checked); LVS matched | release run of run 012, `c4b589b` |
-| Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.841 ns** (latest register, run 012 trees); 2.719 ns routed and extracted | `cts_trees.rpt`, `final_clocks.rpt`, run 012 |
-| Logic cells | about 31,000 in the first plan (`doc/spec.rst` section 1 gives the measured size by unit) | 52,947 at synthesis with LANES = 2 in run 009; the sign-off figure `synth_cells` is 127,447 in run 012 | synthesis of runs 009 and 012 |
-| Router violations, antennas | none | 0, 0 | run 012 |
+| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.007 ns (func, slow); typical +2.096 ns, fast +2.889 ns; shift slow +3.529 ns | sign-off run of run 017 |
+| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.033 ns (fast, both modes); typical +0.093 ns, slow +0.185 ns | sign-off run of run 017 |
+| Electrical: slew, capacitance, fanout | within Liberty and SDC limits | met (`electrical`, 19 of 19 items) | sign-off run of run 017 |
+| Clock-pin slew, typical corner | at most 150 ps | 80.0 ps worst | sign-off run of run 017 |
+| clk_core insertion delay, every sink | at most 2.7 ns | 2.628 ns at `u_smp_ingress.b_addr[6]_reg`, 9 scheduled SRAM pins included | `check-clocks`, run 017 |
+| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.494 ns (2.134 to 2.628 ns) | `check-clocks`, run 017 |
+| Scheduled latency error | within 150 ps | -134 ps at the plan memory's clock | `check-clocks`, run 017 |
+| Hold buffers | under 8% of cell area | 0.67% (508 cells) | `check-clocks`, run 017 |
+| Clock leaf nets, routed length against pin box | at most 1.5 | **18 of 1,835 over**, worst 1.70 | `check-clock-nets`, run 017 |
+| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | -0.040 ns, -0.030 ns | `final_clocks.rpt`, run 017 |
+| Port budgets, uncertainty, derates in both modes | as specified | `sdc`, `constrained`, `exceptions` pass | sign-off run of run 017 |
+| Static IR drop per rail | at most 3% | worst rail 0.068% (0.82 mV), fed at the TopMetal2 crossing points | sign-off run of run 017 |
+| Power, `test=workload` activity | recorded | 77.1 mW | sign-off run of run 017 |
+| Signal layers | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5 used, nothing above | sign-off `routing` check, run 017 |
+| DRC, LVS | clean | clean: 0 violations (macros as black boxes, density not checked); LVS matched | sign-off run of run 017 |
+| Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.441 ns** (latest register, run 017 trees); 2.628 ns routed and extracted | `cts_trees.rpt`, `final_clocks.rpt`, run 017 |
+| Logic cells | about 31,000 in the first plan (`doc/spec.rst` section 1 gives the measured size by unit) | 52,947 at synthesis with LANES = 2 in run 009; the sign-off figure `synth_cells` is 127,447 in run 017 (synthesis of run 012) | synthesis of runs 009 and 012 |
+| Router violations, antennas | none | 0, 0 | run 017 |
 
 ## Status
 
 The flow builds the block from synthesis to GDS: floorplan, grid, placement with registers placed
-at their SRAM pins and setup repair, clock trees with the leaf buffers moved to their sinks and the
-trunk on a double width and spacing rule, route, one ECO round on the extraction, a patch stage
-that repairs setup, hold, fanout and the electrical limits and routes every clock net again, and a
-fix stage that sizes data-path cells and capture leaf buffers on the patch stage's extraction and
-routes only the changed nets.
+at their SRAM pins and setup repair, clock trees of 6-pin leaves with the leaf buffers moved to
+their sinks, the late branches brought forward and the trunk on a double width and spacing rule,
+route, one ECO round on the extraction, a patch stage that repairs setup, hold, fanout and the
+electrical limits and routes every clock net again, and a fix stage that repairs in two rounds on
+each round's own extraction and routes only the changed nets.
 
-Run 012 (`runs/012-read-ahead-limit.rst`) rebuilt the block from synthesis for the RTL change of
-the read-ahead limit, which now follows the delay step within a burst, so the predict-correct bound
-of 26 cycles holds without contention at every step from 0.5 to 1.5 (review row R25). Three faults
-of the last stages were mended during the run: the ECO round's extraction gave `clk_core` no pins
-(the patch stage now leaves such a net out of what it reads), the fix stage passed over a capture
-leaf that carries a dummy load, and a driver sized by the fix stage loaded the buffer above it to
-300.5 fF against 300 fF at sign-off (drivers are now sized with 3% of wire capacitance in hand).
+Run 017 (`runs/017-fix-rounds.rst`) is the block's database. It is the fourth form of the clock
+trees, tried first in run 016 (`runs/016-trunk-wire-values.rst`) on run 012's placement: after the
+trees are built the latest `clk_core` branches move to earlier trunk nets of their own gating
+domain, the scheduled SRAM buffers stand at the macro pins with a second buffer at a far driver, and
+the tree stage times clock wires at 1.1 ohm a micron, which brings its estimate of the long trunk
+wires near their routed delay (review row R37). Its tree stage gave the same database as run 016's.
+Its fix stage closes the three misses that run 016 left: it repairs hold again after its own route,
+sizes a register over its output load, and gives the launch register of a path still short the scan
+flop of twice the drive.
 
-On clean checkouts of `c4b589b` whose build folder held the flow stages of run 012, `make release` gave SIGNOFF PASS (30 checks passed, 4 not applicable) in 22 minutes, and
-`make signoff` gave the same verdict in 63 minutes. Of its own scripts, `check-floorplan`,
-`xcheck`, `directed` and `scan-shift` pass and the bad-input cases fail as they must, but
-`check-clocks` and `check-clock-nets` fail, so the target exits with an error.
+On clean checkouts of `7485a8a` whose build folder held the flow stages of run 017, `make release`
+gave SIGNOFF PASS (30 checks passed, 4 not applicable) in 14 minutes, and `make signoff` gave the
+same verdict in 40 minutes. Of its own scripts, `check-clocks`, `check-floorplan`, `xcheck`,
+`directed` (with its two listed misses) and `scan-shift` pass and the bad-input cases fail as they
+must, but `check-clock-nets` fails, so the target exits with an error.
 
-The clock trees of run 012 came out 0.16 ns later at placement than those of runs 009 to 011 on the
-same flow, so the routed block misses two clock targets that run 011 met. The project's own misses,
-each in `signoff/pending` with its figure and cause:
+The routed block meets every limit of `check-clocks`: latest `clk_core` sink 2.628 ns against 2.7,
+unscheduled skew 0.494 ns against 0.6, worst schedule error -0.134 ns against 0.15, hold cells 0.67%
+of cell area. `clk_smp` and `clk_ctl` arrive 0.040 and 0.030 ns before `clk_core` in shift mode.
+The project's own misses, each in `signoff/pending` with its figure and cause:
 
-- the latest `clk_core` sink at 2.719 ns against 2.7 ns (`check-clocks`), the gated lane input
-  register that the trees put last at placement;
-- the second FIFO's read clock 0.174 ns from its schedule against 0.15 ns (`check-clocks`), because
-  its buffer stands on the far side of the FIFO and its leaf is routed round the macro;
-- 43 of 1,721 clock leaf nets routed over 1.5 times their pin box (`check-clock-nets`), worst 4.23
-  at that same FIFO read leaf, most others 9-pin leaves whose Steiner length alone is 1.3 to 1.6
-  times their box;
-- the tree latency budget, 2.841 ns against 2.35 ns on placement parasitics;
+- 18 of 1,835 clock leaf nets routed over 1.5 times their pin box (`check-clock-nets`), worst 1.70.
+  The 15 worst, which the report lists, are leaves of 5 or 6 clock pins in boxes of 32 to 110 um
+  with no macro in the box, whose routes are 1.5 to 1.7 times the box; none runs round a macro;
+- the tree latency budget, 2.441 ns against 2.35 ns at the latest register on placement parasitics
+  (2.628 ns routed against the 2.7 ns limit);
 - a contended write-back at step 0.76 that counts 27 cycles with the held cycles left out, so the
   assertion in `corr_lane` fires (`make directed`, review row R26). The requirement binds only
   uncontended write-backs, which meet 26.
 
-Run 013 (`runs/013-leaf-clusters.rst`) is a trial flow on run 012's placement with leaf clusters of
-6 clock pins and the scheduled FIFO buffer kept on the pins' side of the macro. It cut the leaf nets
-over 1.5 to 20 of 1,835 (worst 1.67) and the schedule error to 0.107 ns, but its trees came 0.2 ns
-later (latest sink 2.915 ns, skew 0.718 ns) and its setup missed, so it was not taken.
-
-Runs 014 and 015 (`runs/014-late-branches.rst`) are the third form of the trees, again as trials on
-run 012's placement: after the trees are built, the latest branches are moved to earlier trunk nets
-of their own gating domain, on top of run 013's changes. At placement the latest `clk_core` register
-came at 2.662 ns (run 012: 2.841 ns). Routed, run 014 meets the insertion limit (2.682 ns) and has
-23 leaf nets over 1.5 (worst 1.69), but its unscheduled skew is 0.621 ns and the plan macro lands
-0.192 ns before its schedule, and its setup and fanout were not closed. Run 015, with the fixes of a
-review of run 014's tree stage (`doc/design_review.rst` section 4), meets insertion (2.638 ns) and
-skew (0.532 ns) but misses the plan macro's schedule by 4 ps (-0.154 ns), the leaf ratio (23, worst
-1.66) and setup (-0.126 ns). Neither was taken. The schedule and skew misses come from long trunk
-wires, which the tree stage times three to four times slower than they route (review row R37).
-
-Run 016 (`runs/016-trunk-wire-values.rst`) is a fourth form, again a trial: run 015's flow with the
-tree stage's clock wires timed at 1.1 ohm a micron instead of 2.2, and the shift balance mended
-(review rows R38 and R39). Its routed block is the first to meet every limit of `check-clocks`
-(latest `clk_core` sink 2.628 ns, skew 0.494 ns, worst schedule error -0.134 ns, hold cells 0.67%),
-with 18 leaf nets over 1.5 (worst 1.70) and `clk_smp` and `clk_ctl` within 0.04 ns of `clk_core` in
-shift mode. Its last stages left setup at -0.017 ns, a hold miss of -0.056 ns at one input of the
-Doppler table and one net at a fanout of 13, so it was not taken and the sign-off command was not run
-on it. Its flow is kept as `runs/014-trial-flow.diff`. Four forms of the trees have been tried; each
-misses at least one target, and the fourth misses only the leaf ratio among the clock targets.
-
-Release 1.0 (commit `db38284`, run 011, `doc/release.rst`) remains the last release, of the frozen
-RTL with its 27-cycle latency miss; its `make signoff` also failed on `check-clock-nets`.
+Four forms of the trees have been routed: run 012's and the trials of runs 013 to 016, each with its
+record; run 017 takes the fourth. Run 012 (`runs/012-read-ahead-limit.rst`, commit `c4b589b`) passed
+the sign-off command but missed the insertion limit (2.719 ns), the schedule error (0.174 ns at the
+second FIFO's read clock) and the leaf ratio (43 nets over, worst 4.23, at a leaf routed round that
+FIFO). Run 013 cut the leaf nets over 1.5 to 20 with 6-pin leaves but its trees came 0.2 ns later;
+runs 014 and 015 brought the late branches forward (insertion 2.682 and 2.638 ns) but missed skew or
+the schedule, because the tree stage timed long trunk wires three to four times slower than they
+route. Runs 013 to 016 were trials and did not land; the flow of run 016 landed with run 017.
 
 A second ECO round, and any detailed route on a database that an ECO round wrote, broke the
 connectivity of about 112 clock nets in the router (`runs/009-closure.rst`), most of them on the
 trunk's wide rule. The patch stage therefore routes every clock net again on the default rule. The
-fix stage's detailed route on the patch stage's database, with the global router tracking the
-edits, gave no connectivity error in runs 011 and 012, and its recipe fails if one appears.
+fix stage's detailed routes on the patch stage's database, with the global router tracking the
+edits, gave no connectivity error in runs 011, 012 and 017, and its recipe fails if one appears.
 
 RTL freeze stands at the contents of `rtl/` in commit `5756af3` with two changes, the
 `CNT_OVERFLOW` guard and the read-ahead limit that follows the step (`doc/spec.rst` section 10).
@@ -150,33 +132,29 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   changes it only while `ctl_out_valid` is 0.
 - The block is 1.7 times the first plan's cell count (`doc/spec.rst` section 1). `pilot_est_mult`
   and `traj_eval_mult` are near copies of one multiplier.
-- `flow/eco.tcl` keeps a hook for a random rip-up order (`ECO_ROUTE_SEED`) that no recipe sets
-  since the second ECO round was dropped, and `flow/eco_procs.tcl` keeps `sink_centre`, which no
-  stage calls; removing either changes the route or ECO stage hash. Both are removed in the trial
-  flows of runs 013 to 016.
-- The flow's fitted clock-wire values are those of leaf nets on Metal2 and Metal3, so the tree stage
-  times a long trunk wire on Metal4 and Metal5 three to four times slower than it routes (review row
-  R37: 0.239 ns against 0.055 ns for 1.3 mm in run 014). The skew schedule and the balance are set on
-  that estimate, which put the plan macro 0.19 ns early and a branch 0.62 ns before the latest
-  register in run 014. The trial flow of run 016 times them at 1.1 ohm a micron and meets every
-  clock limit but the leaf ratio.
-- The extraction's pinless-net repair (`FLW-0096`) sits in `flow/patch.tcl` alone, and
-  `flow/fix.tcl` repeats the corner scaling of `flow/extract.tcl`; the trial flow of runs 014 to
-  016 moves both into one shared file. `size_overloaded_drivers` in `flow/fix.tcl` counts a driver
-  with no larger master as sized, so its loop always runs its four passes.
+- The tree stage times clock wires at 1.1 ohm a micron, half the value fitted to leaf nets, so that
+  long trunk wires on Metal4 and Metal5 are timed at 0.5 to 0.9 of their routed delay (review row
+  R37). Leaf nets are timed as before; a tree whose trunk wires are much shorter or longer than
+  this block's would need the figure taken again.
+- The late-branch step aims at the mean register latency plus 0.07 ns, with no link to the tree
+  latency budget (review row R34), and the schedule's passes can end by count with macros still
+  being hung, with no check in the tree stage (R35).
 - The ECO, patch and fix stages read the stage hashes' `Routing and finishing` settings; the
   settings of earlier sections reach them only through the chained hashes of earlier stages.
-- Setup is met with 10 ps at the slow corner. Its closest endpoints end ripple carries of the lane
-  pilot estimators and meet it because the fix stage put their capture leaves on `buf_2`; a change
-  of those trees or of the ripple carries behind them reopens the miss.
+- Setup is met with 7 ps at the slow corner. Its closest endpoints end ripple carries of lane 0's
+  interpolator and pilot estimator and meet it because the fix stage gave two launch registers the
+  scan flop of twice the drive and put three capture leaves on smaller buffers; a change of those
+  trees or of the ripple carries behind them reopens the miss.
 - The fix stage adds no buffer on a setup path: the resizer builds buffers from the global routes,
   which an extracted block does not match (RSZ-0074), and pin swaps and clones were left out because
   their nets lose their extracted wire (`runs/011-fix-stage.rst`).
-- The flow's own fanout report lists one patch-stage buffer at 9 loads against 8, antenna diodes
-  among them; the sign-off's electrical check reads fanout separately.
+- The flow's own fanout report counts antenna diodes: it lists `fanout22648` at 13 loads against 8
+  (8 logic loads and 5 diodes). The sign-off's electrical check sets antenna diodes aside and passes
+  the net.
 - The ECO round's detailed route can leave a net a path of one point at a pin, which the extraction
-  then gives no pins (`clk_core` in run 012). The patch stage leaves such a net out of what it reads
-  and the clock nets are routed again, but the ECO round itself does not repair it.
+  then gives no pins (`clk_core` in run 012). The corner copies of every extraction leave such a net
+  out (`flow/spef.tcl`), so it is timed without wire until the patch stage routes the clock nets
+  again, but the ECO round itself does not repair it.
 - `split_fanout_nets` in `flow/patch.tcl` repeats the grouping of `split_clock_fanout` in
   `flow/clock.tcl`, the placed-cell snapshot and the lock around legalization stand in `eco.tcl`,
   `patch.tcl` and `fix.tcl` alike, and `eco.tcl` and `patch.tcl` read the extraction twice around the
@@ -189,13 +167,13 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 |---|---|---|
 | `make xcheck` | no control output unknown after reset | passes |
 | `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases and the held output at step 1.0 meet 26, the frozen limit fails at 27; two listed misses reported (R26 held output at step 0.76, 27 counted; R27 step falling below 0.5, 27) |
-| `make scan-shift` | every chain shifts | passes on the placed netlist (CI) and on the final netlist of run 012 (8 chains, 1,554 shifts) |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes (run 012) |
-| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | fails on run 012: latest clk_core sink 2.719 ns (limit 2.7), schedule error 174 ps at the second FIFO's read clock (150); skew 0.521 ns and hold cells 1.31% pass |
-| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | fails on run 012: 43 of 1,721 leaf nets over, worst 4.23 |
-| `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 012: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 28 ps; the damaged model fails |
-| `make check-lef-gds` | LEF abstract against the GDS | passes on run 012; a pin moved by 2 um fails |
-| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/012-worst-paths.rst` |
+| `make scan-shift` | every chain shifts | passes on the placed netlist (CI) and on the final netlist of run 017 (8 chains, 1,554 shifts) |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes (run 017) |
+| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 017: latest clk_core sink 2.628 ns (limit 2.7), skew 0.494 ns (0.6), schedule error -134 ps at the plan memory's clock (150), hold cells 0.67% (8%) |
+| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | fails on run 017: 18 of 1,835 leaf nets over, worst 1.70 |
+| `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 017: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 21 ps; the damaged model fails |
+| `make check-lef-gds` | LEF abstract against the GDS | passes on run 017; a pin moved by 2 um fails |
+| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/017-worst-paths.rst` |
 | flat timing across a hierarchy | one flat level | not applicable: the block is a single hardened level |
 
 Each own check is seen to fail on a bad input in CI or in `make signoff`: `check-floorplan-bad`,
@@ -220,14 +198,16 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | early | `make early` | `signoff run --early` on the placed database |
 
 CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
-`e41f997`, `0fa7788` and `b0a7c8a` with an empty HOME, in 21.8, 20.8, 23, 22, 22 and 22 minutes. `make gds` builds the
+`e41f997`, `0fa7788`, `b0a7c8a` and `7485a8a` (run 017) with an empty HOME, in 21.8, 20.8, 23, 22,
+22, 22 and 14 minutes. `make gds` builds the
 block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn, place, cts, route, eco_1,
 patch, fix, final, gds). Each stage's stamp is named after a hash of its scripts, its settings, its
 recipe with the thread count and the previous stage's hash, so a stage is redone only when the
 content of its inputs changes. `make signoff` builds the block to GDS, runs the full sign-off and
-every own script, and fails if any of them fails (63 minutes on a clean checkout with the flow
-stages of run 012 in its build folder, on a shared machine; the flow itself takes about 2 hours 15
-minutes at 8 threads). `make release` runs the sign-off's release bars (22 minutes on run 012). `make insertion-table`
+every own script, and fails if any of them fails (40 minutes on a clean checkout with the flow
+stages of run 017 in its build folder, on a shared machine, 63 minutes for run 012; the flow itself
+takes about 2 hours 15 minutes at 8 threads). `make release` runs the sign-off's release bars (14
+minutes on run 017). `make insertion-table`
 lists the register clock arrivals of the final database by clock, corner and mode, one corner a
 session (`doc/integration.rst` section 3.1). `make views` writes the
 hand-off views into `build/views/` (`doc/integration.rst` section 8), and `make check-timing-model
