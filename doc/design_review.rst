@@ -406,9 +406,11 @@ went into the trial flows of runs 015 and 016 and, with them, into the block's f
        the pins on a line or an L that the trial's note named, while it overstates small nets by up
        to 1.5 times.
      - medium
-     - Not taken. The leaf ratio stays a listed miss (``clock_leaf_ratio``). A remedy that needs no
-       free load (handing sinks between sibling leaves) and a Steiner estimate are left for a later
-       tree.
+     - Not taken. The leaf ratio stays a listed miss (``clock_leaf_ratio``). On run 017's final
+       database the 18 leaf nets over 1.5 route at 0.90 to 1.14 times the spanning tree of their
+       pins, so a remedy must regroup pins. A hand-over of clock pins to leaves under the same
+       parent or grandparent net, which needs no free load, found a move for 11 of the 18 in a dry
+       run (``runs/017-fix-rounds.rst``) and was not routed.
      - ``check-clock-nets``.
    * - R37
      - The tree stage times a long trunk wire three to four times slower than it routes, because

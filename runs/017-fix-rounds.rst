@@ -102,6 +102,24 @@ sized leaves and the four sized registers; the final database has 508 hold cells
 In shift mode ``clk_smp`` and ``clk_ctl`` arrive 0.040 and 0.030 ns before ``clk_core``
 (``final_clocks.rpt``).
 
+Leaf nets over 1.5
+------------------
+
+A probe on the final database compared each leaf net's routed length with the rectilinear
+spanning tree of its pins. The 18 nets over 1.5 route at 0.90 to 1.14 times their spanning tree,
+and the median over all 1,835 leaves is 0.94, so the router takes no detour on them: the spread of
+their pins makes the length, their spanning trees being 1.35 to 1.73 times their pin box.
+
+A hand-over of register clock pins between leaves was then tried as a dry run of the fix stage's
+first round on the patch database (``runs/017-leaf-handover-trial.diff``, not in the flow): a
+clock pin of a leaf routed over 1.45 times its box moves to a leaf whose buffer hangs on the same
+parent net or on a net of the same grandparent, where both spanning trees stay within 1.35 times
+their box, the receiving leaf keeps at most 8 loads and every other pin of the register has 0.2 ns
+of setup and 0.1 ns of hold. It found a move for 11 of the 18 nets, and none for the other 7
+(``clknet_leaf_222``, ``_208``, ``_282``, ``_384`` and ``_27`` of the core trees, ``_34`` of lane
+0's shadow clock and ``clknet_4_2__leaf`` of the slot buffer's entry 2), so it would not have closed
+the check in one run and was not routed.
+
 Sign-off, on clean checkouts of commit ``7485a8a`` whose build folder held this run's stages:
 
 ============================== ================================================================

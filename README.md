@@ -87,7 +87,9 @@ The project's own misses, each in `signoff/pending` with its figure and cause:
 
 - 18 of 1,835 clock leaf nets routed over 1.5 times their pin box (`check-clock-nets`), worst 1.70.
   The 15 worst, which the report lists, are leaves of 5 or 6 clock pins in boxes of 32 to 110 um
-  with no macro in the box, whose routes are 1.5 to 1.7 times the box; none runs round a macro;
+  with no macro in the box. All 18 route at 0.90 to 1.14 times the spanning tree of their pins, so
+  the spread of the pins, not a detour, makes the length. A hand-over of clock pins to neighbouring
+  leaves found a move for 11 of them in a dry run and was not taken (`runs/017-fix-rounds.rst`);
 - the tree latency budget, 2.441 ns against 2.35 ns at the latest register on placement parasitics
   (2.628 ns routed against the 2.7 ns limit);
 - a contended write-back at step 0.76 that counts 27 cycles with the held cycles left out, so the
