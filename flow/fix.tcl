@@ -94,6 +94,253 @@ foreach {layer adjustment} $route_adjustment {
 }
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Leaf clock pins handed to a sibling leaf (round 1)
+# ----------------------------------------------------------------------------
+
+# The leaf nets that route over 1.5 times their pin box route at 0.90 to
+# 1.14 times the rectilinear spanning tree of their pins (run 017, median
+# 0.94 over all leaves): the spread of their pins, not a detour, makes the
+# length. Each leaf routed over 1.45 times its box hands a register clock
+# pin to another leaf whose buffer hangs on the same parent net or on a
+# net of the same grandparent buffer, so the register stays in its gating
+# domain at the same depth. A move is taken where the spanning tree of
+# both nets is then at most 1.35 times their pin box, the pin lies within
+# the reach of the receiving buffer, the receiving leaf keeps at most 8
+# loads, and every other pin of the register has 0.2 ns of setup and
+# 0.1 ns of hold, since both nets' extraction is stale until round 2.
+# Where no move qualifies, two pins trade places between the leaves. Where
+# neither does, a first move within twice the reach that takes the leaf's
+# spanning tree 0.08 nearer the limit may be followed by a second.
+set leaf_route_limit  1.45
+set leaf_spread_limit 1.35
+set leaf_hand_reach   120.0
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+# Half perimeter of the box of POINTS in um, at least 20 um, as in
+# scripts/clock_nets.py
+proc points_span {points} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    return [expr {max($span, 20.0)}]
+}
+
+# Rectilinear spanning tree of POINTS against their box
+proc spread_ratio {points} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count [llength $points]
+    set reached [lrepeat $count 0]
+    set distance [lrepeat $count 1e30]
+    lset distance 0 0.0
+    set length 0.0
+    for {set step 0} {$step < $count} {incr step} {
+        set next -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $reached $i] && ($next < 0 || [lindex $distance $i] < [lindex $distance $next])} {
+                set next $i
+            }
+        }
+        lset reached $next 1
+        set length [expr {$length + [lindex $distance $next]}]
+        lassign [lindex $points $next] nx ny
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $reached $i]} continue
+            lassign [lindex $points $i] x y
+            set d [expr {abs($x - $nx) + abs($y - $ny)}]
+            if {$d < [lindex $distance $i]} { lset distance $i $d }
+        }
+    }
+    return [expr {$length / double($dbu) / [points_span $points]}]
+}
+
+# Routed length of NET against its pin box
+proc routed_ratio {net} {
+    if {[$net getWire] eq "NULL"} { return 0 }
+    tee -quiet -variable text [list report_wire_length -net [$net getName] -detailed_route]
+    if {![regexp {detailed route wire length: ([0-9.]+)um} $text -> length]} {
+        utl::error FLW 109 "No routed length for [$net getName]: $text"
+    }
+    return [expr {$length / [points_span [net_points $net]]}]
+}
+
+# Pin centres of NET, less WITHOUT and with WITH
+proc net_points {net {without ""} {with ""}} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $without} { lappend points [iterm_centre $iterm] }
+    }
+    if {$with ne ""} { lappend points [iterm_centre $with] }
+    return $points
+}
+
+# Manhattan distance in um from ITERM to the driver of NET
+proc driver_distance {iterm net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [iterm_centre $iterm] x y
+    lassign [iterm_centre [driver_iterm $net]] dx dy
+    return [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+}
+
+# A clock leaf net driven by a buffer
+proc buffered_leaf {net} {
+    if {[$net getSigType] ne "CLOCK" || ![clock_leaf $net]} { return 0 }
+    set driver [driver_iterm $net]
+    return [expr {$driver ne "NULL" && [is_tree_buffer [$driver getInst]]}]
+}
+
+# A register clock pin whose register has SETUP and HOLD slack at every
+# other pin
+proc movable_sink {iterm setup hold} {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} { return 0 }
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { return 0 }
+    foreach pin_iterm [$inst getITerms] {
+        if {[$pin_iterm getNet] eq "NULL" || [[$pin_iterm getMTerm] getSigType] in {CLOCK POWER GROUND}} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$pin_iterm getMTerm] getName]"]
+        if {![llength $pin]} continue
+        if {[get_property $pin slack_max] < $setup || [get_property $pin slack_min] < $hold} { return 0 }
+    }
+    return 1
+}
+
+# Buffered leaves with a free load whose buffer hangs on the same parent
+# net as NET's, or on a net that the grandparent net's buffers drive
+proc leaf_siblings {net} {
+    set parent [[[[driver_iterm $net] getInst] findITerm A] getNet]
+    set parents [list $parent]
+    set grand_driver [driver_iterm $parent]
+    if {$grand_driver ne "NULL" && [is_tree_buffer [$grand_driver getInst]]} {
+        foreach iterm [[[[$grand_driver getInst] findITerm A] getNet] getITerms] {
+            if {![$iterm isInputSignal] || ![is_tree_buffer [$iterm getInst]]} continue
+            set uncle [[[$iterm getInst] findITerm X] getNet]
+            if {$uncle ne "NULL" && $uncle ne $parent} { lappend parents $uncle }
+        }
+    }
+    set siblings {}
+    foreach above $parents {
+        foreach iterm [$above getITerms] {
+            if {![$iterm isInputSignal] || ![is_tree_buffer [$iterm getInst]]} continue
+            set sibling [[[$iterm getInst] findITerm X] getNet]
+            if {$sibling eq "NULL" || $sibling eq $net || ![buffered_leaf $sibling]} continue
+            if {[load_count $sibling] >= 8} continue
+            lappend siblings $sibling
+        }
+    }
+    return $siblings
+}
+
+# The best move of one pin off NET: a list of the larger spread after it,
+# the pin and the receiving net, or "" if none qualifies. PARTIAL asks for
+# a first move instead, within twice the reach, that takes NET's spread
+# 0.08 nearer its present value CURRENT.
+proc best_move {net siblings spread_limit reach current partial} {
+    set best ""
+    foreach sink [$net getITerms] {
+        if {![movable_sink $sink 0.2 0.1]} continue
+        set donor_spread [spread_ratio [net_points $net $sink]]
+        foreach sibling $siblings {
+            set distance [driver_distance $sink $sibling]
+            set receiver_spread [spread_ratio [net_points $sibling "" $sink]]
+            if {$partial} {
+                if {$distance > 2 * $reach || $receiver_spread > $spread_limit
+                    || $donor_spread > $current - 0.08} continue
+                set cost $donor_spread
+            } else {
+                if {$distance > $reach} continue
+                set cost [expr {max($donor_spread, $receiver_spread)}]
+                if {$cost > $spread_limit} continue
+            }
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $sink $sibling] }
+        }
+    }
+    return $best
+}
+
+# The best trade of a pin of NET for a pin of a sibling leaf
+proc best_trade {net siblings spread_limit reach} {
+    set best ""
+    foreach sink [$net getITerms] {
+        if {![movable_sink $sink 0.2 0.1]} continue
+        foreach sibling $siblings {
+            if {[driver_distance $sink $sibling] > $reach} continue
+            foreach other [$sibling getITerms] {
+                if {[[$other getMTerm] getSigType] ne "CLOCK" || ![$other isInputSignal]} continue
+                if {[driver_distance $other $net] > $reach} continue
+                set donor_spread [spread_ratio [net_points $net $sink $other]]
+                if {$donor_spread > $spread_limit} continue
+                set cost [expr {max($donor_spread, [spread_ratio [net_points $sibling $other $sink]])}]
+                if {$cost > $spread_limit || ($best ne "" && $cost >= [lindex $best 0])} continue
+                if {![movable_sink $other 0.2 0.1]} continue
+                set best [list $cost $sink $sibling $other]
+            }
+        }
+    }
+    return $best
+}
+
+# Returns the names of the nets changed
+proc hand_over_leaf_pins {route_limit spread_limit reach} {
+    set block [ord::get_db_block]
+    set donors {}
+    foreach net [$block getNets] {
+        if {![buffered_leaf $net]} continue
+        # Leaves whose pins span little route short: only those spread wider
+        # than the limit allows are measured (the router's report of each
+        # net's length is limited to 1,000 nets a session).
+        if {[spread_ratio [net_points $net]] <= $spread_limit} continue
+        set ratio [routed_ratio $net]
+        if {$ratio > $route_limit} { lappend donors [list $ratio $net] }
+    }
+    set changed {}
+    foreach donor [lsort -real -decreasing -index 0 $donors] {
+        lassign $donor ratio net
+        for {set move 1} {$move <= 2} {incr move} {
+            set current [spread_ratio [net_points $net]]
+            if {$move > 1 && $current <= $spread_limit} break
+            set siblings [leaf_siblings $net]
+            set choice [best_move $net $siblings $spread_limit $reach $current 0]
+            if {$choice eq "" && $move == 1} {
+                set choice [best_trade $net $siblings $spread_limit $reach]
+            }
+            if {$choice eq "" && $move == 1} {
+                set choice [best_move $net $siblings $spread_limit $reach $current 1]
+            }
+            if {$choice eq ""} {
+                if {$move == 1} {
+                    utl::info FLW 108 [format "%s routed at %.2f of its box: no pin to hand over." [$net getName] $ratio]
+                }
+                break
+            }
+            lassign $choice spread sink sibling other
+            $sink disconnect
+            $sink connect $sibling
+            lappend changed [$net getName] [$sibling getName]
+            if {$other ne ""} {
+                $other disconnect
+                $other connect $net
+                utl::info FLW 110 [format "%s routed at %.2f of its box: %s to %s and %s back, spanning trees within %.2f." \
+                    [$net getName] $ratio [[$sink getInst] getName] [$sibling getName] [[$other getInst] getName] $spread]
+                break
+            }
+            utl::info FLW 107 [format "%s routed at %.2f of its box: %s to %s, spanning tree %.2f." \
+                [$net getName] $ratio [[$sink getInst] getName] [$sibling getName] $spread]
+        }
+    }
+    return [lsort -unique $changed]
+}
+
+set handed_nets {}
+if {$fix_round == 1} {
+    set handed_nets [hand_over_leaf_pins $leaf_route_limit $leaf_spread_limit $leaf_hand_reach]
+}
+
 # The clock nets' drivers and sinks keep their masters through the
 # data-path repairs.
 set held {}
@@ -405,6 +652,7 @@ foreach leaf [concat $sized_leaves $sized_registers] {
         if {[$iterm getNet] ne "NULL"} { lappend leaf_nets [[$iterm getNet] getName] }
     }
 }
+lappend leaf_nets {*}$handed_nets
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set name [$net getName]
