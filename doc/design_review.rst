@@ -406,11 +406,11 @@ went into the trial flows of runs 015 and 016 and, with them, into the block's f
        the pins on a line or an L that the trial's note named, while it overstates small nets by up
        to 1.5 times.
      - medium
-     - Not taken. The leaf ratio stays a listed miss (``clock_leaf_ratio``). On run 017's final
-       database the 18 leaf nets over 1.5 route at 0.90 to 1.14 times the spanning tree of their
-       pins, so a remedy must regroup pins. A hand-over of clock pins to leaves under the same
-       parent or grandparent net, which needs no free load, found a move for 11 of the 18 in a dry
-       run (``runs/017-fix-rounds.rst``) and was not routed.
+     - The split was not taken. On run 017's final database the 18 leaf nets over 1.5 routed at
+       0.90 to 1.14 times the spanning tree of their pins, so the remedy regroups pins instead:
+       fixed in ``flow/fix.tcl`` (run 018), where the fix stage's first round hands register clock
+       pins to leaves under the same parent or grandparent net, which needs no free load. Run 018
+       has no leaf net over 1.5 (worst 1.48, ``runs/018-leaf-handover.rst``).
      - ``check-clock-nets``.
    * - R37
      - The tree stage times a long trunk wire three to four times slower than it routes, because

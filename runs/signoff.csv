@@ -5,11 +5,11 @@ dcd_slice,core_area_um2,3.703e+06
 dcd_slice,die_area_um2,3.81268e+06
 dcd_slice,excepted_endpoints,8826
 dcd_slice,exceptions,15
-dcd_slice,hold_slack_ns,0.033256
+dcd_slice,hold_slack_ns,0.032625
 dcd_slice,max_delays_ns,8
 dcd_slice,period_ns,8.333
-dcd_slice,power_mw,77.131
-dcd_slice,setup_slack_ns,0.007003
+dcd_slice,power_mw,77.1608
+dcd_slice,setup_slack_ns,0.006991
 dcd_slice,synth_cells,127447
 dcd_slice,timed_endpoints,43420
-dcd_slice,wire_length_um,3.87918e+06
+dcd_slice,wire_length_um,3.88142e+06
