@@ -449,3 +449,87 @@ went into the trial flows of runs 015 and 016 and, with them, into the block's f
        ``clk_ctl`` 0.040 and 0.030 ns before ``clk_core`` in shift mode.
      - ``final_clocks.rpt`` (shift column).
 
+5. Hand-over of leaf clock pins
+===============================
+
+The fix stage's hand-over of register clock pins between leaf nets (``flow/fix.tcl``, run 018,
+``runs/018-leaf-handover.rst``) and its text in section 7.2 of the specification were reviewed
+against the requirements by a reader with no part in them, by reading the code, the specification
+and the logs of run 018. The findings below are open; run 018 passes ``make signoff`` as it stands,
+and none of them was seen to fail a check there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R40
+     - After the hand-over, round 1 reads the patch stage's extraction again, which still puts the
+       48 moved clock pins on their old nets (768 STA-1651 warnings in run 018's fix log), so every
+       round-1 repair times those pins without wire on the receiving net. ``clkbuf_leaf_20`` of
+       lane 0's pipeline clock received a pin in a trade and was then sized from ``buf_16`` to
+       ``buf_2`` on that reading. Round 2 sizes no clock driver up, so a leaf over its slew would
+       stay. Clock-pin slew rose from 80.0 ps (run 017) to 97.9 ps at the typical corner, within
+       150 ps; the link to this finding is not confirmed.
+     - medium
+     - Open: keep handed nets out of the round-1 leaf sizing, or hand pins over before the patch
+       stage routes the clock nets; check the slew of every changed leaf in round 2.
+     - Sign-off ``clocks`` (clock-pin slew), ``electrical``.
+   * - R41
+     - The timing bars (0.2 ns setup, 0.1 ns hold at the moved register) are read on the donor's
+       clock before the move; the receiving leaf's arrival, its other registers and the latest
+       register (72 ps inside 2.7 ns) are not checked. A leaf under another grandparent branch can
+       differ by more than 0.1 ns. Run 018 moved port registers of the decoder stream
+       (``dec_data[16]``, ``[32]``, ``[39]``, ``tx_data[13]``, ``[24]``) and the first stage of a
+       synchronizer (``u_sync_r_gray.stage1[1]_reg``).
+     - medium
+     - Open: accept a receiving leaf only within about 20 ps of the donor's arrival, leave port
+       registers and synchronizer stages alone, and time again after each move, undoing it if setup,
+       hold or the latest latency gets worse.
+     - ``check-clocks``, sign-off ``clocks`` (port registers) and ``crossings``; both pass on run 018.
+   * - R42
+     - A scheduled macro's buffer (``schedule_*``) on a parent or neighbouring net reads as a
+       buffered leaf with one or two loads and could receive a register, which would then be
+       clocked about 0.5 ns early. Run 018 made no such move.
+     - medium
+     - Open: leave out nets driven by a ``schedule_*`` buffer and nets that carry a macro pin.
+     - ``check-clocks`` (insertion, skew).
+   * - R43
+     - The 1.35 bar on the spanning tree does not ensure 1.5 routed: at the worst measured 1.14
+       times the spanning tree a leaf at the bar routes at 1.54, and changed leaves are not measured
+       again in the fix stage.
+     - low
+     - Open: a bar of 1.30, or a measurement of the changed leaves in round 2.
+     - ``check-clock-nets``.
+   * - R44
+     - A first move of the two-step kind can leave its leaf over the bar when no second move is
+       found, without a log line: ``clknet_leaf_282_core_clk_regs`` kept a spanning tree of 1.42 in
+       run 018 (it routed under 1.5).
+     - low
+     - Open: log such leaves. The specification and the run record now say so.
+     - ``check-clock-nets``.
+   * - R45
+     - The step measures only leaves whose spanning tree is over 1.35 times their box, so a leaf
+       with a detour and compact pins is not handled and not logged; the specification said every
+       leaf routed over 1.45.
+     - low
+     - Text corrected in section 7.2. The code is unchanged, because the router's length report
+       is limited to 1,000 nets a session.
+     - ``check-clock-nets``.
+   * - R46
+     - The specification described the receiving leaves as those "of the same grandparent buffer",
+       while the code takes every net driven by a buffer on the grandparent net. After the
+       late-branch moves the same depth does not mean the same latency (see R41).
+     - low
+     - Text corrected in section 7.2.
+     - Not covered.
+   * - R47
+     - ``movable_sink`` keeps clock gates out only where their master does not read as sequential,
+       which is not checked.
+     - low
+     - Open: an explicit clock-gate test.
+     - Not covered.

@@ -422,15 +422,18 @@ The leaf nets that still route over 1.5 times their pin box after the patch stag
 the spread of their pins: in run 017 the 18 such nets routed at 0.90 to 1.14 times the rectilinear
 spanning tree of their pins (median 0.94 over all leaves), and their spanning trees were 1.35 to
 1.73 times their box. In its first round the fix stage therefore hands register clock pins between
-leaves. Each leaf routed over 1.45 times its box gives one register clock pin to a leaf whose buffer
-hangs on the same parent net or on a net of the same grandparent buffer, so the register keeps its
-gating domain and its depth in the tree. A move is taken where the spanning tree of both nets is
-then at most 1.35 times their box, the pin lies within 120 um of the receiving buffer, the receiving
-leaf keeps at most 8 loads, and every other pin of the register has 0.2 ns of setup and 0.1 ns of
-hold; where none qualifies two pins trade places, and where neither does a first move within 240 um
-that takes the leaf's spanning tree 0.08 nearer may be followed by a second. No buffer is added, and
-the second round repairs on the routes that follow. In run 018 the first round changed 36 leaves (26
-moves and 11 trades) and no leaf net routed over 1.5 times its box afterwards (worst 1.48).
+leaves. Each leaf whose pins' spanning tree is over 1.35 times its box and that routes over 1.45
+times it gives one register clock pin to a leaf whose buffer hangs on the same parent net, or on
+another net driven by a buffer on the grandparent net, so the register keeps its gating domain and
+its depth in the tree. A move is taken where the spanning tree of both nets is then at most 1.35
+times their box, the pin lies within 120 um of the receiving buffer, the receiving leaf keeps at
+most 8 loads, and every other pin of the register has 0.2 ns of setup and 0.1 ns of hold; where none
+qualifies two pins trade places, and where neither does a first move within 240 um that takes the
+leaf's spanning tree 0.08 nearer may be followed by a second, which may not be found. No buffer is
+added, and the second round repairs on the routes that follow. In run 018 the first round changed
+36 leaves (26 moves and 11 trades); one leaf kept a spanning tree of 1.42 after a first move, and no
+leaf net routed over 1.5 times its box afterwards (worst 1.48). The open findings on this step are
+rows R40 to R47 of the design review.
 
 7.3 Skew schedule
 -----------------

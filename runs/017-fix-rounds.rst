@@ -111,14 +111,16 @@ and the median over all 1,835 leaves is 0.94, so the router takes no detour on t
 their pins makes the length, their spanning trees being 1.35 to 1.73 times their pin box.
 
 A hand-over of register clock pins between leaves was then tried as a dry run of the fix stage's
-first round on the patch database (``runs/017-leaf-handover-trial.diff``, not in the flow): a
+first round on the patch database, the first version of the step that run 018 took into the flow
+(``runs/018-leaf-handover.rst``): a
 clock pin of a leaf routed over 1.45 times its box moves to a leaf whose buffer hangs on the same
 parent net or on a net of the same grandparent, where both spanning trees stay within 1.35 times
 their box, the receiving leaf keeps at most 8 loads and every other pin of the register has 0.2 ns
 of setup and 0.1 ns of hold. It found a move for 11 of the 18 nets, and none for the other 7
 (``clknet_leaf_222``, ``_208``, ``_282``, ``_384`` and ``_27`` of the core trees, ``_34`` of lane
 0's shadow clock and ``clknet_4_2__leaf`` of the slot buffer's entry 2), so it would not have closed
-the check in one run and was not routed.
+the check in one run and was not routed. Run 018 adds trades of pins between leaves and a move in
+two steps, which cover the 7.
 
 Sign-off, on clean checkouts of commit ``7485a8a`` whose build folder held this run's stages:
 
@@ -162,4 +164,6 @@ Run 017 is taken as the block's database. It is the first that meets every targe
 trees' acceptance but the leaf ratio, with the sign-off command passing in both ``make release`` and
 ``make signoff``. The leaf ratio (18 of 1,835 over 1.5, worst 1.70) and the tree latency budget at
 placement (2.441 ns against 2.35 ns) stay in ``signoff/pending`` with their causes; the block is not
-signed off as a whole while ``check-clock-nets`` fails.
+signed off as a whole while ``check-clock-nets`` fails. Run 018 (``runs/018-leaf-handover.rst``)
+followed with the clock-pin hand-over, passed ``check-clock-nets`` and replaced it as the block's
+database.
