@@ -64,18 +64,18 @@ electrical limits and routes every clock net again, and a fix stage that repairs
 each round's own extraction and routes only the changed nets.
 
 Run 018 (`runs/018-leaf-handover.rst`) is the block's database. It is run 017
-(`runs/017-fix-rounds.rst`), the fourth form of the clock trees on run 012's placement, with the
-fix stage's hand-over of register clock pins between leaf nets. In the fourth form the latest
-`clk_core` branches move to earlier trunk nets of their own gating domain after the trees are
-built, the scheduled SRAM buffers stand at the macro pins with a second buffer at a far driver, and
-the tree stage times clock wires at 1.1 ohm a micron, which brings its estimate of the long trunk
-wires near their routed delay (review row R37). The fix stage repairs in two rounds on each
-round's own extraction, sizes a register over its output load, gives the launch register of a path
-still short the scan flop of twice the drive, and, in its first round, hands a register clock pin
-of each leaf routed over 1.45 times its pin box to a neighbouring leaf under the same parent or
-grandparent buffer. The leaf nets that run 017 left over 1.5 routed at 0.90 to 1.14 times the
-spanning tree of their pins, so their pins' spread, not a detour, made the length; after the
-hand-over none is over 1.5 (worst 1.48).
+(`runs/017-fix-rounds.rst`), the fourth form of the clock trees on run 012's placement, with the fix
+stage's hand-over of register clock pins between leaf nets. In the fourth form the latest `clk_core`
+branches move to earlier trunk nets of their own gating domain after the trees are built, the
+scheduled SRAM buffers stand at the macro pins with a second buffer at a far driver, and the tree
+stage times clock wires at 1.1 ohm a micron, which brings its estimate of the long trunk wires near
+their routed delay (review row R37). The fix stage repairs in two rounds on each round's own
+extraction, sizes a register over its output load, gives the launch register of a path still short
+the scan flop of twice the drive, and, in its first round, hands a register clock pin of each spread
+leaf routed over 1.45 times its pin box to a neighbouring leaf under the same parent or grandparent
+net. The leaf nets that run 017 left over 1.5 routed at 0.90 to 1.14 times the spanning tree of
+their pins, so their pins' spread, not a detour, made the length; after the hand-over none is over
+1.5 (worst 1.48).
 
 On clean checkouts of `396a533` whose build folder held the flow stages of run 018, `make release`
 gave SIGNOFF PASS (30 checks passed, 4 not applicable) in 15 minutes, and `make signoff`
@@ -95,15 +95,15 @@ figure and cause:
   assertion in `corr_lane` fires (`make directed`, review row R26). The requirement binds only
   uncontended write-backs, which meet 26.
 
-Four forms of the trees have been routed: run 012's and the trials of runs 013 to 016, each with
-its record; runs 017 and 018 take the fourth. Run 012 (`runs/012-read-ahead-limit.rst`, commit
-`c4b589b`) passed the sign-off command but missed the insertion limit (2.719 ns), the schedule
-error (0.174 ns at the second FIFO's read clock) and the leaf ratio (43 nets over, worst 4.23, at a
-leaf routed round that FIFO). Run 013 cut the leaf nets over 1.5 to 20 with 6-pin leaves but its
-trees came 0.2 ns later; runs 014 and 015 brought the late branches forward (insertion 2.682 and
-2.638 ns) but missed skew or the schedule, because the tree stage timed long trunk wires three to
-four times slower than they route. Runs 013 to 016 were trials and did not land; the flow of run
-016 landed with run 017, which `make signoff` passed but for 18 leaf nets over 1.5.
+Four forms of the trees have been routed: run 012's and the trials of runs 013 to 016, each with its
+record; runs 017 and 018 take the fourth. Run 012 (`runs/012-read-ahead-limit.rst`, commit
+`c4b589b`) passed the sign-off command but missed the insertion limit (2.719 ns), the schedule error
+(0.174 ns at the second FIFO's read clock) and the leaf ratio (43 nets over, worst 4.23, at a leaf
+routed round that FIFO). Run 013 cut the leaf nets over 1.5 to 20 with 6-pin leaves but its trees
+came 0.2 ns later; runs 014 and 015 brought the late branches forward (insertion 2.682 and 2.638 ns)
+but missed skew or the schedule, because the tree stage timed long trunk wires three to four times
+slower than they route. Runs 013 to 016 were trials and did not land; the flow of run 016 landed
+with run 017, whose `make signoff` failed only on `check-clock-nets` (18 leaf nets over 1.5).
 
 A second ECO round, and any detailed route on a database that an ECO round wrote, broke the
 connectivity of about 112 clock nets in the router (`runs/009-closure.rst`), most of them on the
@@ -208,8 +208,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | early | `make early` | `signoff run --early` on the placed database |
 
 CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
-`e41f997`, `0fa7788`, `b0a7c8a`, `7485a8a` (run 017), `7023813` and `396a533` (run 018) with an
-empty HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13 and 15 minutes. `make gds` builds the
+`e41f997`, `0fa7788`, `b0a7c8a`, `7485a8a` (run 017), `7023813`, `396a533` (run 018) and
+`895d395` with an empty HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13, 15 and 13 minutes. `make gds` builds the
 block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn, place, cts, route, eco_1,
 patch, fix, final, gds). Each stage's stamp is named after a hash of its scripts, its settings, its
 recipe with the thread count and the previous stage's hash, so a stage is redone only when the
