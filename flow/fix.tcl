@@ -504,6 +504,15 @@ proc leaf_slew {inst} {
     return $slew
 }
 
+# The worst setup elsewhere does not lose: it stays at or above the lower
+# of its value before a change and zero, or at or above the slack of the
+# endpoints that the change serves.
+proc setup_kept {setup_before {served ""}} {
+    set setup_after [sta::worst_slack -scene slow -max]
+    if {$setup_after >= min($setup_before, 0.0) - 1e-6} { return 1 }
+    return [expr {$served ne "" && $setup_after >= $served - 1e-6}]
+}
+
 proc endpoint_slack {endpoints} {
     return [tcl::mathfunc::min {*}[lmap end $endpoints {get_property [get_pins $end] slack_max}]]
 }
@@ -538,9 +547,7 @@ proc size_clock_buffer {buffer ends target slew_limit masters} {
         if {[[$db findMaster $master] getArea] >= $original_area} continue
         $buffer swapMaster [$db findMaster $master]
         set slack [endpoint_slack $ends]
-        set setup_after [sta::worst_slack -scene slow -max]
-        set other [expr {$setup_after >= min($setup, 0.0) - 1e-6 || $setup_after >= $slack - 1e-6}]
-        if {$other && [sta::worst_slack -scene fast -min] >= min($hold, 0.0)
+        if {[setup_kept $setup $slack] && [sta::worst_slack -scene fast -min] >= min($hold, 0.0)
             && [leaf_slew $buffer] <= $slew_limit && $slack > $best_slack} {
             set best $master
             set best_slack $slack
@@ -608,9 +615,7 @@ proc size_launch_registers {below twins} {
         set setup [sta::worst_slack -scene slow -max]
         $inst swapMaster [$db findMaster [dict get $twins $master]]
         set slack_after [endpoint_slack [list $end]]
-        set setup_after [sta::worst_slack -scene slow -max]
-        if {$slack_after >= $slack + 0.005
-            && ($setup_after >= min($setup, 0.0) - 1e-6 || $setup_after >= $slack_after - 1e-6)} {
+        if {$slack_after >= $slack + 0.005 && [setup_kept $setup $slack_after]} {
             lappend sized_registers $inst
             utl::info FLW 106 "[$inst getName] $master to [dict get $twins $master], $end [format %.3f $slack] to [format %.3f $slack_after] ns."
         } else {
@@ -634,6 +639,75 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 set sized_leaves [lsort -unique $sized_leaves]
 
 # ----------------------------------------------------------------------------
+# Scheduled macros re-aimed
+# ----------------------------------------------------------------------------
+
+# The tree stage hangs each scheduled macro at its offset on placement
+# parasitics, and the route moves both ends: in run 018 the routed tree
+# raised the mean register latency by 0.067 ns while the plan memory's
+# clock came 0.037 ns sooner, which left that memory 0.134 ns early against
+# the 0.15 ns limit, and 0.151 ns in a rebuild of the same flow. A macro
+# further than the bar from its target (the mean register latency plus
+# its offset, slow corner, as the clock check reads it) takes on the
+# buffer at its clock pin the master of the buffers and delay cells that
+# brings it nearest, where its clock pins stay under the leaf slew limit
+# and setup elsewhere does not lose. A later clock asks more hold of the
+# macro's inputs, which the hold repair below gives.
+set schedule_bar     0.08
+set schedule_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+                      sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc schedule_error {pin clock target} {
+    sta::worst_slack_cmd max
+    set latency [pin_latency $pin $clock]
+    if {$latency eq ""} { utl::error FLW 111 "[get_full_name $pin] has no $clock latency." }
+    return [expr {$latency - $target}]
+}
+
+# Returns the buffers whose master changed
+proc reaim_schedule {schedule bar masters slew_limit} {
+    set db [ord::get_db]
+    set aimed {}
+    foreach group $schedule {
+        dict with group {
+            set target [expr {[mean_register_latency $clock] + $offset}]
+            foreach macro [group_by_instance [schedule_iterms $instances $pins]] {
+                set pin [sta_pin [lindex $macro 0]]
+                set error [schedule_error $pin $clock $target]
+                if {abs($error) <= $bar} continue
+                set net [[lindex $macro 0] getNet]
+                set driver [expr {$net eq "NULL" ? "NULL" : [driver_iterm $net]}]
+                if {$driver eq "NULL" || ![string match schedule_* [[$driver getInst] getName]]} {
+                    utl::error FLW 112 "[get_full_name $pin] is [format %+.3f $error] ns from its target and has no scheduled buffer."
+                }
+                set buffer [$driver getInst]
+                set original [[$buffer getMaster] getName]
+                set setup [sta::worst_slack -scene slow -max]
+                set best $original
+                set best_error $error
+                foreach master $masters {
+                    if {$master eq $original} continue
+                    $buffer swapMaster [$db findMaster $master]
+                    set trial [schedule_error $pin $clock $target]
+                    if {abs($trial) < abs($best_error) && [setup_kept $setup]
+                        && [leaf_slew $buffer] <= $slew_limit} {
+                        set best $master
+                        set best_error $trial
+                    }
+                }
+                $buffer swapMaster [$db findMaster $best]
+                utl::info FLW 113 [format "%s %s to %s: %s %+.3f to %+.3f ns from its target %.3f ns." \
+                    [$buffer getName] $original $best [get_full_name $pin] $error $best_error $target]
+                if {$best ne $original} { lappend aimed $buffer }
+            }
+        }
+    }
+    return $aimed
+}
+
+set aimed_buffers [reaim_schedule [read_schedule flow/skew_schedule.csv] $schedule_bar $schedule_masters $leaf_slew_limit]
+
+# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 
@@ -644,10 +718,11 @@ tee -file $report -append [list report_checks -path_delay max -group_path_count 
 tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
 if {[info exists ::env(FIX_DRY_RUN)]} { exit }
 
-# Only the nets at a sized leaf buffer or register may change among the
-# clock nets: the repair read the others' arrivals as routed.
+# Only the nets at a sized leaf buffer, register or scheduled buffer may
+# change among the clock nets: the repair read the others' arrivals as
+# routed.
 set leaf_nets {}
-foreach leaf [concat $sized_leaves $sized_registers] {
+foreach leaf [concat $sized_leaves $sized_registers $aimed_buffers] {
     foreach iterm [$leaf getITerms] {
         if {[$iterm getNet] ne "NULL"} { lappend leaf_nets [[$iterm getNet] getName] }
     }

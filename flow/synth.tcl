@@ -76,8 +76,13 @@ delete {t:$print}
 synth -top $design -run coarse:check -booth -arith_tree -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
-# Flops keep their register names for equivalence
+# Flops keep their register names for equivalence. splitnets makes its
+# single-bit wires in the order of a map keyed by wire addresses, which
+# changes from run to run: four syntheses of one commit gave four orders
+# of the wires and so of the buffers that insbuf adds below. Sorting the
+# design's objects by name after it makes the netlist repeat byte for byte.
 splitnets
+sort
 yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $synth_lib {*}$dont_use
 opt
@@ -93,6 +98,7 @@ abc -script flow/abc.script -liberty $synth_lib -constr $constraints -D $synth_p
 
 # Clean up and tie constants
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$min_buffer
