@@ -452,6 +452,16 @@ because a buffer legalized on the far side of the macro leaves its leaf net runn
 the buffer then stands more than 400 um from the net's driver, a second buffer next to the driver
 takes the long wire, which would otherwise load the trunk net.
 
+The tree stage aims each macro on placement parasitics, and the route moves both the target and the
+arrival. In run 018 the routed tree raised the mean register latency by 0.067 ns while the plan
+memory's 1.2 mm feed routed faster than estimated, which left that memory 0.134 ns early. In each
+of its two rounds the fix stage therefore aims every scheduled macro again on the routed block's
+extraction. A macro more than 80 ps from its target may take, on its own buffer, the buffer or delay
+cell that brings it nearest, provided its clock pins stay within the leaf slew limit (0.13 ns at
+the slow corner) and the worst setup slack does not fall below the lower of zero and its value
+before the change. Hold at the macro's inputs is repaired after it. A macro for which no cell
+qualifies keeps its buffer.
+
 8. Power
 ========
 

@@ -77,7 +77,7 @@ endef
 
 .PHONY: synth floorplan pdn place cts route eco_1 eco patch fix final gds views power-sources flow-ci check-floorplan \
         check-clock-nets check-clock-nets-bad \
-        check-floorplan-bad check-reports-bad check-clocks check-clocks-bad insertion-table
+        check-floorplan-bad check-reports-bad check-clocks check-clocks-bad insertion-table compare-builds
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -205,9 +205,15 @@ check-clocks-bad: final
 	grep -q "^FAIL hold_share" $(FLOW_BUILD)/check_clocks_bad.log
 	grep -q "^CLOCK CHECK FAIL" $(FLOW_BUILD)/check_clocks_bad.log
 
+# Two builds stage by stage: stamps, stage times, and every file each
+# stage writes, byte for byte (databases as DEF where their bytes differ)
+compare-builds:
+	@test -n "$(COMPARE_WITH)" || { echo "COMPARE_WITH=FLOW_BUILD_FOLDER is needed"; exit 1; }
+	$(PYTHON) scripts/compare_builds.py $(FLOW_BUILD) $(COMPARE_WITH)
+
 # Register clock arrivals by corner and mode, one session each
 insertion-table: final
-	rm -f $(FLOW_BUILD)/insertion_table.txt
+	printf "%-9s %-6s %6s %7s %7s %7s %6s\n" clock corner regs early mean late gated > $(FLOW_BUILD)/insertion_table.txt
 	for mode in func shift; do for corner in slow typ fast; do \
 	    CORNER=$$corner MODE=$$mode TABLE_OUT=$(FLOW_BUILD)/insertion_table.txt \
 	        $(OPENROAD_RUN) scripts/insertion_table.tcl > $(FLOW_BUILD)/insertion_$${mode}_$$corner.log 2>&1 \

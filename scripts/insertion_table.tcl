@@ -5,9 +5,11 @@
 
 # One corner a session: with several corners loaded, a clock's latency
 # mixes them. Writes rows of clock, corner, registers, earliest, mean and
-# latest arrival in ns to TABLE_OUT.
+# latest arrival in ns, and the registers behind a clock gate, to
+# TABLE_OUT.
 
 source flow/common.tcl
+source flow/clock.tcl
 
 set corner $::env(CORNER)
 set mode   $::env(MODE)
@@ -39,6 +41,7 @@ set handle [open $::env(TABLE_OUT) a]
 foreach clock $clocks {
     set early {}
     set late {}
+    set gated 0
     foreach pin [all_registers -clock_pins] {
         set cell [get_name [[$pin instance] cell]]
         if {[string match RM_* $cell] || [string match *lgcp* $cell]} continue
@@ -49,11 +52,15 @@ foreach clock $clocks {
         if {![dict exists $low $key] || ![dict exists $high $key]} continue
         lappend early [expr {[dict get $low $key] * 1e9}]
         lappend late [expr {[dict get $high $key] * 1e9}]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} { utl::error FLW 123 "[get_full_name $pin] is not in the database." }
+        set masters [lmap step [clock_path $iterm] {lindex $step 0}]
+        if {[lsearch -glob $masters *lgcp*] >= 0} { incr gated }
     }
     if {![llength $late]} { utl::error FLW 122 "No register of $clock has an arrival at $corner." }
     set middle 0.0
     foreach low $early high $late { set middle [expr {$middle + ($low + $high) / 2}] }
-    puts $handle [format "%-9s %-6s %6d %7.3f %7.3f %7.3f" $clock $corner [llength $late] \
-        [tcl::mathfunc::min {*}$early] [expr {$middle / [llength $late]}] [tcl::mathfunc::max {*}$late]]
+    puts $handle [format "%-9s %-6s %6d %7.3f %7.3f %7.3f %6d" $clock $corner [llength $late] \
+        [tcl::mathfunc::min {*}$early] [expr {$middle / [llength $late]}] [tcl::mathfunc::max {*}$late] $gated]
 }
 close $handle
