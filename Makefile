@@ -59,9 +59,12 @@ ci: function cases-check xcheck directed flow-ci check-floorplan-bad check-repor
 # ----------------------------------------------------------------------------
 
 # Every part runs even when an earlier one fails; the target fails if any did.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run's figures
+# (to be committed); without it the record check compares with that file.
+SIGNOFF_FLAGS ?=
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff_full || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
 	$(MAKE) -k check-clocks check-clocks-bad check-clock-nets check-clock-nets-bad check-floorplan xcheck directed scan-shift \
 	    SCAN_NETLIST=$(BUILD)/flow/6_final.v SCAN_REPORT=$(BUILD)/flow/scan_chains.rpt || status=1; \
 	exit $$status
