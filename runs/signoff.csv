@@ -1,15 +1,15 @@
 name,figure,value
 dcd_slice,bench_msps,196.92
-dcd_slice,cell_area_um2,1.24121e+06
-dcd_slice,core_area_um2,3.703e+06
-dcd_slice,die_area_um2,3.81268e+06
-dcd_slice,excepted_endpoints,8826
+dcd_slice,cell_area_um2,1.22614e+06
+dcd_slice,core_area_um2,3.68506e+06
+dcd_slice,die_area_um2,3.79448e+06
+dcd_slice,excepted_endpoints,8844
 dcd_slice,exceptions,15
-dcd_slice,hold_slack_ns,0.032625
+dcd_slice,hold_slack_ns,0.0305
 dcd_slice,max_delays_ns,8
 dcd_slice,period_ns,8.333
-dcd_slice,power_mw,77.1608
-dcd_slice,setup_slack_ns,0.006991
-dcd_slice,synth_cells,127447
-dcd_slice,timed_endpoints,43420
-dcd_slice,wire_length_um,3.88142e+06
+dcd_slice,power_mw,76.037
+dcd_slice,setup_slack_ns,0.085607
+dcd_slice,synth_cells,126064
+dcd_slice,timed_endpoints,43429
+dcd_slice,wire_length_um,3.84349e+06
