@@ -533,3 +533,120 @@ and none of them was seen to fail a check there.
      - low
      - Open: an explicit clock-gate test.
      - Not covered.
+
+6. Repeatable build and re-aimed schedule
+=========================================
+
+The synthesis change that makes the netlist repeat, the fix stage's re-aim of scheduled macros
+(``flow/fix.tcl``, section 7.3 of the specification), ``make compare-builds`` and the gated-register
+count of ``make insertion-table`` were reviewed against the requirements by a reader with no part in
+them. The reader read the code and ran a latency probe on run 018's final database, a dry run of fix
+round 1 on its patch database with every trial printed, and the comparison on earlier builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R48
+     - ``compare_builds.py`` compared SPEF and GDS files byte for byte, but SPEF files carry a
+       ``*DATE`` line and GDS files the dates of writing, so two equal builds could never pass.
+     - high
+     - Fixed: SPEF files are compared without ``*DATE``, GDS files with the BGNLIB and BGNSTR
+       dates cleared (two GDS files written from run 018's DEF differ in their bytes and compare
+       equal).
+     - Run 019's comparison.
+   * - R49
+     - Two databases that differed in their bytes but gave one DEF were reported as the same,
+       although the global-route guides of run 018 and of a rebuild of its commit differed there.
+       The first stage that differs was named too late.
+     - medium
+     - Fixed: such a pair is reported apart and counts as a difference.
+     - Run 019's comparison.
+   * - R50
+     - The comparison passed one folder given twice, and empty outputs.
+     - low
+     - Fixed: both fail.
+     - Seen to fail on one folder given twice.
+   * - R51
+     - The comparison's description claimed every file a stage writes; it compares each stage's
+       main outputs (databases, netlists, extraction, DEF, GDS), not its reports, the corner and
+       margin copies of the extraction or the intermediate databases of the tree stage.
+     - low
+     - Fixed in its text.
+     - Not covered.
+   * - R52
+     - Stage minutes are taken between stamps, so they are wrong for a build folder whose earlier
+       stages came from another run (783 minutes for the tree stage of run 018's folder).
+     - low
+     - Stated in the script: the minutes hold for a build from an empty folder.
+     - Not covered.
+   * - R53
+     - The reader found ``2_floorplan.v`` equal across builds whose synthesis netlists differ, and
+       the builds diverging at placement and at the global-route guides, and doubted that the
+       synthesis order caused the spread.
+     - medium
+     - Measured: builds A and B of run 019, from one netlist, gave equal databases through global
+       route and equal DEF, netlists, extractions and GDS in every stage. Their databases from
+       the fill stage on differ in their bytes where the router keeps its pin access (the pattern
+       index of 180 antenna diodes in the fill stage's database), not as DEF. The synthesis order
+       was the cause of the spread.
+     - ``make compare-builds`` on run 019.
+   * - R54
+     - A macro that stays over the 80 ps bar after the re-aim gets only an information line: the
+       second window memory stayed at -0.101 ns in the dry run (``sg13g2_buf_4`` would give
+       -0.040 ns at 0.155 ns slew). Nothing in the flow stops a macro over 150 ps.
+     - medium
+     - Open: a warning for a macro left over the bar, and an error over the limit.
+     - ``check-clocks`` in ``make signoff``.
+   * - R55
+     - The re-aim checks no hold and lets the worst setup fall to zero. On the second window
+       memory the delay cells took the hold at ``B_REN`` from +0.127 ns to -0.315, -0.400 and
+       -0.727 ns, and only the slew limit refused them; on the plan memory the chosen cell took
+       its input hold from +0.306 to +0.240 ns and its read path from +1.364 to +1.198 ns.
+     - medium
+     - Open: a hold bar at the macro's inputs, and the 0.05 ns leaf target for setup.
+     - Sign-off ``timing``.
+   * - R56
+     - The error is read on the macro's first clock pin only, and nothing checks that its other
+       clock pin hangs on the same buffer (the window memories' two pins share one net and agree
+       to 1 ps).
+     - low
+     - Open: read every pin of the macro.
+     - ``check-clocks``.
+   * - R57
+     - A changed buffer loads the leaf it hangs on (``schedule_window_1`` and ``schedule_table_0``
+       hang on register leaves), and the plan memory's delay cell stands at 0.1286 ns of slew
+       against the 0.13 ns bar. Round 2 aims again on its own extraction, after which nothing
+       measures the macros before the final stage.
+     - low
+     - Open: time the leaf's registers with the trial, and keep a slew margin.
+     - ``check-clocks``, sign-off ``clocks``.
+   * - R58
+     - A register handed onto a schedule net in the same round (R43) would move with the macro,
+       with only the worst setup as a guard.
+     - low
+     - Open, with R43.
+     - Not covered.
+   * - R59
+     - A larger master (``sg13g2_buf_16``, 12 um against 6.24 um) is legalized after it was
+       measured, and its displacement is not logged. Run 018's dry run chose none.
+     - low
+     - Open: log the displacement of every resized cell.
+     - Not covered.
+   * - R60
+     - The specification's paragraph said setup "elsewhere" does not fall below zero or its value
+       before, where the code takes the lower of the two and counts the macro's own paths, and it
+       read as if every macro over 80 ps were changed.
+     - low
+     - Fixed in section 7.3.
+     - Not covered.
+   * - R61
+     - The insertion table's new column of gated registers had no heading.
+     - low
+     - Fixed: ``make insertion-table`` writes a heading line.
+     - Not covered.

@@ -2,7 +2,87 @@
 dcd_slice release notes
 =====================================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 of ``dcd_slice`` is the final database of run 019 (``runs/019-clean-rebuild.rst``),
+built by the flow of commit ``3a5958d`` from an empty build folder. It is the current release and
+the block is signed off: ``make signoff`` on a clean checkout, started on an empty build folder,
+gave SIGNOFF PASS with every own script passing.
+
+1.1 Changes since release 1.0
+-----------------------------
+
+The changes are listed below with their reasons.
+
+=============================== ==================================================================
+Change                          Reason
+=============================== ==================================================================
+Read-ahead limit of the         The limit held from the burst start let a step falling below 0.75
+correction lane follows the     within a burst reach 27 cycles of predict-correct latency. The
+delay step every cycle (RTL)    lane now takes the limit of 2 as soon as the step is below 0.75
+                                (``doc/spec.rst`` section 10), which meets 26 at every step from
+                                0.5 to 1.5.
+Clock trees of 6-pin leaves,    Release 1.0 left 50 clock leaf nets routed over 1.5 times their
+late branches moved forward,    pin box and its tree latency far over the budget. The leaves of 6
+scheduled buffers at the SRAM   pins, the late branches hung on earlier trunk nets of their gating
+clock pins                      domain and the tree stage's clock wires timed at 1.1 ohm a micron
+                                bring every sink within 2.7 ns and the skew and schedule within
+                                their limits.
+Fix stage in two rounds         Each round repairs on its own extraction, so the hold repaired in
+                                round 1 is timed again on its routes. Registers over their load
+                                and the launch registers of short paths take the scan flop of
+                                twice the drive.
+Hand-over of leaf clock pins    A leaf routed over 1.45 times its pin box hands a register clock
+                                pin to a neighbouring leaf of the same parent, which leaves no
+                                leaf net over 1.5.
+Re-aim of scheduled macros      Both fix rounds aim each scheduled SRAM clock again on the routed
+                                extraction by the master of its own buffer, since the route moves
+                                the mean register latency (``doc/spec.rst`` section 7.3).
+Repeatable synthesis            The design's objects are sorted after each ``splitnets``, whose
+                                wire order followed memory addresses. Two rebuilds from empty
+                                folders now give equal netlists, DEF, extractions and GDS.
+=============================== ==================================================================
+
+1.2 Sign-off runs
+-----------------
+
+The runs of release 1.1 were made on two clean clones of ``3a5958d``, each with an empty build
+folder, at 8 threads on one 15-core machine:
+
+=================================== =========================================================== ==========
+Run                                 Result                                                      Minutes
+=================================== =========================================================== ==========
+A: ``make signoff``                 SIGNOFF PASS, 29 passed, not applicable frozen, rebuilt,    131.4
+``SIGNOFF_FLAGS=--record``          levels, faults and record (recording); every own script
+                                    passes; ``runs/signoff.csv`` recorded from it
+B: ``make gds``                     netlist, DEF, extractions and GDS equal to A's              92.7
+B: ``make views``                   the hand-off views                                          1.8
+B: ``make check-timing-model``,     pass; the damaged model and abstract fail as they must      4
+``check-lef-gds`` and their bad
+cases
+B: ``make release``                 SIGNOFF PASS, 30 passed, not applicable frozen, rebuilt,    13.5
+                                    levels and faults; ``record`` compares B with A's figures
+=================================== =========================================================== ==========
+
+1.3 Open items
+--------------
+
+The sign-off command finds nothing open. Two of the project's own targets are missed and stand in
+``signoff/pending`` with their figures and causes: the tree latency budget (2.372 ns against 2.35 ns
+on placement parasitics, while the routed trees meet the 2.7 ns insertion limit with 2.423 ns) and
+the predict-correct latency of a contended write-back at step 0.76 (27 cycles with the held cycles
+left out, against 26). ``make directed`` reports that miss and the step carried below 0.5 within a
+burst (27 cycles) as listed misses.
+
+The open rows of ``doc/design_review.rst`` are R23 (the ``CNT_OVERFLOW`` guard rests on an untimed
+arc), R26 and R27 (the two latency misses above), R29 (the output rate between steps 2/3 and
+0.75), R34 and R35 (the late-branch aim and the schedule's pass count), R40 to R44 and R47 (the
+hand-over of leaf clock pins), and R54 to R59 (the re-aim of scheduled macros). The bench catches 28 of
+30 mutants and 19 of 20 control mutants.
+The surviving mutants and the other known weaknesses are listed in the README.
+
+2. Release 1.0
 ==============
 
 Release 1.0 of ``dcd_slice`` is commit ``db38284``. Its block is the final database of run 011
@@ -20,13 +100,20 @@ minutes, and ``make check-timing-model check-lef-gds`` and their damaged-input c
 failed as they must (``doc/integration.rst`` section 8). The build folders of these runs held the
 flow stages of run 011, which the content-hashed stamps accepted as up to date.
 
-2. Contents
+
+Release 1.0's open items were three missed own targets in ``signoff/pending``: 50 clock leaf nets
+routed over 1.5 times their pin box, the tree latency budget (2.682 ns against 2.35 ns on placement
+parasitics) and the predict-correct bound of 27 cycles for a step falling across 2/3 within one
+burst. ``make signoff`` therefore failed on ``check-clock-nets``. Open review findings were R22 and
+R23.
+
+3. Contents
 ===========
 
 The release contains:
 
-* the RTL of ``rtl/``, frozen at ``5756af3`` with the ``smp_ingress`` change of the specification's
-  section 10, the testbenches, the directed tests and the test cases;
+* the RTL of ``rtl/``, frozen at ``5756af3`` with the ``smp_ingress`` and ``corr_lane`` changes of the
+  specification's section 10, the testbenches, the directed tests and the test cases;
 * the constraints of both modes (``constraints/``) and the sign-off configuration (``signoff/``);
 * the flow from synthesis to GDS (``flow/``), which ``make gds`` runs and ``make views`` extends to
   the hand-off views;
@@ -34,46 +121,44 @@ The release contains:
 
 No netlist, database, GDS, SPEF or view is committed. They are rebuilt from the checkout.
 
-3. Figures
+4. Figures
 ==========
 
-The figures of the release come from its release run (``runs/signoff.csv``):
+The figures of each release come from its sign-off runs (``runs/signoff.csv`` holds those of the
+current one). Those of release 1.1 are of build A's ``make signoff`` and, for the clock limits, of
+``check-clocks`` in it:
 
-============================================ ============================================
-Figure                                       Release 1.0 (run 011)
-============================================ ============================================
-Setup, worst (func, slow corner)             +0.023 ns
-Setup, shift mode (slow corner)              +2.054 ns
-Hold, worst (fast corner, both modes)        +0.031 ns
-clk_core insertion, latest sink              2.544 ns (limit 2.7 ns)
-Skew among unscheduled clk_core registers    0.418 ns (limit 0.6 ns)
-Clock-pin slew, typical corner               75.8 ps (limit 150 ps)
-Electrical limits                            met
-DRC, LVS                                     clean, matched
-Power, sustained workload                    73.1 mW
-Static IR drop, worst rail                   0.064% (0.77 mV)
-Throughput, sustained workload               196.92 Ms/s
-Line and branch coverage                     99.04%, 98.16%
-Mutants caught, all and control              28 of 30, 19 of 20
-Die                                          2376.96 x 1598.94 um
-============================================ ============================================
-
-4. Open items
-=============
-
-The sign-off command finds nothing open. Three of the project's own targets are missed and stand in
-``signoff/pending`` with their figures and causes: 50 clock leaf nets routed over 1.5 times their
-pin box, the tree latency budget (2.682 ns against 2.35 ns on placement parasitics, while the
-routed trees meet the 2.7 ns insertion limit), and the predict-correct bound of 27 cycles for a
-step falling across 2/3 within one burst. ``make signoff`` therefore fails on
-``check-clock-nets``, and ``make directed`` reports the bound's miss as listed. The README lists the
-known weaknesses, and ``doc/design_review.rst`` the open review findings (R22 and R23).
+============================================ ========================== ==========================
+Figure                                       Release 1.1 (run 019)      Release 1.0 (run 011)
+============================================ ========================== ==========================
+Setup, worst (func, slow corner)             +0.086 ns                  +0.023 ns
+Setup, func typical and fast                 +2.436 ns, +3.098 ns       not listed
+Setup, shift mode (slow corner)              +2.503 ns                  +2.054 ns
+Hold, worst (fast corner, both modes)        +0.031 ns                  +0.031 ns
+clk_core insertion, latest sink              2.423 ns (limit 2.7 ns)    2.544 ns
+Skew among unscheduled clk_core registers    0.392 ns (limit 0.6 ns)    0.418 ns
+Scheduled latency error, worst               -0.064 ns (limit 0.15 ns)  not listed
+Clock leaf nets over 1.5 times their box     0 of 1,814                 50
+Clock-pin slew, typical corner               63.5 ps (limit 150 ps)     75.8 ps
+Largest port skew                            0.129 ns                   not listed
+Hold cells, share of cell area               535, 0.71%                 not listed
+Electrical limits                            met                        met
+DRC, LVS                                     clean, matched             clean, matched
+Power, sustained workload                    76.0 mW (clock 27.9 mW)    73.1 mW
+Static IR drop, worst rail                   0.076% (0.91 mV)           0.064% (0.77 mV)
+Throughput, sustained workload               196.92 Ms/s                196.92 Ms/s
+Line and branch coverage                     99.04%, 98.17%             99.04%, 98.16%
+Mutants caught, all and control              28 of 30, 19 of 20         28 of 30, 19 of 20
+Die                                          2373.12 x 1598.94 um       2376.96 x 1598.94 um
+Cell area, utilization                       1,226,139 um2, 57.0%       not listed
+============================================ ========================== ==========================
 
 5. Rebuilding
 =============
 
 From a clean checkout, with the tools listed in the README and the IHP SG13G2 kit under
-``$PDK_ROOT``, ``make gds`` builds the block on 8 threads (about 3 hours), ``make release`` runs
+``$PDK_ROOT``, ``make gds`` builds the block on 8 threads (93 minutes for run 019 on a 15-core
+machine shared with a second build), ``make release`` runs
 the release bars and ``make signoff`` the sign-off with the own scripts. ``make views`` then writes
 the hand-off views into ``build/views/``, and ``make check-timing-model check-lef-gds`` compares
 them with the block. ``build/`` may be a link to a cache folder; every stage is redone when the
