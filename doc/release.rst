@@ -42,6 +42,11 @@ Re-aim of scheduled macros      Both fix rounds aim each scheduled SRAM clock ag
 Repeatable synthesis            The design's objects are sorted after each ``splitnets``, whose
                                 wire order followed memory addresses. Two rebuilds from empty
                                 folders now give equal netlists, DEF, extractions and GDS.
+Die and pin positions           The die is 2373.12 x 1598.94 um against 2376.96 x 1598.94 um, since
+                                the floorplan sizes the core from the synthesized cell area. The
+                                pin placer orders bus bits by the block's wiring, so pin positions
+                                and the order of bus bits differ from release 1.0. The chip takes
+                                them from release 1.1's LEF (``doc/integration.rst`` section 2).
 =============================== ==================================================================
 
 1.2 Sign-off runs
