@@ -593,8 +593,8 @@ round 1 on its patch database with every trial printed, and the comparison on ea
      - Measured: builds A and B of run 019, from one netlist, gave equal databases through global
        route and equal DEF, netlists, extractions and GDS in every stage. Their databases from
        the fill stage on differ in their bytes where the router keeps its pin access (the pattern
-       index of 180 antenna diodes in the fill stage's database), not as DEF. The synthesis order
-       was the cause of the spread.
+       index of 180 antenna diodes in the fill stage's database), not as DEF. One netlist thus
+       gave one block, and the synthesis order is taken as the cause of the spread.
      - ``make compare-builds`` on run 019.
    * - R54
      - A macro that stays over the 80 ps bar after the re-aim gets only an information line: the

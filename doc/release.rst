@@ -15,60 +15,62 @@ gave SIGNOFF PASS with every own script passing.
 
 The changes are listed below with their reasons.
 
-=============================== ==================================================================
-Change                          Reason
-=============================== ==================================================================
-Read-ahead limit of the         The limit held from the burst start let a step falling below 0.75
-correction lane follows the     within a burst reach 27 cycles of predict-correct latency. The
-delay step every cycle (RTL)    lane now takes the limit of 2 as soon as the step is below 0.75
-                                (``doc/spec.rst`` section 10), which meets 26 at every step from
-                                0.5 to 1.5.
-Clock trees of 6-pin leaves,    Release 1.0 left 50 clock leaf nets routed over 1.5 times their
-late branches moved forward,    pin box and its tree latency far over the budget. The leaves of 6
-scheduled buffers at the SRAM   pins, the late branches hung on earlier trunk nets of their gating
-clock pins                      domain and the tree stage's clock wires timed at 1.1 ohm a micron
-                                bring every sink within 2.7 ns and the skew and schedule within
-                                their limits.
-Fix stage in two rounds         Each round repairs on its own extraction, so the hold repaired in
-                                round 1 is timed again on its routes. Registers over their load
-                                and the launch registers of short paths take the scan flop of
-                                twice the drive.
-Hand-over of leaf clock pins    A leaf routed over 1.45 times its pin box hands a register clock
-                                pin to a neighbouring leaf of the same parent, which leaves no
-                                leaf net over 1.5.
-Re-aim of scheduled macros      Both fix rounds aim each scheduled SRAM clock again on the routed
-                                extraction by the master of its own buffer, since the route moves
-                                the mean register latency (``doc/spec.rst`` section 7.3).
-Repeatable synthesis            The design's objects are sorted after each ``splitnets``, whose
-                                wire order followed memory addresses. Two rebuilds from empty
-                                folders now give equal netlists, DEF, extractions and GDS.
-Die and pin positions           The die is 2373.12 x 1598.94 um against 2376.96 x 1598.94 um, since
-                                the floorplan sizes the core from the synthesized cell area. The
-                                pin placer orders bus bits by the block's wiring, so pin positions
-                                and the order of bus bits differ from release 1.0. The chip takes
-                                them from release 1.1's LEF (``doc/integration.rst`` section 2).
-=============================== ==================================================================
+========================== ========================================================================
+Change                     Reason
+========================== ========================================================================
+Read-ahead limit (RTL)     The correction lane's read-ahead limit follows the delay step every
+                           cycle instead of the step held from the burst start. The held limit let
+                           a step falling below 0.75 within a burst reach 27 cycles of
+                           predict-correct latency; every directed step case now meets 26
+                           (``doc/spec.rst`` section 10).
+Clock trees                Leaves of 6 pins, the late branches hung on earlier trunk nets of their
+                           gating domain, scheduled buffers at the SRAM clock pins and the tree
+                           stage's clock wires timed at 1.1 ohm a micron. Release 1.0 left 50 clock
+                           leaf nets routed over 1.5 times their pin box; release 1.1 brings every
+                           sink within 2.7 ns, leaves no leaf net over 1.5 and meets the skew and
+                           schedule limits.
+Fix stage in two rounds    Each round repairs on its own extraction, so the hold repaired in round
+                           1 is timed again on its routes. Registers over their load and the launch
+                           registers of short paths take the scan flop of twice the drive.
+Leaf hand-over             A leaf routed over 1.45 times its pin box hands a register clock pin to
+                           a neighbouring leaf under the same parent or grandparent net, which
+                           leaves no leaf net over 1.5.
+Re-aim of scheduled macros Both fix rounds aim each scheduled SRAM clock again on the routed
+                           extraction by the master of its own buffer, since the route moves the
+                           mean register latency (``doc/spec.rst`` section 7.3).
+Repeatable synthesis       The design's objects are sorted after each ``splitnets``, whose wire
+                           order followed memory addresses. Two rebuilds from empty folders now
+                           give equal netlists and DEF, and extractions and GDS equal but for their
+                           dates.
+Die and pins               The die is 2373.12 x 1598.94 um against 2376.96 x 1598.94 um, since the
+                           floorplan sizes the core from the synthesized cell area. The pin placer
+                           orders bus bits by the block's wiring, so pin positions and the order of
+                           bus bits differ from release 1.0. The chip takes them from release 1.1's
+                           LEF (``doc/integration.rst`` section 2).
+========================== ========================================================================
 
 1.2 Sign-off runs
 -----------------
 
 The runs of release 1.1 were made on two clean clones of ``3a5958d``, each with an empty build
-folder, at 8 threads on one 15-core machine:
+folder, at 8 threads on one 15-core machine. Build B's clone was brought to ``41d84ad``, which adds
+only the recorded figures and changes no stage input, before its ``make release``.
 
-=================================== =========================================================== ==========
-Run                                 Result                                                      Minutes
-=================================== =========================================================== ==========
-A: ``make signoff``                 SIGNOFF PASS, 29 passed, not applicable frozen, rebuilt,    131.4
-``SIGNOFF_FLAGS=--record``          levels, faults and record (recording); every own script
-                                    passes; ``runs/signoff.csv`` recorded from it
-B: ``make gds``                     netlist, DEF, extractions and GDS equal to A's              92.7
-B: ``make views``                   the hand-off views                                          1.8
-B: ``make check-timing-model``,     pass; the damaged model and abstract fail as they must      4
-``check-lef-gds`` and their bad
-cases
-B: ``make release``                 SIGNOFF PASS, 30 passed, not applicable frozen, rebuilt,    13.5
-                                    levels and faults; ``record`` compares B with A's figures
-=================================== =========================================================== ==========
+========================= ============================================================== =======
+Run                       Result                                                         Minutes
+========================= ============================================================== =======
+A: make signoff --record  ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 29      131.4
+                          passed, not applicable frozen, rebuilt, levels, faults and
+                          record (recording); every own script that it runs passes;
+                          ``runs/signoff.csv`` recorded from it
+B: make gds               netlists and DEF equal to A's, extractions and GDS equal but   92.7
+                          for their dates
+B: make views             the hand-off views                                             1.8
+B: view checks            ``check-timing-model``, ``check-lef-gds`` pass; their bad      4
+                          cases fail as they must
+B: make release           SIGNOFF PASS, 30 passed, not applicable frozen, rebuilt,       13.5
+                          levels and faults; ``record`` compares B with A's figures
+========================= ============================================================== =======
 
 1.3 Open items
 --------------
@@ -81,11 +83,11 @@ left out, against 26). ``make directed`` reports that miss and the step carried 
 burst (27 cycles) as listed misses.
 
 The open rows of ``doc/design_review.rst`` are R23 (the ``CNT_OVERFLOW`` guard rests on an untimed
-arc), R26 and R27 (the two latency misses above), R29 (the output rate between steps 2/3 and
-0.75), R34 and R35 (the late-branch aim and the schedule's pass count), R40 to R44 and R47 (the
-hand-over of leaf clock pins), and R54 to R59 (the re-aim of scheduled macros). The bench catches 28 of
-30 mutants and 19 of 20 control mutants.
-The surviving mutants and the other known weaknesses are listed in the README.
+arc), R26 and R27 (the two latency misses above), R29 (the output rate between steps 2/3 and 0.75),
+R30 (where a scheduled macro's buffer is hung), R34 and R35 (the late-branch aim and the schedule's
+pass count), R40 to R44 and R47 (the hand-over of leaf clock pins), and R54 to R59 (the re-aim of
+scheduled macros). The bench catches 28 of 30 mutants and 19 of 20 control mutants. The surviving
+mutants and the other known weaknesses are listed in the README.
 
 2. Release 1.0
 ==============

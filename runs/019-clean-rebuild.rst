@@ -95,9 +95,10 @@ router's pin access gives new instances their pattern in parallel after the repa
 follows the threads' order. From ``5_route`` on, the
 databases are 48 bytes apart in length, and the difference lies in one table of instance-pin
 lists whose position and form are those of the access points' records; it was not decoded
-further. The detailed router rebuilds its pin access for each run, so the order reaches no route,
-and the DEF, extraction and figures of both builds agree exactly. The spread of every figure between
-the two builds is zero.
+further. Both builds ran at 8 threads, so the threads' order is the likely source but was not tested by
+a build at another count. The order reached no route: the DEF and extractions of both builds agree, and so does every timing, area and
+power figure of their sign-off runs. Only run times differ (the sign-off's ``rtl_simulation_s``
+1.65 s in A against 2.26 s in B).
 
 Results
 -------

@@ -12,10 +12,11 @@ level with seven SRAM macros, for 120 MHz.
 The block is signed off, and release 1.1 (`doc/release.rst`) is the current release. On a clean
 checkout of commit `3a5958d` with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
 rebuilt the block from synthesis to GDS and gave SIGNOFF PASS (29 checks passed; frozen, rebuilt,
-levels, faults and, while recording, record not applicable) with every one of the project's own
-scripts passing, in 131.4 minutes at 8 threads (run 019, `runs/019-clean-rebuild.rst`). A second
-clean checkout, built from its own empty folder at the same time, gave the same netlist, DEF,
-extractions and GDS byte for byte, and its `make release` gave SIGNOFF PASS
+levels, faults and, while recording, record not applicable) with every own script that it runs
+passing, in 131.4 minutes at 8 threads (run 019, `runs/019-clean-rebuild.rst`). A second clean
+checkout, built from its own empty folder at the same time, gave the same netlists and DEF byte for
+byte, and the same extractions and GDS but for their dates of writing. Its `make release` gave
+SIGNOFF PASS
 (30 checks passed, among them `record`, which compared build B with build A's recorded figures). Two of the project's
 own targets, which neither the sign-off command nor an own script in `make signoff` judges, stay
 missed and listed in `signoff/pending`: the tree latency budget at placement and the contended
@@ -31,7 +32,7 @@ sign-off run is build A's `make signoff` on `3a5958d`.
 |---|---|---|---|
 | Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | `make function`, `0c23f98`; sign-off run of run 019 |
 | Terminal's second burst uses its corrected trajectory | shown by a test | passes, same channel and across channels | bench `test=second_burst`, `0c23f98`; sign-off run of run 019 |
-| Predict-correct latency, without contention | at most 26 cycles | 26 at every step from 0.5 to 1.5, also where the step crosses 0.75 within the burst (eight step cases); 24 after a held output at step 1.0 | `make directed` in `make signoff` of run 019 |
+| Predict-correct latency, without contention | at most 26 cycles | at most 26 in the eight step cases (steps 0.53 to 1.00, also where the step crosses 0.75 within the burst); 24 after a held output at step 1.0 | `make directed` in `make signoff` of run 019 |
 | Predict-correct latency, contended, held cycles left out (the `corr_lane` assertion) | at most 26 cycles | **27** for a write-back held 4 cycles at step 0.76 (listed miss, review row R26) | `make directed` in `make signoff` of run 019 |
 | `CNT_OVERFLOW` at a sample reset | never torn | 84 reads around the reset, none torn; the frozen RTL's form tears | `make directed` in `make signoff` of run 019 |
 | Line and branch coverage | at least 90% each | 99.04% lines, 98.17% branches | sign-off run of run 019 |
@@ -58,7 +59,6 @@ sign-off run is build A's `make signoff` on `3a5958d`.
 | Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.372 ns** (latest register, `cts_trees.rpt`); 2.423 ns routed and extracted | run 019 |
 | Logic cells | about 31,000 in the first plan (`doc/spec.rst` section 1 gives the measured size by unit) | 52,947 at synthesis with LANES = 2 in run 009; the sign-off figure `synth_cells` is 126,064 in run 019 | synthesis of runs 009 and 019 |
 | Router violations, antennas | none | 0, 0 | run 019 |
-| Repeatable build | two rebuilds from empty folders equal | netlists, DEF, extractions and GDS of builds A and B equal; databases from the fill stage on differ in the router's pin-access records only | `make compare-builds`, run 019 |
 
 ## Status
 
@@ -78,10 +78,13 @@ plan memory's schedule error (0.151 ns against 0.15). The cause was synthesis: `
 its single-bit wires in the order of their memory addresses, so each synthesis wrote another
 netlist, and the order reached placement, antenna repair and legalization. Synthesis now sorts the
 design after each `splitnets`. The two builds of run 019 then gave the same stamps, the same
-netlists, DEF, extractions and GDS in every stage. Their databases from the route stage's fill on
-differ in their bytes, not as DEF: the router's pin access numbers 180 antenna diodes in the order
-of its threads. `make compare-builds` reports those seven databases and so exits with an error;
-every figure of the two builds agrees exactly. The fix stage also aims each scheduled SRAM clock
+netlists and DEF in every stage, and the same extractions and GDS once their dates of writing are
+left out. Their databases from the route stage's fill on differ in their bytes, not as DEF. In the
+fill stage's database the difference is the pin-access pattern index of the 180 antenna diodes, which
+the router's pin access assigns in parallel; in the later databases it lies in the pin-access
+records and was not decoded further. `make compare-builds` counts those seven databases and so
+exits with an error. Every timing, area and power figure of the two builds agrees; only run times
+differ. The fix stage also aims each scheduled SRAM clock
 again on the routed extraction (`doc/spec.rst` section 7.3), which brought the Doppler table from
 -0.107 ns to +0.037 ns of its target in run 019.
 
@@ -154,7 +157,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 - The fix stage's hand-over of leaf clock pins decides on the spanning tree of the pins, while the
   router makes a leaf 0.90 to 1.14 times its spanning tree (run 017), so a handed leaf at the 1.35
   bar could route over 1.5; `check-clock-nets` is the guard. A review of the step left rows R40 to
-  R47 of `doc/design_review.rst` open: round 1 times the moved pins on an extraction that puts them
+  R44 and R47 of `doc/design_review.rst` open: round 1 times the moved pins on an extraction that puts them
   on their old nets (and sized one receiving leaf down on it), the receiving leaf's arrival is not
   checked against the donor's, port registers of the decoder stream and a synchronizer's first
   stage were moved in run 018, and scheduled macro buffers are not kept out of the receivers.
@@ -164,9 +167,10 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   over the 80 ps bar without a warning; nothing in the flow stops a macro over the 150 ps limit
   before `check-clocks`. In run 019 it changed one buffer and left every macro within 64 ps.
 - Two builds from empty folders give databases that differ in their bytes from the route stage's
-  fill on, in the router's pin-access records, while their DEF, netlists, extractions and GDS are
-  equal; `make compare-builds` counts them and exits with an error. Only builds at 8 threads on one
-  machine were compared.
+  fill on, where the router keeps its pin access, while their DEF and netlists are equal and their
+  extractions and GDS differ only in their dates; `make compare-builds` counts the databases and
+  exits with an error. Only builds at 8 threads on one machine were compared, so a build at another
+  thread count or on another machine is not known to repeat them.
 - The fix stage adds no buffer on a setup path: the resizer builds buffers from the global routes,
   which an extracted block does not match (RSZ-0074), and pin swaps and clones were left out because
   their nets lose their extracted wire (`runs/011-fix-stage.rst`).
