@@ -52,7 +52,7 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.odb
 
-ci: function cases-check xcheck directed flow-ci check-floorplan-bad check-reports-bad path-excerpts-bad scan-shift scan-shift-bad early
+ci: function cases-check xcheck directed eco-copy-bad eco-directed flow-ci check-floorplan-bad check-reports-bad path-excerpts-bad scan-shift scan-shift-bad early
 
 # ----------------------------------------------------------------------------
 # Full sign-off: the block to GDS, the sign-off command, and the own scripts
@@ -72,6 +72,57 @@ signoff: gds
 # The release bars: every check, nothing open
 release: gds
 	$(SIGNOFF) run $(CONFIG) --release --out $(BUILD)/signoff_release
+
+# ----------------------------------------------------------------------------
+# ECO 1: the patched copy
+# ----------------------------------------------------------------------------
+
+ECO_BUILD   ?= $(BUILD)/eco1
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_SOURCE   = $(ECO_BUILD)/src
+
+.PHONY: eco-copy eco-directed eco-test eco-copy-bad
+
+# The committed tree, so that uncommitted edits stay out, with the patches
+# applied in order. The stamp is named after a hash of HEAD and of the
+# patches, so a new commit or a changed patch makes the copy again whatever
+# the file dates.
+eco-copy:
+	@set -o pipefail; \
+	hash=$$( (git rev-parse HEAD && for file in $(ECO_PATCHES); do echo $$file; cat $$file; done) | sha1sum | cut -c1-12 ) \
+	    || exit 1; \
+	stamp=$(ECO_BUILD)/src.$$hash.stamp; \
+	if [ -f $$stamp ] && [ -d $(ECO_SOURCE) ]; then echo "eco-copy: $(ECO_SOURCE) is current ($$hash)"; exit 0; fi; \
+	rm -rf $(ECO_SOURCE) $(ECO_BUILD)/src.*.stamp; \
+	mkdir -p $(ECO_SOURCE)/build; \
+	git archive --format=tar HEAD | tar -x -C $(ECO_SOURCE) || exit 1; \
+	for file in $(ECO_PATCHES); do \
+	    echo "eco-copy: $$file"; \
+	    patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- -d $(ECO_SOURCE) < $$file \
+	        || { echo "eco-copy: $$file does not apply to $$(git rev-parse --short HEAD)"; exit 1; }; \
+	done; \
+	echo $$hash > $$stamp; \
+	echo "eco-copy: $(ECO_SOURCE) at $$(git rev-parse --short HEAD) with $(words $(ECO_PATCHES)) patches ($$hash)"
+
+# Both listed misses of the release must be gone in the copy.
+eco-directed: eco-copy
+	$(MAKE) -C $(ECO_SOURCE) directed BUILD=build 2>&1 | tee $(ECO_SOURCE)/build/directed.log; test $${PIPESTATUS[0]} -eq 0
+	! grep "KNOWN MISS" $(ECO_SOURCE)/build/directed.log
+
+eco-test: eco-copy
+	$(MAKE) -C $(ECO_SOURCE) xcheck cases-check test BUILD=build
+
+# A copy of the held-reads patch with one context line changed must stop
+# the copy, and leave no stamp.
+eco-copy-bad:
+	@mkdir -p $(BUILD)/eco1_bad
+	$(MAKE) eco-copy ECO_BUILD=$(BUILD)/eco1_bad ECO_PATCHES="eco/01-step-range.patch tests/cases/eco_bad.patch" \
+	    > $(BUILD)/eco1_bad/copy.log 2>&1; test $$? -ne 0
+	cat $(BUILD)/eco1_bad/copy.log
+	grep -q "^eco-copy: tests/cases/eco_bad.patch does not apply" $(BUILD)/eco1_bad/copy.log
+	grep -q "^Hunk #1 FAILED at " $(BUILD)/eco1_bad/copy.log
+	test -z "$$(ls $(BUILD)/eco1_bad/src.*.stamp 2>/dev/null)"
+	@echo "eco-copy-bad: the changed context failed as expected"
 
 # ----------------------------------------------------------------------------
 # Run records
