@@ -104,19 +104,22 @@ eco-copy:
 	echo $$hash > $$stamp; \
 	echo "eco-copy: $(ECO_SOURCE) at $$(git rev-parse --short HEAD) with $(words $(ECO_PATCHES)) patches ($$hash)"
 
-# Both listed misses of the release must be gone in the copy.
+# The step-range miss (R27) must be gone in the copy, and the held-output
+# miss (R26) is still listed.
 eco-directed: eco-copy
 	$(MAKE) -C $(ECO_SOURCE) directed BUILD=build 2>&1 | tee $(ECO_SOURCE)/build/directed.log; test $${PIPESTATUS[0]} -eq 0
-	! grep "KNOWN MISS" $(ECO_SOURCE)/build/directed.log
+	! grep "KNOWN MISS, step falling" $(ECO_SOURCE)/build/directed.log
+	test $$(grep -c "KNOWN MISS" $(ECO_SOURCE)/build/directed.log) -eq 1
+	grep -q "KNOWN MISS, step 0.76 with the lane held" $(ECO_SOURCE)/build/directed.log
 
 eco-test: eco-copy
 	$(MAKE) -C $(ECO_SOURCE) xcheck cases-check test BUILD=build
 
-# A copy of the held-reads patch with one context line changed must stop
+# A copy of the step-range patch with one context line changed must stop
 # the copy, and leave no stamp.
 eco-copy-bad:
 	@mkdir -p $(BUILD)/eco1_bad
-	$(MAKE) eco-copy ECO_BUILD=$(BUILD)/eco1_bad ECO_PATCHES="eco/01-step-range.patch tests/cases/eco_bad.patch" \
+	$(MAKE) eco-copy ECO_BUILD=$(BUILD)/eco1_bad ECO_PATCHES="tests/cases/eco_bad.patch" \
 	    > $(BUILD)/eco1_bad/copy.log 2>&1; test $$? -ne 0
 	cat $(BUILD)/eco1_bad/copy.log
 	grep -q "^eco-copy: tests/cases/eco_bad.patch does not apply" $(BUILD)/eco1_bad/copy.log

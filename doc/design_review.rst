@@ -304,9 +304,12 @@ the pins, and a mean Steiner ratio that leaves single leaves over 1.5) are in
      - Open. The evaluator gives no step outside 0.5 to 1.5 at the burst start
        (``doc/lane.rst`` section 5), and a link's delay acceleration moves the step by far less
        within a burst, so section 2.3 states the bound for steps within 0.5 to 1.5 over the whole
-       burst. Nothing in the RTL holds the step in that range.
+       burst. Nothing in the RTL of release 1.1 holds the step in that range. ECO 1
+       (``eco/01-step-range.patch``, section 7) stops the acceleration from carrying it out; no
+       database with the ECO has been built.
      - ``make directed``: listed miss, a step falling from 0.52 to 0.45 reaches 27 cycles in two of
-       eight start phases; it fails if its figure changes.
+       eight start phases; it fails if its figure changes. ``make eco-directed``: a normal case of
+       26 in the patched copy.
    * - R28
      - Section 2.3 gave a queue wait of 2 for steps from 0.75 to 0.8, where 1 is measured, and said
        that a held output leaves an empty queue, which holds at step 1.0 only.
@@ -650,3 +653,80 @@ round 1 on its patch database with every trial printed, and the comparison on ea
      - low
      - Fixed: ``make insertion-table`` writes a heading line.
      - Not covered.
+
+7. ECO 1
+========
+
+The first form of ECO 1, with the step range (R27) and held reads counted from their issue (R26),
+was reviewed against the specification and the requirements by a reader with no part in it. The
+reader ran the latency bench on a patched copy with added cases: steps at the edges of the range,
+forced out-of-range steps, output holds at and around the last pilot read, a core reset in the middle
+of a held burst, and a dump of every lane output compared with the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R62
+     - Counting a read from two counted cycles after its issue counts one cycle less than section
+       2.3 of the specification defines whenever the cycle after the issue is held. In R26's own
+       case the design's timing was the same as release 1.1's, clock for clock, and only the count
+       fell from 27 to 26; a single held cycle between issue and macro read gave 27 clock cycles
+       from the read to the write-back, counted 26. In a sweep of 1,200 write-backs, 21 counted one
+       less, 7 of them 27 by the definition. Uncontended write-backs were counted as before.
+     - high
+     - Taken out of ECO 1. R26 stays a listed miss. The proposed cure, no read issued when the next
+       cycle will be held with the count kept at the macro read, passed 46 bench runs on a trial
+       copy and is not yet in ``eco/``; its path into the window's read enable is untimed.
+     - ``make eco-directed`` (R26 listed).
+   * - R63
+     - The gate that stops reads in held cycles changed nothing in release 1.1's directed and swept
+       held cases and acted only when a lane waits for arriving pairs, where it moved 6 of 40
+       write-backs one clock later and, under 600 held cycles, which bursts were cut. No test
+       showed the gate alone.
+     - medium
+     - Taken out with R62. A cure for R26 needs a held run with the lane level with the writer and
+       a must-fail form for the gate alone.
+     - Not covered.
+   * - R64
+     - No test compares the samples of a held burst with the reference model. The reader's dump of
+       155 bursts (held scenarios, 14 edge settings, bursts after a reset) matched the patched model
+       sample for sample, and the model without the hold differed in every held burst.
+     - medium
+     - Open: add the comparison to ``make eco-directed``, or a generated bench case with an extreme
+       seed.
+     - The reader's comparison only.
+   * - R65
+     - A starting step in either end band (0.5 to 0.5 + 2^-9, 1.5 - 2^-9 to 1.5) is held for the whole
+       burst whatever the sign of the acceleration: at the largest acceleration the position at the
+       last pilot output lay 24 samples from the unheld trajectory. Only seeds with a delay rate
+       within 2^23 of the word's ends reach the bands.
+     - low
+     - Stated in ``doc/lane.rst`` section 4.1 and the specification's section 11.1. Holding only
+       when the acceleration points outward needs all 16 acceleration bits cleared, about 18 cells
+       a lane more.
+     - ``make eco-directed`` edge cases.
+   * - R66
+     - The texts said the lane keeps any step in range. A step forced at the lane's input to a
+       negative value or above 1.5 is held as it is (up to 37 cycles, assertion firing), as in
+       release 1.1; the evaluator cannot produce one.
+     - low
+     - Fixed in the texts: the range comes from the evaluator's packing, and the lane only stops
+       the acceleration from leaving it.
+     - Not covered (forced inputs only).
+   * - R67
+     - A terminal whose Doppler rate is at the word's end wrote back a rate that wrapped, so its next
+       burst fell from step 1.45 to 1.23. This is release 1.1 behaviour and qualifies the argument
+       that a bad seed recovers through its write-back.
+     - low
+     - Open: a saturating rate sum would be a separate change.
+     - Not covered.
+
+Holds of 1 to 10 cycles at and around the last pilot read at steps 1.0, 0.76, 0.55, 0.52 and 0.5
+(60 runs, 1,200 write-backs) stayed within 26 cycles uncontended, and a core reset in the middle of
+a held burst left no hold state: later bursts followed the recurrence and matched the model.

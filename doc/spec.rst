@@ -516,81 +516,66 @@ No other RTL change is made.
 11. ECO 1
 =========
 
-ECO 1 changes the correction lane of release 1.1 to close review rows R26 and R27 (section 2.3). It
-is made as an ECO, so ``rtl/`` and the flow scripts stay as frozen and ``make`` still rebuilds the
-release 1.1 database from them. The RTL and test changes are two patches in ``eco/``, which ``make
-eco-copy`` applies in order to a copy of the committed tree. Release 1.1's database does not carry
-ECO 1, and no database with it has been built yet.
-
-The two patches are listed below in the order in which they apply.
-
-======================= ========== ===========================================================
-Patch                   Review row Change
-======================= ========== ===========================================================
-``01-step-range.patch`` R27        the delay accumulator holds the step within 0.5 to 1.5
-``02-held-reads.patch`` R26        no window read while the lane is held, read counted from
-                                   two counted cycles after its issue
-======================= ========== ===========================================================
+ECO 1 changes the correction lane of release 1.1 to close review row R27 (section 2.3). It is made
+as an ECO, so ``rtl/`` and the flow scripts stay as frozen and ``make`` still rebuilds the release
+1.1 database from them. The RTL and test change is the patch ``eco/01-step-range.patch``, which
+``make eco-copy`` applies to a copy of the committed tree. Release 1.1's database does not carry
+ECO 1, and no database with it has been built yet. Review row R26 is not part of it (section 11.2).
 
 11.1 Step range
 ---------------
 
-The evaluator gives a starting step from 0.5 to 1.5 - 2^-24, and the delay acceleration, at most
+The evaluator packs the starting step from 0.5 to 1.5 - 2^-24, and the delay acceleration, at most
 2^-10 a sample, can carry it out of that range within a long burst. Below 0.5 two successive outputs
 can reuse the same taps, and the predict-correct latency reaches 27 cycles and more without
 contention.
 
-With ECO 1 the lane keeps the step in range. A step is inside when it lies from 0.5 + 2^-9 to
-1.5 - 2^-9 (``0x0080_8000`` to ``0x017F_7FFF`` as a signed Q8.24 word). From the first output whose
-step is not inside, the step keeps its value and the acceleration is dropped from the position and
-step sums for the rest of the burst. The position update that follows that output still takes the
-acceleration. A starting step that is not inside is held from output 0, and the burst runs without
-acceleration. The recurrence is given in ``doc/lane.rst`` section 4.1. In ``corr_lane_accum`` the
-rate keeps its value on such an output (new input ``rate_hold``) and the acceleration bits that reach
-the position sum are cleared. No register is added.
+With ECO 1 the acceleration can no longer carry the step out of the range. A step is inside when it
+lies from 0.5 + 2^-9 to 1.5 - 2^-9 (``0x0080_8000`` to ``0x017F_7FFF`` as a signed Q8.24 word). From
+the first output whose step is not inside, the step keeps its value and the acceleration is dropped
+from the position and step sums for the rest of the burst. The position update that follows that
+output still takes the acceleration. A starting step that is not inside is held from output 0,
+whatever the sign of the acceleration, and the burst runs without acceleration. The recurrence is
+given in ``doc/lane.rst`` section 4.1. In ``corr_lane_accum`` the rate keeps its value on such an
+output (new input ``rate_hold``) and the acceleration bits that reach the position sum are cleared.
+No register is added, and the change adds about 30 cells to each lane (29 in the changed logic,
+measured by a separate synthesis of that logic).
 
 Every position increment then lies from 0.5 to below 1.5, so two successive outputs never both have
 an integer advance of 0 and no advance exceeds 2. The latency table of section 2.3 rests on this
-property, and the bound of 26 holds without contention for every burst.
+property, and the bound of 26 holds without contention for every burst that the evaluator can
+start. The lane does not bring a word outside the evaluator's range into it: a step forced to a
+negative value or above 1.5 at the lane's input is held as it is.
 
 Nothing at the ports or registers shows the hold. No status bit, register or report field is added,
-and the burst is corrected, written back and reported like any other, with samples that follow the
-held step. On a link the step starts within 3 x 10^-5 of 1, and only a trajectory entry or a
-``DELAY_SCALE`` that no link gives moves it by 0.5 within one burst. A terminal with such a seed
-recovers through the estimator's write-back, which corrects the Doppler rate that drives the
-acceleration. A cut burst would prevent that.
+and the burst is corrected, written back and reported like any other, with samples and residuals
+that follow the held step. On a link the step starts within 3 x 10^-5 of 1, and only a trajectory
+entry or a ``DELAY_SCALE`` that no link gives moves it by 0.5 within one burst.
 
-11.2 Held reads
----------------
+11.2 Held output (R26)
+----------------------
 
-In release 1.1 the window goes on reading while the lane is held, up to the read-ahead limit, and
-those reads then wait in the queue after the hold. At step 0.76 with the last pilot output odd, a
-contended write-back counts 27 cycles with the held cycles left out and the assertion in
-``corr_lane`` fires.
+A first form of ECO 1 also stopped window reads in held cycles and counted each read from the second
+counted cycle after its issue instead of from its macro read. A review found that this counts one
+cycle less than section 2.3 defines whenever the cycle after a read's issue is held, so it weakens
+the assertion rather than moving the read: in R26's own case the design's timing stayed the same,
+clock for clock, and only the count fell from 27 to 26. That form was not taken, and R26 stays a
+listed miss of ``make directed`` in the patched copy.
 
-With ECO 1 the window issues no read in a cycle in which the lane's pipeline is held (new input
-``hold`` of ``corr_lane_window``). Reads already issued complete into the queue. This alone is not
-enough, because a read in flight when a hold begins is still stamped before the hold and waits in the
-queue after it. The assertion therefore counts each read from the second counted cycle after its
-issue, where release 1.1 counted it from the cycle of the macro read.
-
-The count starts at issue + 2 because the macro read follows the issue by two cycles (address
-register, then macro). No read is issued in a held cycle, and an uncontended write-back has no held
-cycle from the one before the macro read on, so for it both starts are the same cycle and its count
-is unchanged. A read in flight when a hold begins is counted as if it had been held with the taps.
-With the held cycles left out, a contended write-back then counts the cycles of a run without the
-hold, in which a sample can only arrive earlier, and the same bound of 26 holds for it. The bound
-and the set of write-backs checked are unchanged. Keeping the start at the macro read would need the
-read pipeline itself to hold, with enables on its valid bits and data register and a second read
-for the stalled stage.
+The cure that the review proposes keeps the count from the macro read and issues no read whose next
+cycle will be held, about one gate a lane. In 46 runs of the latency bench on a trial copy it left
+no assertion firing and every write-back within 26 cycles. Its path from the decoder's ready
+through the lane's output stage into the window's read enable has not been timed, and it is not in
+``eco/``.
 
 11.3 Tests
 ----------
 
 ``make eco-directed`` runs the directed test of section 2.3 in the patched copy. There the step
 falling from 0.52 is a normal case, and two steps driven into the hold at the steepest slope are
-added. Both listed misses of release 1.1 are gone, and the test must fail on the two earlier forms
-of ``corr_lane``. Its figures on the copy of commit ``8572d6d`` are listed below.
+added. The testbench checks the position and the step at every output against the recurrence of
+``doc/lane.rst`` section 4.1. The form without the hold must fail. Its figures on a copy of commit
+``cc57bba`` are listed below.
 
 =================================================== =============================================
 Case                                                Result
@@ -598,12 +583,10 @@ Case                                                Result
 eight step cases of section 2.3                     unchanged, at most 26
 steps falling from 0.52 into the hold (two slopes)  26
 step rising from 1.45 into the hold                 24
-step 1.0, held output                               at most 24, also contended
-step 0.76, held output, last pilot output odd       at most 26, also contended
-step 0.76, held output, last pilot output even      at most 26, contended at most 25
+step 0.76, held output (R26)                        27 counted, listed miss as in release 1.1
 step carried by the acceleration, as in release 1.1 falls below 0.5, 27, must fail
-reads stamped at the macro read, as in release 1.1  27 counted (30 clock cycles), must fail
 =================================================== =============================================
 
 ``make eco-test`` runs the four-state check, the generated-case check and the bench in the copy. The
-generated cases are current under the reference model with the hold, so none of them changes.
+generated cases carry steps from 0.70 to 1.00006 only, so none changes under the reference model
+with the hold, and no bench case compares samples of a held burst with the model.

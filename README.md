@@ -128,9 +128,11 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 - A step that the delay acceleration carries below 0.5 within a burst reaches 27 cycles and more
   without contention (review row R27, a listed miss of `make directed`). The evaluator gives no
   starting step outside 0.5 to 1.5, but nothing in the RTL holds the step in that range, and a
-  negative step gets the read-ahead limit of 3. ECO 1 (`doc/spec.rst` section 11) holds the step
-  in range and stops window reads while the lane is held, which removes this miss and R26 in the
-  patched copy (`make eco-directed`); no database with ECO 1 has been built.
+  negative step gets the read-ahead limit of 3. ECO 1 (`doc/spec.rst` section 11,
+  `eco/01-step-range.patch`) stops the acceleration from carrying the step out of 0.5 to 1.5, which
+  removes this miss in the patched copy (`make eco-directed`); no database with ECO 1 has been
+  built. Its first form for R26 counted held reads from their issue and was found to weaken the
+  assertion, so R26 stays a listed miss.
 - With the read-ahead limit of 2 below a step of 0.75, a lane gives at most 0.67 / step outputs a
   cycle between 2/3 and 0.75 (review row R29); the throughput figure is measured near step 1.
 - The directed latency test drives one burst at a time, so contention from `dec_out` serving the
@@ -220,7 +222,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | cases | `make cases-check` | the generated test cases still match the reference models |
 | four-state | `make xcheck` | Icarus simulation: no control output unknown after reset |
 | directed | `make directed` | the torn `CNT_OVERFLOW` read at a sample reset and the predict-correct bound at its longest uncontended wait, with a held output, and its two listed misses |
-| ECO 1 copy | `make eco-copy-bad eco-directed` | the patches of `eco/` applied to a copy of the committed tree (a patch that does not apply must stop it), and the directed test there without listed misses |
+| ECO 1 copy | `make eco-copy-bad eco-directed` | the patch of `eco/` applied to a copy of the committed tree (a patch that does not apply must stop it), and the directed test there without the step-range miss (R26 still listed) |
 | flow | `make flow-ci` | synthesis, floorplan, power grid and placement, with the report checks of both modes and the floorplan and scan check |
 | bad inputs | `make check-floorplan-bad check-reports-bad path-excerpts-bad` | the own checks fail on damaged inputs |
 | scan | `make scan-shift scan-shift-bad` | shift through every chain of the placed netlist, and the failure on a cut chain |
@@ -243,7 +245,7 @@ on run 019). `make compare-builds COMPARE_WITH=FOLDER` compares the build folder
 by stage. `make insertion-table`
 lists the register clock arrivals of the final database by clock, corner and mode, one corner a
 session (`doc/integration.rst` section 3.1). `make eco-copy` applies the
-patches of ECO 1 in `eco/` to a copy of the committed tree in `build/eco1/src`, and `make
+patch of ECO 1 in `eco/` to a copy of the committed tree in `build/eco1/src`, and `make
 eco-directed eco-test` runs the directed test, the four-state check, the case check and the bench
 there. `make views` writes the
 hand-off views into `build/views/` (`doc/integration.rst` section 8), and `make check-timing-model
