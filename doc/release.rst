@@ -89,6 +89,9 @@ pass count), R40 to R44 and R47 (the hand-over of leaf clock pins), and R54 to R
 scheduled macros). The bench catches 28 of 30 mutants and 19 of 20 control mutants. The surviving
 mutants and the other known weaknesses are listed in the README.
 
+ECO 1 (``doc/spec.rst`` section 11) is prepared as an RTL and test patch in ``eco/`` that holds the
+lane's step in range (R27). It is not part of release 1.1, and no database with it has been built.
+
 2. Release 1.0
 ==============
 
