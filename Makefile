@@ -115,14 +115,16 @@ eco-directed: eco-copy
 eco-test: eco-copy
 	$(MAKE) -C $(ECO_SOURCE) xcheck cases-check test BUILD=build
 
-# A copy of the step-range patch with one context line changed must stop
-# the copy, and leave no stamp.
+# The step-range patch with one context line changed must stop the copy,
+# and leave no stamp.
 eco-copy-bad:
 	@mkdir -p $(BUILD)/eco1_bad
-	$(MAKE) eco-copy ECO_BUILD=$(BUILD)/eco1_bad ECO_PATCHES="tests/cases/eco_bad.patch" \
+	sed -f tests/cases/eco_bad.sed eco/01-step-range.patch > $(BUILD)/eco1_bad/eco_bad.patch
+	! cmp -s eco/01-step-range.patch $(BUILD)/eco1_bad/eco_bad.patch
+	$(MAKE) eco-copy ECO_BUILD=$(BUILD)/eco1_bad ECO_PATCHES="$(BUILD)/eco1_bad/eco_bad.patch" \
 	    > $(BUILD)/eco1_bad/copy.log 2>&1; test $$? -ne 0
 	cat $(BUILD)/eco1_bad/copy.log
-	grep -q "^eco-copy: tests/cases/eco_bad.patch does not apply" $(BUILD)/eco1_bad/copy.log
+	grep -q "^eco-copy: $(BUILD)/eco1_bad/eco_bad.patch does not apply" $(BUILD)/eco1_bad/copy.log
 	grep -q "^Hunk #1 FAILED at " $(BUILD)/eco1_bad/copy.log
 	test -z "$$(ls $(BUILD)/eco1_bad/src.*.stamp 2>/dev/null)"
 	@echo "eco-copy-bad: the changed context failed as expected"
