@@ -293,7 +293,9 @@ the pins, and a mean Steiner ratio that leaves single leaves over 1.5) are in
      - medium
      - Open. Stopping reads while the lane is held is not enough, because a read in flight at the
        start of a hold is still stamped early. The read stamp or the queue has to follow the hold;
-       the assertion is not weakened.
+       the assertion is not weakened. The review of ECO 1 (R62) measured that in this case the 27
+       comes from the one read issued in the cycle before the hold, whose macro read falls inside
+       it, and not from reads made during the hold.
      - ``make directed``: listed miss (15 uncontended write-backs within 26, 5 contended, the
        longest 30 cycles of which 27 counted), which fails if its figure changes.
    * - R27
