@@ -230,8 +230,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
 CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
 `e41f997`, `0fa7788`, `b0a7c8a`, `7485a8a` (run 017), `7023813`, `396a533` (run 018),
-`895d395`, `4f10368` (run 019, release 1.1) and `e23885e` (ECO 1 patch) with an empty HOME, in
-21.8, 20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17 and 20 minutes. `make gds` builds the
+`895d395`, `4f10368` (run 019, release 1.1), `e23885e` (ECO 1 patch) and `609e8e1` with an empty
+HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17, 20 and 23 minutes. `make gds` builds the
 block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn, place, cts, route, eco_1,
 patch, fix, final, gds). Each stage's stamp is named after a hash of its scripts, its settings, its
 recipe with the thread count and the previous stage's hash, so a stage is redone only when the
