@@ -52,26 +52,35 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.odb
 
-ci: function cases-check xcheck directed eco-copy-bad eco-directed flow-ci check-floorplan-bad check-reports-bad path-excerpts-bad scan-shift scan-shift-bad early
+ci: function cases-check xcheck directed eco-copy-bad eco-directed eco1-map-bad eco1-design flow-ci check-floorplan-bad check-reports-bad path-excerpts-bad scan-shift scan-shift-bad early
 
 # ----------------------------------------------------------------------------
 # Full sign-off: the block to GDS, the sign-off command, and the own scripts
 # ----------------------------------------------------------------------------
 
-# Every part runs even when an earlier one fails; the target fails if any did.
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run's figures
-# (to be committed); without it the record check compares with that file.
+# The block and ECO 1 on it, each with the sign-off command and the own
+# scripts. Every part runs even when an earlier one fails; the target fails
+# if any did. SIGNOFF_FLAGS=--record writes runs/signoff.csv from this
+# run's figures (to be committed); without it the record check compares
+# with that file. The two sign-off runs go one after the other, since each
+# records its figures in the same file.
 SIGNOFF_FLAGS ?=
-signoff: gds
+ECO_CONFIG    := signoff/dcd_slice_eco1.toml
+signoff: gds eco1-gds eco1-synth eco1-design
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco1 || status=1; \
 	$(MAKE) -k check-clocks check-clocks-bad check-clock-nets check-clock-nets-bad check-floorplan xcheck directed scan-shift \
 	    SCAN_NETLIST=$(BUILD)/flow/6_final.v SCAN_REPORT=$(BUILD)/flow/scan_chains.rpt || status=1; \
+	$(MAKE) -k eco1-checks eco-directed eco-test || status=1; \
 	exit $$status
 
-# The release bars: every check, nothing open
-release: gds
-	$(SIGNOFF) run $(CONFIG) --release --out $(BUILD)/signoff_release
+# The release bars for the block and the ECO: every check, nothing open
+release: gds eco1-gds eco1-synth eco1-design
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --release --out $(BUILD)/signoff_release || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(BUILD)/signoff_eco1_release || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # ECO 1: the patched copy
@@ -128,6 +137,8 @@ eco-copy-bad:
 	grep -q "^Hunk #1 FAILED at " $(BUILD)/eco1_bad/copy.log
 	test -z "$$(ls $(BUILD)/eco1_bad/src.*.stamp 2>/dev/null)"
 	@echo "eco-copy-bad: the changed context failed as expected"
+
+-include flow/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Run records
