@@ -13,7 +13,8 @@
 #               then 5_fix_1.odb routed
 #   eco1-fix    the fix stage's second round on its extraction: 5_fix.odb
 #   eco1-final  final.tcl: 6_final.odb, .v, .def, .spef, reports
-#   eco1-gds    6_final.gds and runs/eco1-layout.png
+#   eco1-gds    6_final.gds, runs/eco1-layout.png and runs/eco1-cells.png
+#               (the added cells)
 # eco1-synth synthesizes the patched copy (make eco-copy) with the
 # block's own synthesis, for the sign-off's equivalence check.
 
@@ -27,13 +28,14 @@ eco1_map_recipe   = ($(YOSYS) -q -l $(ECO_FLOW)/eco1_map.yosys.log -c flow/eco1_
 eco1_route_recipe = ECO_START=$(FLOW_BUILD)/6_final.odb $(ECO_RUN) flow/eco1.tcl
 eco1_fix_recipe   = (EXTRACT_NAME=5_fix_1 $(ECO_RUN) flow/extract.tcl && FIX_ROUND=2 $(ECO_RUN) flow/fix.tcl)
 eco1_final_recipe = $(ECO_RUN) flow/final.tcl
-eco1_gds_recipe   = $(KLAYOUT) -b -r flow/gds.py -rd build=$(ECO_FLOW) -rd picture=runs/eco1-layout.png
+eco1_gds_recipe   = ($(KLAYOUT) -b -r flow/gds.py -rd build=$(ECO_FLOW) -rd picture=runs/eco1-layout.png \
+                    && $(KLAYOUT) -zz -rd csv=$(ECO_FLOW)/eco1_cells.csv -rd png=runs/eco1-cells.png -r scripts/eco1_picture.py)
 
 eco1_map_hash   := $(call hash_of,Synthesis,flow/eco1_lane.sv flow/eco1_map.tcl scripts/eco1_cells.py,$(eco1_map_recipe))
 eco1_route_hash := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/eco1.tcl,$(final_hash) $(eco1_map_hash) $(eco1_route_recipe))
 eco1_fix_hash   := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/fix.tcl $(SDC_FILES),$(eco1_route_hash) $(eco1_fix_recipe))
 eco1_final_hash := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/spef.tcl flow/final.tcl flow/skew_schedule.csv,$(eco1_fix_hash) $(eco1_final_recipe))
-eco1_gds_hash   := $(call hash_of,Routing and finishing,flow/gds.py,$(eco1_final_hash) $(eco1_gds_recipe))
+eco1_gds_hash   := $(call hash_of,Routing and finishing,flow/gds.py scripts/eco1_picture.py,$(eco1_final_hash) $(eco1_gds_recipe))
 
 eco1_stamp = $(ECO_FLOW)/$(1).$($(1)_hash).stamp
 

@@ -345,5 +345,25 @@ detailed_route -output_drc $build/eco1_drc.rpt -droute_end_iter $route_end_itera
 
 repair_routed_antennas eco1
 
+# Die, macros and the new cells, for the picture of the ECO
+# (scripts/eco1_picture.py)
+set handle [open $build/eco1_cells.csv w]
+puts $handle "kind,name,x0,y0,x1,y1"
+proc box_line {handle kind name box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts $handle [format "%s,%s,%.3f,%.3f,%.3f,%.3f" $kind $name [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+box_line $handle die [$block getName] [$block getDieArea]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        box_line $handle macro [$inst getName] [$inst getBBox]
+    } elseif {![dict exists $placed [$inst getName]] && ![string match FILLER* [$inst getName]]
+              && [[$inst getMaster] getName] ne $antenna_cell} {
+        box_line $handle cell [$inst getName] [$inst getBBox]
+    }
+}
+close $handle
+
 global_connect
 save_stage 5_fix_1

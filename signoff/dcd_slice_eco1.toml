@@ -29,7 +29,11 @@ gds   = "$flow/6_final.gds"
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO 1 (step range, eco/01-step-range.patch) on the released routed block"
+# fanout21465 drives the farrow path whose slack the rerouted neighbours
+# took from +0.086 to +0.072 ns, under the fix stage's 0.08 ns margin: the
+# setup repair sized it up and legalized it one site (0.48 um) over.
+except = ["fanout21465"]
+reason = "functional ECO 1 (step range, eco/01-step-range.patch) on the released routed block; one buffer sized up by the setup repair moved one site"
 
 # The ECO's own targets. Its netlist change is 59 cells a lane (flow/eco1_lane.sv
 # mapped), with buffers for the fanout of the two hold selects; no start
