@@ -732,3 +732,51 @@ of a held burst, and a dump of every lane output compared with the reference mod
 Holds of 1 to 10 cycles at and around the last pilot read at steps 1.0, 0.76, 0.55, 0.52 and 0.5
 (60 runs, 1,200 write-backs) stayed within 26 cycles uncontended, and a core reset in the middle of
 a held burst left no hold state: later bursts followed the recurrence and matched the model.
+
+8. ECO 1 on the routed block
+============================
+
+Findings of the netlist change and its physical stage (specification section 11.4), met while
+building it on release 1.1's database and reading its reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R68
+     - New cells placed at the mean of all pins on their nets: the hold selects reach all 32 rate
+       registers of a lane, so D-pin multiplexers landed up to 700 um from their registers. The
+       released D gates drove those wires with up to 4.2 ns of slew, and setup read -3.96 ns on
+       the extraction. The fix round then sized 50 clock buffers and still left -1.43 ns.
+     - high
+     - Fixed: a cell that drives a D pin goes to its register, and nets of more than 16 pins are
+       left out of the mean. Legalized within 15 um; the stage stops beyond 25 um.
+     - ``flow/eco1.tcl`` (FLW-214).
+   * - R69
+     - The ECO's routes took a farrow path from +0.086 to +0.072 ns, under the fix round's 0.08 ns
+       setup margin. The repair sized a start buffer (``fanout21465``) up, and legalization moved
+       it one site, which the frozen placement check fails.
+     - low
+     - Excepted in ``signoff/dcd_slice_eco1.toml`` with its reason. Locking a resized cell that
+       still fits its site would keep it in place, but that needs a change in the fix stage, which
+       the block's release freezes.
+     - ``signoff`` frozen.
+   * - R70
+     - ``start_burst`` and ``emit_sample`` have no net in the released netlist. The ECO reads two
+       selects from the pattern of the released D logic, which a different synthesis could give in
+       another form.
+     - medium
+     - The stage stops unless every register that shows the pattern gives one net per select and
+       the counts suffice. Equivalence with the patched RTL's synthesis proves the result.
+     - ``signoff`` equiv, rtl, gatesim.
+   * - R71
+     - Antenna diodes on an ECO net count as fanout in the flow's report: one new net showed 9
+       loads against 8. The sign-off counts diodes as capacitance only.
+     - low
+     - None needed.
+     - ``signoff`` electrical.

@@ -519,8 +519,9 @@ No other RTL change is made.
 ECO 1 changes the correction lane of release 1.1 to close review row R27 (section 2.3). It is made
 as an ECO, so ``rtl/`` and the flow scripts stay as frozen and ``make`` still rebuilds the release
 1.1 database from them. The RTL and test change is the patch ``eco/01-step-range.patch``, which
-``make eco-copy`` applies to a copy of the committed tree. Release 1.1's database does not carry
-ECO 1, and no database with it has been built yet. Review row R26 is not part of it (section 11.2).
+``make eco-copy`` applies to a copy of the committed tree. The netlist change is made on release
+1.1's routed database (section 11.4), and its database is release 1.2 (``doc/release.rst``). Review
+row R26 is not part of it (section 11.2).
 
 11.1 Step range
 ---------------
@@ -563,10 +564,13 @@ clock for clock, and only the count fell from 27 to 26. That form was not taken,
 listed miss of ``make directed`` in the patched copy.
 
 The cure that the review proposes keeps the count from the macro read and issues no read whose next
-cycle will be held, about one gate a lane. In 46 runs of the latency bench on a trial copy it left
-no assertion firing and every write-back within 26 cycles. Its path from the decoder's ready
-through the lane's output stage into the window's read enable has not been timed, and it is not in
-``eco/``.
+cycle will be held, about one gate a lane, which the ECO's cell budget would allow. In 46 runs of the
+latency bench on a trial copy it left no assertion firing and every write-back within 26 cycles. It
+is not in ECO 1: its path from the decoder's ready through the lane's output stage into the
+window's read enable, whose memory clock is scheduled early, has not been timed, and the tests that
+it needs (a held run with the lane level with the writer at both pilot offsets, and a must-fail
+form that drops the gate alone, review rows R63 and R67) have not been written. R26 stays a listed
+miss with its pending row.
 
 11.3 Tests
 ----------
@@ -590,3 +594,72 @@ step carried by the acceleration, as in release 1.1 falls below 0.5, 27, must fa
 ``make eco-test`` runs the four-state check, the generated-case check and the bench in the copy. The
 generated cases carry steps from 0.70 to 1.00006 only, so none changes under the reference model
 with the hold, and no bench case compares samples of a held burst with the model.
+
+11.4 Netlist change on the routed block
+---------------------------------------
+
+The ECO changes release 1.1's final database, not a new synthesis of the patched RTL. The netlist
+change is written from the RTL diff as a small module, ``flow/eco1_lane.sv``, that sits in front of
+the D pins of one lane's 32 rate registers and of ``accel_q[15:9]``. Yosys maps it to 59 cells a
+lane (32 of them multiplexers, one at each rate register). No register is added, and every other
+register keeps its released logic. With ``load`` for ``start_burst`` and ``advance`` for
+``emit_sample``, the module gives the new D inputs from the released ones:
+
+* rate register: its own output where the step is out of range and ``load`` is low, else the
+  released D input. Out of range and not loading, the patched RTL keeps the rate whether the lane
+  advances or not, so this needs no ``advance``;
+* acceleration bits 15 to 9: the released D input, cleared where the step is out of range, ``load``
+  is low, and ``advance`` is high or ``started_q`` is low.
+
+``start_burst`` and ``emit_sample`` have no net of their own in the released netlist. The ECO stage
+takes two selects of the released D logic instead. ``not load`` is the select of the multiplexers
+that load the acceleration registers below bit 9 (select 1 keeps the register). ``keep``, which is
+not ``load`` and not ``advance``, is the select that passes a rate register's own output in its
+AND-OR gate. Not ``load`` and ``advance`` is then ``not load`` and not ``keep``. The stage traces
+each select through its buffers to one net, and it stops if the registers that show the pattern do
+not all give the same net. The sign-off's equivalence check proves the result against the
+synthesis of the patched RTL (section 11.5), so a wrong reading of the selects fails there.
+
+``make eco1-gds`` runs the stages of ``flow/eco1.mk`` in ``build/eco1/flow``:
+
+1. ``eco1-map``: the module mapped to cells and written as a cell list (``scripts/eco1_cells.py``).
+2. ``eco1-route`` (``flow/eco1.tcl``): reads the block's final database with its extraction and
+   removes the fill. It adds the cells of both lanes, moves the 78 D pins onto the new nets, and puts
+   each new cell that drives a D pin at its register and the others at the mean of their nets'
+   pins. ``repair_design`` buffers the two hold selects, whose fanout is 39. Every start cell is
+   locked while the new cells are legalized, and the stage stops if a start cell moved or went, or
+   if a D-pin cell landed over 25 um from its register. The fill goes back, and only the nets whose
+   pins changed are routed again, followed by antenna repair. It saves ``eco1_placed.odb`` before
+   routing and ``5_fix_1.odb`` after it.
+3. ``eco1-fix``: the second round of the block's fix stage on that database's own extraction,
+   which repairs setup, hold, slew and load as it does for the block and routes the nets that it
+   changed.
+4. ``eco1-final`` and ``eco1-gds``: the block's final and GDS scripts on the ECO's folder, the
+   layout picture and a picture of the added cells (``runs/eco1-cells.png``).
+
+Placing the cells at the mean of all their nets' pins was the first form of the stage. It put D-pin
+multiplexers up to 700 um from their registers, since the hold selects reach all of a lane's rate
+registers. The released D gates then drove those wires with up to 4.2 ns of slew, and setup read
+-3.96 ns on the extraction. Cells at their registers are legalized within 15 um of them.
+
+11.5 Sign-off of the ECO
+------------------------
+
+``signoff/dcd_slice_eco1.toml`` includes the block's locked limits, supplies and shared settings
+(``signoff/dcd_slice_common.toml``). Its RTL is the patched copy, through
+``build/eco1/design.json`` (``make eco1-design``). Its ``files.synth`` is the patched copy's own
+synthesis (``make eco1-synth``, the block's synthesis script on the copy), against which ``equiv``
+proves the ECO's final netlist, and ``rtl`` compares that netlist with the patched RTL. Its
+``[frozen]`` table keeps the ports, pins, pin order, outline, placement and clock tree of release
+1.1's final database. The netlist and logic are not kept, since the ECO changes them on purpose.
+One cell is excepted from placement: the buffer ``fanout21465``. Its farrow path went from +0.086
+to +0.072 ns once the changed nets were routed, which is under the fix round's 0.08 ns margin, so
+the setup repair sized the buffer up and legalized it one site (0.48 um) over. The ECO's goals bound
+the cells added (160), removed (0) and resized (20) and the nets rerouted (400). The directed latency
+figures are those of ``make eco-directed`` (section 11.3).
+
+``make signoff`` runs the block and the ECO from one build folder. Each has its sign-off run, and
+each database gets the own scripts: the clock checks, the clock nets and scan shift on the final
+netlist (``make eco1-checks`` for the ECO), plus the four-state check and the directed test on the
+patched copy (``make eco-test eco-directed``). ``make release`` runs both configurations with the
+release bars, and ``make eco1-views`` writes and checks the hand-off views of the ECO's database.

@@ -103,3 +103,12 @@ eco1-checks: eco1-gds
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_FLOW)/6_final.v SCAN_REPORT=$(FLOW_BUILD)/scan_chains.rpt \
 	    SCAN_BUILD=$(ECO_BUILD)/scan || status=1; \
 	exit $$status
+
+# Hand-off views of the ECO's database, and their checks, in
+# build/eco1/views. The scan chains are the block's: the ECO adds no
+# register.
+ECO_VIEWS ?= $(ECO_BUILD)/views
+.PHONY: eco1-views
+eco1-views: eco1-gds
+	cp $(FLOW_BUILD)/scan_chains.rpt $(ECO_FLOW)/scan_chains.rpt
+	$(MAKE) views check-timing-model check-lef-gds FLOW_BUILD=$(ECO_FLOW) VIEWS=$(ECO_VIEWS) VIEWS_SOURCE=
