@@ -236,12 +236,25 @@ def excerpt(number, mode, corner, check, path, figure):
 # Run
 # ----------------------------------------------------------------------------
 
+def config_modes(path):
+    """Mode names of a sign-off configuration, following its include list
+    (paths from the project's root) in order."""
+    root = CONFIG.parent.parent
+    config = tomllib.loads(path.read_text())
+    modes = []
+    for name in config.get("include", []):
+        modes += config_modes(root / name)
+    return modes + [mode["name"] for mode in config.get("mode", [])]
+
+
 def main():
     if len(sys.argv) < 2:
         sys.exit(USAGE)
     run = pathlib.Path(sys.argv[1])
     title = sys.argv[2] if len(sys.argv) > 2 else "Worst paths"
-    modes = [mode["name"] for mode in tomllib.loads(CONFIG.read_text())["mode"]]
+    modes = config_modes(CONFIG)
+    if not modes:
+        sys.exit(f"FAIL {CONFIG}: no [[mode]] in it or in its includes")
     failures = []
 
     # Sign-off figures
