@@ -758,9 +758,10 @@ building it on release 1.1's database and reading its reports.
        left out of the mean. Legalized within 15 um; the stage stops beyond 25 um.
      - ``flow/eco1.tcl`` (FLW-214).
    * - R69
-     - The ECO's routes took a farrow path from +0.086 to +0.072 ns, under the fix round's 0.08 ns
-       setup margin. The repair sized a start buffer (``fanout21465``) up, and legalization moved
-       it one site, which the frozen placement check fails.
+     - The ECO's routes took release 1.1's worst setup path (``su_step[19]_reg`` to the trajectory
+       evaluator's ``acc_sum[37]_reg``) from +0.086 to +0.072 ns, under the fix round's 0.08 ns
+       setup margin. The repair sized its start buffer (``fanout21465``) from ``sg13g2_buf_1`` to
+       ``sg13g2_buf_2``, and legalization moved it one site, which the frozen placement check fails.
      - low
      - Excepted in ``signoff/dcd_slice_eco1.toml`` with its reason. Locking a resized cell that
        still fits its site would keep it in place, but that needs a change in the fix stage, which

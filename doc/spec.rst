@@ -652,11 +652,15 @@ synthesis (``make eco1-synth``, the block's synthesis script on the copy), again
 proves the ECO's final netlist, and ``rtl`` compares that netlist with the patched RTL. Its
 ``[frozen]`` table keeps the ports, pins, pin order, outline, placement and clock tree of release
 1.1's final database. The netlist and logic are not kept, since the ECO changes them on purpose.
-One cell is excepted from placement: the buffer ``fanout21465``. Its farrow path went from +0.086
-to +0.072 ns once the changed nets were routed, which is under the fix round's 0.08 ns margin, so
-the setup repair sized the buffer up and legalized it one site (0.48 um) over. The ECO's goals bound
-the cells added (160), removed (0) and resized (20) and the nets rerouted (400). The directed latency
-figures are those of ``make eco-directed`` (section 11.3).
+One cell is excepted from placement: the buffer ``fanout21465``. It carries release 1.1's worst
+setup path, from lane 0's ``su_step[19]_reg`` into the trajectory evaluator's ``acc_sum[37]_reg``,
+which went from +0.086 to +0.072 ns once the changed nets were routed, under the fix round's 0.08 ns
+margin. The setup repair sized the buffer from ``sg13g2_buf_1`` to ``sg13g2_buf_2`` and legalized
+it one site (0.48 um) over, and the path no longer binds. The ECO's goals bound the cells added
+(160), removed (0) and resized (20) and the nets rerouted (400). The directed latency targets (at most
+26 cycles without contention, R26 listed at 27 counted) are not figures of the sign-off run, so they
+cannot be its goals: ``make eco-directed`` (section 11.3) checks them and fails if a listed figure
+changes.
 
 ``make signoff`` runs the block and the ECO from one build folder. Each has its sign-off run, and
 each database gets the own scripts: the clock checks, the clock nets and scan shift on the final

@@ -29,9 +29,10 @@ gds   = "$flow/6_final.gds"
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# fanout21465 drives the farrow path whose slack the rerouted neighbours
-# took from +0.086 to +0.072 ns, under the fix stage's 0.08 ns margin: the
-# setup repair sized it up and legalized it one site (0.48 um) over.
+# fanout21465 carries release 1.1's worst setup path (lane 0's su_step[19]
+# into the trajectory evaluator's acc_sum[37]), which the routed ECO took
+# from +0.086 to +0.072 ns, under the fix stage's 0.08 ns margin: the setup
+# repair sized it from buf_1 to buf_2 and legalized it one site (0.48 um) over.
 except = ["fanout21465"]
 reason = "functional ECO 1 (step range, eco/01-step-range.patch) on the released routed block; one buffer sized up by the setup repair moved one site"
 
