@@ -303,12 +303,13 @@ the pins, and a mean Steiner ratio that leaves single leaves over 1.5) are in
        contention: from 0.5, a step of 0.48 at the last pilot sample gives 27 cycles, 0.40 gives 27
        or 28, and 0.28 at the steepest slope 28 to 31. A negative step gets the limit of 3.
      - low
-     - Open. The evaluator gives no step outside 0.5 to 1.5 at the burst start
+     - Fixed in release 1.2. The evaluator gives no step outside 0.5 to 1.5 at the burst start
        (``doc/lane.rst`` section 5), and a link's delay acceleration moves the step by far less
        within a burst, so section 2.3 states the bound for steps within 0.5 to 1.5 over the whole
        burst. Nothing in the RTL of release 1.1 holds the step in that range. ECO 1
-       (``eco/01-step-range.patch``, section 7) stops the acceleration from carrying it out; no
-       database with the ECO has been built.
+       (``eco/01-step-range.patch``, section 7) stops the acceleration from carrying it out, and
+       its database, made on release 1.1's routed block, is release 1.2 (run 020). ``rtl/`` keeps
+       release 1.1's form, so that ``make gds`` rebuilds release 1.1.
      - ``make directed``: listed miss, a step falling from 0.52 to 0.45 reaches 27 cycles in two of
        eight start phases; it fails if its figure changes. ``make eco-directed``: a normal case of
        26 in the patched copy.

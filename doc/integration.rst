@@ -34,6 +34,31 @@ DRC                                 no violation       0, SRAMs as black boxes  
 LVS                                 match              matched                    019
 =================================== ================== ========================== =======
 
+1.1 Release 1.2 (ECO 1)
+-----------------------
+
+Release 1.2 is ECO 1 made on this database (``doc/spec.rst`` section 11, run 020,
+``runs/020-eco1.rst``). For the chip it is a drop-in replacement of release 1.1:
+
+* Ports, pins, pin order, outline, every start cell's place and the clock tree are kept; the
+  sign-off's ``[frozen]`` check compared them with release 1.1's database, with one buffer sized
+  and moved one site. The ECO's LEF equals release 1.1's byte for byte. No register, port,
+  control register or report field is added, and scan chains are unchanged.
+* The hand-off views of the ECO's database are made by ``make eco1-views`` in
+  ``build/eco1/views/``, with the same names as section 8. Their Liberty tables differ from
+  release 1.1's by at most 6.4 ps (``scan_out[2]``, shift slow). The insertion table of section
+  3.1, made again on the ECO's database by ``scripts/insertion_table.tcl`` one corner a session,
+  differs from release 1.1's by at most 1 ps in any entry (latest ``clk_core`` register 2.424 ns
+  against 2.423 ns at the slow corner). The other tables of sections 2 to 7 are of release 1.1.
+* Function: only a burst whose step the delay acceleration carries to within 2^-9 of 0.5 or 1.5
+  behaves differently. From that output on, the lane keeps the step and drops the acceleration, so
+  its samples, residual reports and written-back Doppler words follow the held step instead of one
+  leaving the range. Nothing signals the hold. On a link the step starts within 3 x 10^-5 of 1 and
+  does not reach those edges within one burst.
+
+Setup at the slow corner is +0.0904 ns and hold at the fast corner +0.0305 ns for release 1.2
+(sign-off run of run 020).
+
 2. Pins
 =======
 

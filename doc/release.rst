@@ -2,15 +2,100 @@
 dcd_slice release notes
 =====================================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 of ``dcd_slice`` is ECO 1 on release 1.1's routed block: the final database of run 020
+(``runs/020-eco1.rst``), made by the ECO stages of ``flow/eco1.mk`` from release 1.1's final
+database, which the same run rebuilt from an empty build folder with run 019's stamps. It is the
+current release, and both the block and the ECO are signed off: ``make signoff`` on a clean checkout
+of ``9f2cbcc``, started on an empty build folder, gave SIGNOFF PASS for ``signoff/dcd_slice.toml``
+and for ``signoff/dcd_slice_eco1.toml``, with every own script passing on both databases.
+
+1.1 Change and reason
+---------------------
+
+========================== ========================================================================
+Change                     Reason
+========================== ========================================================================
+Step range (ECO 1)         The delay acceleration could carry a lane's step below 0.5 within a
+                           burst, where the predict-correct latency reached 27 to 31 cycles
+                           without contention, and a negative step got the read-ahead limit of 3
+                           (review row R27). From the first output whose step leaves 0.5 + 2^-9
+                           to 1.5 - 2^-9, the lane now keeps the step and drops the acceleration
+                           for the rest of the burst (``doc/spec.rst`` section 11.1,
+                           ``doc/lane.rst`` section 4.1). The bound of 26 cycles without
+                           contention then holds for every burst that the evaluator can start.
+How it was made            As an ECO: the RTL and test change is ``eco/01-step-range.patch`` on a
+                           copy of the frozen tree, and the netlist change (59 cells a lane, no
+                           register) is placed and routed on release 1.1's database with every
+                           start cell kept in place (``doc/spec.rst`` sections 11.4 and 11.5).
+                           ``rtl/``, the constraints and the flow of release 1.1 are unchanged, and
+                           ``make gds`` still rebuilds release 1.1.
+What changes at the block  Nothing at the ports, pins, LEF or clock tree. The samples, residuals
+                           and written-back Doppler words of a burst whose step reaches the range's
+                           edges follow the held step (``doc/integration.rst`` section 1.1).
+========================== ========================================================================
+
+1.2 ECO figures
+---------------
+
+The ECO added 135 cells (118 of the netlist change, 16 buffers on the two hold selects and one more
+net over the fanout limit, one hold buffer), removed none, sized one start buffer up and moved it
+one site (the ``[frozen]`` except), and rerouted 389 nets, against its goals of 160, 0, 20 and 400.
+Setup at the slow corner went from +0.0856 to +0.0904 ns, since the one cell sized sits on release
+1.1's worst path, and hold stayed at +0.0305 ns. Power under the workload went from 76.04 to 76.06
+mW, and the clock limits stay met (latest ``clk_core`` sink 2.424 ns, skew 0.393 ns). The
+directed test on the patched copy gives at most 26 cycles in every uncontended case, including
+steps driven into the hold.
+
+1.3 Sign-off runs
+-----------------
+
+========================= ============================================================== =======
+Run                       Result                                                         Minutes
+========================= ============================================================== =======
+make signoff --record     ``make signoff SIGNOFF_FLAGS=--record`` on ``9f2cbcc`` from an  208.1
+                          empty build folder: block SIGNOFF PASS (29 passed, not
+                          applicable frozen, rebuilt, levels, faults and record); ECO
+                          SIGNOFF PASS (30 passed, not applicable rebuilt, levels,
+                          faults and record); every own script passes on both
+                          databases; ``runs/signoff.csv`` recorded from it
+make release              on a copy of that build folder at ``7761913``, which adds       27.5
+                          only the recorded figures: block SIGNOFF PASS (30 passed, not
+                          applicable frozen, rebuilt, levels and faults), ECO SIGNOFF
+                          PASS (31 passed, not applicable rebuilt, levels and faults);
+                          ``record`` compares both with the recorded figures
+make eco1-views           the ECO's hand-off views; ``check-timing-model`` and            15
+                          ``check-lef-gds`` pass; the LEF equals release 1.1's
+========================= ============================================================== =======
+
+1.4 Open items
+--------------
+
+The sign-off command finds nothing open for either database. Two of the project's own targets stay
+missed in ``signoff/pending``: the tree latency budget at placement (2.372 ns against 2.35 ns), which
+the ECO does not touch, and the predict-correct latency of a contended write-back at step 0.76 (27
+cycles with the held cycles left out, against 26, review row R26). ECO 1 does not fix R26: its first
+form only counted differently (``doc/spec.rst`` section 11.2), and the cure that the review proposes,
+about one gate a lane, has neither been timed nor been given its tests. R26 stays a listed miss of
+``make directed`` and ``make eco-directed``.
+
+Review rows left open by the ECO are R64 (no test compares a held burst's samples with the model),
+R67 (a rate word at its end wraps, as in release 1.1) and R70 (the ECO reads two selects from the
+pattern of the released netlist; equivalence proves the result). R69 records the one excepted cell.
+The ECO's nets rerouted (389) lie close to its goal of 400. The release 1.1 open items below stand,
+less R27.
+
+2. Release 1.1
 ==============
 
 Release 1.1 of ``dcd_slice`` is the final database of run 019 (``runs/019-clean-rebuild.rst``),
-built by the flow of commit ``3a5958d`` from an empty build folder. It is the current release and
-the block is signed off: ``make signoff`` on a clean checkout, started on an empty build folder,
+built by the flow of commit ``3a5958d`` from an empty build folder. It was the current release until
+release 1.2, and the block is signed off: ``make signoff`` on a clean checkout, started on an empty build folder,
 gave SIGNOFF PASS with every own script passing.
 
-1.1 Changes since release 1.0
+2.1 Changes since release 1.0
 -----------------------------
 
 The changes are listed below with their reasons.
@@ -49,7 +134,7 @@ Die and pins               The die is 2373.12 x 1598.94 um against 2376.96 x 159
                            LEF (``doc/integration.rst`` section 2).
 ========================== ========================================================================
 
-1.2 Sign-off runs
+2.2 Sign-off runs
 -----------------
 
 The runs of release 1.1 were made on two clean clones of ``3a5958d``, each with an empty build
@@ -72,7 +157,7 @@ B: make release           SIGNOFF PASS, 30 passed, not applicable frozen, rebuil
                           levels and faults; ``record`` compares B with A's figures
 ========================= ============================================================== =======
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The sign-off command finds nothing open. Two of the project's own targets are missed and stand in
@@ -90,9 +175,9 @@ scheduled macros). The bench catches 28 of 30 mutants and 19 of 20 control mutan
 mutants and the other known weaknesses are listed in the README.
 
 ECO 1 (``doc/spec.rst`` section 11) is prepared as an RTL and test patch in ``eco/`` that holds the
-lane's step in range (R27). It is not part of release 1.1, and no database with it has been built.
+lane's step in range (R27). It was not part of release 1.1; its database is release 1.2 (section 1).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of ``dcd_slice`` is commit ``db38284``. Its block is the final database of run 011
@@ -105,7 +190,7 @@ Release 1.0 of ``dcd_slice`` is commit ``db38284``. Its block is the final datab
 
 The release run took 19.7 minutes. ``make signoff`` ran once on a second clean checkout of the same
 commit for 58.8 minutes. Its sign-off gave the same verdict, and every own script passed except
-``check-clock-nets`` (section 4), so the target exits with an error. ``make views`` wrote the hand-off views on that checkout in 13
+``check-clock-nets`` (section 5), so the target exits with an error. ``make views`` wrote the hand-off views on that checkout in 13
 minutes, and ``make check-timing-model check-lef-gds`` and their damaged-input cases passed and
 failed as they must (``doc/integration.rst`` section 8). The build folders of these runs held the
 flow stages of run 011, which the content-hashed stamps accepted as up to date.
@@ -117,59 +202,65 @@ parasitics) and the predict-correct bound of 27 cycles for a step falling across
 burst. ``make signoff`` therefore failed on ``check-clock-nets``. Open review findings were R22 and
 R23.
 
-3. Contents
+4. Contents
 ===========
 
 The release contains:
 
 * the RTL of ``rtl/``, frozen at ``5756af3`` with the ``smp_ingress`` and ``corr_lane`` changes of the
   specification's section 10, the testbenches, the directed tests and the test cases;
-* the constraints of both modes (``constraints/``) and the sign-off configuration (``signoff/``);
+* the constraints of both modes (``constraints/``) and the sign-off configurations of the block and
+  of ECO 1 (``signoff/``);
 * the flow from synthesis to GDS (``flow/``), which ``make gds`` runs and ``make views`` extends to
   the hand-off views;
+* ECO 1: the RTL and test patch (``eco/``), the netlist change and its stages on the routed block
+  (``flow/eco1_lane.sv``, ``flow/eco1_map.tcl``, ``flow/eco1.tcl``, ``flow/eco1.mk``, and
+  ``scripts/eco1_cells.py``, ``eco1_design.py`` and ``eco1_picture.py``);
 * the specification, interface, integration notes, design review and run records.
 
 No netlist, database, GDS, SPEF or view is committed. They are rebuilt from the checkout.
 
-4. Figures
+5. Figures
 ==========
 
 The figures of each release come from its sign-off runs (``runs/signoff.csv`` holds those of the
-current one). Those of release 1.1 are of build A's ``make signoff`` and, for the clock limits, of
-``check-clocks`` in it:
+current one, for the block and the ECO). Those of release 1.2 are of run 020's ``make signoff`` and,
+for the clock limits, of ``make eco1-checks`` in it; those of release 1.1 of build A's ``make
+signoff`` and ``check-clocks`` in it:
 
-============================================ ========================== ==========================
-Figure                                       Release 1.1 (run 019)      Release 1.0 (run 011)
-============================================ ========================== ==========================
-Setup, worst (func, slow corner)             +0.086 ns                  +0.023 ns
-Setup, func typical and fast                 +2.436 ns, +3.098 ns       not listed
-Setup, shift mode (slow corner)              +2.503 ns                  +2.054 ns
-Hold, worst (fast corner, both modes)        +0.031 ns                  +0.031 ns
-clk_core insertion, latest sink              2.423 ns (limit 2.7 ns)    2.544 ns
-Skew among unscheduled clk_core registers    0.392 ns (limit 0.6 ns)    0.418 ns
-Scheduled latency error, worst               -0.064 ns (limit 0.15 ns)  not listed
-Clock leaf nets over 1.5 times their box     0 of 1,814                 50
-Clock-pin slew, typical corner               63.5 ps (limit 150 ps)     75.8 ps
-Largest port skew                            0.129 ns                   not listed
-Hold cells, share of cell area               535, 0.71%                 not listed
-Electrical limits                            met                        met
-DRC, LVS                                     clean, matched             clean, matched
-Power, sustained workload                    76.0 mW (clock 27.9 mW)    73.1 mW
-Static IR drop, worst rail                   0.076% (0.91 mV)           0.064% (0.77 mV)
-Throughput, sustained workload               196.92 Ms/s                196.92 Ms/s
-Line and branch coverage                     99.04%, 98.17%             99.04%, 98.16%
-Mutants caught, all and control              28 of 30, 19 of 20         28 of 30, 19 of 20
-Die                                          2373.12 x 1598.94 um       2376.96 x 1598.94 um
-Cell area, utilization                       1,226,139 um2, 57.0%       not listed
-============================================ ========================== ==========================
+============================================ ========================== ========================== ==========================
+Figure                                       Release 1.2 (run 020)      Release 1.1 (run 019)      Release 1.0 (run 011)
+============================================ ========================== ========================== ==========================
+Setup, worst (func, slow corner)             +0.090 ns                  +0.086 ns                  +0.023 ns
+Setup, func typical and fast                 +2.436 ns, +3.098 ns       +2.436 ns, +3.098 ns       not listed
+Setup, shift mode (slow corner)              +2.502 ns                  +2.503 ns                  +2.054 ns
+Hold, worst (fast corner, both modes)        +0.031 ns                  +0.031 ns                  +0.031 ns
+clk_core insertion, latest sink              2.424 ns (limit 2.7 ns)    2.423 ns (limit 2.7 ns)    2.544 ns
+Skew among unscheduled clk_core registers    0.393 ns (limit 0.6 ns)    0.392 ns (limit 0.6 ns)    0.418 ns
+Scheduled latency error, worst               -0.064 ns (limit 0.15 ns)  -0.064 ns (limit 0.15 ns)  not listed
+Clock leaf nets over 1.5 times their box     0 of 1,814                 0 of 1,814                 50
+Clock-pin slew, typical corner               63.6 ps (limit 150 ps)     63.5 ps (limit 150 ps)     75.8 ps
+Largest port skew                            0.130 ns                   0.129 ns                   not listed
+Hold cells, share of cell area               536, 0.71%                 535, 0.71%                 not listed
+Electrical limits                            met                        met                        met
+DRC, LVS                                     clean, matched             clean, matched             clean, matched
+Power, sustained workload                    76.1 mW (clock 27.9 mW)    76.0 mW (clock 27.9 mW)    73.1 mW
+Static IR drop, worst rail                   0.073% (0.88 mV)           0.076% (0.91 mV)           0.064% (0.77 mV)
+Throughput, sustained workload               196.92 Ms/s                196.92 Ms/s                196.92 Ms/s
+Line and branch coverage                     99.05%, 98.18%             99.04%, 98.17%             99.04%, 98.16%
+Mutants caught, all and control              28 of 30, 19 of 20         28 of 30, 19 of 20         28 of 30, 19 of 20
+Die                                          2373.12 x 1598.94 um       2373.12 x 1598.94 um       2376.96 x 1598.94 um
+Cell area, utilization                       1,227,910 um2, 57.0%       1,226,139 um2, 57.0%       not listed
+============================================ ========================== ========================== ==========================
 
-5. Rebuilding
+6. Rebuilding
 =============
 
 From a clean checkout, with the tools listed in the README and the IHP SG13G2 kit under
-``$PDK_ROOT``, ``make gds`` builds the block on 8 threads (93 minutes for run 019 on a 15-core
-machine shared with a second build), ``make release`` runs
-the release bars and ``make signoff`` the sign-off with the own scripts. ``make views`` then writes
-the hand-off views into ``build/views/``, and ``make check-timing-model check-lef-gds`` compares
-them with the block. ``build/`` may be a link to a cache folder; every stage is redone when the
-content of its inputs changes.
+``$PDK_ROOT``, ``make gds`` builds release 1.1's block on 8 threads (91.9 minutes in run 020) and
+``make eco1-gds`` release 1.2's database on it (24.8 minutes more). ``make signoff`` runs both with
+the sign-off command and the own scripts (208 minutes from an empty build folder in run 020), and
+``make release`` the release bars of both. ``make views`` writes the block's hand-off views into
+``build/views/`` and ``make eco1-views`` the ECO's into ``build/eco1/views/``, each with ``make
+check-timing-model check-lef-gds`` comparing them with their database. ``build/`` may be a link to
+a cache folder; every stage is redone when the content of its inputs changes.

@@ -569,7 +569,7 @@ latency bench on a trial copy it left no assertion firing and every write-back w
 is not in ECO 1: its path from the decoder's ready through the lane's output stage into the
 window's read enable, whose memory clock is scheduled early, has not been timed, and the tests that
 it needs (a held run with the lane level with the writer at both pilot offsets, and a must-fail
-form that drops the gate alone, review rows R63 and R67) have not been written. R26 stays a listed
+form that drops the gate alone, review row R63) have not been written. R26 stays a listed
 miss with its pending row.
 
 11.3 Tests
@@ -579,7 +579,8 @@ miss with its pending row.
 falling from 0.52 is a normal case, and two steps driven into the hold at the steepest slope are
 added. The testbench checks the position and the step at every output against the recurrence of
 ``doc/lane.rst`` section 4.1. The form without the hold must fail. Its figures on a copy of commit
-``cc57bba`` are listed below.
+``cc57bba`` are listed below, and ``make signoff`` gave the same on a copy of ``9f2cbcc`` (run
+020).
 
 =================================================== =============================================
 Case                                                Result

@@ -108,7 +108,10 @@ released RTL's ``make directed`` in the same run still lists both misses (R26 an
 Release and views
 -----------------
 
-On the second clone, ``make release`` ran both configurations with the release bars, and ``make
+On the second clone, ``make release`` ran both configurations with the release bars in 27.5
+minutes: ``SIGNOFF PASS dcd_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+(14.3 minutes) and ``SIGNOFF PASS dcd_slice_eco1: 31 passed; not applicable: rebuilt, levels,
+faults`` (13.2 minutes), ``record`` passing on both against the figures of this run. ``make
 eco1-views`` (15 minutes) wrote the ECO's hand-off views and passed ``check-timing-model`` (225
 ports, 214 compared in func and 220 in shift, worst difference 22 ps, limit 50) and
 ``check-lef-gds`` (227 pins). The ECO's LEF equals release 1.1's byte for byte (``make views`` on

@@ -7,33 +7,41 @@ corrected samples to the burst decoder, and writes the residual frequency and ra
 burst's pilots back into the terminal's trajectory. It is built in IHP SG13G2 as one flat hardened
 level with seven SRAM macros, for 120 MHz.
 
-<img src="runs/layout.png" alt="dcd_slice layout, final database of run 019" width="480">
+<img src="runs/layout.png" alt="dcd_slice layout, final database of run 019" width="480"> <img src="runs/eco1-cells.png" alt="cells added by ECO 1, run 020" width="360">
 
-The block is signed off, and release 1.1 (`doc/release.rst`) is the current release. On a clean
-checkout of commit `3a5958d` with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
-rebuilt the block from synthesis to GDS and gave SIGNOFF PASS (29 checks passed; frozen, rebuilt,
-levels, faults and, while recording, record not applicable) with every own script that it runs
-passing, in 131.4 minutes at 8 threads (run 019, `runs/019-clean-rebuild.rst`). A second clean
-checkout, built from its own empty folder at the same time, gave the same netlists and DEF byte for
-byte, and the same extractions and GDS but for their dates of writing. Its `make release` gave
-SIGNOFF PASS
-(30 checks passed, among them `record`, which compared build B with build A's recorded figures). Two of the project's
-own targets, which neither the sign-off command nor an own script in `make signoff` judges, stay
-missed and listed in `signoff/pending`: the tree latency budget at placement and the contended
-predict-correct latency.
+The block is signed off, and release 1.2 (`doc/release.rst`) is the current release: ECO 1, which
+holds each correction lane's step in the range for which the latency bound is stated, made as a
+functional ECO on release 1.1's routed block (`doc/spec.rst` section 11). On a clean checkout of
+commit `9f2cbcc` with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt release
+1.1's block from synthesis to GDS with run 019's stamps, made the ECO on its final database, and
+gave SIGNOFF PASS for both: the block (29 checks passed; frozen, rebuilt, levels, faults and, while
+recording, record not applicable) and the ECO (30 passed, `frozen` and the ECO's `goals` among them;
+rebuilt, levels, faults and record not applicable), with every own script passing on both databases,
+in 208 minutes at 8 threads (run 020, `runs/020-eco1.rst`). `make release` on a copy of that build
+folder gave SIGNOFF PASS for both with the release bars (block 30 passed, ECO 31 passed, `record` among them, comparing the copy with the recorded figures) in 27.5 minutes. The ECO added 135 cells, removed none, sized one and rerouted 389 nets;
+setup went from +0.086 to +0.090 ns and hold stayed at +0.031 ns. Two of the project's own targets,
+which neither the sign-off command nor an own script in `make signoff` judges, stay missed and listed
+in `signoff/pending`: the tree latency budget at placement and the contended predict-correct latency
+(R26), which ECO 1 does not fix.
+
+Release 1.1 (run 019, `runs/019-clean-rebuild.rst`) is the block that the ECO starts from. Two clean
+checkouts of `3a5958d`, built from their own empty folders at the same time, gave the same netlists
+and DEF byte for byte, and the same extractions and GDS but for their dates of writing; run 020's
+rebuild took the same stamps and gave the same sign-off figures.
 
 ## Targets and results
 
 Each target of the specification is listed with the figure measured, the run and the commit that
-made it. Function figures come from CI and the sign-off run; physical figures from run 019, whose
-sign-off run is build A's `make signoff` on `3a5958d`.
+made it. Function figures come from CI and the sign-off run; physical figures from run 019 (release
+1.1, build A's `make signoff` on `3a5958d`) and, where marked 1.2, from run 020 (release 1.2,
+`make signoff` on `9f2cbcc`), whose ECO database keeps release 1.1's placement, clock tree and pins.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | `make function`, `0c23f98`; sign-off run of run 019 |
 | Terminal's second burst uses its corrected trajectory | shown by a test | passes, same channel and across channels | bench `test=second_burst`, `0c23f98`; sign-off run of run 019 |
-| Predict-correct latency, without contention | at most 26 cycles | at most 26 in the eight step cases (steps 0.53 to 1.00, also where the step crosses 0.75 within the burst); 24 after a held output at step 1.0 | `make directed` in `make signoff` of run 019 |
-| Predict-correct latency, contended, held cycles left out (the `corr_lane` assertion) | at most 26 cycles | **27** for a write-back held 4 cycles at step 0.76 (listed miss, review row R26) | `make directed` in `make signoff` of run 019 |
+| Predict-correct latency, without contention | at most 26 cycles | at most 26 in the eight step cases (steps 0.53 to 1.00, also where the step crosses 0.75 within the burst); 24 after a held output at step 1.0. 1.2: the same, and 26 for steps carried from 0.52 into the hold, 24 from 1.45; the released RTL's step carried below 0.5 (R27) counts 27 | `make directed` in `make signoff` of run 019; `make eco-directed` and `make directed` in `make signoff` of run 020 |
+| Predict-correct latency, contended, held cycles left out (the `corr_lane` assertion) | at most 26 cycles | **27** for a write-back held 4 cycles at step 0.76 (listed miss, review row R26), in both releases | `make directed` in `make signoff` of run 019; `make eco-directed` in run 020 |
 | `CNT_OVERFLOW` at a sample reset | never torn | 84 reads around the reset, none torn; the frozen RTL's form tears | `make directed` in `make signoff` of run 019 |
 | Line and branch coverage | at least 90% each | 99.04% lines, 98.17% branches | sign-off run of run 019 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (one control mutant equivalent, set aside) | sign-off run of run 019 |
@@ -41,24 +49,26 @@ sign-off run is build A's `make signoff` on `3a5958d`.
 | Scan shift through every chain | eight chains | 8 chains, 8,484 registers, all bits correct | `make scan-shift` on the final netlist in `make signoff` of run 019, and on the placed netlist in CI |
 | Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | die 2373.12 x 1598.94 um = 3,794,476 um2, core 2349.12 x 1568.70 um at 51.9% | run 019 (`check-floorplan`, sign-off) |
 | Trial setup gate, placed, uncertainty + 0.2 ns | at least -0.42 ns | -0.175 ns (TNS -1.868) after placement repair | run 019 |
-| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.086 ns (func, slow); typical +2.436 ns, fast +3.098 ns; shift slow +2.503 ns | sign-off run of run 019 |
-| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.031 ns (fast, both modes); typical +0.078 ns, slow +0.143 ns | sign-off run of run 019 |
+| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.086 ns (func, slow); typical +2.436 ns, fast +3.098 ns; shift slow +2.503 ns. 1.2: +0.090 ns (func, slow); typical +2.436 ns, fast +3.098 ns; shift slow +2.502 ns | sign-off runs of runs 019 and 020 |
+| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.031 ns (fast, both modes); typical +0.078 ns, slow +0.143 ns. 1.2: +0.031 ns (fast); typical +0.076 ns, slow +0.143 ns | sign-off runs of runs 019 and 020 |
 | Electrical: slew, capacitance, fanout | within Liberty and SDC limits | met (`electrical`, 19 of 19 items) | sign-off run of run 019 |
 | Clock-pin slew, typical corner | at most 150 ps | 63.5 ps worst | sign-off run of run 019 |
-| clk_core insertion delay, every sink | at most 2.7 ns | 2.423 ns at `g_lane[1].u_corr_lane.shadow_daccel_q[12]_reg`, 9 scheduled SRAM pins included | `check-clocks`, run 019 |
+| clk_core insertion delay, every sink | at most 2.7 ns | 2.423 ns at `g_lane[1].u_corr_lane.shadow_daccel_q[12]_reg`, 9 scheduled SRAM pins included; 1.2: 2.424 ns | `check-clocks`, runs 019 and 020 |
 | Skew among unscheduled clk_core registers | at most 0.6 ns | 0.392 ns (2.031 to 2.423 ns) | `check-clocks`, run 019 |
 | Scheduled latency error | within 150 ps | -64 ps at the second window memory's clock | `check-clocks`, run 019 |
 | Hold buffers | under 8% of cell area | 0.71% (535 cells) | `check-clocks`, run 019 |
 | Clock leaf nets, routed length against pin box | at most 1.5 | 0 of 1,814 over, worst 1.49 | `check-clock-nets`, run 019 |
 | clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.123 ns, +0.035 ns (mean clk_scan arrival after clk_core's) | `final_clocks.rpt`, run 019 |
 | Port budgets, uncertainty, derates in both modes | as specified | `sdc`, `constrained`, `exceptions` pass | sign-off run of run 019 |
-| Static IR drop per rail | at most 3% | worst rail 0.076% (0.91 mV), fed at the TopMetal2 crossing points | sign-off run of run 019 |
-| Power, `test=workload` activity | recorded | 76.0 mW (clock 27.9 mW) | sign-off run of run 019 |
+| Static IR drop per rail | at most 3% | worst rail 0.076% (0.91 mV), fed at the TopMetal2 crossing points; 1.2: 0.073% (0.88 mV) | sign-off runs of runs 019 and 020 |
+| Power, `test=workload` activity | recorded | 76.0 mW (clock 27.9 mW); 1.2: 76.1 mW (clock 27.9 mW) | sign-off runs of runs 019 and 020 |
 | Signal layers | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5 used, nothing above | sign-off `routing` check, run 019 |
-| DRC, LVS | clean | clean: 0 violations (macros as black boxes, density not checked); LVS matched | sign-off run of run 019 |
+| DRC, LVS | clean | clean: 0 violations (macros as black boxes, density not checked); LVS matched; the same for 1.2 | sign-off runs of runs 019 and 020 |
 | Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.372 ns** (latest register, `cts_trees.rpt`); 2.423 ns routed and extracted | run 019 |
 | Logic cells | about 31,000 in the first plan (`doc/spec.rst` section 1 gives the measured size by unit) | 52,947 at synthesis with LANES = 2 in run 009; the sign-off figure `synth_cells` is 126,064 in run 019 | synthesis of runs 009 and 019 |
-| Router violations, antennas | none | 0, 0 | run 019 |
+| Router violations, antennas | none | 0, 0 (both releases) | runs 019 and 020 |
+| ECO 1: cells added, removed, resized; nets rerouted (own goals) | at most 160, 0, 20; 400 | 135, 0, 1; 389 (one start buffer moved one site, excepted in `[frozen]`) | sign-off run of the ECO, run 020 |
+| ECO 1: start database kept | ports, pins, pin order, outline, placement, clock tree | kept (`frozen` 7 of 7); LEF equal to release 1.1's | sign-off run of the ECO, run 020; `make eco1-views` |
 
 ## Status
 
@@ -70,6 +80,16 @@ electrical limits and routes every clock net again, and a fix stage that repairs
 each round's own extraction and routes only the changed nets. In its first round the fix stage
 hands clock pins of spread leaves to neighbouring leaves and aims each scheduled SRAM clock again on
 the routed extraction.
+
+ECO 1 (`flow/eco1.mk`, `doc/spec.rst` sections 11.4 and 11.5) starts from the block's final
+database: the netlist change written from the RTL diff as `flow/eco1_lane.sv` and mapped by Yosys
+(59 cells a lane, no register), placed at the registers that it feeds in free sites with every
+start cell locked, the two hold selects buffered, only the changed nets routed, then the fix
+stage's second round, final and GDS, with a saved database after each step. Its sign-off
+configuration `signoff/dcd_slice_eco1.toml` includes the same locked limits, proves the ECO's
+netlist against a synthesis of the patched RTL, and keeps the start database's ports, pins, pin
+order, outline, placement and clock tree under `[frozen]`. In run 020 the ECO's stages took 24.8
+minutes.
 
 Run 019 (`runs/019-clean-rebuild.rst`) is the block's database and release 1.1. It was built twice
 from empty build folders on clean clones of `3a5958d`, side by side at 8 threads. A rebuild of the
@@ -125,14 +145,24 @@ RTL freeze stands at the contents of `rtl/` in commit `5756af3` with two changes
 
 Each was found by a test, a review or by reasoning, and is not yet removed.
 
-- A step that the delay acceleration carries below 0.5 within a burst reaches 27 cycles and more
-  without contention (review row R27, a listed miss of `make directed`). The evaluator gives no
-  starting step outside 0.5 to 1.5, but nothing in the RTL holds the step in that range, and a
-  negative step gets the read-ahead limit of 3. ECO 1 (`doc/spec.rst` section 11,
-  `eco/01-step-range.patch`) stops the acceleration from carrying the step out of 0.5 to 1.5, which
-  removes this miss in the patched copy (`make eco-directed`); no database with ECO 1 has been
-  built. Its first form for R26 counted held reads from their issue and was found to weaken the
-  assertion, so R26 stays a listed miss.
+- In release 1.1's RTL (`rtl/`, frozen), a step that the delay acceleration carries below 0.5
+  within a burst reaches 27 cycles and more without contention (review row R27, a listed miss of
+  `make directed`). Release 1.2 holds the step in range (ECO 1, `make eco-directed` meets 26), but
+  only in the patched copy and the ECO's database; `rtl/` itself keeps the miss so that `make gds`
+  rebuilds release 1.1.
+- R26 is not fixed by ECO 1. Its first form counted held reads from their issue and was found to
+  weaken the assertion. The cure that the review proposes, about one gate a lane, passed 46 bench
+  runs on a trial copy, but its path into the window's read enable is untimed and its tests (review
+  row R63) are not written.
+- ECO 1 reads `start_burst` and `emit_sample`, which have no net in the released netlist, from the
+  pattern of the released D logic (review row R70). The stage stops if the pattern is not uniform,
+  and equivalence with the patched RTL's synthesis proves the result, but another synthesis of the
+  block would need the selects found again.
+- No test compares the samples of a held burst with the reference model (R64); a reviewer's dump of
+  155 bursts matched it. ECO 1's generated bench cases carry steps from 0.70 to 1.00006 and never
+  reach the hold.
+- ECO 1 rerouted 389 nets against its own goal of 400, since the count includes nets whose fill
+  neighbours and antenna diodes changed; a larger ECO would need the goal taken again.
 - With the read-ahead limit of 2 below a step of 0.75, a lane gives at most 0.67 / step outputs a
   cycle between 2/3 and 0.75 (review row R29); the throughput figure is measured near step 1.
 - The directed latency test drives one burst at a time, so contention from `dec_out` serving the
@@ -154,10 +184,12 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   being hung, with no check in the tree stage (R35).
 - The ECO, patch and fix stages read the stage hashes' `Routing and finishing` settings; the
   settings of earlier sections reach them only through the chained hashes of earlier stages.
-- Setup is met with 86 ps at the slow corner (run 019). Its worst path runs from lane 0's
-  `su_step[19]_reg`, a scan flop of the smallest drive loaded with 124 fF, through two fanout
-  buffers into the trajectory evaluator's accumulator (`runs/019-worst-paths.rst`). Hold is met with
-  31 ps at the fast corner.
+- Setup is met with 86 ps at the slow corner in release 1.1 (run 019). Its worst path runs from
+  lane 0's `su_step[19]_reg`, a scan flop of the smallest drive loaded with 124 fF, through two
+  fanout buffers into the trajectory evaluator's accumulator (`runs/019-worst-paths.rst`). In
+  release 1.2 the ECO's fix round sized the first of those buffers up, and setup is met with 90 ps
+  on a path from lane 0's window queue count into its farrow filter (`runs/020-worst-paths.rst`).
+  Hold is met with 31 ps at the fast corner in both.
 - The fix stage's hand-over of leaf clock pins decides on the spanning tree of the pins, while the
   router makes a leaf 0.90 to 1.14 times its spanning tree (run 017), so a handed leaf at the 1.35
   bar could route over 1.5; `check-clock-nets` is the guard. A review of the step left rows R40 to
@@ -203,7 +235,12 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | passes on run 019: 0 of 1,814 leaf nets over, worst 1.49 |
 | `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 019: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 22 ps; the damaged model fails |
 | `make check-lef-gds` | LEF abstract against the GDS | passes on run 019 (227 of 227 pins); a pin moved by 2 um fails |
-| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/019-worst-paths.rst` |
+| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/019-worst-paths.rst`; the ECO's in `runs/020-worst-paths.rst` |
+| `make eco1-checks` | `check-clocks`, `check-clock-nets` and scan shift on the ECO's database and final netlist | passes on run 020: latest clk_core sink 2.424 ns, skew 0.393 ns, schedule error -64 ps, hold cells 0.71% (536); 0 of 1,814 leaf nets over 1.5; 8 chains, 1,554 shifts |
+| `make eco-directed` | predict-correct bound on the patched copy, R27 gone, R26 listed | passes in run 020: every uncontended case within 26, the steps driven into the hold 26 and 24; one listed miss (R26, 27 counted); the form without the hold fails as it must |
+| `make eco-test` | four-state check, case check and bench on the patched copy | passes in run 020 |
+| `make eco1-map-bad` | the cell list stops on an unmapped cell and on a constant D bit | fails as it must (CI) |
+| `make eco1-views` | the ECO's hand-off views with `check-timing-model` and `check-lef-gds` | passes on run 020: 214 of 225 ports compared in func and 220 in shift, worst difference 22 ps; 227 of 227 pins; LEF equal to release 1.1's |
 | flat timing across a hierarchy | one flat level | not applicable: the block is a single hardened level |
 
 Each own check is seen to fail on a bad input in CI or in `make signoff`: `check-floorplan-bad`,
@@ -223,6 +260,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | four-state | `make xcheck` | Icarus simulation: no control output unknown after reset |
 | directed | `make directed` | the torn `CNT_OVERFLOW` read at a sample reset and the predict-correct bound at its longest uncontended wait, with a held output, and its two listed misses |
 | ECO 1 copy | `make eco-copy-bad eco-directed` | the patch of `eco/` applied to a copy of the committed tree (a patch that does not apply must stop it), and the directed test there without the step-range miss (R26 still listed) |
+| ECO 1 netlist | `make eco1-map-bad eco1-design` | the ECO's cell list must stop on an unmapped cell and a constant D bit; the design description of the patched copy |
 | flow | `make flow-ci` | synthesis, floorplan, power grid and placement, with the report checks of both modes and the floorplan and scan check |
 | bad inputs | `make check-floorplan-bad check-reports-bad path-excerpts-bad` | the own checks fail on damaged inputs |
 | scan | `make scan-shift scan-shift-bad` | shift through every chain of the placed netlist, and the failure on a cut chain |
@@ -230,25 +268,29 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
 CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
 `e41f997`, `0fa7788`, `b0a7c8a`, `7485a8a` (run 017), `7023813`, `396a533` (run 018),
-`895d395`, `4f10368` (run 019, release 1.1), `e23885e` (ECO 1 patch) and `609e8e1` with an empty
-HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17, 20 and 23 minutes. `make gds` builds the
+`895d395`, `4f10368` (run 019, release 1.1), `e23885e` (ECO 1 patch), `609e8e1` and `00042cd`
+(ECO 1 stages) with an empty HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17, 20, 23 and 26
+minutes. On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
+`signoff/dcd_slice.toml`, which now takes them from an included file; `00042cd` follows the
+include list. `make gds` builds the
 block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn, place, cts, route, eco_1,
 patch, fix, final, gds). Each stage's stamp is named after a hash of its scripts, its settings, its
 recipe with the thread count and the previous stage's hash, so a stage is redone only when the
-content of its inputs changes. `make signoff` builds the block to GDS, runs the full sign-off and
-every own script, and fails if any of them fails: 131 minutes from an empty build folder at 8
-threads on a 15-core machine that built a second copy at the same time (run 019: flow 93, sign-off
-command 34, own scripts 5). With `SIGNOFF_FLAGS=--record` it writes `runs/signoff.csv` from its own
+content of its inputs changes. `make signoff` builds the block to GDS and ECO 1 on it, runs the
+full sign-off of both and every own script on both, and fails if any of them fails: 208 minutes from
+an empty build folder at 8 threads on a 15-core machine (run 020: block flow 92, ECO stages and
+patched synthesis 27, block sign-off 39, ECO sign-off 39, own scripts 11). With `SIGNOFF_FLAGS=--record` it writes `runs/signoff.csv` from its own
 figures, to be committed; without it the record check compares the build with that file, which
-tests that a rebuild repeats. `make release` runs the sign-off's release bars (13.5 minutes
-on run 019). `make compare-builds COMPARE_WITH=FOLDER` compares the build folder with another stage
+tests that a rebuild repeats. `make release` runs the sign-off's release bars for both
+(27.5 minutes in run 020: block 14.3, ECO 13.2). `make compare-builds COMPARE_WITH=FOLDER` compares the build folder with another stage
 by stage. `make insertion-table`
 lists the register clock arrivals of the final database by clock, corner and mode, one corner a
 session (`doc/integration.rst` section 3.1). `make eco-copy` applies the
 patch of ECO 1 in `eco/` to a copy of the committed tree in `build/eco1/src`, and `make
 eco-directed eco-test` runs the directed test, the four-state check, the case check and the bench
 there. `make views` writes the
-hand-off views into `build/views/` (`doc/integration.rst` section 8), and `make check-timing-model
+hand-off views into `build/views/` (`doc/integration.rst` section 8) and `make eco1-views` the ECO's
+into `build/eco1/views/`, and `make check-timing-model
 check-lef-gds` compares them with the block; `check-lef-gds` takes `$PYTHON_EXE`, a Python with the
 KLayout module, from the environment.
 
