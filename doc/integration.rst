@@ -47,7 +47,7 @@ Release 1.2 is ECO 1 made on this database (``doc/spec.rst`` section 11, run 020
 * The hand-off views of the ECO's database are made by ``make eco1-views`` in
   ``build/eco1/views/``, with the same names as section 8. Their Liberty tables differ from
   release 1.1's by at most 6.4 ps (``scan_out[2]``, shift slow). The insertion table of section
-  3.1, made again on the ECO's database by ``scripts/insertion_table.tcl`` one corner a session,
+  3.1, made again on the ECO's database by ``make eco1-insertion-table`` one corner a session,
   differs from release 1.1's by at most 1 ps in any entry (latest ``clk_core`` register 2.424 ns
   against 2.423 ns at the slow corner). The other tables of sections 2 to 7 are of release 1.1.
 * Function: only a burst whose step the delay acceleration carries to within 2^-9 of 0.5 or 1.5

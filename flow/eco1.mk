@@ -98,7 +98,7 @@ eco1-design: eco-copy
 # The block's own scripts on the ECO's database
 eco1-checks: eco1-gds
 	status=0; \
-	FLOW_BUILD=$(ECO_FLOW) $(OPENROAD_RUN) scripts/check_clocks.tcl || status=1; \
+	$(ECO_RUN) scripts/check_clocks.tcl || status=1; \
 	FLOW_BUILD=$(ECO_FLOW) $(OPENROAD) -python -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_nets.py || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_FLOW)/6_final.v SCAN_REPORT=$(FLOW_BUILD)/scan_chains.rpt \
 	    SCAN_BUILD=$(ECO_BUILD)/scan || status=1; \
@@ -112,3 +112,9 @@ ECO_VIEWS ?= $(ECO_BUILD)/views
 eco1-views: eco1-gds
 	cp $(FLOW_BUILD)/scan_chains.rpt $(ECO_FLOW)/scan_chains.rpt
 	$(MAKE) views check-timing-model check-lef-gds FLOW_BUILD=$(ECO_FLOW) VIEWS=$(ECO_VIEWS) VIEWS_SOURCE=
+
+# The insertion table of the ECO's final database (doc/integration.rst
+# section 1.1), as the block's
+.PHONY: eco1-insertion-table
+eco1-insertion-table: eco1-gds
+	$(call insertion_table,$(ECO_FLOW))

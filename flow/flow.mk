@@ -211,15 +211,20 @@ compare-builds:
 	@test -n "$(COMPARE_WITH)" || { echo "COMPARE_WITH=FLOW_BUILD_FOLDER is needed"; exit 1; }
 	$(PYTHON) scripts/compare_builds.py $(FLOW_BUILD) $(COMPARE_WITH)
 
-# Register clock arrivals by corner and mode, one session each
-insertion-table: final
-	printf "%-9s %-6s %6s %7s %7s %7s %6s\n" clock corner regs early mean late gated > $(FLOW_BUILD)/insertion_table.txt
+# Register clock arrivals by corner and mode, one session each, of the
+# final database in folder $(1) (the block's, or the ECO's in flow/eco1.mk)
+define insertion_table
+	printf "%-9s %-6s %6s %7s %7s %7s %6s\n" clock corner regs early mean late gated > $(1)/insertion_table.txt
 	for mode in func shift; do for corner in slow typ fast; do \
-	    CORNER=$$corner MODE=$$mode TABLE_OUT=$(FLOW_BUILD)/insertion_table.txt \
-	        $(OPENROAD_RUN) scripts/insertion_table.tcl > $(FLOW_BUILD)/insertion_$${mode}_$$corner.log 2>&1 \
-	        || { tail -5 $(FLOW_BUILD)/insertion_$${mode}_$$corner.log; exit 1; }; \
+	    CORNER=$$corner MODE=$$mode TABLE_OUT=$(1)/insertion_table.txt FLOW_BUILD=$(1) \
+	        $(OPENROAD_RUN) scripts/insertion_table.tcl > $(1)/insertion_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(1)/insertion_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	cat $(FLOW_BUILD)/insertion_table.txt
+	cat $(1)/insertion_table.txt
+endef
+
+insertion-table: final
+	$(call insertion_table,$(FLOW_BUILD))
 
 # Routed length of every clock net against its pins' box
 check-clock-nets: final

@@ -285,7 +285,7 @@ tests that a rebuild repeats. `make release` runs the sign-off's release bars fo
 (27.5 minutes in run 020: block 14.3, ECO 13.2). `make compare-builds COMPARE_WITH=FOLDER` compares the build folder with another stage
 by stage. `make insertion-table`
 lists the register clock arrivals of the final database by clock, corner and mode, one corner a
-session (`doc/integration.rst` section 3.1). `make eco-copy` applies the
+session (`doc/integration.rst` section 3.1), and `make eco1-insertion-table` those of the ECO's. `make eco-copy` applies the
 patch of ECO 1 in `eco/` to a copy of the committed tree in `build/eco1/src`, and `make
 eco-directed eco-test` runs the directed test, the four-state check, the case check and the bench
 there. `make views` writes the
