@@ -282,6 +282,154 @@ proc pull_leaf_buffers {margin limit} {
     return [list $moved $split $left]
 }
 
+# Height of a clock buffer in its tree: 0 for a leaf, whose loads are no
+# tree buffers or clock gates, else one more than its highest load.
+proc buffer_heights {buffers} {
+    set heights {}
+    set known {}
+    foreach inst $buffers { dict set known $inst 1 }
+    set pending $buffers
+    while {[llength $pending]} {
+        set waiting {}
+        foreach inst $pending {
+            set height 0
+            set ready 1
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[is_clock_gate $load]} {
+                    set below 0
+                    foreach gated [[[tree_output $load] getNet] getITerms] {
+                        if {![$gated isInputSignal] || ![dict exists $known [$gated getInst]]} continue
+                        if {![dict exists $heights [$gated getInst]]} { set ready 0; break }
+                        set below [expr {max($below, [dict get $heights [$gated getInst]] + 1)}]
+                    }
+                    set height [expr {max($height, $below + 1)}]
+                } elseif {[dict exists $known $load]} {
+                    if {![dict exists $heights $load]} { set ready 0; break }
+                    set height [expr {max($height, [dict get $heights $load] + 1)}]
+                }
+            }
+            if {$ready} { dict set heights $inst $height } else { lappend waiting $inst }
+        }
+        if {[llength $waiting] == [llength $pending]} { utl::error FLW 120 "Clock buffers form a loop." }
+        set pending $waiting
+    }
+    return $heights
+}
+
+# Output transition tables of buffer masters (A to X, rise and fall) from
+# a Liberty file: master -> {input transitions} {loads} {rise rows} {fall rows}
+proc transition_tables {lib masters} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set tables {}
+    foreach master $masters {
+        if {![regexp -indices "cell \\(\"?$master\"?\\)" $text found]} {
+            utl::error FLW 122 "$master is not in $lib."
+        }
+        set cell [string range $text [lindex $found 1] [expr {[lindex $found 1] + 20000}]]
+        set entry {}
+        foreach edge {rise_transition fall_transition} {
+            set pattern [string map [list EDGE $edge] {EDGE \(\w+\) \{\s*index_1 \("([^"]+)"\);\s*index_2 \("([^"]+)"\);\s*values \(([^)]+)\)}]
+            if {![regexp $pattern $cell -> index_1 index_2 values]} {
+                utl::error FLW 123 "No $edge table for $master in $lib."
+            }
+            set rows [lmap row [regexp -all -inline {"[^"]+"} $values] {split [string trim $row {"}] ", "}]
+            set rows [lmap row $rows {lmap value $row {expr {$value eq "" ? [continue] : $value}}}]
+            if {![llength $entry]} {
+                lappend entry [split [string map {" " ""} $index_1] ,] [split [string map {" " ""} $index_2] ,]
+            }
+            lappend entry $rows
+        }
+        dict set tables $master $entry
+    }
+    return $tables
+}
+
+# Linear interpolation on a sorted axis: lower index and fraction, which
+# runs beyond 0 and 1 outside the axis
+proc axis_place {axis value} {
+    set last [expr {[llength $axis] - 2}]
+    set index 0
+    while {$index < $last && $value > [lindex $axis [expr {$index + 1}]]} { incr index }
+    set low [lindex $axis $index]
+    set high [lindex $axis [expr {$index + 1}]]
+    return [list $index [expr {($value - $low) / ($high - $low)}]]
+}
+
+# Worse of the rise and fall output transition (ns) at an input transition
+# (ns) and a load (pF)
+proc table_transition {entry slew load} {
+    lassign $entry index_1 index_2 rise fall
+    lassign [axis_place $index_1 $slew] i u
+    lassign [axis_place $index_2 $load] j v
+    set worst 0.0
+    foreach rows [list $rise $fall] {
+        set a [lindex $rows $i $j]
+        set b [lindex $rows $i [expr {$j + 1}]]
+        set c [lindex $rows [expr {$i + 1}] $j]
+        set d [lindex $rows [expr {$i + 1}] [expr {$j + 1}]]
+        set value [expr {(1 - $u) * ((1 - $v) * $a + $v * $b) + $u * ((1 - $v) * $c + $v * $d)}]
+        set worst [expr {max($worst, $value)}]
+    }
+    return $worst
+}
+
+# Every buffer of the clock trees takes the smallest of MASTERS (smallest
+# first) whose output transition at the slow corner, by the Liberty table,
+# stays within the limit of its height (a list from the leaves up, the
+# last entry for every height above) at its load: the wire capacitance of
+# its net on placement parasitics and the pin capacitance of its loads as
+# sized. The input transition is taken as the limit of the height above.
+# Leaves go first and each height after the one below it, so a buffer is
+# sized to the input capacitance of its loads as sized. The wire of each
+# net is read once, before any change, because a new master drops the
+# estimate of the nets at its pins until the next estimate_parasitics.
+# Delay cells keep their masters. Returns a dict of master counts.
+proc size_tree_buffers {masters limits} {
+    global corners
+    set db [ord::get_db]
+    set scene [sta::cmd_scene]
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_tree_buffer $inst]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        lappend buffers $inst
+    }
+    set heights [buffer_heights $buffers]
+    set buffers [lmap inst $buffers {expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    set wires {}
+    foreach inst $buffers {
+        set net [sta::find_net [[[$inst findITerm X] getNet] getName]]
+        dict set wires $inst [$net wire_capacitance $scene max]
+    }
+    lassign $corners slow cell_suffix sram_suffix
+    set tables [transition_tables [lindex [timing_libs $cell_suffix $sram_suffix] 0] $masters]
+    set counts {}
+    foreach height [lsort -integer -unique [dict values $heights]] {
+        set limit [lindex $limits [expr {min($height, [llength $limits] - 1)}]]
+        set input [lindex $limits [expr {min($height + 1, [llength $limits] - 1)}]]
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers] {
+            if {[dict get $heights $inst] != $height} continue
+            set net [sta::find_net [[[$inst findITerm X] getNet] getName]]
+            set load [expr {([dict get $wires $inst] + [$net pin_capacitance $scene max]) * 1e12}]
+            set chosen [lindex $masters end]
+            foreach master $masters {
+                if {[table_transition [dict get $tables $master] $input $load] <= $limit} {
+                    set chosen $master
+                    break
+                }
+            }
+            $inst swapMaster [$db findMaster $chosen]
+            dict incr counts $chosen
+        }
+    }
+    return $counts
+}
+
 # Trunk nets, every clock net above the leaves, get double width and
 # double spacing on the layers they are routed on.
 proc apply_trunk_rule {name layers} {

@@ -63,7 +63,9 @@ detailed_placement
 # clusters and 400 um between trunk buffers took the latest clk_core
 # register from 2.77 to 2.38 ns on placement parasitics: the H-tree's
 # binary levels and the repeaters on its long trunks were most of the
-# insertion delay.
+# insertion delay. The builder's dummy loads, buffers that drive nothing
+# and only even out the leaves' loads for its own delay model, are left
+# out, since every buffer is sized to its load afterwards.
 clock_tree_synthesis \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
@@ -75,7 +77,8 @@ clock_tree_synthesis \
     -macro_clustering_max_diameter $cts_gate_diameter \
     -sink_clustering_levels 2 \
     -repair_clock_nets \
-    -apply_ndr none
+    -apply_ndr none \
+    -dont_use_dummy_load
 
 utl::info FLW 35 "[split_clock_fanout $cts_cluster_size] clock nets split to a fanout of $cts_cluster_size."
 lassign [pull_leaf_buffers [expr {int($halo_pin * $dbu)}] $cts_cluster_size] moved split left
@@ -83,6 +86,17 @@ utl::info FLW 38 "$moved leaf buffers moved to their sinks, $split far buffers a
 detailed_placement
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The builder gives nearly every buffer the largest master, whose input
+# loads the net above with 16 fF and whose internal power is paid at every
+# edge. Each tree buffer is sized to its load, leaves first (section 7.1 of
+# the specification): on run 019's placement this cut the clock network's
+# power at placement parasitics by 43% and moved the latest register by
+# 0.03 ns.
+set sized [size_tree_buffers $cts_size_masters $cts_size_slew]
+utl::info FLW 121 "Clock buffers sized to their loads: $sized."
+detailed_placement
 estimate_parasitics -placement
 tee -file $build/cts_trees.rpt {report_clock_latency_summary}
 

@@ -136,6 +136,10 @@ set async_ports      {rst_core_n rst_smp_n rst_ctl_n}
 
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
+# Tree buffers sized to their loads: masters, smallest first, and the
+# output transition at the slow corner (ns) at a leaf and above it
+set cts_size_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_size_slew    {0.08 0.05}
 set cts_cluster_size 8
 set cts_leaf_size    6
 set cts_cluster_diameter 60

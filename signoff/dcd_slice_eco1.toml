@@ -54,3 +54,12 @@ max = 20
 [[goal]]
 figure = "nets_rerouted"
 max = 400
+
+# The block's power goals hold for the ECO's database too (dcd_slice.toml).
+[[goal]]
+figure = "power_mw"
+max = 68.4
+
+[[goal]]
+figure = "clock_power_mw"
+max = 19.5
