@@ -782,3 +782,67 @@ building it on release 1.1's database and reading its reports.
      - low
      - None needed.
      - ``signoff`` electrical.
+
+9. Clock tree sizing
+====================
+
+The tree buffers sized to their loads (specification sections 7.1 to 7.3, section 8's power goals)
+were reviewed against the requirements by a reader with no part in them, who worked the cases from
+the library's tables: latency and skew at the slow corner, hold at the fast corner, the schedule, the
+shift-mode trees, leaves routed round macros and the power goals. The reader stopped at five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R72
+     - The sizing takes a 50 ps input transition at every level. A clock gate (``slgcp_1``) driving
+       22 fF gives 154 ps, so a ``buf_4`` leaf below it sized at 35 fF takes 227 ps against the
+       leaf budget of 0.18 ns and gives 84 ps. A 400 um trunk net with eight ``buf_4`` loads is
+       88 fF, where no size holds 50 ps. Smaller loads on the gates also make the gated branches
+       faster than the builder balanced them (about 65 ps in the reader's case).
+     - high
+     - The specification states that a buffer that no size brings within its limit keeps the
+       ``buf_16``. Open: sizing on the driver's own transition in a second pass from the root, and
+       budgets below the gates at the gate's transition. The balance after sizing is measured:
+       skew 0.460 ns at the tree stage of run 021.
+     - ``cts_trees.rpt`` and ``check-clocks`` of run 021.
+   * - R73
+     - The fix stage delays a capture register by sizing its leaf down. A ``buf_4`` leaf at 30 fF
+       gains 7 ps as a ``buf_2``, and at 20 fF a ``buf_2`` is 3 ps faster, so the step that closed
+       lane 0 in runs 012 and 017 has little left.
+     - high
+     - Open: a delay cell on the parent net above the capture leaf, checked against the leaf
+       limit. Run 021 needed the step for the leaves given in its run record.
+     - Fix stage log (FLW-104) of run 021.
+   * - R74
+     - The leaf headroom was argued at the typical corner. At the fix stage's 0.13 ns at the slow
+       corner a leaf sized at its 80 ps limit keeps 16 fF (``buf_2``) to 68 fF (``buf_8``) for the
+       routed wire, about 110 to 450 um. A leaf routed round a macro, or one that takes a pin 120 um
+       away in the hand-over, can pass it, and the hand-over checks no transition.
+     - high
+     - Fixed in the text (section 7.1). Open: a transition check in the hand-over, and sizing up
+       any routed leaf over 0.13 ns.
+     - ``signoff`` clocks (clock-pin slew) and ``check-clock-nets`` of run 021.
+   * - R75
+     - The late-branch moves and the macros' buffers join nets after they are sized: up to 400 um
+       of wire and a buffer input (76 fF) on a net sized for its own load, which makes that net
+       slower (18 ps more on each leaf below in the reader's case) and moves a macro's offset aimed
+       before it. Neither step checks the fanout limit of 8.
+     - medium
+     - Open: size the receiving drivers again after the joins and moves, and check their fanout.
+       The schedule error and the fanout are judged on the routed block.
+     - ``check-clocks`` (schedule) and ``signoff`` electrical (fanout) of run 021.
+   * - R76
+     - The power goals were not derived from a measurement at extracted parasitics, and the
+       block's goal leaves the rest of the block 0.75 mW to grow. Section 7.2 still named a dummy
+       load.
+     - low
+     - The run record of run 021 gives release 1.1's power by level at extracted parasitics with
+       the workload's activity, and the new block's. Section 7.2 corrected.
+     - ``signoff`` power and goals of run 021.

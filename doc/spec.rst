@@ -317,20 +317,66 @@ In shift mode every tree carries ``clk_scan``, so the ``clk_smp`` and ``clk_ctl`
 ``clk_core``'s insertion delay within 0.3 ns. The ``clk_core`` insertion delay is at most 2.7 ns at
 every sink, and unscheduled ``clk_core`` registers stay within 0.6 ns of skew.
 
+The tree builder places the buffers and sets the levels; it is given ``buf_4``, ``buf_8`` and
+``buf_16`` with a ``buf_16`` root, and gives nearly every buffer the ``buf_16`` (2,417 of the 2,442
+tree buffers of run 019). A ``buf_16`` presents 17.0 fF at its input at the typical corner, more
+than the five register clock pins (2.9 fF each) that a leaf usually drives, and its internal power
+is paid at every clock edge; on run 019's placement the leaf buffers alone drew more than half of
+the clock network's power. Each tree buffer is therefore sized to its load once the tree is built,
+leaves first and then each level above the one below it, so that a buffer sees the input pins of
+its loads as sized. It takes the smallest of ``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16`` whose
+output transition at the slow corner, read from the Liberty table at its load (the wire of its net
+on placement parasitics and the pin capacitance of its loads), stays within 80 ps at a leaf and
+50 ps above the leaves, with the input transition taken as the limit of the level above. A buffer
+that no size brings within its limit keeps the ``buf_16``. The clock
+gates (``slgcp_1``, the only size) and the delay cells keep their cells. The builder's dummy loads,
+buffers that drive nothing and only even out the leaves' loads for its own delay model, are not
+used.
+
+The largest load that each buffer drives within those limits, from the library's tables at an input
+transition of 50 ps, and its input capacitance:
+
+============ =============== ================= ================= =====================
+Buffer       Input, typical  Load within 80 ps Load within 50 ps Load within 150 ps,
+                             (slow)            (slow)            typical (input 80 ps)
+============ =============== ================= ================= =====================
+``buf_2``    2.6 fF          20 fF             10 fF             69 fF
+``buf_4``    3.7 fF          35 fF             14 fF             137 fF
+``buf_8``    8.6 fF          77 fF             37 fF             277 fF
+``buf_16``   17.1 fF         153 fF            72 fF             549 fF
+============ =============== ================= ================= =====================
+
+The clock-pin bar is 150 ps at the typical corner. A leaf of 6 clock pins and up to 100 um of wire is
+about 20 to 35 fF on placement parasitics, which a ``buf_4`` drives within 80 ps at the slow corner,
+about 50 ps at the typical one. The limit that binds a routed leaf is the fix stage's 0.13 ns at the
+slow corner (section 7.2), which a ``buf_2`` reaches at 36.5 fF, a ``buf_4`` at 69 fF and a ``buf_8``
+at 145 fF. A leaf sized at its limit thus has 16 to 68 fF left for the wire that routing adds, about
+110 um for a ``buf_2`` and 230 um for a ``buf_4``. A leaf routed round a macro, or one that takes a
+pin in the fix stage's hand-over, can use more (``doc/design_review.rst`` R74), and the clock-pin
+slew of the routed block is judged by sign-off at every corner. The limit above the leaves is tighter because trunk nets are long: a trunk buffer then
+drives its net about as fast as the builder's ``buf_16`` drove the heavier net before, and the
+latency stays where it was. In trials on the tree of run 019, limits of 100 ps at a leaf and 70 ps
+above made the latest register 0.07 ns later than these limits, and 120 and 80 ps 0.09 ns later,
+for 15% and 24% less clock power at placement parasitics; tighter limits (60 and 40 ps) gained at
+most 0.06 ns for 18% to 23% more.
+
 The latency of the latest ``clk_core`` register is budgeted by level of the tree at the slow corner
 on the flow's fitted wire values (placement parasitics), as below. The sum leaves 0.35 ns of the
 2.7 ns for routing. A register without a clock gate has no gate levels, and its trunk also carries
-the delay buffers with which the builder balances it against the gated registers. The figures
-measured on each run are listed in ``cts_trees.rpt`` by level and in the run record.
+the delay buffers with which the builder balances it against the gated registers; those are sized
+like the other buffers, and at their light loads they take ``buf_2`` and ``buf_4``, slower than the
+builder's ``buf_16`` (a trial that kept the builder's cells for them left the latest register
+within 0.03 ns of this). The figures measured on each run are listed in
+``cts_trees.rpt`` by level and in the run record.
 
 =================================================== ========
 Level                                               Budget
 =================================================== ========
-``clk_core`` pin, port wire and clock multiplexer   0.56 ns
-trunk, to the clock gate                            1.23 ns
-clock gate                                          0.22 ns
-buffers below the clock gate                        0.20 ns
-leaf buffer and leaf wire                           0.14 ns
+``clk_core`` pin, port wire and clock multiplexer   0.52 ns
+trunk, to the clock gate                            1.12 ns
+clock gate                                          0.23 ns
+buffers below the clock gate                        0.30 ns
+leaf buffer and leaf wire                           0.18 ns
 total, at most                                      2.35 ns
 =================================================== ========
 
@@ -345,10 +391,10 @@ placement of run 008, 571 of 1551 register leaves spanned more than 60 um, the l
 rectilinear Steiner tree of pins spread over a box is on average about 1.4 times the box's half
 perimeter for 9 pins (a buffer and 8 sinks) and about 1.25 for 7, so 8-pin leaves left many routed
 leaf nets over the 1.5 limit of section 7.2 (43 in run 012). At the extracted wire values (about
-0.15 fF and 2.2 ohm a micron) 6 clock pins and 100 um of wire are about 35 fF, against the roughly
-100 fF at which a leaf buffer's output reaches the 150 ps clock-pin slew of the typical corner, so a
-leaf wire may be several hundred microns long before the slew limit. A leaf net that is routed
-around a macro is not. Each leaf buffer whose net reaches across a macro or its keep-out is
+0.15 fF and 2.2 ohm a micron) 6 clock pins and 100 um of wire are about 35 fF, against the 137 fF at
+which a ``buf_4`` leaf reaches the 150 ps clock-pin slew of the typical corner, so a leaf wire may be
+several hundred microns long before the slew limit, and a leaf that the sizing gives a ``buf_8`` more.
+A leaf net that is routed around a macro is not. Each leaf buffer whose net reaches across a macro or its keep-out is
 therefore moved to the median of its sinks. A leaf whose sinks lie on both sides of a macro gets a
 second buffer for the far side, driven from the net above when that net has a free load, so both
 sides keep one leaf level. Otherwise the leaf stays across the macro and is counted in the
@@ -411,7 +457,8 @@ other setup or hold path loses and the leaf's clock pins stay under 0.13 ns at t
 sized leaf also delays the launch clock of its other registers, so the two steps repeat, at most
 three times, while an endpoint is short. In run 012 three leaves of lane 0 were sized, two of the
 pipeline clock (``pipe_clk``, to ``buf_2`` and ``buf_8``) and one of the estimator's product
-registers (``result_clk``, to ``buf_2``), whose net also carries the tree builder's dummy load. A
+registers (``result_clk``, to ``buf_2``), whose net also carried the tree builder's dummy load
+(dummy loads are no longer used). A
 load that drives nothing does not keep a leaf from being sized. In run 017 two launch registers of
 lane 0 took the flop of twice the drive (the interpolator's ``inner2_q[1]_reg``, whose endpoint went
 from -0.122 to +0.014 ns, and the pilot estimator's ``angle_carry[5]_reg``), and three leaves were
@@ -444,8 +491,9 @@ at a capture register is used only where an early macro clock cannot serve. The 
 offset with its reason in ``flow/skew_schedule.csv``. The achieved latency must land within 150 ps of
 the schedule at the slow corner. Port registers are never scheduled.
 
-The clock pins of a scheduled macro are taken off the tree before it is built and get a buffer of
-their own afterwards. Its input joins the tree net whose arrival, with the buffer's delay, lands
+The clock pins of a scheduled macro are taken off the tree before it is built and get a buffer
+(``buf_8``) of their own afterwards, once the tree buffers are sized, so each offset is aimed on the
+sized tree. Its input joins the tree net whose arrival, with the buffer's delay, lands
 nearest the offset, and it stands halfway between that net's driver and the macro's pins. Where a
 macro or its keep-out lies between that point and the pins, the buffer stands at the pins instead,
 because a buffer legalized on the far side of the macro leaves its leaf net running round it. Where
@@ -470,6 +518,12 @@ straps run horizontally and cross the SRAMs' Metal4 supply pins, and TopMetal1 s
 and are the block's supply pins. Signals route on Metal1 to Metal5, and TopMetal2 is left to the chip.
 Static IR drop stays within 3% of the supply per rail, fed at the points where the chip's TopMetal2
 straps cross the block's TopMetal1 pins (``doc/integration.rst``).
+
+At the sustained workload (the bench's ``test=workload`` run on the final netlist, the typical
+corner, extracted parasitics) the block draws at most 68.4 mW, of which the clock network (tree
+buffers, delay cells, clock gates and clock multiplexers, with the nets they drive) at most
+19.5 mW: 10% and 30% below the block of release 1.1 (76.04 and 27.89 mW). Both are goals of the
+sign-off configurations of the block and of its ECO.
 
 9. Test
 =======

@@ -77,7 +77,7 @@ endef
 
 .PHONY: synth floorplan pdn place cts route eco_1 eco patch fix final gds views power-sources flow-ci check-floorplan \
         check-clock-nets check-clock-nets-bad \
-        check-floorplan-bad check-reports-bad check-clocks check-clocks-bad insertion-table compare-builds
+        check-floorplan-bad check-reports-bad check-clocks check-clocks-bad insertion-table compare-builds compare-builds-bad
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -210,6 +210,17 @@ check-clocks-bad: final
 compare-builds:
 	@test -n "$(COMPARE_WITH)" || { echo "COMPARE_WITH=FLOW_BUILD_FOLDER is needed"; exit 1; }
 	$(PYTHON) scripts/compare_builds.py $(FLOW_BUILD) $(COMPARE_WITH)
+
+# The comparison must fail on a copy of this build whose final DEF lost
+# its END COMPONENTS line
+compare-builds-bad: final
+	rm -rf $(FLOW_BUILD)_bad && mkdir -p $(FLOW_BUILD)_bad
+	for file in $(FLOW_BUILD)/*; do ln -s $$(realpath $$file) $(FLOW_BUILD)_bad/; done
+	rm $(FLOW_BUILD)_bad/6_final.def
+	awk '/^END COMPONENTS/ && !done { done = 1; next } { print }' $(FLOW_BUILD)/6_final.def > $(FLOW_BUILD)_bad/6_final.def
+	! $(PYTHON) scripts/compare_builds.py $(FLOW_BUILD) $(FLOW_BUILD)_bad > $(FLOW_BUILD)/compare_builds_bad.log
+	grep -q "^FAIL differs final/6_final.def" $(FLOW_BUILD)/compare_builds_bad.log
+	rm -rf $(FLOW_BUILD)_bad
 
 # Register clock arrivals by corner and mode, one session each, of the
 # final database in folder $(1) (the block's, or the ECO's in flow/eco1.mk)

@@ -92,6 +92,11 @@ if leaves:
 ok = bool(leaves) and not over and not unrouted
 lines.append(f"{'PASS' if ok else 'FAIL'} leaf_ratio {len(over)} of {len(leaves)} leaf nets over {LIMIT}")
 lines.append(f"CLOCK NETS {'PASS' if ok else 'FAIL'}")
+lengths = os.environ.get("CLOCK_NETS_LENGTHS")
+if lengths:
+    with open(lengths, "w") as handle:
+        for row in rows:
+            handle.write(f"{row[0]} {row[4]:.1f}\n")
 text = "\n".join(lines)
 print(text)
 with open(report, "w") as handle:

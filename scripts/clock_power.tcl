@@ -7,8 +7,10 @@
 # openroad -exit scripts/clock_power.tcl, with
 #   CP_ODB      database to read
 #   CP_SPEF     typical-corner extraction; without it, placement parasitics
-#   CP_VCD      the workload's value dump of the final netlist (sign-off's
-#               power run writes it), and CP_SCOPE its scope of the block
+#   CP_ACTIVITY the workload's pin activities on the final netlist, as the
+#               sign-off run's power analysis writes them (activity/activity.tcl)
+#   CP_LENGTHS  routed length of each clock net (scripts/clock_nets.py with
+#               CLOCK_NETS_LENGTHS); without it, the half perimeter of the pins
 #   CP_OUT      report file
 # Levels: the clock multiplexer; the trunk above the clock gates; the
 # balancing buffers (a buffer that drives one buffer only, in the ungated
@@ -26,8 +28,8 @@ source flow/clock.tcl
 foreach key {CP_ODB CP_OUT} {
     if {![info exists ::env($key)] || $::env($key) eq ""} { utl::error FLW 400 "$key is not set." }
 }
-set with_vcd [expr {[info exists ::env(CP_VCD)] && $::env(CP_VCD) ne ""}]
-foreach key [expr {$with_vcd ? {CP_ODB CP_VCD} : {CP_ODB}}] {
+set with_vcd [expr {[info exists ::env(CP_ACTIVITY)] && $::env(CP_ACTIVITY) ne ""}]
+foreach key [expr {$with_vcd ? {CP_ODB CP_ACTIVITY} : {CP_ODB}}] {
     if {![file readable $::env($key)]} { utl::error FLW 401 "$::env($key) cannot be read." }
 }
 
@@ -45,18 +47,16 @@ if {$routed} {
     set_parasitics_model
     estimate_parasitics -placement
 }
-# Without a value dump (a trial before the workload has run on a final
+# Without the activities (a trial before the workload has run on a final
 # netlist), every clock net toggles at its clock's rate, gated or not, and
 # data pins take the default activity: good for comparing trees, not for
 # the block's figures.
 set annotated 0
 if {$with_vcd} {
-    set scope [expr {[info exists ::env(CP_SCOPE)] ? $::env(CP_SCOPE) : ""}]
-    tee -quiet -variable vcd_log {read_vcd -scope $scope $::env(CP_VCD)}
-    puts $vcd_log
-    if {![regexp {Annotated (\d+) pin activities} $vcd_log -> annotated] || $annotated == 0} {
-        utl::error FLW 402 "The value dump annotated no pin: $vcd_log"
-    }
+    namespace eval ::so {}
+    source $::env(CP_ACTIVITY)
+    set annotated [array size ::so::activity]
+    if {$annotated == 0} { utl::error FLW 402 "$::env(CP_ACTIVITY) holds no activity." }
 }
 
 set scene [sta::cmd_scene]
@@ -89,9 +89,22 @@ proc root_clock {net} {
     return ""
 }
 
+# Routed lengths of the clock nets, as scripts/clock_nets.py writes them
+set routed_lengths {}
+if {[info exists ::env(CP_LENGTHS)] && $::env(CP_LENGTHS) ne ""} {
+    set handle [open $::env(CP_LENGTHS)]
+    foreach line [split [read $handle] "\n"] {
+        set fields [split $line " "]
+        if {[llength $fields] == 2} { dict set routed_lengths {*}$fields }
+    }
+    close $handle
+    if {![dict size $routed_lengths]} { utl::error FLW 403 "$::env(CP_LENGTHS) holds no length." }
+}
+
 proc net_length {net routed} {
-    global dbu
-    if {$routed && [$net getWire] ne "NULL"} { return [expr {[[$net getWire] getLength] / double($dbu)}] }
+    global dbu routed_lengths
+    if {[dict exists $routed_lengths [$net getName]]} { return [dict get $routed_lengths [$net getName]] }
+    if {[dict size $routed_lengths]} { utl::error FLW 404 "No routed length for [$net getName]." }
     set points {}
     foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
@@ -193,10 +206,10 @@ foreach pin [all_registers -clock_pins] {
 
 set mw 1e3
 set handle [open $::env(CP_OUT) w]
-puts $handle [expr {$with_vcd ? "# Clock network power at the typical corner, workload activity ($annotated pins annotated)"
-    : "# Clock network power at the typical corner, no value dump: clocks at their rate, gated or not; data at the default activity"}]
+puts $handle [expr {$with_vcd ? "# Clock network power at the typical corner, workload activity ($annotated pins and ports)"
+    : "# Clock network power at the typical corner, no workload activity: clocks at their rate, gated or not; data at the default activity"}]
 puts $handle "# database $::env(CP_ODB); parasitics [expr {$routed ? "extracted ($::env(CP_SPEF))" : "placement estimate"}]"
-puts $handle "# wire: [expr {$routed ? "routed length" : "half perimeter of the pins"}] of the nets that the cells drive"
+puts $handle "# wire: [expr {[dict size $routed_lengths] ? "routed length" : "half perimeter of the pins"}] of the nets that the cells drive"
 puts $handle [format "%-9s %-13s %6s %10s %9s %8s %8s %8s %8s %8s  %s" \
     clock level cells area_um2 wire_um int_mw swW_mw swP_mw leak_mw tot_mw masters]
 set sum [dict create count 0 area 0 wire 0 internal 0 switch_wire 0 switch_pin 0 leakage 0 total 0]
