@@ -846,3 +846,14 @@ shift-mode trees, leaves routed round macros and the power goals. The reader sto
      - The run record of run 021 gives release 1.1's power by level at extracted parasitics with
        the workload's activity, and the new block's. Section 7.2 corrected.
      - ``signoff`` power and goals of run 021.
+   * - R77
+     - On the sized tree the routed feed of the first FIFO's read clock came out slower than the
+       tree stage aimed it: +0.054 ns from its target at the tree stage, +0.150 ns after the fix
+       stage, where no master of its buffer brought it nearer (build of ``034f40a``,
+       ``check-clocks`` schedule_error failing at the 0.15 ns limit). The plan memory, on the same
+       trunk net, stayed +0.105 ns late.
+     - high
+     - Fixed: a macro still late after its buffer's sizes moves its buffer's input one level up
+       the tree, judged by the driver's delay, and the second round aims it again (specification
+       section 7.3).
+     - ``check-clocks`` of run 021.

@@ -508,7 +508,10 @@ extraction. A macro more than 80 ps from its target may take, on its own buffer,
 cell that brings it nearest, provided its clock pins stay within the leaf slew limit (0.13 ns at
 the slow corner) and the worst setup slack does not fall below the lower of zero and its value
 before the change. Hold at the macro's inputs is repaired after it. A macro for which no cell
-qualifies keeps its buffer.
+qualifies keeps its buffer. A macro still late after that, whose buffer is fed from a net driven by
+a tree buffer, has its buffer's input moved one level up to that driver's input net, where the net
+keeps at most 8 loads and the driver's own delay brings the macro nearer its target; the second
+round then aims it again on its new routes.
 
 8. Power
 ========

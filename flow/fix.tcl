@@ -664,7 +664,31 @@ proc schedule_error {pin clock target} {
     return [expr {$latency - $target}]
 }
 
-# Returns the buffers whose master changed
+# A macro still late after its buffer's sizes, fed from a net whose driver
+# is a tree buffer, moves its buffer's input one level up, to that driver's
+# input net, where the net has a free load and the driver's own delay
+# brings the macro nearer its target. The new wire is not in the
+# extraction, so the move is judged by the driver's delay on the routes as
+# they are, and the next round aims the macro again on its own routes.
+# Returns the net that the buffer left, or nothing.
+proc raise_schedule_feed {buffer clock error} {
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set driver [driver_iterm $feed]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} { return "" }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL" || [load_count $upper] >= 8} { return "" }
+    set stage [expr {[pin_latency [sta_pin $driver] $clock] - [pin_latency [sta_pin [[$driver getInst] findITerm A]] $clock]}]
+    set predicted [expr {$error - $stage}]
+    if {abs($predicted) >= abs($error)} { return "" }
+    $input disconnect
+    $input connect $upper
+    utl::info FLW 114 [format "%s moved from %s to %s: %+.3f ns, %+.3f ns expected." \
+        [$buffer getName] [$feed getName] [$upper getName] $error $predicted]
+    return [$feed getName]
+}
+
+# Returns the buffers whose master or input net changed
 proc reaim_schedule {schedule bar masters slew_limit} {
     set db [ord::get_db]
     set aimed {}
@@ -699,12 +723,20 @@ proc reaim_schedule {schedule bar masters slew_limit} {
                 utl::info FLW 113 [format "%s %s to %s: %s %+.3f to %+.3f ns from its target %.3f ns." \
                     [$buffer getName] $original $best [get_full_name $pin] $error $best_error $target]
                 if {$best ne $original} { lappend aimed $buffer }
+                if {$best_error > $bar} {
+                    set moved [raise_schedule_feed $buffer $clock $best_error]
+                    if {$moved ne ""} {
+                        lappend aimed $buffer
+                        lappend ::moved_feed_nets $moved
+                    }
+                }
             }
         }
     }
     return $aimed
 }
 
+set moved_feed_nets {}
 set aimed_buffers [reaim_schedule [read_schedule flow/skew_schedule.csv] $schedule_bar $schedule_masters $leaf_slew_limit]
 
 # ----------------------------------------------------------------------------
@@ -727,7 +759,7 @@ foreach leaf [concat $sized_leaves $sized_registers $aimed_buffers] {
         if {[$iterm getNet] ne "NULL"} { lappend leaf_nets [[$iterm getNet] getName] }
     }
 }
-lappend leaf_nets {*}$handed_nets
+lappend leaf_nets {*}$handed_nets {*}$moved_feed_nets
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set name [$net getName]
