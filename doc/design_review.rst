@@ -854,6 +854,9 @@ shift-mode trees, leaves routed round macros and the power goals. The reader sto
        trunk net, stayed +0.105 ns late.
      - high
      - Fixed: a macro still late after its buffer's sizes moves its buffer's input one level up
-       the tree, judged by the driver's delay, and the second round aims it again (specification
-       section 7.3).
+       the tree in the fix stage's first round, judged by the driver's delay, and the second round
+       aims it again by its sizes (specification section 7.3). Moves in both rounds brought the
+       FIFO to -0.016 ns but moved the plan memory twice, the second time in the last round, and
+       left it -0.211 ns early (build of ``d4edc73``); the prediction from the driver's delay
+       missed the plan memory's routed feed by 0.19 ns.
      - ``check-clocks`` of run 021.

@@ -510,8 +510,8 @@ the slow corner) and the worst setup slack does not fall below the lower of zero
 before the change. Hold at the macro's inputs is repaired after it. A macro for which no cell
 qualifies keeps its buffer. A macro still late after that, whose buffer is fed from a net driven by
 a tree buffer, has its buffer's input moved one level up to that driver's input net, where the net
-keeps at most 8 loads and the driver's own delay brings the macro nearer its target; the second
-round then aims it again on its new routes.
+keeps at most 8 loads and the driver's own delay brings the macro nearer its target. Only the first
+round moves a buffer, so that the second aims the macro again, by its sizes, on its new routes.
 
 8. Power
 ========

@@ -669,7 +669,9 @@ proc schedule_error {pin clock target} {
 # input net, where the net has a free load and the driver's own delay
 # brings the macro nearer its target. The new wire is not in the
 # extraction, so the move is judged by the driver's delay on the routes as
-# they are, and the next round aims the macro again on its own routes.
+# they are, and only the first round moves, so that the second aims the
+# macro again on its own routes. A second move in the last round left the
+# plan memory 0.211 ns early with nothing after it to correct it.
 # Returns the net that the buffer left, or nothing.
 proc raise_schedule_feed {buffer clock error} {
     set input [$buffer findITerm A]
@@ -723,7 +725,7 @@ proc reaim_schedule {schedule bar masters slew_limit} {
                 utl::info FLW 113 [format "%s %s to %s: %s %+.3f to %+.3f ns from its target %.3f ns." \
                     [$buffer getName] $original $best [get_full_name $pin] $error $best_error $target]
                 if {$best ne $original} { lappend aimed $buffer }
-                if {$best_error > $bar} {
+                if {$best_error > $bar && $::fix_round == 1} {
                     set moved [raise_schedule_feed $buffer $clock $best_error]
                     if {$moved ne ""} {
                         lappend aimed $buffer
