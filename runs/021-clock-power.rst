@@ -98,12 +98,118 @@ loads, with every buffer sized, was taken.
 3. Build
 --------
 
-RESULTS_BUILD
+Builds A and B ran from empty folders on clean clones of ``034f40a`` at the same time, 8 threads
+each. Their stages took the same stamps, and ``make compare-builds`` found every output equal byte
+for byte, the databases included (``BUILD COMPARE PASS: 0 difference(s)``; the seven databases that
+differed in their bytes in run 019 did not differ here). That block failed ``check-clocks`` on the
+first FIFO's read clock:
+
+.. code-block:: text
+
+   FAIL schedule_error     9 scheduled pins, worst error +0.150 ns at u_smp_ingress.u_fifo_ch0.u_mem/B_CLK, limit 0.15
+
+At the tree stage the FIFO was +0.054 ns from its target; its buffer hangs 336 um from the trunk net
+that feeds it, and the routed feed came out slower, while no master of its buffer brought it nearer
+in the fix stage. The fix stage now moves a macro's buffer one level up the tree when its sizes leave
+it late (``d4edc73``, review row R77). Moved in both rounds, the FIFO came to -0.016 ns but the plan
+memory, moved a second time in the last round, to -0.211 ns. Since ``80af02f`` only the first round
+moves and the second aims by the buffer's sizes. Both clones took that commit and ran again from the
+fix stage, whose stamp alone changed with the stages after it (synth to patch as before): build A by
+``make signoff SIGNOFF_FLAGS=--record``, build B by ``make gds`` and the hand-off views. The two
+final databases are again equal byte for byte.
+
+============= ============== ======= ==================================================================
+Stage         Stamp          Minutes Result
+============= ============== ======= ==================================================================
+synth         57a81d96df05   1.8     release 1.1's netlist
+place         cc776272d5f0   7.7     release 1.1's placement
+cts           5b5762a8437a   7.2     2,413 tree buffers sized: buf_16 372, buf_8 588, buf_4 1,204,
+                                     buf_2 249 (after the splits and far buffers); 11 late branches
+                                     moved; latest register 2.479 ns, skew 0.460 ns (placement
+                                     parasitics); setup +0.024 ns, hold +0.025 ns
+route         3ac8c91bec26   34.0    no overflow, 0 violations
+eco_1         19521c51b9ca   17.5
+patch         3ecf47bc8309   11.7    every clock net routed again
+fix           fc8adaffc596   24.5    round 1: 58 leaf hand-overs, two macros moved up (plan memory,
+                                     first FIFO), 179 nets routed again (122 clock); round 2: plan
+                                     memory +0.123 ns, no master nearer; no leaf sized for setup
+final, gds    8a621bec3ded   2.0     setup +0.082 ns, hold +0.035 ns (flow's reports)
+============= ============== ======= ==================================================================
+
+The block's sign-off run (``signoff/dcd_slice.toml``) gave SIGNOFF PASS with 29 checks passed
+(``frozen``, ``rebuilt``, ``levels``, ``faults`` and, while recording, ``record`` not applicable),
+the power goals among them:
+
+.. code-block:: text
+
+   goals: power_mw 62.706 (at most 68.4); clock_power_mw 14.649 (at most 19.5)
+   SIGNOFF PASS dcd_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``check-clocks`` passes (latest sink 2.507 ns, skew 0.555 ns, schedule error +0.124 ns at the plan
+memory, 506 hold cells, 0.71%). ``check-clock-nets`` fails: 4 of 1,815 leaf nets route over 1.5 times
+their pin box.
+
+.. code-block:: text
+
+   clknet_4_15_0_u_slot_seq.u_buffer.g_entry\[0\].entry_clk    1     6    426.0     702.3   1.65     1   684.1   391.5
+   clknet_leaf_307_core_clk_regs                       1     7     59.2      91.1   1.54     0  1489.9   678.8
+   clknet_4_0__leaf_g_lane\[1\].u_corr_lane.u_pilot_est.context_clk    1     6     92.6     140.3   1.51     0  1289.2   152.8
+   clknet_4_14__leaf_u_slot_seq.u_buffer.g_entry\[3\].entry_clk    1     7    421.5     637.6   1.51     1   625.9   406.6
+   FAIL leaf_ratio 4 of 1815 leaf nets over 1.5
+
+The first and last are leaves of the slot buffer's entry clocks whose sinks lie on both sides of an
+SRAM, routed round it at 1.57 and 1.37 times the spanning tree of their pins; in run 019 the second
+of them routed at 1.43 of its box. The other two route at 1.14 and 1.12 times their spanning tree,
+within the spread of ordinary leaves (median 0.96). The leaf bar was kept as the specification gives
+it, so the block misses it, and release 1.3 is not made from it.
+
+ECO_SECTION
 
 4. Before and after
 -------------------
 
-BEFORE_AFTER
+The table compares release 1.1 (run 019's database, rebuilt with its stamps, sign-off figures of run
+019 and of ``signoff run --only power`` on the rebuild) with the block of run 021.
+
+=============================================== ================== ==================
+Figure                                          Release 1.1        Run 021
+=============================================== ================== ==================
+Power at the workload (``power_mw``)            76.04 mW           62.71 mW
+Clock network (``clock_power_mw``)              27.89 mW           14.65 mW
+Registers, SRAMs, logic                         21.54, 17.59,      21.44, 17.59,
+                                                9.02 mW            9.03 mW
+Internal, switching power                       60.30, 15.71 mW    49.08, 13.61 mW
+Leaf buffers (clk_core, clk_smp, clk_ctl)       16.04 mW           7.07 mW
+Trunk and balancing buffers                     8.63 mW            5.64 mW
+Buffers below the clock gates                   2.15 mW            1.56 mW
+Dummy loads                                     0.58 mW            none
+Tree buffers by size (2/4/8/16)                 2 / 0 / 54 / 2,439 249 / 1,205 /
+                                                                   594 / 370
+Tree buffer area                                111,900 um2        50,500 um2
+Routed clock wire                               340,951 um         340,977 um
+Latest clk_core sink, slow                      2.423 ns           2.507 ns
+Unscheduled skew, slow                          0.392 ns           0.555 ns
+Worst schedule error                            -0.064 ns          +0.124 ns
+Clock-pin slew, typical (sign-off)              63.5 ps            79.1 ps
+Setup, func slow / typical / fast               +0.086 / +2.436 /  +0.082 / +2.491 /
+                                                +3.098 ns          +3.129 ns
+Setup, shift slow                               +2.503 ns          +1.964 ns
+Hold, fast / typical / slow                     +0.031 / +0.078 /  +0.035 / +0.111 /
+                                                +0.143 ns          +0.186 ns
+Hold cells                                      535, 0.71%         506, 0.71%
+Standard-cell area                              1,226,139 um2      1,160,898 um2
+Placed cells                                    72,402             71,817
+IR drop, worst rail                             0.91 mV            0.65 mV
+Block flow, empty folder to GDS                 92.6 min           102.9 min (034f40a)
+=============================================== ================== ==================
+
+The clock power fell by 13.2 mW, 47%, and the block's by 13.3 mW, 17.5%. Nearly all of it is the
+cells' internal power (10.97 mW of the clock network's); the switching of the clock nets fell from
+8.59 to 6.46 mW, the pin part from 5.43 to 3.24 mW as the ``buf_16`` inputs went. The registers'
+clock pins take 79 ps at the typical corner, against 63.5 ps, and setup at the slow corner lost 4 ps.
+The unscheduled skew rose from 0.392 to 0.555 ns, 45 ps under the limit: the builder's delay buffers
+at the root of the ungated register tree, sized to their light loads, now make that tree later than
+the gated branches (section 2 and review row R72).
 
 5. Open
 -------

@@ -1,6 +1,6 @@
 # ============================================================================
 # dcd_slice_eco1.toml
-# Sign-off configuration of ECO 1 on the routed block of release 1.1
+# Sign-off configuration of ECO 1 on the block's routed database
 # ============================================================================
 
 # The same limits, supplies, modes, macros, port budgets and crossings as
@@ -29,12 +29,7 @@ gds   = "$flow/6_final.gds"
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# fanout21465 carries release 1.1's worst setup path (lane 0's su_step[19]
-# into the trajectory evaluator's acc_sum[37]), which the routed ECO took
-# from +0.086 to +0.072 ns, under the fix stage's 0.08 ns margin: the setup
-# repair sized it from buf_1 to buf_2 and legalized it one site (0.48 um) over.
-except = ["fanout21465"]
-reason = "functional ECO 1 (step range, eco/01-step-range.patch) on the released routed block; one buffer sized up by the setup repair moved one site"
+reason = "functional ECO 1 (step range, eco/01-step-range.patch) on the block's routed database"
 
 # The ECO's own targets. Its netlist change is 59 cells a lane (flow/eco1_lane.sv
 # mapped), with buffers for the fanout of the two hold selects; no start

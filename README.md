@@ -4,142 +4,74 @@
 low-orbit constellation gateway. It takes two channelized sample streams, corrects every scheduled
 burst for its terminal's predicted delay, delay rate, Doppler and Doppler rate, delivers the
 corrected samples to the burst decoder, and writes the residual frequency and rate measured on the
-burst's pilots back into the terminal's trajectory. It is built in IHP SG13G2 as one flat hardened
-level with seven SRAM macros, for 120 MHz.
+burst's pilots back into the terminal's trajectory. It is one flat hardened block in IHP SG13G2 with
+seven SRAM macros, for 120 MHz.
 
-<img src="runs/layout.png" alt="dcd_slice layout, final database of run 019" width="480"> <img src="runs/eco1-cells.png" alt="cells added by ECO 1, run 020" width="360">
+<img src="runs/layout.png" alt="dcd_slice layout, final database of run 021" width="480">
 
-The block is signed off, and release 1.2 (`doc/release.rst`) is the current release: ECO 1, which
-holds each correction lane's step in the range for which the latency bound is stated, made as a
-functional ECO on release 1.1's routed block (`doc/spec.rst` section 11). On a clean checkout of
-commit `9f2cbcc` with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt release
-1.1's block from synthesis to GDS with run 019's stamps, made the ECO on its final database, and
-gave SIGNOFF PASS for both: the block (29 checks passed; frozen, rebuilt, levels, faults and, while
-recording, record not applicable) and the ECO (30 passed, `frozen` and the ECO's `goals` among them;
-rebuilt, levels, faults and record not applicable), with every own script passing on both databases,
-in 208 minutes at 8 threads (run 020, `runs/020-eco1.rst`). `make release` on a copy of that build
-folder gave SIGNOFF PASS for both with the release bars (block 30 passed, ECO 31 passed, `record` among them, comparing the copy with the recorded figures) in 27.5 minutes. The ECO added 135 cells, removed none, sized one and rerouted 389 nets;
-setup went from +0.086 to +0.090 ns and hold stayed at +0.031 ns. Two of the project's own targets,
-which neither the sign-off command nor an own script in `make signoff` judges, stay missed and listed
-in `signoff/pending`: the tree latency budget at placement and the contended predict-correct latency
-(R26), which ECO 1 does not fix.
-
-Release 1.1 (run 019, `runs/019-clean-rebuild.rst`) is the block that the ECO starts from. Two clean
-checkouts of `3a5958d`, built from their own empty folders at the same time, gave the same netlists
-and DEF byte for byte, and the same extractions and GDS but for their dates of writing; run 020's
-rebuild took the same stamps and gave the same sign-off figures.
+Release 1.2 (`doc/release.rst`) is the current release: ECO 1 on release 1.1's routed block, signed
+off in run 020. The flow at the head of this repository sizes the clock tree buffers to their loads
+(`doc/spec.rst` section 7.1) and builds a block that draws 62.7 mW at the sustained workload, of which
+14.6 mW in the clock network, against 76.0 and 27.9 mW for release 1.1 (run 021,
+`runs/021-clock-power.rst`). That block is not released: SIGNOFF_SUMMARY, but four clock leaf nets
+route over 1.5 times their pin box (`check-clock-nets`, listed in `signoff/pending`), so release 1.3
+is not made from it.
 
 ## Targets and results
 
-Each target of the specification is listed with the figure measured, the run and the commit that
-made it. Function figures come from CI and the sign-off run; physical figures from run 019 (release
-1.1, build A's `make signoff` on `3a5958d`) and, where marked 1.2, from run 020 (release 1.2,
-`make signoff` on `9f2cbcc`), whose ECO database keeps release 1.1's placement, clock tree and pins.
+Each target of the specification is listed with the figure measured on the block of run 021 (the
+head's flow, `make signoff` on a clean checkout of `80af02f`) and, where the release differs, on
+release 1.2 (run 020). Function figures come from the sign-off run.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Run 021 | Release 1.2 (run 020) |
 |---|---|---|---|
-| Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | `make function`, `0c23f98`; sign-off run of run 019 |
-| Terminal's second burst uses its corrected trajectory | shown by a test | passes, same channel and across channels | bench `test=second_burst`, `0c23f98`; sign-off run of run 019 |
-| Predict-correct latency, without contention | at most 26 cycles | at most 26 in the eight step cases (steps 0.53 to 1.00, also where the step crosses 0.75 within the burst); 24 after a held output at step 1.0. 1.2: the same, and 26 for steps carried from 0.52 into the hold, 24 from 1.45; the released RTL's step carried below 0.5 (R27) counts 27 | `make directed` in `make signoff` of run 019; `make eco-directed` and `make directed` in `make signoff` of run 020 |
-| Predict-correct latency, contended, held cycles left out (the `corr_lane` assertion) | at most 26 cycles | **27** for a write-back held 4 cycles at step 0.76 (listed miss, review row R26), in both releases | `make directed` in `make signoff` of run 019; `make eco-directed` in run 020 |
-| `CNT_OVERFLOW` at a sample reset | never torn | 84 reads around the reset, none torn; the frozen RTL's form tears | `make directed` in `make signoff` of run 019 |
-| Line and branch coverage | at least 90% each | 99.04% lines, 98.17% branches | sign-off run of run 019 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (one control mutant equivalent, set aside) | sign-off run of run 019 |
-| Control outputs known after reset | none unknown | none unknown (476 samples) | `make xcheck` in `make signoff` of run 019 |
-| Scan shift through every chain | eight chains | 8 chains, 8,484 registers, all bits correct | `make scan-shift` on the final netlist in `make signoff` of run 019, and on the placed netlist in CI |
-| Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | die 2373.12 x 1598.94 um = 3,794,476 um2, core 2349.12 x 1568.70 um at 51.9% | run 019 (`check-floorplan`, sign-off) |
-| Trial setup gate, placed, uncertainty + 0.2 ns | at least -0.42 ns | -0.175 ns (TNS -1.868) after placement repair | run 019 |
-| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.086 ns (func, slow); typical +2.436 ns, fast +3.098 ns; shift slow +2.503 ns. 1.2: +0.090 ns (func, slow); typical +2.436 ns, fast +3.098 ns; shift slow +2.502 ns | sign-off runs of runs 019 and 020 |
-| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.031 ns (fast, both modes); typical +0.078 ns, slow +0.143 ns. 1.2: +0.031 ns (fast); typical +0.076 ns, slow +0.143 ns | sign-off runs of runs 019 and 020 |
-| Electrical: slew, capacitance, fanout | within Liberty and SDC limits | met (`electrical`, 19 of 19 items) | sign-off run of run 019 |
-| Clock-pin slew, typical corner | at most 150 ps | 63.5 ps worst | sign-off run of run 019 |
-| clk_core insertion delay, every sink | at most 2.7 ns | 2.423 ns at `g_lane[1].u_corr_lane.shadow_daccel_q[12]_reg`, 9 scheduled SRAM pins included; 1.2: 2.424 ns | `check-clocks`, runs 019 and 020 |
-| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.392 ns (2.031 to 2.423 ns) | `check-clocks`, run 019 |
-| Scheduled latency error | within 150 ps | -64 ps at the second window memory's clock | `check-clocks`, run 019 |
-| Hold buffers | under 8% of cell area | 0.71% (535 cells) | `check-clocks`, run 019 |
-| Clock leaf nets, routed length against pin box | at most 1.5 | 0 of 1,814 over, worst 1.49 | `check-clock-nets`, run 019 |
-| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.123 ns, +0.035 ns (mean clk_scan arrival after clk_core's) | `final_clocks.rpt`, run 019 |
-| Port budgets, uncertainty, derates in both modes | as specified | `sdc`, `constrained`, `exceptions` pass | sign-off run of run 019 |
-| Static IR drop per rail | at most 3% | worst rail 0.076% (0.91 mV), fed at the TopMetal2 crossing points; 1.2: 0.073% (0.88 mV) | sign-off runs of runs 019 and 020 |
-| Power, `test=workload` activity | recorded | 76.0 mW (clock 27.9 mW); 1.2: 76.1 mW (clock 27.9 mW) | sign-off runs of runs 019 and 020 |
-| Signal layers | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5 used, nothing above | sign-off `routing` check, run 019 |
-| DRC, LVS | clean | clean: 0 violations (macros as black boxes, density not checked); LVS matched; the same for 1.2 | sign-off runs of runs 019 and 020 |
-| Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.372 ns** (latest register, `cts_trees.rpt`); 2.423 ns routed and extracted | run 019 |
-| Logic cells | about 31,000 in the first plan (`doc/spec.rst` section 1 gives the measured size by unit) | 52,947 at synthesis with LANES = 2 in run 009; the sign-off figure `synth_cells` is 126,064 in run 019 | synthesis of runs 009 and 019 |
-| Router violations, antennas | none | 0, 0 (both releases) | runs 019 and 020 |
-| ECO 1: cells added, removed, resized; nets rerouted (own goals) | at most 160, 0, 20; 400 | 135, 0, 1; 389 (one start buffer moved one site, excepted in `[frozen]`) | sign-off run of the ECO, run 020 |
-| ECO 1: start database kept | ports, pins, pin order, outline, placement, clock tree | kept (`frozen` 7 of 7); LEF equal to release 1.1's | sign-off run of the ECO, run 020; `make eco1-views` |
+| Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | 196.92 Ms/s |
+| Terminal's second burst uses its corrected trajectory | shown by a test | passes, same channel and across channels | passes |
+| Predict-correct latency, without contention | at most 26 cycles | at most 26 in the eight step cases; release 1.1's RTL counts 27 for a step carried below 0.5 (R27), which ECO 1 holds | at most 26, steps carried into the hold 26 and 24 |
+| Predict-correct latency, contended, held cycles left out | at most 26 cycles | **27** at step 0.76 held 4 cycles (listed miss, R26) | **27** (R26) |
+| `CNT_OVERFLOW` at a sample reset | never torn | none torn in 84 reads | the same |
+| Line and branch coverage | at least 90% each | 99.04% lines, 98.17% branches | 99.04%, 98.17% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Control outputs known after reset | none unknown | XCHECK | none unknown |
+| Scan shift through every chain | eight chains | SCAN | 8 chains, 1,554 shifts |
+| Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | 2373.12 x 1598.94 um, 3,794,476 um2 | the same |
+| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.082 ns (func, slow); typical +2.491 ns, fast +3.129 ns; shift slow +1.964 ns | +0.090 ns (func, slow) |
+| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.035 ns (fast, both modes); typical +0.111 ns, slow +0.186 ns | +0.031 ns (fast) |
+| Electrical: slew, capacitance, fanout | within Liberty and SDC limits | met (19 of 19 items) | met |
+| clk_core insertion delay, every sink | at most 2.7 ns | 2.507 ns (9 scheduled SRAM pins included) | 2.424 ns |
+| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.555 ns (1.952 to 2.507 ns) | 0.393 ns |
+| Scheduled latency error | within 150 ps | +124 ps at the plan memory's clock | -64 ps |
+| Hold buffers | under 8% of cell area | 0.71% (506 cells) | 0.71% (536 cells) |
+| Clock leaf nets, routed length against pin box | at most 1.5 | **4 of 1,815 over**, worst 1.65 (listed) | 0 of 1,814 over, worst 1.49 |
+| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.073 ns, -0.013 ns (mean clk_scan arrival against clk_core's, `final_clocks.rpt`) | +0.123 ns, +0.035 ns |
+| Static IR drop per rail | at most 3% | worst rail 0.054% (0.65 mV) | 0.073% (0.88 mV) |
+| Power, `test=workload` (own goals: at most 68.4 mW, clock at most 19.5 mW) | recorded | 62.7 mW, clock network 14.6 mW (goals met); registers 21.4, SRAMs 17.6, logic 9.0 mW | 76.1 mW, clock 27.9 mW |
+| Signal layers | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5 | the same |
+| DRC, LVS | clean | clean: 0 violations (macros as black boxes), LVS matched | clean, matched |
+| Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.479 ns** (listed) | 2.372 ns (listed) |
+| Logic cells | about 31,000 in the first plan | 126,064 at synthesis (sign-off figure `synth_cells`) | 125,528 |
+| ECO 1: cells added, removed, resized; nets rerouted (own goals) | at most 160, 0, 20; 400 | ECOGOALS | 135, 0, 1; 389 |
 
 ## Status
 
 The flow builds the block from synthesis to GDS: floorplan, grid, placement with registers placed
-at their SRAM pins and setup repair, clock trees of 6-pin leaves with the leaf buffers moved to
-their sinks, the late branches brought forward and the trunk on a double width and spacing rule,
-route, one ECO round on the extraction, a patch stage that repairs setup, hold, fanout and the
-electrical limits and routes every clock net again, and a fix stage that repairs in two rounds on
-each round's own extraction and routes only the changed nets. In its first round the fix stage
-hands clock pins of spread leaves to neighbouring leaves and aims each scheduled SRAM clock again on
-the routed extraction.
+at their SRAM pins and setup repair, clock trees of 6-pin leaves whose buffers are sized to their
+loads, the late branches brought forward and the trunk on a double width and spacing rule, route,
+one ECO round on the extraction, a patch stage that repairs and routes every clock net again, and a
+fix stage that repairs in two rounds on each round's own extraction, hands clock pins of spread
+leaves to neighbouring leaves, aims each scheduled SRAM clock again and routes only the changed nets.
+ECO 1 (`flow/eco1.mk`, `doc/spec.rst` section 11) is made on the block's final database by its own
+stages and has its own sign-off configuration. Run 021 built the block twice from empty folders on
+clean clones of the same commit; every netlist, DEF, extraction, database and the GDS are equal byte
+for byte (`make compare-builds`).
 
-ECO 1 (`flow/eco1.mk`, `doc/spec.rst` sections 11.4 and 11.5) starts from the block's final
-database: the netlist change written from the RTL diff as `flow/eco1_lane.sv` and mapped by Yosys
-(59 cells a lane, no register), placed at the registers that it feeds in free sites with every
-start cell locked, the two hold selects buffered, only the changed nets routed, then the fix
-stage's second round, final and GDS, with a saved database after each step. Its sign-off
-configuration `signoff/dcd_slice_eco1.toml` includes the same locked limits, proves the ECO's
-netlist against a synthesis of the patched RTL, and keeps the start database's ports, pins, pin
-order, outline, placement and clock tree under `[frozen]`. In run 020 the ECO's stages took 24.8
-minutes.
+The project's own misses, each in `signoff/pending` with its figure and cause:
 
-Run 019 (`runs/019-clean-rebuild.rst`) is the block's database and release 1.1. It was built twice
-from empty build folders on clean clones of `3a5958d`, side by side at 8 threads. A rebuild of the
-earlier commit `c25d700` had not repeated run 018 and failed its sign-off on the record and on the
-plan memory's schedule error (0.151 ns against 0.15). The cause was synthesis: `splitnets` created
-its single-bit wires in the order of their memory addresses, so each synthesis wrote another
-netlist, and the order reached placement, antenna repair and legalization. Synthesis now sorts the
-design after each `splitnets`. The two builds of run 019 then gave the same stamps, the same
-netlists and DEF in every stage, and the same extractions and GDS once their dates of writing are
-left out. Their databases from the route stage's fill on differ in their bytes, not as DEF. In the
-fill stage's database the difference is the pin-access pattern index of the 180 antenna diodes, which
-the router's pin access assigns in parallel; in the later databases it lies in the pin-access
-records and was not decoded further. `make compare-builds` counts those seven databases and so
-exits with an error. Every timing, area and power figure of the two builds agrees; only run times
-differ. The fix stage also aims each scheduled SRAM clock
-again on the routed extraction (`doc/spec.rst` section 7.3), which brought the Doppler table from
--0.107 ns to +0.037 ns of its target in run 019.
-
-Build A ran `make signoff SIGNOFF_FLAGS=--record`: 92.6 minutes of flow, 33.8 of the sign-off
-command and 5 of own scripts, SIGNOFF PASS, with `check-clocks`, `check-clock-nets`,
-`check-floorplan`, `xcheck`, `directed` (with its two listed misses reported) and `scan-shift`
-passing and the bad-input cases failing as they must. Its figures were recorded in
-`runs/signoff.csv`. Build B ran `make gds` (92.7 minutes), `make views` and the view checks, and,
-with that record committed, `make release`, whose record check compares build B with build A's
-figures.
-
-The routed block meets every clock limit: latest `clk_core` sink 2.423 ns against 2.7, unscheduled
-skew 0.392 ns against 0.6, worst schedule error -0.064 ns against 0.15, hold cells 0.71% of cell
-area, no clock leaf net over 1.5 times its pin box. The project's own misses, each in
-`signoff/pending` with its figure and cause:
-
-- the tree latency budget, 2.372 ns against 2.35 ns at the latest register on placement parasitics
-  (2.423 ns routed against the 2.7 ns limit);
-- a contended write-back at step 0.76 that counts 27 cycles with the held cycles left out, so the
-  assertion in `corr_lane` fires (`make directed`, review row R26). The requirement binds only
-  uncontended write-backs, which meet 26.
-
-Run 018, signed off by `make signoff` on a build folder that already held its stages, is not the
-acceptance: its commit rebuilt from an empty folder gave another block. Runs 012 to 018 record the
-four forms of the clock trees and the fix stage that led to run 019's flow.
-
-A second ECO round, and any detailed route on a database that an ECO round wrote, broke the
-connectivity of about 112 clock nets in the router (`runs/009-closure.rst`), most of them on the
-trunk's wide rule. The patch stage therefore routes every clock net again on the default rule. The
-fix stage's detailed routes on the patch stage's database, with the global router tracking the
-edits, gave no connectivity error in runs 011, 012, 017, 018 and 019, and its recipe fails if one
-appears.
-
-RTL freeze stands at the contents of `rtl/` in commit `5756af3` with two changes, the
-`CNT_OVERFLOW` guard and the read-ahead limit that follows the step (`doc/spec.rst` section 10).
+- four clock leaf nets over 1.5 times their pin box in run 021, two of them leaves of the slot
+  buffer's entry clocks routed round an SRAM (review row R74);
+- the tree latency budget, 2.479 ns against 2.35 ns at the latest register on placement parasitics
+  (2.507 ns routed against the 2.7 ns limit);
+- a contended write-back at step 0.76 that counts 27 cycles with the held cycles left out (R26).
 
 ## Known weaknesses
 
@@ -184,7 +116,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   being hung, with no check in the tree stage (R35).
 - The ECO, patch and fix stages read the stage hashes' `Routing and finishing` settings; the
   settings of earlier sections reach them only through the chained hashes of earlier stages.
-- Setup is met with 86 ps at the slow corner in release 1.1 (run 019). Its worst path runs from
+- Setup is met with 82 ps at the slow corner on the block of run 021, and with 86 ps in release 1.1 (run 019). Its worst path runs from
   lane 0's `su_step[19]_reg`, a scan flop of the smallest drive loaded with 124 fF, through two
   fanout buffers into the trajectory evaluator's accumulator (`runs/019-worst-paths.rst`). In
   release 1.2 the ECO's fix round sized the first of those buffers up, and setup is met with 90 ps
@@ -202,11 +134,21 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   macro's inputs, reads the error on the macro's first clock pin only, and logs a macro that stays
   over the 80 ps bar without a warning; nothing in the flow stops a macro over the 150 ps limit
   before `check-clocks`. In run 019 it changed one buffer and left every macro within 64 ps.
-- Two builds from empty folders give databases that differ in their bytes from the route stage's
-  fill on, where the router keeps its pin access, while their DEF and netlists are equal and their
-  extractions and GDS differ only in their dates; `make compare-builds` counts the databases and
-  exits with an error. Only builds at 8 threads on one machine were compared, so a build at another
-  thread count or on another machine is not known to repeat them.
+- Only builds at 8 threads on one machine were compared. The two builds of run 021 are equal in
+  every file, databases included; those of run 019 differed in the bytes of seven databases where
+  the router keeps its pin access, which `make compare-builds` now reports apart from the DEF that it
+  judges.
+- The tree buffers are sized on a 50 ps input transition at every level, while a clock gate gives
+  its buffers about 150 ps, the late-branch moves and the macros' buffers join nets after they are
+  sized, and neither checks the fanout limit on the nets it joins (review rows R72, R75). With
+  leaves at the smallest size within 80 ps, sizing a capture leaf down delays its clock by a few
+  picoseconds at most, so the fix stage's leaf step has little left (R73); run 021 did not need it.
+  A leaf has 16 to 68 fF of headroom to the fix stage's 0.13 ns for its routed wire, and the
+  hand-over of clock pins checks no transition (R74).
+- The fix stage moves a late scheduled macro's buffer one level up the tree by the driver's delay,
+  which missed the plan memory's routed feed by 0.19 ns in a build of `d4edc73` (R77); only the first
+  round moves, so the plan memory stays +0.124 ns from its target in run 021, within the 0.15 ns
+  limit by 26 ps.
 - The fix stage adds no buffer on a setup path: the resizer builds buffers from the global routes,
   which an extracted block does not match (RSZ-0074), and pin swaps and clones were left out because
   their nets lose their extracted wire (`runs/011-fix-stage.rst`).
