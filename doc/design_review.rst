@@ -764,9 +764,10 @@ building it on release 1.1's database and reading its reports.
        setup margin. The repair sized its start buffer (``fanout21465``) from ``sg13g2_buf_1`` to
        ``sg13g2_buf_2``, and legalization moved it one site, which the frozen placement check fails.
      - low
-     - Excepted in ``signoff/dcd_slice_eco1.toml`` with its reason. Locking a resized cell that
-       still fits its site would keep it in place, but that needs a change in the fix stage, which
-       the block's release freezes.
+     - Excepted in release 1.2's ``signoff/dcd_slice_eco1.toml`` with its reason. On the block of
+       run 021 the ECO moved no start cell, and the except, which the sign-off fails when it matches
+       no change, was taken out. Locking a resized cell that still fits its site would keep it in
+       place, but that needs a change in the fix stage.
      - ``signoff`` frozen.
    * - R70
      - ``start_burst`` and ``emit_sample`` have no net in the released netlist. The ECO reads two

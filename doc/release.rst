@@ -2,6 +2,14 @@
 dcd_slice release notes
 =====================================
 
+The flow at the head of the repository sizes the clock tree buffers to their loads (``doc/spec.rst``
+section 7.1). Its block (run 021, ``runs/021-clock-power.rst``) draws 62.7 mW at the sustained
+workload, of which 14.6 mW in the clock network, against 76.0 and 27.9 mW for release 1.1, and both
+it and ECO 1 on it pass the sign-off command. It is not a release: four of its clock leaf nets route
+over 1.5 times their pin box (``signoff/pending``), so release 1.3 was not made, and release 1.2
+below is the current release. ``make signoff`` on ``9f2cbcc`` rebuilds release 1.2, and on
+``3a5958d`` release 1.1.
+
 1. Release 1.2
 ==============
 

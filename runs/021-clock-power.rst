@@ -163,7 +163,31 @@ of them routed at 1.43 of its box. The other two route at 1.14 and 1.12 times th
 within the spread of ordinary leaves (median 0.96). The leaf bar was kept as the specification gives
 it, so the block misses it, and release 1.3 is not made from it.
 
-ECO_SECTION
+ECO 1 was made again by its own stages on that final database (``make signoff``, 21 minutes). It
+found the same selects as in run 020 (lane 0 ``_040676_`` and ``_040698_``, lane 1 ``_045595_`` and
+``_045612_``), added 118 cells and then 19 buffers and hold cells, 137 in all, removed none, sized
+one cell, and rerouted 388 nets, against its goals of 160, 0, 20 and 400, which stand as they were.
+No start cell moved, so the ``[frozen]`` except that release 1.2 needed for ``fanout21465`` matched no
+change, and the ECO's sign-off in build A failed on it alone:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 282 s
+           fail listed: 1 frozen.except names that match no change: fanout21465
+   SIGNOFF FAIL dcd_slice_eco1 (not signed off): 29 passed; failed: frozen; not applicable: rebuilt, levels, faults, record
+
+The except was taken out of ``signoff/dcd_slice_eco1.toml`` (``261834a``) and the ECO's sign-off run
+again, with ``--record``, on build B's ECO database, which has the same stamps: SIGNOFF PASS, 30 checks passed (``frozen`` 6 of 6 and ``goals`` among them; ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable). The
+ECO's database gives setup +0.082 ns and hold +0.035 ns, 62.73 mW at the workload with 14.65 mW in the
+clock network (goals met), IR drop 0.65 mV, and a cell area of 1,162,673 um2.
+
+Build B's hand-off views pass their checks: ``check-timing-model`` (214 of 225 ports in func at
+three corners, 220 in shift, worst difference 23 ps at ``scan_out[1]`` hold, shift slow) and
+``check-lef-gds`` (227 of 227 pins). The block's LEF and the ECO's are equal to release 1.1's byte
+for byte. The Liberty tables and the insertion table were made (``make insertion-table``: latest
+``clk_core`` register 2.507 ns at the slow corner, mean 2.117 ns, against 2.423 and 2.146 ns in run
+019) but not compared entry by entry with release 1.2's. ``make release`` was not run, since no
+release is made from this block.
 
 4. Before and after
 -------------------
@@ -214,4 +238,14 @@ the gated branches (section 2 and review row R72).
 5. Open
 -------
 
-OPEN_ITEMS
+- Four clock leaf nets route over 1.5 times their pin box (listed as ``clock_leaf_route``); two
+  are leaves across an SRAM that the tree stage could not split. Release 1.3 waits for them.
+- The tree latency at placement is 2.479 ns against the 2.35 ns budget (listed), and the skew among
+  unscheduled registers rose to 0.555 ns of the 0.6 ns limit, mostly from the builder's delay
+  buffers at the root of the ungated tree, which the sizing makes slower (R72).
+- The plan memory's clock is +0.124 ns from its target, 26 ps inside the limit; the move of its
+  buffer up the tree missed by 0.19 ns, and only the first round moves (R77).
+- Review rows R72 to R76 stay open where their fixes say so; the fix stage did not need its leaf
+  step in this run (R73).
+- Two builds at 8 threads on one machine were compared; the block of build A's first form and the
+  final one were each equal in both builds.

@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,c
 018-leaf-handover,2026-12-22,3188273,signoff,0.007,0.000,0.033,0,0,1241211,
 019-clean-rebuild,2026-12-22,3a5958d,signoff,0.086,0.000,0.031,0,0,1226139,72402
 020-eco1,2026-12-22,9f2cbcc,signoff,0.090,0.000,0.031,0,0,1227910,72539
+021-clock-power,2026-12-23,80af02f,signoff,0.082,0.000,0.035,0,0,1160898,71817

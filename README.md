@@ -7,15 +7,16 @@ corrected samples to the burst decoder, and writes the residual frequency and ra
 burst's pilots back into the terminal's trajectory. It is one flat hardened block in IHP SG13G2 with
 seven SRAM macros, for 120 MHz.
 
-<img src="runs/layout.png" alt="dcd_slice layout, final database of run 021" width="480">
+<img src="runs/eco1-layout.png" alt="dcd_slice layout, release 1.2 (final database of run 020)" width="420">
 
 Release 1.2 (`doc/release.rst`) is the current release: ECO 1 on release 1.1's routed block, signed
 off in run 020. The flow at the head of this repository sizes the clock tree buffers to their loads
 (`doc/spec.rst` section 7.1) and builds a block that draws 62.7 mW at the sustained workload, of which
 14.6 mW in the clock network, against 76.0 and 27.9 mW for release 1.1 (run 021,
-`runs/021-clock-power.rst`). That block is not released: SIGNOFF_SUMMARY, but four clock leaf nets
-route over 1.5 times their pin box (`check-clock-nets`, listed in `signoff/pending`), so release 1.3
-is not made from it.
+`runs/021-clock-power.rst`). The sign-off command gives SIGNOFF PASS for that block (29 checks passed) and for ECO 1 made again on
+it (30 passed, `frozen` and its goals among them), but four clock leaf nets route over 1.5 times their
+pin box (`check-clock-nets` fails, listed in `signoff/pending`), so it is not released and release 1.3
+is not made.
 
 ## Targets and results
 
@@ -32,8 +33,8 @@ release 1.2 (run 020). Function figures come from the sign-off run.
 | `CNT_OVERFLOW` at a sample reset | never torn | none torn in 84 reads | the same |
 | Line and branch coverage | at least 90% each | 99.04% lines, 98.17% branches | 99.04%, 98.17% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Control outputs known after reset | none unknown | XCHECK | none unknown |
-| Scan shift through every chain | eight chains | SCAN | 8 chains, 1,554 shifts |
+| Control outputs known after reset | none unknown | none unknown (476 samples) | none unknown |
+| Scan shift through every chain | eight chains | 8 chains, 8,484 registers, 1,554 shifts, on the final netlists of the block and the ECO | 8 chains, 1,554 shifts |
 | Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | 2373.12 x 1598.94 um, 3,794,476 um2 | the same |
 | Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.082 ns (func, slow); typical +2.491 ns, fast +3.129 ns; shift slow +1.964 ns | +0.090 ns (func, slow) |
 | Hold, every corner, 50 ps, both modes | slack at least 0 | +0.035 ns (fast, both modes); typical +0.111 ns, slow +0.186 ns | +0.031 ns (fast) |
@@ -50,7 +51,7 @@ release 1.2 (run 020). Function figures come from the sign-off run.
 | DRC, LVS | clean | clean: 0 violations (macros as black boxes), LVS matched | clean, matched |
 | Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.479 ns** (listed) | 2.372 ns (listed) |
 | Logic cells | about 31,000 in the first plan | 126,064 at synthesis (sign-off figure `synth_cells`) | 125,528 |
-| ECO 1: cells added, removed, resized; nets rerouted (own goals) | at most 160, 0, 20; 400 | ECOGOALS | 135, 0, 1; 389 |
+| ECO 1: cells added, removed, resized; nets rerouted (own goals) | at most 160, 0, 20; 400 | 137, 0, 1; 388 (no start cell moved) | 135, 0, 1; 389 |
 
 ## Status
 
@@ -173,10 +174,10 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases and the held output at step 1.0 meet 26, the frozen limit fails at 27; two listed misses reported (R26 held output at step 0.76, 27 counted; R27 step falling below 0.5, 27) |
 | `make scan-shift` | every chain shifts | passes on the placed netlist (CI) and on the final netlist of run 019 (8 chains, 1,554 shifts) |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes (run 019) |
-| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 019: latest clk_core sink 2.423 ns (limit 2.7), skew 0.392 ns (0.6), schedule error -64 ps at the second window memory's clock (150), hold cells 0.71% (8%) |
-| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | passes on run 019: 0 of 1,814 leaf nets over, worst 1.49 |
-| `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 019: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 22 ps; the damaged model fails |
-| `make check-lef-gds` | LEF abstract against the GDS | passes on run 019 (227 of 227 pins); a pin moved by 2 um fails |
+| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 021: latest clk_core sink 2.507 ns (limit 2.7), skew 0.555 ns (0.6), schedule error +124 ps at the plan memory's clock (150), hold cells 0.71% (8%); failed on the first build of run 021 (+150 ps at the first FIFO) |
+| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | **fails** on run 021: 4 of 1,815 leaf nets over, worst 1.65 (listed in `signoff/pending`); passed on run 019 (worst 1.49) |
+| `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 021 (build B): 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 23 ps; the damaged model fails |
+| `make check-lef-gds` | LEF abstract against the GDS | passes on run 021 (227 of 227 pins; LEF equal to release 1.1's byte for byte); a pin moved by 2 um fails |
 | `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/019-worst-paths.rst`; the ECO's in `runs/020-worst-paths.rst` |
 | `make eco1-checks` | `check-clocks`, `check-clock-nets` and scan shift on the ECO's database and final netlist | passes on run 020: latest clk_core sink 2.424 ns, skew 0.393 ns, schedule error -64 ps, hold cells 0.71% (536); 0 of 1,814 leaf nets over 1.5; 8 chains, 1,554 shifts |
 | `make eco-directed` | predict-correct bound on the patched copy, R27 gone, R26 listed | passes in run 020: every uncontended case within 26, the steps driven into the hold 26 and 24; one listed miss (R26, 27 counted); the form without the hold fails as it must |
@@ -184,6 +185,8 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | `make eco1-map-bad` | the cell list stops on an unmapped cell and on a constant D bit | fails as it must (CI) |
 | `make eco1-views` | the ECO's hand-off views with `check-timing-model` and `check-lef-gds` | passes on run 020: 214 of 225 ports compared in func and 220 in shift, worst difference 22 ps; 227 of 227 pins; LEF equal to release 1.1's |
 | flat timing across a hierarchy | one flat level | not applicable: the block is a single hardened level |
+| `make compare-builds` | two builds stage by stage, databases judged as DEF | passes on run 021 (builds A and B equal in every file); `make compare-builds-bad` fails on a DEF that lost a line |
+| `scripts/clock_power.tcl` | clock power by clock and tree level, with the workload's activity | run on release 1.1's and run 021's final databases (`runs/021-clock-power.rst`); seen to stop with an error on a missing database and on an activity file that holds no activity |
 
 Each own check is seen to fail on a bad input in CI or in `make signoff`: `check-floorplan-bad`,
 `check-reports-bad`, `scan-shift-bad`, `path-excerpts-bad`, `check-clocks-bad`,
@@ -211,8 +214,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
 `e41f997`, `0fa7788`, `b0a7c8a`, `7485a8a` (run 017), `7023813`, `396a533` (run 018),
 `895d395`, `4f10368` (run 019, release 1.1), `e23885e` (ECO 1 patch), `609e8e1`, `00042cd`
-(ECO 1 stages) and `c4a9e21` (release 1.2) with an empty HOME, in 21.8, 20.8, 23, 22, 22, 22, 14,
-13, 15, 13, 17, 20, 23, 18 and 17 minutes. On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
+(ECO 1 stages), `c4a9e21` (release 1.2), `5512908` and `80af02f` (run 021) with an empty HOME, in 21.8, 20.8, 23, 22, 22,
+22, 14, 13, 15, 13, 17, 20, 23, 18, 17, 19 and 32 minutes (the last at low priority beside two flow builds). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
 `signoff/dcd_slice.toml`, which now takes them from an included file; `00042cd` follows the
 include list. `make gds` builds the
 block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn, place, cts, route, eco_1,
@@ -221,11 +224,12 @@ recipe with the thread count and the previous stage's hash, so a stage is redone
 content of its inputs changes. `make signoff` builds the block to GDS and ECO 1 on it, runs the
 full sign-off of both and every own script on both, and fails if any of them fails: 208 minutes from
 an empty build folder at 8 threads on a 15-core machine (run 020: block flow 92, ECO stages and
-patched synthesis 27, block sign-off 39, ECO sign-off 39, own scripts 11). With `SIGNOFF_FLAGS=--record` it writes `runs/signoff.csv` from its own
+patched synthesis 27, block sign-off 39, ECO sign-off 39, own scripts 11; run 021 from its fix stage
+on: 141 minutes, of them block sign-off 40 and ECO sign-off 40). With `SIGNOFF_FLAGS=--record` it writes `runs/signoff.csv` from its own
 figures, to be committed; without it the record check compares the build with that file, which
 tests that a rebuild repeats. `make release` runs the sign-off's release bars for both
 (27.5 minutes in run 020: block 14.3, ECO 13.2). `make compare-builds COMPARE_WITH=FOLDER` compares the build folder with another stage
-by stage. `make insertion-table`
+by stage, judging databases as DEF, and `make compare-builds-bad` shows it failing on a damaged DEF. `make insertion-table`
 lists the register clock arrivals of the final database by clock, corner and mode, one corner a
 session (`doc/integration.rst` section 3.1), and `make eco1-insertion-table` those of the ECO's. `make eco-copy` applies the
 patch of ECO 1 in `eco/` to a copy of the committed tree in `build/eco1/src`, and `make
