@@ -17,7 +17,7 @@
 # trunk); the clock gates; the buffers below a gate above its leaves; the
 # leaf buffers, ungated and gated, which drive register clock pins; the
 # schedule's macro buffers. Each row gives the cells, their masters, area,
-# the wire of the nets they drive (routed length with an extraction, else
+# the wire of the nets they drive (routed length where CP_LENGTHS gives it, else
 # the half perimeter of the pins), and power split into the cells' internal
 # power and the switching of their nets, wire and pin capacitance apart.
 # A missing input or an unreadable activity stops the script with an error.
@@ -28,8 +28,8 @@ source flow/clock.tcl
 foreach key {CP_ODB CP_OUT} {
     if {![info exists ::env($key)] || $::env($key) eq ""} { utl::error FLW 400 "$key is not set." }
 }
-set with_vcd [expr {[info exists ::env(CP_ACTIVITY)] && $::env(CP_ACTIVITY) ne ""}]
-foreach key [expr {$with_vcd ? {CP_ODB CP_ACTIVITY} : {CP_ODB}}] {
+set with_activity [expr {[info exists ::env(CP_ACTIVITY)] && $::env(CP_ACTIVITY) ne ""}]
+foreach key [expr {$with_activity ? {CP_ODB CP_ACTIVITY} : {CP_ODB}}] {
     if {![file readable $::env($key)]} { utl::error FLW 401 "$::env($key) cannot be read." }
 }
 
@@ -52,7 +52,7 @@ if {$routed} {
 # data pins take the default activity: good for comparing trees, not for
 # the block's figures.
 set annotated 0
-if {$with_vcd} {
+if {$with_activity} {
     namespace eval ::so {}
     source $::env(CP_ACTIVITY)
     set annotated [array size ::so::activity]
@@ -101,7 +101,7 @@ if {[info exists ::env(CP_LENGTHS)] && $::env(CP_LENGTHS) ne ""} {
     if {![dict size $routed_lengths]} { utl::error FLW 403 "$::env(CP_LENGTHS) holds no length." }
 }
 
-proc net_length {net routed} {
+proc net_length {net} {
     global dbu routed_lengths
     if {[dict exists $routed_lengths [$net getName]]} { return [dict get $routed_lengths [$net getName]] }
     if {[dict size $routed_lengths]} { utl::error FLW 404 "No routed length for [$net getName]." }
@@ -171,7 +171,7 @@ foreach cell $cells {
         set wire_cap [$sta_net wire_capacitance $scene max]
         set pin_cap  [$sta_net pin_capacitance $scene max]
         set share [expr {($wire_cap + $pin_cap) > 0 ? $wire_cap / ($wire_cap + $pin_cap) : 0.0}]
-        set length [net_length $net $routed]
+        set length [net_length $net]
     }
     set master [[$inst getMaster] getName]
     set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
@@ -206,7 +206,7 @@ foreach pin [all_registers -clock_pins] {
 
 set mw 1e3
 set handle [open $::env(CP_OUT) w]
-puts $handle [expr {$with_vcd ? "# Clock network power at the typical corner, workload activity ($annotated pins and ports)"
+puts $handle [expr {$with_activity ? "# Clock network power at the typical corner, workload activity ($annotated pins and ports)"
     : "# Clock network power at the typical corner, no workload activity: clocks at their rate, gated or not; data at the default activity"}]
 puts $handle "# database $::env(CP_ODB); parasitics [expr {$routed ? "extracted ($::env(CP_SPEF))" : "placement estimate"}]"
 puts $handle "# wire: [expr {[dict size $routed_lengths] ? "routed length" : "half perimeter of the pins"}] of the nets that the cells drive"
