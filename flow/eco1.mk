@@ -1,8 +1,14 @@
 # ============================================================================
 # eco1.mk
-# ECO 1 on the routed block: netlist change, placement and route of the
-# changed nets, repair, final and GDS, in build/eco1/flow
+# ECO 1 on the routed block of release 1.1: the patched copy, netlist
+# change, placement and route of the changed nets, repair, final and GDS,
+# in build/eco1/flow
 # ============================================================================
+
+# ECO 1's change (eco/01-step-range.patch) is part of rtl/ since release
+# 1.3, so this file is no longer included by the Makefile, and neither
+# the build nor CI runs it. Its targets run at commit e92bf64, whose
+# Makefile includes it, on release 1.1's RTL.
 
 # The ECO starts from the block's final database (the final stage of
 # flow.mk, release 1.1 as long as the block's inputs stay as released).
@@ -17,6 +23,62 @@
 #               (the added cells)
 # eco1-synth synthesizes the patched copy (make eco-copy) with the
 # block's own synthesis, for the sign-off's equivalence check.
+
+# ----------------------------------------------------------------------------
+# ECO 1: the patched copy
+# ----------------------------------------------------------------------------
+
+ECO_BUILD   ?= $(BUILD)/eco1
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_SOURCE   = $(ECO_BUILD)/src
+
+.PHONY: eco-copy eco-directed eco-test eco-copy-bad
+
+# The committed tree, so that uncommitted edits stay out, with the patches
+# applied in order. The stamp is named after a hash of HEAD and of the
+# patches, so a new commit or a changed patch makes the copy again whatever
+# the file dates.
+eco-copy:
+	@set -o pipefail; \
+	hash=$$( (git rev-parse HEAD && for file in $(ECO_PATCHES); do echo $$file; cat $$file; done) | sha1sum | cut -c1-12 ) \
+	    || exit 1; \
+	stamp=$(ECO_BUILD)/src.$$hash.stamp; \
+	if [ -f $$stamp ] && [ -d $(ECO_SOURCE) ]; then echo "eco-copy: $(ECO_SOURCE) is current ($$hash)"; exit 0; fi; \
+	rm -rf $(ECO_SOURCE) $(ECO_BUILD)/src.*.stamp; \
+	mkdir -p $(ECO_SOURCE)/build; \
+	git archive --format=tar HEAD | tar -x -C $(ECO_SOURCE) || exit 1; \
+	for file in $(ECO_PATCHES); do \
+	    echo "eco-copy: $$file"; \
+	    patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- -d $(ECO_SOURCE) < $$file \
+	        || { echo "eco-copy: $$file does not apply to $$(git rev-parse --short HEAD)"; exit 1; }; \
+	done; \
+	echo $$hash > $$stamp; \
+	echo "eco-copy: $(ECO_SOURCE) at $$(git rev-parse --short HEAD) with $(words $(ECO_PATCHES)) patches ($$hash)"
+
+# The step-range miss (R27) must be gone in the copy, and the held-output
+# miss (R26) is still listed.
+eco-directed: eco-copy
+	$(MAKE) -C $(ECO_SOURCE) directed BUILD=build 2>&1 | tee $(ECO_SOURCE)/build/directed.log; test $${PIPESTATUS[0]} -eq 0
+	! grep "KNOWN MISS, step falling" $(ECO_SOURCE)/build/directed.log
+	test $$(grep -c "KNOWN MISS" $(ECO_SOURCE)/build/directed.log) -eq 1
+	grep -q "KNOWN MISS, step 0.76 with the lane held" $(ECO_SOURCE)/build/directed.log
+
+eco-test: eco-copy
+	$(MAKE) -C $(ECO_SOURCE) xcheck cases-check test BUILD=build
+
+# The step-range patch with one context line changed must stop the copy,
+# and leave no stamp.
+eco-copy-bad:
+	@mkdir -p $(BUILD)/eco1_bad
+	sed -f tests/cases/eco_bad.sed eco/01-step-range.patch > $(BUILD)/eco1_bad/eco_bad.patch
+	! cmp -s eco/01-step-range.patch $(BUILD)/eco1_bad/eco_bad.patch
+	$(MAKE) eco-copy ECO_BUILD=$(BUILD)/eco1_bad ECO_PATCHES="$(BUILD)/eco1_bad/eco_bad.patch" \
+	    > $(BUILD)/eco1_bad/copy.log 2>&1; test $$? -ne 0
+	cat $(BUILD)/eco1_bad/copy.log
+	grep -q "^eco-copy: $(BUILD)/eco1_bad/eco_bad.patch does not apply" $(BUILD)/eco1_bad/copy.log
+	grep -q "^Hunk #1 FAILED at " $(BUILD)/eco1_bad/copy.log
+	test -z "$$(ls $(BUILD)/eco1_bad/src.*.stamp 2>/dev/null)"
+	@echo "eco-copy-bad: the changed context failed as expected"
 
 ECO_FLOW ?= $(ECO_BUILD)/flow
 export ECO_FLOW

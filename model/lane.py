@@ -13,6 +13,8 @@ import sys
 # ----------------------------------------------------------------------------
 
 MU_BITS = 7
+STEP_LOW = (1 << 23) + (1 << 15)
+STEP_HIGH = (3 << 23) - (1 << 15)
 TABLE_INDEX_BITS = 7
 TABLE_AMPLITUDE = 255
 OCTANT_ENTRIES = (1 << (TABLE_INDEX_BITS - 1)) + 1
@@ -97,14 +99,37 @@ def rotate(y_i, y_q, index):
 # One burst
 # ----------------------------------------------------------------------------
 
+def step_inside(step):
+    """True while the acceleration may move the step (0.5 + 2^-9 to 1.5 - 2^-9)."""
+    return STEP_LOW <= signed(step, 32) < STEP_HIGH
+
+
+def delay_track(su_pos, su_step, su_daccel):
+    """Position and step of output samples 0, 1, 2, ... as 32-bit words.
+
+    The acceleration is dropped for the rest of the burst from the first
+    output whose step lies outside step_inside(), and that step is kept.
+    """
+    pos = wrap32(su_pos)
+    step = wrap32(su_step)
+    daccel = wrap32(su_daccel) if step_inside(step) else 0
+    while True:
+        yield pos, step
+        pos = wrap32(pos + asr32(step, 8) + asr32(daccel, 25))
+        if step_inside(step):
+            step = wrap32(step + asr32(daccel, 16))
+        else:
+            daccel = 0
+
+
 def burst(window, su_pos, su_step, su_daccel, su_freq, su_frate, length):
     """Corrected (I, Q) samples of one burst.
 
     window maps gateway time mod 2^16 to a recorded (I, Q) pair of 12-bit
     values. Starting values are 32-bit words as the evaluator gives them.
     """
-    pos = wrap32(su_pos)
-    step = wrap32(su_step)
+    track = delay_track(su_pos, su_step, su_daccel)
+    pos, _ = next(track)
     phase = 0
     freq = wrap32(su_freq)
     length &= 0xFFFE
@@ -117,12 +142,11 @@ def burst(window, su_pos, su_step, su_daccel, su_freq, su_frate, length):
         y_q = farrow(*[t[1] for t in taps], mu)
         samples.append(rotate(y_i, y_q, phase_index(phase)))
 
-        pos_next = wrap32(pos + asr32(step, 8) + asr32(su_daccel, 25))
+        pos_next, _ = next(track)
         advance = ((pos_next >> 16) - m) & 0xFFFF
         if advance > 3:
             raise ValueError("integer advance %d outside 0 to 3" % advance)
         pos = pos_next
-        step = wrap32(step + asr32(su_daccel, 16))
         phase = wrap32(phase + asr32(freq, 4) + asr32(su_frate, 25))
         freq = wrap32(freq + asr32(su_frate, 20))
     return samples
@@ -236,6 +260,26 @@ def check_resample():
     return worst < 0.01 * 8 * 1800, "a resampled tone stays on its curve (error %.1f)" % worst
 
 
+def check_step_hold():
+    ok = True
+    for su_step, su_daccel in (((1 << 23) + (20 << 16), -(1 << 30)),
+                               ((3 << 23) - (20 << 16), (1 << 30)),
+                               ((1 << 23) + 5, -(1 << 30)),
+                               ((1 << 23) + (1 << 20), -(345 << 20))):
+        track = delay_track(0, su_step, su_daccel)
+        steps = [next(track)[1] for _ in range(70000)]
+        held = steps[-1]
+        first = steps.index(held)
+        ok &= all(steps[n] == held for n in range(first, len(steps)))
+        ok &= all((1 << 23) <= signed(step, 32) < (3 << 23) for step in steps)
+        ok &= not step_inside(held)
+        ok &= all(step_inside(step) for step in steps[:first])
+    track = delay_track(0, (1 << 23) + 5, -(1 << 30))
+    positions = [next(track)[0] for _ in range(3)]
+    ok &= positions[1] - positions[0] == ((1 << 23) + 5) >> 8
+    return ok, "the step is held within 0.5 to 1.5"
+
+
 def check_table():
     ok = OCTANT_SIN[0] == 0 and OCTANT_COS[0] == 255 and OCTANT_SIN[64] == OCTANT_COS[64] == 180
     ok &= cos_sin(0) == (255, 0) and cos_sin(128) == (0, 255) and cos_sin(384) == (0, -255)
@@ -245,7 +289,7 @@ def check_table():
 def self_check():
     failed = 0
     for check in (check_table, check_constant, check_integer_delay, check_ramp,
-                  check_doppler, check_resample):
+                  check_doppler, check_resample, check_step_hold):
         ok, name = check()
         print("%-4s %s" % ("ok" if ok else "FAIL", name))
         failed += not ok

@@ -129,14 +129,13 @@ class Datapath:
 
     def positions(self, slot, registers, indices):
         """Integer input positions (gateway time) of the given output samples."""
-        pos, step, daccel = self.starting_values(slot, registers)[:3]
+        track = self.lane.delay_track(*self.starting_values(slot, registers)[:3])
         wanted = sorted(indices)
         found = {}
         for n in range(wanted[-1] + 1):
+            pos, _ = next(track)
             if n in wanted:
                 found[n] = pos >> 16
-            pos = (pos + self.lane.asr32(step, 8) + self.lane.asr32(daccel, 25)) & MASK32
-            step = (step + self.lane.asr32(daccel, 16)) & MASK32
         return found
 
     def span(self, slot, registers):

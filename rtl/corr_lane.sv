@@ -247,6 +247,21 @@ module corr_lane #(
   // verilator lint_on UNUSEDSIGNAL
   logic [31:0] phase_next_unused;
   logic [31:0] phase_rate_unused;
+  logic        started_q;
+  logic        step_low;
+  logic        step_high;
+  logic        step_hold;
+
+  // The step stays within 0.5 to 1.5. Once it leaves 0.5 + 2^-9 to
+  // 1.5 - 2^-9, it keeps its value and the acceleration is dropped for the
+  // rest of the burst. Before the first output the acceleration is dropped
+  // at once, so that the first position update does not depend on timing.
+  assign step_low  = step_rate[31]
+                   || ((step_rate[30:24] == 7'd0) && (!step_rate[23] || (step_rate[22:15] == 8'd0)));
+  assign step_high = !step_rate[31]
+                   && ((step_rate[30:25] != 6'd0)
+                       || (step_rate[24] && (step_rate[23] || (step_rate[22:15] == 8'hFF))));
+  assign step_hold = (step_low || step_high) && (emit_sample || !started_q);
 
   corr_lane_accum #(
     .RATE_SHIFT  (8),
@@ -256,6 +271,7 @@ module corr_lane #(
     .core_rst_n (core_rst_n),
     .load       (start_burst),
     .advance    (emit_sample),
+    .rate_hold  (step_hold),
     .load_value (shadow_pos_q),
     .load_rate  (shadow_step_q),
     .load_accel (shadow_daccel_q),
@@ -272,6 +288,7 @@ module corr_lane #(
     .core_rst_n (core_rst_n),
     .load       (start_burst),
     .advance    (emit_sample),
+    .rate_hold  (1'b0),
     .load_value (32'd0),
     .load_rate  (shadow_freq_q),
     .load_accel (shadow_frate_q),
@@ -289,7 +306,6 @@ module corr_lane #(
   // an empty tap set.
   logic [2:0]  delta_q;
   logic [15:0] remaining_q;
-  logic        started_q;
   logic        need_sample;
   logic        cut_lapped;
   logic        cut;

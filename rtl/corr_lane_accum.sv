@@ -11,6 +11,7 @@ module corr_lane_accum #(
   input  logic                   core_rst_n,
   input  logic                   load,
   input  logic                   advance,
+  input  logic                   rate_hold,
   input  logic [31:0]            load_value,
   input  logic [31:0]            load_rate,
   input  logic [ACCEL_WIDTH-1:0] load_accel,
@@ -68,9 +69,18 @@ module corr_lane_accum #(
       value   <= load_value;
       rate_q  <= load_rate;
       accel_q <= load_accel;
-    end else if (advance) begin
-      value   <= value_next;
-      rate_q  <= rate_next;
+    end else begin
+      if (advance) begin
+        value <= value_next;
+      end
+      if (advance && !rate_hold) begin
+        rate_q <= rate_next;
+      end
+      // A held rate stays held, so only the bits that reach the value sum
+      // need clearing.
+      if (rate_hold) begin
+        accel_q[ACCEL_WIDTH-1:VALUE_ACCEL_SHIFT] <= '0;
+      end
     end
   end
 

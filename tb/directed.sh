@@ -86,6 +86,18 @@ if build latency latency_tb rtl/*.sv; then
     status=1
   fi
 
+  # Steps that the acceleration would carry out of 0.5 to 1.5, held by
+  # the lane
+  log=$out/latency_step_held.log
+  timeout 300 vvp -n "$out/latency.vvp" +scenarios=1c00 > "$log" 2>&1
+  grep "^latency: step\|^ERROR\|^LATENCY" "$log" | tail -24
+  if ! grep -q "^LATENCY PASS" "$log" || grep -q "^ERROR" "$log" ||
+     [ "$(grep -c "step 0.520 at start, 0.50[0-9] at the last pilot" "$log")" -ne 16 ] ||
+     [ "$(grep -c "step 1.450 at start, 1.49[0-9] at the last pilot" "$log")" -ne 8 ]; then
+    echo "DIRECTED FAIL: latency with the step held; see $log"
+    status=1
+  fi
+
   # A bound of 25 must fail on the constant step of 0.76, below the
   # design's own assertion.
   timeout 300 vvp -n "$out/latency.vvp" +latency_bound=25 +scenarios=2 > "$out/latency_low_bound.log" 2>&1
@@ -158,26 +170,6 @@ if build latency latency_tb rtl/*.sv; then
     echo "DIRECTED FAIL: the held-output miss at step 0.76 changed; see $log"
     status=1
   fi
-
-  # Known miss: the evaluator gives no step below 0.5, but the delay
-  # acceleration carries a step of 0.52 to 0.45 by the last pilot output.
-  # Two of the eight start phases then reach a queue wait of 2 and a lag
-  # of 3 without contention, and fire the corr_lane assertion.
-  log=$out/latency_below_half.log
-  timeout 300 vvp -n "$out/latency.vvp" +scenarios=400 > "$log" 2>&1
-  grep "^latency: .*falling\|^ERROR\|^LATENCY" "$log" | tail -24
-  if grep -q "^LATENCY FAIL: 2 errors$" "$log" &&
-     grep -q "step 0.52 falling to 0.45: longest queue wait 2, last pilot lag 3, latency 27$" "$log" &&
-     grep -q "^latency: 0 cycles held by back-pressure, 0 cycles waiting" "$log" &&
-     [ "$(grep -c "step 0.520 at start, 0.450 at the last pilot" "$log")" -eq 8 ] &&
-     [ "$(grep -c "^ERROR: .*corr_lane" "$log")" -eq 2 ] &&
-     [ "$(grep -c "^ERROR: .*corr_lane [01]: 27 cycles from the last pilot read" "$log")" -eq 2 ]; then
-    echo "latency: KNOWN MISS, step falling from 0.52 to 0.45 reaches 27 cycles without contention" \
-         "against the bound of 26"
-  else
-    echo "DIRECTED FAIL: the miss below step 0.5 changed; see $log"
-    status=1
-  fi
 else
   status=1
 fi
@@ -198,6 +190,30 @@ elif build latency_held_limit latency_tb $(ls rtl/*.sv | grep -v '^rtl/corr_lane
     status=1
   else
     echo "latency: the limit held from the burst start failed as expected"
+  fi
+else
+  status=1
+fi
+
+# The step carried by the acceleration, as before the lane held it, must
+# fall below 0.5 and reach 27 cycles without contention.
+sed -f tests/cases/latency_step_unheld.sed rtl/corr_lane.sv > "$out/unfixed/corr_lane.sv"
+if cmp -s rtl/corr_lane.sv "$out/unfixed/corr_lane.sv"; then
+  echo "DIRECTED FAIL: tests/cases/latency_step_unheld.sed no longer matches rtl/corr_lane.sv"
+  status=1
+elif build latency_step_unheld latency_tb $(ls rtl/*.sv | grep -v '^rtl/corr_lane.sv$') \
+    "$out/unfixed/corr_lane.sv"; then
+  log=$out/latency_step_unheld.log
+  timeout 300 vvp -n "$out/latency_step_unheld.vvp" +scenarios=400 > "$log" 2>&1
+  grep "^latency: .*falling" "$log"
+  if grep -q "^LATENCY FAIL" "$log" &&
+     grep -q "step 0.52 falling below 0.5: longest queue wait 2, last pilot lag 3, latency 27$" "$log" &&
+     grep -q "step 0\.4[0-9]* outside 0.5 to 1.5" "$log" &&
+     [ "$(grep -c "^ERROR: .*corr_lane [01]: 27 cycles from the last pilot read" "$log")" -eq 2 ]; then
+    echo "latency: the step carried below 0.5 failed as expected"
+  else
+    echo "DIRECTED FAIL: the step carried below 0.5 did not reach 27 cycles; see $log"
+    status=1
   fi
 else
   status=1

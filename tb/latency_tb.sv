@@ -14,7 +14,7 @@ module latency_tb;
   // ==========================================================================
   // Settings
   // ==========================================================================
-  localparam int SCENARIOS    = 11;
+  localparam int SCENARIOS    = 13;
   localparam int HELD_CASES   = 2;
   localparam int VARIANTS     = 8;
   localparam int HELD_BURSTS  = 20;
@@ -38,9 +38,9 @@ module latency_tb;
   // below 1 meet the last pilot sample at every phase. The variants of the
   // two crossing scenarios also move the delay rate by 2^22, one output of
   // the crossing, so that the step passes 0.75 between outputs 217 and 224,
-  // around the last pilot output (223). The evaluator gives no step below
-  // 0.5, but the delay acceleration can carry the step there within a
-  // burst, as in the last scenario (0.52 to 0.45 by the last pilot output).
+  // around the last pilot output (223). The evaluator gives no step outside
+  // 0.5 to 1.5, but the delay acceleration would carry it out within a
+  // burst in the last three scenarios, where the lane holds it.
   int          pilot_offset = 16;
   int          last_pilot = 223;
   string       names [SCENARIOS];
@@ -61,7 +61,9 @@ module latency_tb;
     names[7] = "step 0.53 rising across 0.75";
     names[8] = "step 1.00 held output";
     names[9] = "step 0.76 held output";
-    names[10] = "step 0.52 falling to 0.45";
+    names[10] = "step 0.52 falling below 0.5";
+    names[11] = "step 0.52 at the steepest fall";
+    names[12] = "step 1.45 at the steepest rise";
     delay_rates[0] = 32'sd0;
     delay_rates[1] = -32'sd1030792151;
     delay_rates[2] = -32'sd1073741824;
@@ -73,6 +75,8 @@ module latency_tb;
     delay_rates[8] = 32'sd0;
     delay_rates[9] = -32'sd1030792151;
     delay_rates[10] = -32'sd2061584302;
+    delay_rates[11] = -32'sd2061584302;
+    delay_rates[12] = 32'sd1932735283;
     for (int i = 0; i < SCENARIOS; i++) begin
       rate_spreads[i] = 32'sd0;
       held[i] = 1'b0;
@@ -92,6 +96,8 @@ module latency_tb;
     doppler_rates[8] = 32'sd0;
     doppler_rates[9] = 32'sd0;
     doppler_rates[10] = -32'sd690000000;
+    doppler_rates[11] = 32'sh8000_0000;
+    doppler_rates[12] = 32'sh7FFF_FFFF;
   end
 
   // Held output: burst k of a held scenario takes dec_ready low for
@@ -109,6 +115,17 @@ module latency_tb;
   endfunction
 
   int latency_bound = 26;
+
+  // Step range: the acceleration moves the step only while it lies in
+  // [STEP_LOW, STEP_HIGH), and is dropped for the rest of the burst from the
+  // first output at which it does not.
+  localparam logic signed [31:0] STEP_LOW  = 32'sh0080_8000;
+  localparam logic signed [31:0] STEP_HIGH = 32'sh017F_8000;
+
+  function automatic bit step_inside(logic [31:0] step);
+    return $signed(step) >= STEP_LOW && $signed(step) < STEP_HIGH;
+  endfunction
+
   int errors = 0;
 
   function automatic void fail(string text);
@@ -269,6 +286,9 @@ module latency_tb;
     real start_step = 0.0;
     real pilot_step = 0.0;
     real lowest_step = 0.0;
+    logic [31:0] expect_pos = '0;
+    logic [31:0] expect_step = '0;
+    logic [31:0] expect_accel = '0;
 
     always @(posedge clk_core) begin : watch
       int    now;
@@ -312,6 +332,9 @@ module latency_tb;
         terminal = dut.g_lane[lane].u_corr_lane.shadow_term_q;
         start_step = step_value(dut.g_lane[lane].u_corr_lane.shadow_step_q);
         lowest_step = start_step;
+        expect_pos = dut.g_lane[lane].u_corr_lane.shadow_pos_q;
+        expect_step = dut.g_lane[lane].u_corr_lane.shadow_step_q;
+        expect_accel = step_inside(expect_step) ? {dut.g_lane[lane].u_corr_lane.shadow_daccel_q, 16'h0} : '0;
       end
       scenario = burst_scenario[terminal];
       variant = burst_variant[terminal];
@@ -319,6 +342,19 @@ module latency_tb;
       // Outputs: the step of output n is the delay rate while it is made
       if (dut.g_lane[lane].u_corr_lane.emit_sample) begin
         step = step_value(dut.g_lane[lane].u_corr_lane.step_rate);
+        if (dut.g_lane[lane].u_corr_lane.position != expect_pos ||
+            dut.g_lane[lane].u_corr_lane.step_rate != expect_step)
+          fail($sformatf("lane %0d terminal %0d output %0d: position %08h step %08h, expected %08h %08h", lane,
+                         terminal, emitted, dut.g_lane[lane].u_corr_lane.position,
+                         dut.g_lane[lane].u_corr_lane.step_rate, expect_pos, expect_step));
+        if (step < 0.5 || step >= 1.5)
+          fail($sformatf("lane %0d terminal %0d output %0d: step %0.4f outside 0.5 to 1.5", lane, terminal,
+                         emitted, step));
+        expect_pos = expect_pos + 32'($signed(expect_step) >>> 8) + 32'($signed(expect_accel) >>> 25);
+        if (step_inside(expect_step))
+          expect_step = expect_step + 32'($signed(expect_accel) >>> 16);
+        else
+          expect_accel = '0;
         if (emitted <= last_pilot && step < lowest_step)
           lowest_step = step;
         if (emitted == last_pilot) begin
