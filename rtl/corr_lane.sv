@@ -776,6 +776,8 @@ module corr_lane #(
   logic [15:0] check_read_q [8];
   logic [15:0] check_sample_q;
   logic [15:0] check_last_pilot;
+  logic [3:0]  check_count;
+  logic [15:0] check_spacing;
   logic [2:0]  check_tap_time;
   logic        check_has_q [2];
   logic [15:0] check_stamp_q [2];
@@ -787,7 +789,10 @@ module corr_lane #(
   logic        check_made;
   logic [15:0] check_latency;
 
-  assign check_last_pilot = pilot_offset + 16'(pilot_count - 4'd1) * pilot_spacing + 16'd15;
+  // Pilot layout as the estimator takes it
+  assign check_count      = (pilot_count < 4'd2) ? 4'd2 : (pilot_count > 4'd8) ? 4'd8 : pilot_count;
+  assign check_spacing    = (pilot_spacing[15:4] == 12'd0) ? 16'd16 : pilot_spacing;
+  assign check_last_pilot = pilot_offset + 16'(check_count - 4'd1) * check_spacing + 16'd15;
   assign check_tap_time   = position[18:16] + 3'd2;
   assign check_tail       = started_q ? !check_push_q : check_push_q;
   assign check_write      = est_grant ? est_wb_write : check_write_q;

@@ -214,8 +214,11 @@ module pilot_est (
   // Pilot j is i^m with m = PILOT_PATTERN[2j+1:2j], so y * conj(p) only swaps
   // and negates. A negation adds the complement and a carry in. The symbol for
   // the next sample is looked up a cycle ahead, and outside a block the sums
-  // restart at every sample, so the index compare stays off this path.
+  // restart at every sample, so the index compare stays off this path. The
+  // look-ahead cannot know of a context load, which cuts a block short, so
+  // the new burst's sample 0 takes symbol 0 directly.
   logic [1:0]  pilot;
+  logic [1:0]  pilot_symbol;
   logic [15:0] term_i;
   logic [15:0] term_q;
   logic        negate_i;
@@ -238,10 +241,11 @@ module pilot_est (
     end
   end
 
-  assign term_i       = pilot[0] ? smp_q : smp_i;
-  assign term_q       = pilot[0] ? smp_i : smp_q;
-  assign negate_i     = pilot[1];
-  assign negate_q     = pilot[1] ^ pilot[0];
+  assign pilot_symbol = ctx_load ? pilot_pattern[1:0] : pilot;
+  assign term_i       = pilot_symbol[0] ? smp_q : smp_i;
+  assign term_q       = pilot_symbol[0] ? smp_i : smp_q;
+  assign negate_i     = pilot_symbol[1];
+  assign negate_q     = pilot_symbol[1] ^ pilot_symbol[0];
   assign acc_base_i   = live_in_block ? acc_i : 21'd0;
   assign acc_base_q   = live_in_block ? acc_q : 21'd0;
   assign acc_next_i   = acc_base_i + ({{5{term_i[15]}}, term_i} ^ {21{negate_i}}) + {20'd0, negate_i};
