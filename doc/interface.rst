@@ -128,8 +128,8 @@ previous frame marker. Dropped samples therefore shift ``T`` only until the next
 ``TIME_NEXT`` has been written since the last marker, the next marked pair gets ``T = TIME_NEXT`` and
 frame count ``FRAME_NEXT`` instead. After a core reset the first marked pair has ``T = 0`` and frame
 count 0, unless ``TIME_NEXT`` was armed, which takes priority. ``T`` wraps modulo 2^32. A write of
-``TIME_NEXT`` arms both values, so ``FRAME_NEXT`` is written first. A write in the cycle of a marked
-pair applies to that pair. A marked pair that also carries a discontinuity makes the gateway time
+``TIME_NEXT`` arms the next marker, and the marker takes ``TIME_NEXT`` and ``FRAME_NEXT`` as they
+stand when it arrives. A write in the cycle of a marked pair applies to that pair. A marked pair that also carries a discontinuity makes the gateway time
 valid again.
 
 The trajectory of every terminal is referred to ``T = 0`` (section 5).
@@ -179,7 +179,9 @@ of an unassigned address are not errors: the write is ignored and the read retur
 
 Every outgoing packet is sent whole: the block offers its first word only when all its words are held
 in the control domain, and once offered a packet is completed even if the core domain is reset
-meanwhile. ``ctl_out_first`` marks the header and ``ctl_out_last`` the last word.
+meanwhile. ``ctl_out_first`` marks the header and ``ctl_out_last`` the last word, and
+``ctl_out_valid`` stays 1 from a packet's first word to its last. Bits that no field names are 0 in
+every outgoing packet.
 
 ====== ================ ====== ======================================= =================================
 Opcode Name             Words  Header fields                           Data words
@@ -192,10 +194,11 @@ Opcode Name             Words  Header fields                           Data word
 ====== ================ ====== ======================================= =================================
 
 Responses leave in the order of their requests. Reports of one lane leave in the order in which its
-bursts ended. The order of a response against a report, and of reports of different lanes, is free.
-A report that finds the report queue full is dropped and counted in ``CNT_REPORT_DROP``, so a stalled
-control stream never stalls a lane. Responses are never dropped: while the outgoing path is full the
-block stops taking control words.
+bursts ended, and MISSED reports leave in plan order. The order of a response against a report, and
+of reports from different sources, is free. Each lane, the MISSED reports and the BANK_REPORT have a
+one-entry queue of their own. A report that finds its queue full is dropped and counted in
+``CNT_REPORT_DROP``, so a stalled control stream never stalls a lane. Responses are never dropped:
+while the outgoing path is full the block stops taking control words.
 
 4.4 Residual report
 -------------------
@@ -250,6 +253,12 @@ F rate       1 [31:0]  Doppler change per sample                   2^-56 cycle/s
 ============ ========= =========================================== ====================
 
 TRAJ_WRITE and TRAJ_DATA carry the four values in the order D, D rate, F, F rate.
+
+The products with ``T`` are unsigned and taken modulo 2^32, so when ``T`` wraps, the predicted delay
+of a terminal jumps by its ``D rate`` (the word's integer value, modulo 2^16 samples) and its
+Doppler by ``F rate * 2^12`` F units. A trajectory with a nonzero rate therefore holds only until
+``T`` wraps. Before the wrap the controller stops the sequencer, sets a new origin with
+``TIME_NEXT`` and writes every such trajectory again for it.
 
 5.2 Evaluation and write-back
 -----------------------------
@@ -308,8 +317,8 @@ Word   Bits      Field
 1      [19:0]    start, sample index within the frame
 ====== ========= ==========================================================================
 
-A frame's entries are sorted by start and end with an end-of-frame entry. A bank holds at most 127
-slots and its end-of-frame entry.
+A frame's entries are sorted by start and end with an end-of-frame entry, and the slots of one
+channel must not overlap. A bank holds at most 127 slots and its end-of-frame entry.
 
 6.2 Banks
 ---------
@@ -319,9 +328,11 @@ inactive bank. A write into the active bank, or into the inactive bank while a c
 refused and counted in ``CNT_PLAN_REJECT``. A write to ``PLAN_COMMIT`` makes a commit pending. While
 the sequencer runs, a pending commit takes effect when the sequencer reaches the end-of-frame entry of
 the active bank: the following frame is taken from the other bank, and a BANK_REPORT names that frame's
-count. While the sequencer is stopped a commit takes effect at once and no report is sent. After a core
-reset bank 0 is active, no commit is pending and the sequencer is stopped. PLAN_READ reads either
-bank.
+count. While the sequencer is stopped a commit takes effect at once and no report is sent. Until its
+starting marker the sequencer counts as stopped. A PLAN_COMMIT while a commit is pending adds no
+second switch. A commit still pending when RUN is cleared takes effect then, without a report. After
+a core reset bank 0 is active, no commit is pending and the sequencer is stopped. PLAN_READ reads
+either bank.
 
 6.3 Sequencing
 --------------
@@ -381,7 +392,7 @@ Address Name                Type Reset      Function
 0x00    ID                  RO   0x0DCD01nn block identifier, nn = number of lanes
 0x01    CTRL                RW   0          [0] RUN
 0x02    STATUS              RO   --         see 7.2
-0x03    PLAN_COMMIT         WO   --         any write makes a bank commit pending
+0x03    PLAN_COMMIT         WO   --         any write makes a bank commit pending, reads 0
 0x04    FRAME_LEN           RW   0          [19:0] samples per frame
 0x05    TIME_NEXT           RW   0          gateway time given to the next frame marker; write arms
 0x06    FRAME_NEXT          RW   0          [15:0] frame count given to the same marker

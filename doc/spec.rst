@@ -183,7 +183,8 @@ the assertion fires on it (review row R26, a listed miss of ``make directed``).
 3.1 Clocks
 ----------
 
-The clocks are listed below. They are asynchronous to each other in functional mode.
+The clocks are listed below. They are asynchronous to each other in functional mode, and the
+interface holds with each clock up to 300 ppm off its rate.
 
 =========== ======== ============================= =======================================
 Clock       Period   Source and pin                Domain
@@ -193,6 +194,9 @@ clk_smp     10.0 ns  channelizer, west edge        sample capture, FIFO write po
 clk_ctl     20.0 ns  controller bus, south edge    control stream in and out
 clk_scan    40.0 ns  test controller, south edge   every register in scan shift
 =========== ======== ============================= =======================================
+
+The ingress FIFOs fill and drop sample pairs (``doc/interface.rst`` section 3.1) only while
+``clk_smp`` runs faster than ``clk_core``.
 
 Each functional clock passes a clock multiplexer at its root (``u_clk_mux_core``, ``u_clk_mux_smp``,
 ``u_clk_mux_ctl``), which selects ``clk_scan`` when ``test_mode`` is 1.
