@@ -151,14 +151,15 @@ Step                 Read-ahead Queue wait Lag     Latency
 
 The bound of 26 therefore holds without contention for every step from 0.5 to 1.5, also where the
 step crosses 0.75 within the burst. The evaluator gives no starting step outside that range, and the
-bound is stated for bursts whose step stays in it. A step that the acceleration carries below 0.5
-within a burst reaches 27 cycles and more (review row R27). The directed latency test (``make
-directed``) drives eight step cases to their longest uncontended wait at eight start phases each.
-The constant steps 0.75, 0.76 and 0.55 and a step rising from 0.62 to 0.82 reach 26 cycles, a step
-falling from 0.76 to 0.56 reaches 25, and two steps that cross 0.75 at the steepest allowed change
-(2^-10 a sample) within eight outputs of the last pilot output reach 26 and 25. With the limit held
-from the burst start, as in the frozen RTL, the falling step reaches 27, and the test must fail on
-that form of ``corr_lane``.
+lane holds the step inside it where the acceleration would carry it out (``doc/lane.rst`` section
+4.1, review row R27). The directed latency test (``make directed``) drives eight step cases to their
+longest uncontended wait at eight start phases each. The constant steps 0.75, 0.76 and 0.55 and a
+step rising from 0.62 to 0.82 reach 26 cycles, a step falling from 0.76 to 0.56 reaches 25, and two
+steps that cross 0.75 at the steepest allowed change (2^-10 a sample) within eight outputs of the
+last pilot output reach 26 and 25. Steps driven into the hold, falling from 0.52 at two slopes and
+rising from 1.45, reach 26, 26 and 24. The test must fail on two altered forms of ``corr_lane``. With
+the read-ahead limit held from the burst start the falling step reaches 27, and without the step
+hold the step falling from 0.52 reaches 27.
 
 Contention is any cycle, from the cycle before the window read of the newest tap to the table write,
 in which the lane's pipeline is held because its output is not taken (``dec_ready`` is 0, or
@@ -530,7 +531,7 @@ At the sustained workload (the bench's ``test=workload`` run on the final netlis
 corner, extracted parasitics) the block draws at most 68.4 mW, of which the clock network (tree
 buffers, delay cells, clock gates and clock multiplexers, with the nets they drive) at most
 19.5 mW: 10% and 30% below the block of release 1.1 (76.04 and 27.89 mW). Both are goals of the
-sign-off configurations of the block and of its ECO.
+block's sign-off configuration.
 
 9. Test
 =======
