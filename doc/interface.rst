@@ -339,7 +339,9 @@ up as soon as a lane is free for it, so the request reaches the evaluator at lea
 ``Ts`` and the burst is ready within the guard time. Slots are set up in plan order, one at a time.
 The slot goes to the lowest-numbered lane that records its carrier's channel and can take a new burst
 (a lane can take one burst while it still runs another). Otherwise it goes to the lowest-numbered
-idle lane that can take one, which then records the slot's channel from that moment. After a core
+idle lane that can take one. That lane changes to the slot's channel two core cycles after the slot
+is set up, before the evaluator's table read, which can wait for a hold (5.3). It stays idle until
+the burst's starting values reach it, because the evaluator takes one slot at a time. After a core
 reset lane ``k`` records channel ``k mod 2``. A slot not set up when the gateway time reaches
 ``Ts + 256`` is missed, counted in ``CNT_MISSED`` and reported as MISSED (the report can follow up to
 two samples later).
@@ -351,8 +353,10 @@ while the sequencer runs shifts every later slot, so the controller stops the se
 
 The output samples of a burst are the lane's interpolations at sample positions from ``Ts`` plus the
 terminal's delay onwards (``doc/lane.rst``), so a burst's first output can leave only once the
-window holds the samples that it needs. A slot set up in a lane of the other channel after the
-window has dropped the burst's first samples is cut (6.4).
+window holds the samples that it needs. A burst that starts late, after a wait for its terminal's
+hold, reads its first samples from the window and catches up. A lane that changes channel for a slot
+holds only the samples that arrive after the slot is set up. The burst is cut (6.4) when its first
+samples arrived before that, or when they have been overwritten by the time the burst starts.
 
 6.4 Broken bursts
 -----------------

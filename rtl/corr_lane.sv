@@ -29,6 +29,7 @@ module corr_lane #(
   input  logic [31:0] gw_time,
   // verilator lint_on UNUSEDSIGNAL
 
+  input  logic        su_claim,
   input  logic        su_valid,
   output logic        su_ready,
   input  logic [8:0]  su_term,
@@ -171,8 +172,10 @@ module corr_lane #(
   logic       chan_change;
   logic [1:0] holds_q;
 
+  // An idle lane changes channel when it is claimed, ahead of the table read.
+  // It stays idle until the setup transfer, since the evaluator holds one slot.
   assign lane_idle   = (engine_state_q == ENGINE_IDLE) && (shadow_state_q == SHADOW_EMPTY);
-  assign chan_change = setup_take && lane_idle && (su_chan != chan_q);
+  assign chan_change = su_claim && lane_idle && (su_chan != chan_q);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -410,6 +410,7 @@ module dcd_slice #(
   logic [63:0] ev_rd_doppler;
   logic        ev_rd_tag;
 
+  logic [LANES-1:0] su_claim;
   logic [LANES-1:0] su_valid;
   logic [LANES-1:0] su_ready;
   logic [8:0]       su_term;
@@ -451,6 +452,7 @@ module dcd_slice #(
     .ev_rd_delay      (ev_rd_delay),
     .ev_rd_doppler    (ev_rd_doppler),
     .ev_rd_tag        (ev_rd_tag),
+    .su_claim         (su_claim),
     .su_valid         (su_valid),
     .su_ready         (su_ready),
     .su_term          (su_term),
@@ -550,6 +552,7 @@ module dcd_slice #(
       .in_ch1           (in_ch1),
       .in_disc          (in_disc),
       .gw_time          (gw_time),
+      .su_claim         (su_claim[lane]),
       .su_valid         (su_valid[lane]),
       .su_ready         (su_ready[lane]),
       .su_term          (su_term),

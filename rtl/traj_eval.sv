@@ -28,6 +28,7 @@ module traj_eval #(
   input  logic [63:0]      ev_rd_delay,
   input  logic [63:0]      ev_rd_doppler,
   input  logic             ev_rd_tag,
+  output logic [LANES-1:0] su_claim,
   output logic [LANES-1:0] su_valid,
   input  logic [LANES-1:0] su_ready,
   output logic [8:0]       su_term,
@@ -114,7 +115,11 @@ module traj_eval #(
   assign ev_rd_term  = su_term;
   assign ev_rd_lane  = lane;
 
+  // The slot's lane is claimed from the take to the setup transfer, so an
+  // idle lane of the other channel records the new channel before a table
+  // read that waits for a terminal's hold.
   for (genvar index = 0; index < LANES; index++) begin : g_offer
+    assign su_claim[index] = (state != IDLE) & (lane == 2'(index));
     assign su_valid[index] = (state == OFFER) & (lane == 2'(index));
   end
 
