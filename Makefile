@@ -8,7 +8,7 @@ CONFIG   := signoff/dcd_slice.toml
 BUILD    := build
 SIGNOFF  := signoff
 
-.PHONY: all test function cases-check xcheck mutants coverage early ci signoff release path-excerpts path-excerpts-bad clean
+.PHONY: all test function cases-check xcheck directed repairs mutants coverage early ci signoff release path-excerpts path-excerpts-bad clean
 
 all: test
 
@@ -31,6 +31,10 @@ xcheck:
 directed:
 	sh tb/directed.sh
 
+# Port-level tests of mended faults, each also on its unmended form
+repairs:
+	sh tb/repairs.sh
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(BUILD)/signoff_mutants
 
@@ -52,7 +56,7 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.odb
 
-ci: function cases-check xcheck directed flow-ci check-floorplan-bad check-reports-bad path-excerpts-bad scan-shift scan-shift-bad early
+ci: function cases-check xcheck directed repairs flow-ci check-floorplan-bad check-reports-bad path-excerpts-bad scan-shift scan-shift-bad early
 
 # ----------------------------------------------------------------------------
 # Full sign-off: the block to GDS, the sign-off command, and the own scripts
