@@ -8,7 +8,7 @@ module ctl_link (
   input  logic        ctl_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        core_mem_enable,
+  input  logic        core_rst_in_n,
   input  logic        scan_en,
 
   input  logic        ctl_in_valid,
@@ -63,15 +63,17 @@ module ctl_link (
   // Incoming words, clk_ctl to core
   // --------------------------------------------------------------------------
 
-  // The core's memory enable drops one core edge before the core enters
-  // reset, so the port stops taking words before the core side flushes.
+  // Core reset seen on clk_ctl. The reset input clears both stages at once,
+  // in scan test too, so no word is taken from its fall until the core is
+  // out of reset and the FIFO has run its flush. The first stage samples the
+  // reset input itself, which marks it as a first stage for scan stitching.
   logic core_up_ctl;
   logic in_w_ready;
 
   dcd_sync u_sync_core_up (
     .clk   (ctl_clk),
-    .rst_n (ctl_rst_n),
-    .d     (core_mem_enable),
+    .rst_n (core_rst_in_n),
+    .d     (core_rst_in_n),
     .q     (core_up_ctl)
   );
 

@@ -6,6 +6,7 @@
 module slot_seq_port (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_mem_enable_next,
   input  logic        core_mem_enable,
   input  logic        scan_en,
 
@@ -48,6 +49,7 @@ module slot_seq_port (
   logic        first_fetch;
   logic        refuse;
   logic        access;
+  logic        access_enable;
   logic        access_write;
   logic        access_read;
   logic [8:0]  access_addr;
@@ -99,14 +101,18 @@ module slot_seq_port (
 
   assign access = access_write || access_read;
 
+  // A write's first access is enabled only if the memory enable also holds
+  // at the next edge, so a core reset leaves the entry either old or new.
+  assign access_enable = core_mem_enable && (second_q || !access_write || core_mem_enable_next);
+
   // --------------------------------------------------------------------------
   // SRAM input registers
   // --------------------------------------------------------------------------
 
   always_ff @(posedge core_clk) begin
-    mem_men_q <= access && core_mem_enable;
-    mem_wen_q <= access_write && core_mem_enable;
-    mem_ren_q <= access_read && core_mem_enable;
+    mem_men_q <= access && access_enable;
+    mem_wen_q <= access_write && access_enable;
+    mem_ren_q <= access_read && access_enable;
     if (access) begin
       mem_addr_q <= access_addr;
       mem_din_q  <= access_din;

@@ -53,15 +53,16 @@ scheme = "synchroniser"
 from   = ["u_ctl_link.u_in_fifo.u_ctrl.*_reg", "u_ctl_link.u_out_fifo.u_ctrl.*_reg",
           "u_smp_ingress.u_fifo_ctrl.*_reg", "u_ctl_link.*_peer_flush*_reg",
           "u_smp_ingress.r_peer_flush_unused_reg", "u_smp_ingress.restart_*_reg",
-          "u_smp_ingress.ovf_gray[*]_reg", "core_mem_enable_reg"]
-reason = "FIFO pointers in Gray code, the flush handshake, the overflow count in Gray code and the core's reset status, each through a two-stage dcd_sync"
+          "u_smp_ingress.ovf_gray[*]_reg"]
+reason = "FIFO pointers in Gray code, the flush handshake and the overflow count in Gray code, each through a two-stage dcd_sync"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_smp_n", "rst_ctl_n"]
-to     = ["u_rst_sync_core.stage1_reg", "u_rst_sync_smp.stage1_reg", "u_rst_sync_ctl.stage1_reg"]
+to     = ["core_mem_enable_next_reg", "smp_mem_enable_next_unused_reg", "ctl_mem_enable_next_unused_reg",
+          "u_ctl_link.u_sync_core_up.stage1_reg"]
 modes  = ["func"]
-reason = "each reset input enters only its domain's dcd_reset_sync, which synchronizes assertion and release"
+reason = "each reset input enters its domain's dcd_reset_sync, which synchronizes assertion and release (synthesis names each first stage for the net of its mem_enable_next output); rst_core_n also enters a dcd_sync on clk_ctl that it clears at once, so ctl_in_ready is 0 before the core is reset and until the control side sees it released"
 
 [[crossing]]
 scheme = "qualified"
