@@ -73,40 +73,34 @@ module dcd_slice #(
   );
 
   logic core_rst_n;
-  logic core_mem_enable_next;
   logic core_mem_enable;
   logic smp_rst_n;
-  logic smp_mem_enable_next_unused;
   logic smp_mem_enable;
   logic ctl_rst_n;
-  logic ctl_mem_enable_next_unused;
   logic ctl_mem_enable_unused;
 
   dcd_reset_sync u_rst_sync_core (
-    .clk             (core_clk),
-    .rst_in_n        (rst_core_n),
-    .test_mode       (test_mode),
-    .mem_enable_next (core_mem_enable_next),
-    .mem_enable      (core_mem_enable),
-    .rst_n           (core_rst_n)
+    .clk        (core_clk),
+    .rst_in_n   (rst_core_n),
+    .test_mode  (test_mode),
+    .mem_enable (core_mem_enable),
+    .rst_n      (core_rst_n)
   );
 
   dcd_reset_sync u_rst_sync_smp (
-    .clk             (smp_clk),
-    .rst_in_n        (rst_smp_n),
-    .test_mode       (test_mode),
-    .mem_enable_next (smp_mem_enable_next_unused),
-    .mem_enable      (smp_mem_enable),
-    .rst_n           (smp_rst_n)
+    .clk        (smp_clk),
+    .rst_in_n   (rst_smp_n),
+    .test_mode  (test_mode),
+    .mem_enable (smp_mem_enable),
+    .rst_n      (smp_rst_n)
   );
 
   dcd_reset_sync u_rst_sync_ctl (
-    .clk             (ctl_clk),
-    .rst_in_n        (rst_ctl_n),
-    .test_mode       (test_mode),
-    .mem_enable_next (ctl_mem_enable_next_unused),
-    .mem_enable      (ctl_mem_enable_unused),
-    .rst_n           (ctl_rst_n)
+    .clk        (ctl_clk),
+    .rst_in_n   (rst_ctl_n),
+    .test_mode  (test_mode),
+    .mem_enable (ctl_mem_enable_unused),
+    .rst_n      (ctl_rst_n)
   );
 
   // Scan chains are stitched by the flow.
@@ -356,52 +350,51 @@ module dcd_slice #(
   slot_seq #(
     .LANES (LANES)
   ) u_slot_seq (
-    .core_clk             (core_clk),
-    .core_rst_n           (core_rst_n),
-    .core_mem_enable_next (core_mem_enable_next),
-    .core_mem_enable      (core_mem_enable),
-    .scan_en              (scan_en),
-    .ctrl_run             (ctrl_run),
-    .frame_len            (frame_len),
-    .carrier_chan         (carrier_chan),
-    .carrier_freq         (carrier_freq),
-    .in_valid             (in_valid),
-    .in_frame             (in_frame),
-    .gw_time              (gw_time),
-    .gw_frame             (gw_frame),
-    .gw_valid             (gw_valid),
-    .plan_req_valid       (plan_req_valid),
-    .plan_req_ready       (plan_req_ready),
-    .plan_req_write       (plan_req_write),
-    .plan_req_addr        (plan_req_addr),
-    .plan_req_data        (plan_req_data),
-    .plan_rsp_valid       (plan_rsp_valid),
-    .plan_rsp_data        (plan_rsp_data),
-    .plan_rsp_reject      (plan_rsp_reject),
-    .plan_commit          (plan_commit),
-    .active_bank          (active_bank),
-    .commit_pending       (commit_pending),
-    .seq_running          (seq_running),
-    .seq_valid            (seq_valid),
-    .seq_ready            (seq_ready),
-    .seq_lane             (seq_lane),
-    .seq_term             (seq_term),
-    .seq_ts               (seq_ts),
-    .seq_length           (seq_length),
-    .seq_chan             (seq_chan),
-    .seq_carrier_freq     (seq_carrier_freq),
-    .seq_frame            (seq_frame),
-    .seq_start            (seq_start),
-    .lane_can_take        (lane_can_take),
-    .lane_idle            (lane_idle),
-    .lane_chan            (lane_chan),
-    .miss_valid           (miss_valid),
-    .miss_term            (miss_term),
-    .miss_frame           (miss_frame),
-    .miss_start           (miss_start),
-    .bank_valid           (bank_valid),
-    .bank_value           (bank_value),
-    .bank_frame           (bank_frame)
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .core_mem_enable  (core_mem_enable),
+    .scan_en          (scan_en),
+    .ctrl_run         (ctrl_run),
+    .frame_len        (frame_len),
+    .carrier_chan     (carrier_chan),
+    .carrier_freq     (carrier_freq),
+    .in_valid         (in_valid),
+    .in_frame         (in_frame),
+    .gw_time          (gw_time),
+    .gw_frame         (gw_frame),
+    .gw_valid         (gw_valid),
+    .plan_req_valid   (plan_req_valid),
+    .plan_req_ready   (plan_req_ready),
+    .plan_req_write   (plan_req_write),
+    .plan_req_addr    (plan_req_addr),
+    .plan_req_data    (plan_req_data),
+    .plan_rsp_valid   (plan_rsp_valid),
+    .plan_rsp_data    (plan_rsp_data),
+    .plan_rsp_reject  (plan_rsp_reject),
+    .plan_commit      (plan_commit),
+    .active_bank      (active_bank),
+    .commit_pending   (commit_pending),
+    .seq_running      (seq_running),
+    .seq_valid        (seq_valid),
+    .seq_ready        (seq_ready),
+    .seq_lane         (seq_lane),
+    .seq_term         (seq_term),
+    .seq_ts           (seq_ts),
+    .seq_length       (seq_length),
+    .seq_chan         (seq_chan),
+    .seq_carrier_freq (seq_carrier_freq),
+    .seq_frame        (seq_frame),
+    .seq_start        (seq_start),
+    .lane_can_take    (lane_can_take),
+    .lane_idle        (lane_idle),
+    .lane_chan        (lane_chan),
+    .miss_valid       (miss_valid),
+    .miss_term        (miss_term),
+    .miss_frame       (miss_frame),
+    .miss_start       (miss_start),
+    .bank_valid       (bank_valid),
+    .bank_value       (bank_value),
+    .bank_frame       (bank_frame)
   );
 
   // --------------------------------------------------------------------------

@@ -8,7 +8,6 @@ module slot_seq #(
 ) (
   input  logic             core_clk,
   input  logic             core_rst_n,
-  input  logic             core_mem_enable_next,
   input  logic             core_mem_enable,
   input  logic             scan_en,
 
@@ -120,26 +119,25 @@ module slot_seq #(
   assign fetch_request = running_q && ctrl_run && !fetch_busy_q && !at_end_q && !buffer_full;
 
   slot_seq_port u_port (
-    .core_clk             (core_clk),
-    .core_rst_n           (core_rst_n),
-    .core_mem_enable_next (core_mem_enable_next),
-    .core_mem_enable      (core_mem_enable),
-    .scan_en              (scan_en),
-    .plan_req_valid       (plan_req_valid),
-    .plan_req_ready       (plan_req_ready),
-    .plan_req_write       (plan_req_write),
-    .plan_req_addr        (plan_req_addr),
-    .plan_req_data        (plan_req_data),
-    .plan_rsp_valid       (plan_rsp_valid),
-    .plan_rsp_data        (plan_rsp_data),
-    .plan_rsp_reject      (plan_rsp_reject),
-    .active_bank          (active_bank_q),
-    .commit_pending       (commit_pending_q),
-    .fetch_request        (fetch_request),
-    .fetch_entry          ({active_bank_q, entry_pointer_q}),
-    .fetch_grant          (fetch_grant),
-    .fetch_return         (fetch_return),
-    .fetch_data           (fetch_data)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .core_mem_enable (core_mem_enable),
+    .scan_en         (scan_en),
+    .plan_req_valid  (plan_req_valid),
+    .plan_req_ready  (plan_req_ready),
+    .plan_req_write  (plan_req_write),
+    .plan_req_addr   (plan_req_addr),
+    .plan_req_data   (plan_req_data),
+    .plan_rsp_valid  (plan_rsp_valid),
+    .plan_rsp_data   (plan_rsp_data),
+    .plan_rsp_reject (plan_rsp_reject),
+    .active_bank     (active_bank_q),
+    .commit_pending  (commit_pending_q),
+    .fetch_request   (fetch_request),
+    .fetch_entry     ({active_bank_q, entry_pointer_q}),
+    .fetch_grant     (fetch_grant),
+    .fetch_return    (fetch_return),
+    .fetch_data      (fetch_data)
   );
 
   // --------------------------------------------------------------------------

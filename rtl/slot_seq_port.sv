@@ -6,7 +6,6 @@
 module slot_seq_port (
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        core_mem_enable_next,
   input  logic        core_mem_enable,
   input  logic        scan_en,
 
@@ -101,9 +100,11 @@ module slot_seq_port (
 
   assign access = access_write || access_read;
 
-  // A write's first access is enabled only if the memory enable also holds
-  // at the next edge, so a core reset leaves the entry either old or new.
-  assign access_enable = core_mem_enable && (second_q || !access_write || core_mem_enable_next);
+  // The second word of a plan write follows its first even where the
+  // memory enable has dropped meanwhile, so a core reset leaves the entry
+  // old or new. The SRAM input registers have no reset and take the word
+  // from the request before the domain's registers are reset.
+  assign access_enable = core_mem_enable || (second_q && second_write_q);
 
   // --------------------------------------------------------------------------
   // SRAM input registers

@@ -59,10 +59,10 @@ reason = "FIFO pointers in Gray code, the flush handshake and the overflow count
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_smp_n", "rst_ctl_n"]
-to     = ["core_mem_enable_next_reg", "smp_mem_enable_next_unused_reg", "ctl_mem_enable_next_unused_reg",
+to     = ["u_rst_sync_core.stage1_reg", "u_rst_sync_smp.stage1_reg", "u_rst_sync_ctl.stage1_reg",
           "u_ctl_link.u_sync_core_up.stage1_reg"]
 modes  = ["func"]
-reason = "each reset input enters its domain's dcd_reset_sync, which synchronizes assertion and release (synthesis names each first stage for the net of its mem_enable_next output); rst_core_n also enters a dcd_sync on clk_ctl that it clears at once, so ctl_in_ready is 0 before the core is reset and until the control side sees it released"
+reason = "each reset input enters its domain's dcd_reset_sync, which synchronizes assertion and release; rst_core_n also enters a dcd_sync on clk_ctl that it clears at once, so that ctl_in_ready is 0 before the core is in reset and until the control side sees the core released"
 
 [[crossing]]
 scheme = "qualified"

@@ -646,7 +646,10 @@ module repairs_tb #(
     end else begin
       // Slot S of X on channel 1 is set up while lane 1 holds Q in its
       // shadow set, and its read waits for the write-back of X's slot P,
-      // which ends at S's start.
+      // which ends at S's start. P, Q and S overlap on one channel, which
+      // the plan rules do not allow a controller; the case is kept because
+      // it meets the fault in every run, where the legal hop plan depends
+      // on the seed.
       $display("lane_pick: %0d lanes, channel 1 slots P (%0d at 300), Q (%0d at 580), S (%0d at 600), 300 samples each",
                LANES, TERM_X, TERM_Y, TERM_X);
       configure(6000, 268, 16, 2, 32'h1B4E_93C6, 16'h0002);

@@ -7,7 +7,6 @@ module dcd_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic mem_enable_next,
   output logic mem_enable,
   output logic rst_n
 );
@@ -15,10 +14,7 @@ module dcd_reset_sync (
   // Assertion is synchronized as well as release, and the SRAM enables
   // (mem_enable) drop one cycle before the domain's registers are reset. A
   // register that feeds an SRAM input therefore never clears while the SRAM
-  // input registers sample it with an enable still set. mem_enable_next is
-  // mem_enable one edge ahead, so that a write of two accesses starts only
-  // when both will be enabled. It is the first stage, so it must feed only
-  // a short path to a register, which leaves it most of a cycle to settle.
+  // input registers sample it with an enable still set.
   logic stage1;
   logic stage2;
   logic stage3;
@@ -29,8 +25,7 @@ module dcd_reset_sync (
     stage3 <= stage2;
   end
 
-  assign mem_enable_next = stage1;
-  assign mem_enable      = stage2;
+  assign mem_enable = stage2;
 
   // Scan test drives the resets straight from the port.
   assign rst_n = test_mode ? rst_in_n : stage3;
