@@ -492,6 +492,24 @@ module repairs_tb #(
   // ctl_ready: no control word taken while the core is in reset
   // ==========================================================================
   localparam real FLUSH_MARGIN = 1_000.0;
+  localparam int  CORE_RISE_LIMIT = 10;
+  localparam int  CTL_RISE_LIMIT  = 12;
+
+  // clk_ctl edges from a reset's release to the first edge that takes a word
+  task automatic ready_rise(output int cycles);
+    cycles = 0;
+    do begin
+      @(posedge clk_ctl);
+      cycles++;
+    end while (ctl_in_ready !== 1'b1 && cycles < 100);
+  endtask
+
+  task automatic check_rises(string reset, int low, int high, int limit);
+    $display("ctl_ready: ctl_in_ready rises %0d to %0d clk_ctl cycles after %s rises (bound %0d)",
+             low, high, reset, limit);
+    if (high > limit)
+      fail($sformatf("ctl_in_ready rose %0d clk_ctl cycles after %s, above the bound of %0d", high, reset, limit));
+  endtask
 
   task automatic test_ctl_ready();
     int          resets = 20;
@@ -507,6 +525,11 @@ module repairs_tb #(
     int          length;
     int          answer [$];
     real         fall_at;
+    int          cycles;
+    int          core_low = 1000;
+    int          core_high = 0;
+    int          ctl_low = 1000;
+    int          ctl_high = 0;
 
     void'($value$plusargs("resets=%d", resets));
     $display("ctl_ready: %0d core resets at random phases, REG_READ offered in every clk_ctl cycle, seed %0d",
@@ -520,6 +543,9 @@ module repairs_tb #(
       rst_core_n = 1'b0;
       #((4.2 + 3.8 * uniform()) * CORE_PERIOD);
       rst_core_n = 1'b1;
+      ready_rise(cycles);
+      if (cycles < core_low) core_low = cycles;
+      if (cycles > core_high) core_high = cycles;
     end
     #3_000.0;
     stream_reads = 1'b0;
@@ -587,6 +613,20 @@ module repairs_tb #(
       fail($sformatf("%0d resets seen, %0d left, %0d made", fall_times.size(), exit_times.size(), resets));
     if (answered < 20 * resets)
       fail($sformatf("only %0d reads answered", answered));
+
+    // Control resets without traffic
+    watch_resets = 1'b0;
+    for (int round = 0; round < resets; round++) begin
+      #(500.0 + 100.0 * uniform());
+      rst_ctl_n = 1'b0;
+      #((4.2 + 3.8 * uniform()) * 2.0 * CTL_HALF);
+      rst_ctl_n = 1'b1;
+      ready_rise(cycles);
+      if (cycles < ctl_low) ctl_low = cycles;
+      if (cycles > ctl_high) ctl_high = cycles;
+    end
+    check_rises("rst_core_n", core_low, core_high, CORE_RISE_LIMIT);
+    check_rises("rst_ctl_n", ctl_low, ctl_high, CTL_RISE_LIMIT);
   endtask
 
   // ==========================================================================
