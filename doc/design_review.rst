@@ -861,3 +861,65 @@ shift-mode trees, leaves routed round macros and the power goals. The reader sto
        left it -0.211 ns early (build of ``d4edc73``); the prediction from the driver's delay
        missed the plan memory's routed feed by 0.19 ns.
      - ``check-clocks`` of run 021.
+
+10. RTL repairs of release 1.3
+==============================
+
+Five faults of release 1.2's RTL were found by tests at the ports. Each row gives the failing case,
+the repair in ``rtl/`` (specification section 10) and the test of ``make repairs`` that fails on
+the unmended form and passes on the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R78
+     - REG_READ packets offered back to back while ``rst_core_n`` falls: ``ctl_in_ready`` stayed 1
+       for one or two ``clk_ctl`` edges after the core was in reset, since it followed the core's
+       memory enable through a two-stage synchronizer. The words taken then were cleared by the
+       crossing's flush and never answered (27 or 28 reads in 20 resets at random phases).
+     - high
+     - Fixed: ``ctl_in_ready`` and the FIFO write are gated by ``rst_core_n`` through a synchronizer
+       on ``clk_ctl`` that the reset clears at once, so ready falls with the reset input.
+     - ``make repairs``, test ``ctl_ready``, which also holds the release bounds of interface
+       section 8.
+   * - R79
+     - Three lanes, terminals hopping between the channels in back-to-back slots with decoder
+       back-pressure: a slot was set up in the idle lane of the other channel, its table read
+       waited for the terminal's hold, and the lane changed channel only at the setup transfer,
+       after the burst's first samples had passed. The slot was reported BROKEN (1 of 49 slots in
+       3 of 4 runs). Two lanes meet it when the lane of the slot's channel cannot take at the set-up.
+     - high
+     - Fixed: the evaluator claims the chosen lane from taking the slot, and an idle lane changes
+       channel at the claim, before the table read (interface 6.3, lane 3.1).
+     - ``make repairs``, test ``lane_pick`` (the three-lane hop plan, and a fixed case on three and
+       two lanes).
+   * - R80
+     - PLAN_WRITE taken whole, then a core reset within 120 ns: the memory enable fell between the
+       entry's two accesses and left word 0 new and word 1 old (1 to 4 of 40 tries).
+     - medium
+     - Fixed: the second access of a plan write follows its first whatever the memory enable, from
+       the SRAM input registers, which have no reset. No other write takes two accesses.
+     - ``make repairs``, test ``plan_tear`` (120 PLAN_WRITE and 40 TRAJ_WRITE tries).
+   * - R81
+     - ``PILOT_OFFSET`` 0, a burst whose length ends inside its last pilot block, then a legal
+       burst in the same lane: the look-ahead pilot register still held the cut burst's next
+       symbol, so the new burst's sample 0 was correlated with it and its estimate was wrong.
+     - medium
+     - Fixed: the sample that comes with the context load takes ``PILOT_PATTERN[1:0]``.
+     - ``make repairs``, test ``pilot_symbol`` (the burst's estimate after the cut burst against
+       its estimate after a well-formed one, four and two pilot blocks).
+   * - R82
+     - ``PILOT_COUNT`` 1 with ``PILOT_SPACING`` 64, or spacings below 16: the latency assertion took
+       the last pilot sample from the raw registers and stopped the simulation on right write-backs
+       (100 cycles counted from block 0's last sample). With ``PILOT_COUNT`` 0 it checked nothing
+       or the wrong sample.
+     - low
+     - Fixed: the assertion takes the effective count and spacing of estimator section 3.1. Its
+       bound and count are unchanged.
+     - ``make repairs``, test ``last_pilot``, which also requires one check for each write-back.

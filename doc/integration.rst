@@ -442,16 +442,18 @@ Each domain has its own reset input, synchronized inside the block (``doc/interf
 Clock      Reset           While the reset is low                After the reset rises
 ========== =============== ===================================== =====================================
 clk_core   ``rst_core_n``  The clock must run for at least four  The domain leaves reset on the third
-                           cycles (33.3 ns). ``dec_valid`` and   rising edge. Sample pairs are
-                           ``ctl_in_ready`` are 0.               discarded until the sample side has
-                                                                 seen the FIFO flush end, up to ten
+                           cycles (33.3 ns). ``dec_valid`` is 0, rising edge. Sample pairs are
+                           and ``ctl_in_ready`` falls with       discarded until the sample side has
+                           ``rst_core_n``.                       seen the FIFO flush end, up to ten
                                                                  ``clk_smp`` cycles later.
 clk_smp    ``rst_smp_n``   The clock must run for at least four  The domain leaves reset on the third
                            cycles (40 ns). Offered pairs are     rising edge. The first pair written
                            discarded without counting.           carries a discontinuity.
 clk_ctl    ``rst_ctl_n``   The clock must run for at least four  The domain leaves reset on the third
                            cycles (80 ns). ``ctl_in_ready`` and  rising edge. ``ctl_in_ready`` rises
-                           ``ctl_out_valid`` are 0.              once the core is out of reset too.
+                           ``ctl_out_valid`` are 0.              within 12 ``clk_ctl`` cycles of the
+                                                                 later of the two releases
+                                                                 (``doc/interface.rst`` section 8).
 ========== =============== ===================================== =====================================
 
 At power-up, ``test_mode`` and ``scan_en`` are held at 0 and all three resets low while the clocks

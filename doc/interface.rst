@@ -70,8 +70,11 @@ The four clocks are asynchronous to each other. The reset inputs have no timing 
 clock. Inside the block each reset is synchronized in both directions: a domain enters reset on the
 third rising edge of its clock after its reset input falls and leaves it on the third edge after the
 input rises. The SRAM enables of the domain are cleared one edge earlier, so a memory is never
-written from registers that are being reset. Each clock must run while its reset is asserted, for at
-least four cycles. A port does not accept a transfer while the logic behind it is in reset. In scan
+written from registers that are being reset. The one exception is a plan entry write whose first
+word has been written: its second word follows on the next edge from the SRAM input registers,
+which have no reset, so that the entry is never left half written. Each clock must run while its
+reset is asserted, for at least four cycles. A port does not accept a transfer while the logic
+behind it is in reset. In scan
 test (``test_mode`` = 1) the reset inputs act on the registers directly.
 
 3. Data formats
@@ -153,7 +156,11 @@ After any reset of the control or core domain the block is outside a packet, so 
 cut by the reset is discarded and the next packet that starts with ``ctl_in_first`` is executed.
 
 The control stream is accepted at one word per ``clk_ctl`` cycle. ``ctl_in_ready`` is 0 while
-``clk_ctl`` or ``clk_core`` is in reset and while the crossing FIFO towards the core is full.
+``clk_ctl`` is in reset, from the fall of ``rst_core_n`` until the core is out of reset and the
+crossing towards it has restarted, and while that crossing is full. It falls with ``rst_core_n``
+without waiting for a ``clk_ctl`` edge, so a word offered in the ``clk_ctl`` cycle in which
+``rst_core_n`` falls may or may not be taken. A word taken then is discarded with the rest of its
+packet (section 8).
 
 4.2 Requests
 ------------
@@ -480,12 +487,15 @@ rst_smp_n      Sample capture and the FIFO write side are cleared, and ``CNT_OVE
                FIFOs are flushed, the core sees them empty until the flush is seen there,
                and the first pair written afterwards carries a discontinuity.
 rst_core_n     Every core register returns to its reset value: registers, counters, the
-               sequencer (stopped, bank 0), lanes (idle, channel k mod 2), holds, the report
-               queue and the packet decoder. ``dec_valid`` and ``ctl_in_ready`` are 0. Both
-               FIFO sides and both control crossings are flushed: pairs offered meanwhile, and
-               until the sample side has seen the flush end (up to ten ``clk_smp`` cycles after
-               the core leaves reset at the specified clocks), are discarded without counting, a packet partly taken is discarded, and a packet
-               being sent on ``ctl_out`` is completed.
+               sequencer (stopped, bank 0), lanes (idle, channel k mod 2), holds, the
+               report queue and the packet decoder. ``dec_valid`` is 0, and
+               ``ctl_in_ready`` is 0 from the fall of ``rst_core_n``. A packet taken whole
+               is executed whole, or not at all if the reset comes first. Both FIFO sides
+               and both control crossings are flushed: pairs offered meanwhile, and until
+               the sample side has seen the flush end (up to ten ``clk_smp`` cycles after
+               the core leaves reset at the specified clocks), are discarded without
+               counting, a packet partly taken is discarded, and a packet being sent on
+               ``ctl_out`` is completed.
 rst_ctl_n      The control side is cleared: ``ctl_in_ready`` and ``ctl_out_valid`` are 0, the
                crossings are flushed, the core's packet decoder returns to outside a packet, and
                an outgoing packet not yet completed is lost. The next outgoing packet starts
@@ -493,3 +503,8 @@ rst_ctl_n      The control side is cleared: ``ctl_in_ready`` and ``ctl_out_valid
 ============== ===========================================================================
 
 The first access after a reset ends is accepted in the first cycle in which the domain's ready is 1.
+``ctl_in_ready`` rises at most 12 ``clk_ctl`` cycles after the later of ``rst_ctl_n`` and
+``rst_core_n`` rises, and at most 10 when ``rst_core_n`` rises last. The domain that was reset leaves
+reset on its third edge, and the flush handshake of the crossing then passes a two-stage
+synchronizer in each direction before the write side runs again. ``make repairs`` (test
+``ctl_ready``) holds both bounds and measured 10 to 11 and 7 to 9 cycles at the rated clocks.

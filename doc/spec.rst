@@ -215,7 +215,9 @@ exclusive at the multiplexer outputs, so placement, tree and repair serve both m
 
 Each domain has its own reset input, synchronized in ``dcd_reset_sync`` in both directions. The SRAM
 enables are cleared one cycle before the registers of the domain. Registers that drive SRAM inputs
-have no reset, so a reset never changes a macro input inside its hold window. Interface section 8
+have no reset, so a reset never changes a macro input inside its hold window. A plan entry write
+that has written its first word writes its second on the next edge (``doc/interface.rst`` section
+2.2). Interface section 8
 lists what a reset of one domain alone does. In scan test the reset inputs act directly.
 
 3.4 Crossings
@@ -552,38 +554,72 @@ timing gate, and the remaining timing, clock and electrical work is physical. A 
 message and in ``doc/design_review.rst``, and is followed by the bench, coverage, mutant, equivalence
 and gate-level checks of CI.
 
-The changes made after the freeze are listed below with their reasons.
+The changes made after the freeze are listed below with their reasons. The last six are in release
+1.3.
 
-================ =============================================== ===========================================
-Unit             Change                                          Reason
-================ =============================================== ===========================================
-``smp_ingress``  The ``clk_core`` copy of the overflow count     A sample reset clears the Gray overflow
-                 passes one more register after the Gray to      count in many bits at once, so the two-stage
-                 binary conversion, and ``ovf_count`` is forced  synchronizer can pass a mix of old and new
-                 to 0 while the synchronized FIFO restart        bits for one ``clk_core`` cycle, and a
-                 request (``restart_req_seen``) is 1.            ``CNT_OVERFLOW`` read in that cycle returned
-                                                                 neither count. The restart request rises at
-                                                                 the same instant and reaches ``clk_core``
-                                                                 at most one cycle after the mixed word, so
-                                                                 the added stage lets it mask that word.
-``corr_lane``    The read-ahead limit's slow-step flag is taken  A step falling from 0.76 to 0.56 within one
-                 every cycle from the delay accumulator's rate   burst kept three samples read ahead and
-                 (a new ``rate`` output of ``corr_lane_accum``)  reached 27 cycles of predict-correct latency
-                 instead of once from ``su_step`` at the burst   without contention, against the bound of 26
-                 start.                                          (review row R25, ``make directed``).
-================ =============================================== ===========================================
+================= =============================================== ===========================================
+Unit              Change                                          Reason
+================= =============================================== ===========================================
+``smp_ingress``   The ``clk_core`` copy of the overflow count     A sample reset clears the Gray overflow
+                  passes one more register after the Gray to      count in many bits at once, so the
+                  binary conversion, and ``ovf_count`` is forced  two-stage synchronizer can pass a mix of
+                  to 0 while the synchronized FIFO restart        old and new bits for one ``clk_core``
+                  request (``restart_req_seen``) is 1.            cycle, and a ``CNT_OVERFLOW`` read in that
+                                                                  cycle returned neither count. The restart
+                                                                  request rises at the same instant and
+                                                                  reaches ``clk_core`` at most one cycle
+                                                                  after the mixed word, so the added stage
+                                                                  lets it mask that word.
+``corr_lane``     The read-ahead limit's slow-step flag is taken  A step falling from 0.76 to 0.56 within one
+                  every cycle from the delay accumulator's rate   burst kept three samples read ahead and
+                  (a new ``rate`` output of ``corr_lane_accum``)  reached 27 cycles of predict-correct
+                  instead of once from ``su_step`` at the burst   latency without contention, against the
+                  start.                                          bound of 26 (review row R25, ``make
+                                                                  directed``).
+``corr_lane``     The delay accumulator holds the step once it    A step carried below 0.5 by the
+                  leaves 0.5 + 2^-9 to 1.5 - 2^-9 and drops the   acceleration within a burst reached 27
+                  acceleration for the rest of the burst          cycles without contention (review row R27,
+                  (``doc/lane.rst`` section 4.1). Made as ECO 1   ``make directed``).
+                  on release 1.1 (section 11) and taken into
+                  ``rtl/`` for release 1.3.
+``ctl_link``      ``ctl_in_ready`` and the input FIFO's write are Words were taken for one or two ``clk_ctl``
+                  gated by ``rst_core_n`` through a two-stage     edges after the core was in reset and were
+                  synchronizer on ``clk_ctl`` that the reset      lost in the flush (review row R78, ``make
+                  clears at once, in place of the core's memory   repairs`` test ``ctl_ready``).
+                  enable passed through a synchronizer.
+``traj_eval``,    The evaluator claims the chosen lane            A slot whose table read waited for a hold
+``corr_lane``     (``su_claim``) from taking the slot to the      was set up in a lane that had just changed
+                  setup transfer, and an idle lane takes the      channel and held none of its first samples,
+                  slot's channel at the claim instead of at the   and was reported BROKEN (R79, test
+                  setup transfer.                                 ``lane_pick``).
+``slot_seq_port`` The second word of a plan entry write follows   A core reset between the two accesses left
+                  its first even where the memory enable has      an entry with the new word 0 and the old
+                  dropped in between.                             word 1 (R80, test ``plan_tear``).
+``pilot_est``     The sample that comes with a context load takes After a burst cut inside a pilot block, the
+                  pilot symbol 0, bypassing the look-ahead        next burst's sample 0 took the cut burst's
+                  register.                                       next symbol when ``PILOT_OFFSET`` was 0
+                                                                  (R81, test ``pilot_symbol``).
+``corr_lane``     The latency assertion finds the last pilot      The raw registers named the wrong sample
+                  sample from the effective count and spacing. It for ``PILOT_COUNT`` below 2 or above 8 and
+                  is not synthesized into the block.              for a spacing below 16, and the assertion
+                                                                  fired on right write-backs (R82, test
+                                                                  ``last_pilot``).
+================= =============================================== ===========================================
 
 No other RTL change is made.
 
 11. ECO 1
 =========
 
-ECO 1 changes the correction lane of release 1.1 to close review row R27 (section 2.3). It is made
-as an ECO, so ``rtl/`` and the flow scripts stay as frozen and ``make`` still rebuilds the release
-1.1 database from them. The RTL and test change is the patch ``eco/01-step-range.patch``, which
-``make eco-copy`` applies to a copy of the committed tree. The netlist change is made on release
-1.1's routed database (section 11.4), and its database is release 1.2 (``doc/release.rst``). Review
-row R26 is not part of it (section 11.2).
+ECO 1 changes the correction lane of release 1.1 to close review row R27 (section 2.3), and its
+database is release 1.2 (``doc/release.rst``). It was made as an ECO. The RTL and test change is the
+patch ``eco/01-step-range.patch``, which ``make eco-copy`` applies to a copy of the committed tree,
+and the netlist change is made on release 1.1's routed database (section 11.4). Since release 1.3
+the change is part of ``rtl/`` (section 10) and the block is built from it. The ECO's patch, stages
+(``flow/eco1.mk``, ``flow/eco1.tcl``, ``flow/eco1_map.tcl``, ``flow/eco1_lane.sv``,
+``scripts/eco1_*.py``) and sign-off configuration (``signoff/dcd_slice_eco1.toml``) stay in the
+tree, outside the build and CI. They run at commit ``e92bf64``, whose Makefile includes them, on
+release 1.1's RTL. Review row R26 is not part of the ECO (section 11.2).
 
 11.1 Step range
 ---------------
@@ -637,7 +673,8 @@ miss with its pending row.
 11.3 Tests
 ----------
 
-``make eco-directed`` runs the directed test of section 2.3 in the patched copy. There the step
+``make eco-directed`` runs the directed test of section 2.3 in the patched copy (at ``e92bf64``;
+since release 1.3 ``make directed`` runs the same test on ``rtl/``). There the step
 falling from 0.52 is a normal case, and two steps driven into the hold at the steepest slope are
 added. The testbench checks the position and the step at every output against the recurrence of
 ``doc/lane.rst`` section 4.1. The form without the hold must fail. Its figures on a copy of commit
@@ -725,7 +762,7 @@ it one site (0.48 um) over, and the path no longer binds. The ECO's goals bound 
 cannot be its goals: ``make eco-directed`` (section 11.3) checks them and fails if a listed figure
 changes.
 
-``make signoff`` runs the block and the ECO from one build folder. Each has its sign-off run, and
+At ``e92bf64``, ``make signoff`` runs the block and the ECO from one build folder. Each has its sign-off run, and
 each database gets the own scripts: the clock checks, the clock nets and scan shift on the final
 netlist (``make eco1-checks`` for the ECO), plus the four-state check and the directed test on the
 patched copy (``make eco-test eco-directed``). ``make release`` runs both configurations with the
