@@ -63,16 +63,25 @@ module slot_seq_port (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      second_q        <= 1'b0;
       second_config_q <= 1'b0;
-      second_write_q  <= 1'b0;
       refuse_q        <= 1'b0;
+    end else if (first_config || first_fetch) begin
+      second_config_q <= first_config;
+      refuse_q        <= first_config && refuse;
+    end
+  end
+
+  // These two clear with the memory enable instead of the domain reset, one
+  // edge earlier, so the second word's enables come from clocked paths only
+  // on the edge where the domain enters reset.
+  always_ff @(posedge core_clk) begin
+    if (!core_mem_enable) begin
+      second_q       <= 1'b0;
+      second_write_q <= 1'b0;
     end else begin
       second_q <= first_config || first_fetch;
       if (first_config || first_fetch) begin
-        second_config_q <= first_config;
-        second_write_q  <= first_config && plan_req_write && !refuse;
-        refuse_q        <= first_config && refuse;
+        second_write_q <= first_config && plan_req_write && !refuse;
       end
     end
   end
@@ -102,8 +111,7 @@ module slot_seq_port (
 
   // The second word of a plan write follows its first even where the
   // memory enable has dropped meanwhile, so a core reset leaves the entry
-  // old or new. The SRAM input registers have no reset and take the word
-  // from the request before the domain's registers are reset.
+  // old or new. Reads stop with the enable.
   assign access_enable = core_mem_enable || (second_q && second_write_q);
 
   // --------------------------------------------------------------------------
@@ -113,7 +121,7 @@ module slot_seq_port (
   always_ff @(posedge core_clk) begin
     mem_men_q <= access && access_enable;
     mem_wen_q <= access_write && access_enable;
-    mem_ren_q <= access_read && access_enable;
+    mem_ren_q <= access_read && core_mem_enable;
     if (access) begin
       mem_addr_q <= access_addr;
       mem_din_q  <= access_din;

@@ -60,9 +60,9 @@ reason = "FIFO pointers in Gray code, the flush handshake and the overflow count
 scheme = "reset"
 from   = ["rst_core_n", "rst_smp_n", "rst_ctl_n"]
 to     = ["u_rst_sync_core.stage1_reg", "u_rst_sync_smp.stage1_reg", "u_rst_sync_ctl.stage1_reg",
-          "u_ctl_link.u_sync_core_up.stage1_reg"]
+          "u_ctl_link.u_sync_core_up.stage1_reg", "u_ctl_link.core_up_ctl_reg"]
 modes  = ["func"]
-reason = "each reset input enters its domain's dcd_reset_sync, which synchronizes assertion and release; rst_core_n also enters a dcd_sync on clk_ctl that it clears at once, so that ctl_in_ready is 0 before the core is in reset and until the control side sees the core released"
+reason = "each reset input enters its domain's dcd_reset_sync, which synchronizes assertion and release; rst_core_n also enters a dcd_sync on clk_ctl and clears both its stages at once, so that ctl_in_ready is 0 before the core is in reset and until the control side sees the core released"
 
 [[crossing]]
 scheme = "qualified"
