@@ -903,8 +903,10 @@ the unmended form and passes on the repaired RTL.
      - PLAN_WRITE taken whole, then a core reset within 120 ns: the memory enable fell between the
        entry's two accesses and left word 0 new and word 1 old (1 to 4 of 40 tries).
      - medium
-     - Fixed: the second access of a plan write follows its first whatever the memory enable, from
-       the SRAM input registers, which have no reset. No other write takes two accesses.
+     - Fixed: the second access of a plan write follows its first whatever the memory enable. The
+       access state that enables it clears with the memory enable, one edge before the domain
+       reset, so the enables come from clocked paths on the edge where the domain enters reset.
+       Reads stop with the enable. No other write takes two accesses.
      - ``make repairs``, test ``plan_tear`` (120 PLAN_WRITE and 40 TRAJ_WRITE tries).
    * - R81
      - ``PILOT_OFFSET`` 0, a burst whose length ends inside its last pilot block, then a legal

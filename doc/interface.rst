@@ -71,11 +71,10 @@ clock. Inside the block each reset is synchronized in both directions: a domain 
 third rising edge of its clock after its reset input falls and leaves it on the third edge after the
 input rises. The SRAM enables of the domain are cleared one edge earlier, so a memory is never
 written from registers that are being reset. The one exception is a plan entry write whose first
-word has been written: its second word follows on the next edge from the SRAM input registers,
-which have no reset, so that the entry is never left half written. Each clock must run while its
-reset is asserted, for at least four cycles. A port does not accept a transfer while the logic
-behind it is in reset. In scan
-test (``test_mode`` = 1) the reset inputs act on the registers directly.
+word has been written: its second word follows on the next edge, so that the entry is never left
+half written. Each clock must run while its reset is asserted, for at least four cycles. A port does
+not accept a transfer while the logic behind it is in reset. In scan test (``test_mode`` = 1) the
+reset inputs act on the registers directly.
 
 3. Data formats
 ===============
