@@ -867,7 +867,9 @@ shift-mode trees, leaves routed round macros and the power goals. The reader sto
 
 Five faults of release 1.2's RTL were found by tests at the ports. Each row gives the failing case,
 the repair in ``rtl/`` (specification section 10) and the test of ``make repairs`` that fails on
-the unmended form and passes on the repaired RTL.
+the unmended form and passes on the repaired RTL. A reader with no part in the repairs then worked
+resets at every phase, lane choice with two and three lanes, plan writes around a core reset and
+the new logic's timing through them, and found rows R83 to R85.
 
 .. list-table::
    :header-rows: 1
@@ -925,3 +927,30 @@ the unmended form and passes on the repaired RTL.
      - Fixed: the assertion takes the effective count and spacing of estimator section 3.1. Its
        bound and count are unchanged.
      - ``make repairs``, test ``last_pilot``, which also requires one check for each write-back.
+   * - R83
+     - The control-side synchronizer of ``rst_core_n`` is cleared by the reset in both stages, and
+       synthesis names the second stage ``u_ctl_link.core_up_ctl_reg``. The reset crossing listed
+       only the first stage, so the sign-off's crossing check failed on the second (seen on the
+       reader's unplaced netlist with ``--only crossings``).
+     - medium
+     - Fixed: the reset crossing of ``signoff/dcd_slice_common.toml`` lists both stages.
+     - ``signoff`` crossings of run 022.
+   * - R84
+     - The first form of R80's repair cleared the plan write's access state with the domain reset.
+       On the edge where the domain enters reset, the SRAM input registers took the second word's
+       enables from that state while its clear began, a hold race through the reset's clear-to-output
+       arc, which timing analysis does not trace.
+     - medium
+     - Fixed: the access state clears with the memory enable, one edge earlier, and reads stop with
+       the enable (R80).
+     - ``make repairs``, test ``plan_tear``; ``signoff`` timing of run 022.
+   * - R85
+     - R81's repair puts ``ctx_load`` and a multiplexer ahead of the correlator's 21-bit adders: on
+       the reader's synthesized netlist (slow corner, ideal clocks, no wires) the path from the
+       lane's tap register through ``acc_next_i[20]`` lost 0.47 ns, to 0.90 ns of slack. The path
+       is false in function, since no block ends in the cycle of a context load.
+     - low
+     - Open: loading symbol 0 into the look-ahead register in the cycle before the context load
+       would take the multiplexer off the path. The placed block of run 022 does not show the path
+       among its worst.
+     - ``place_timing.rpt`` and ``signoff`` timing of run 022.

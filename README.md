@@ -78,24 +78,24 @@ The project's own misses, each in `signoff/pending` with its figure and cause:
 
 Each was found by a test, a review or by reasoning, and is not yet removed.
 
-- In release 1.1's RTL (`rtl/`, frozen), a step that the delay acceleration carries below 0.5
-  within a burst reaches 27 cycles and more without contention (review row R27, a listed miss of
-  `make directed`). Release 1.2 holds the step in range (ECO 1, `make eco-directed` meets 26), but
-  only in the patched copy and the ECO's database; `rtl/` itself keeps the miss so that `make gds`
-  rebuilds release 1.1.
-- R26 is not fixed by ECO 1. Its first form counted held reads from their issue and was found to
-  weaken the assertion. The cure that the review proposes, about one gate a lane, passed 46 bench
-  runs on a trial copy, but its path into the window's read enable is untimed and its tests (review
-  row R63) are not written.
-- ECO 1 reads `start_burst` and `emit_sample`, which have no net in the released netlist, from the
-  pattern of the released D logic (review row R70). The stage stops if the pattern is not uniform,
-  and equivalence with the patched RTL's synthesis proves the result, but another synthesis of the
-  block would need the selects found again.
+- R26 is not fixed. A first form of the step hold counted held reads from their issue and was
+  found to weaken the assertion. The cure that the review proposes, about one gate a lane, passed 46
+  bench runs on a trial copy, but its path into the window's read enable is untimed and its tests
+  (review row R63) are not written.
 - No test compares the samples of a held burst with the reference model (R64); a reviewer's dump of
-  155 bursts matched it. ECO 1's generated bench cases carry steps from 0.70 to 1.00006 and never
-  reach the hold.
-- ECO 1 rerouted 389 nets against its own goal of 400, since the count includes nets whose fill
-  neighbours and antenna diodes changed; a larger ECO would need the goal taken again.
+  155 bursts matched it. The generated bench cases carry steps from 0.70 to 1.00006 and never reach
+  the hold.
+- `ctl_in_ready` falls with `rst_core_n` without waiting for a `clk_ctl` edge, so the controller can
+  sample it as it changes; a word taken then belongs to a packet that the core reset discards. Reads
+  taken up to about 460 ns before a core reset (`make repairs`, test `ctl_ready`) are flushed with
+  the crossing and never answered, as interface section 8 allows, so a controller must not wait for
+  a response across a core reset.
+- The repair of R81 puts the context load and a multiplexer ahead of the correlator's adders, a
+  path that is false in function and cost 0.47 ns on a synthesized netlist (review row R85). The
+  look-ahead form that would remove it is not made.
+- The fixed case of the `lane_pick` test uses three overlapping slots on one channel, which the
+  plan rules do not allow, because it meets R79 in every run; the legal three-lane hop plan meets it
+  only for some seeds (seed 4 of 3 frames is the one run).
 - With the read-ahead limit of 2 below a step of 0.75, a lane gives at most 0.67 / step outputs a
   cycle between 2/3 and 0.75 (review row R29); the throughput figure is measured near step 1.
 - The directed latency test drives one burst at a time, so contention from `dec_out` serving the
@@ -171,7 +171,8 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | Script | Target | State |
 |---|---|---|
 | `make xcheck` | no control output unknown after reset | passes |
-| `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases and the held output at step 1.0 meet 26, the frozen limit fails at 27; two listed misses reported (R26 held output at step 0.76, 27 counted; R27 step falling below 0.5, 27) |
+| `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases, three steps driven into the step hold and the held output at step 1.0 meet 26; the read-ahead limit held from the burst start and the lane without the step hold fail at 27, as they must; one listed miss reported (R26, held output at step 0.76, 27 counted) |
+| `make repairs` | the five RTL repairs of release 1.3 at the ports, and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) fails with its fault's message; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
 | `make scan-shift` | every chain shifts | passes on the placed netlist (CI) and on the final netlist of run 019 (8 chains, 1,554 shifts) |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes (run 019) |
 | `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 021: latest clk_core sink 2.507 ns (limit 2.7), skew 0.555 ns (0.6), schedule error +124 ps at the plan memory's clock (150), hold cells 0.71% (8%); failed on the first build of run 021 (+150 ps at the first FIFO) |
@@ -179,11 +180,6 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 021 (build B): 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 23 ps; the damaged model fails |
 | `make check-lef-gds` | LEF abstract against the GDS | passes on run 021 (227 of 227 pins; LEF equal to release 1.1's byte for byte); a pin moved by 2 um fails |
 | `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/019-worst-paths.rst`; the ECO's in `runs/020-worst-paths.rst` |
-| `make eco1-checks` | `check-clocks`, `check-clock-nets` and scan shift on the ECO's database and final netlist | passes on run 020: latest clk_core sink 2.424 ns, skew 0.393 ns, schedule error -64 ps, hold cells 0.71% (536); 0 of 1,814 leaf nets over 1.5; 8 chains, 1,554 shifts |
-| `make eco-directed` | predict-correct bound on the patched copy, R27 gone, R26 listed | passes in run 020: every uncontended case within 26, the steps driven into the hold 26 and 24; one listed miss (R26, 27 counted); the form without the hold fails as it must |
-| `make eco-test` | four-state check, case check and bench on the patched copy | passes in run 020 |
-| `make eco1-map-bad` | the cell list stops on an unmapped cell and on a constant D bit | fails as it must (CI) |
-| `make eco1-views` | the ECO's hand-off views with `check-timing-model` and `check-lef-gds` | passes on run 020: 214 of 225 ports compared in func and 220 in shift, worst difference 22 ps; 227 of 227 pins; LEF equal to release 1.1's |
 | flat timing across a hierarchy | one flat level | not applicable: the block is a single hardened level |
 | `make compare-builds` | two builds stage by stage, databases judged as DEF | passes on run 021 (builds A and B equal in every file); `make compare-builds-bad` fails on a DEF that lost a line |
 | `scripts/clock_power.tcl` | clock power by clock and tree level, with the workload's activity | run on release 1.1's and run 021's final databases (`runs/021-clock-power.rst`); seen to stop with an error on a missing database and on an activity file that holds no activity |
@@ -203,9 +199,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | function | `make function` | `signoff run signoff/dcd_slice.toml --only lock,design,bench,coverage,mutants`: lock, design description, the bench runs on the RTL, coverage and mutants (`make test` runs the first three alone) |
 | cases | `make cases-check` | the generated test cases still match the reference models |
 | four-state | `make xcheck` | Icarus simulation: no control output unknown after reset |
-| directed | `make directed` | the torn `CNT_OVERFLOW` read at a sample reset and the predict-correct bound at its longest uncontended wait, with a held output, and its two listed misses |
-| ECO 1 copy | `make eco-copy-bad eco-directed` | the patch of `eco/` applied to a copy of the committed tree (a patch that does not apply must stop it), and the directed test there without the step-range miss (R26 still listed) |
-| ECO 1 netlist | `make eco1-map-bad eco1-design` | the ECO's cell list must stop on an unmapped cell and a constant D bit; the design description of the patched copy |
+| directed | `make directed` | the torn `CNT_OVERFLOW` read at a sample reset and the predict-correct bound at its longest uncontended wait, with a held output, its must-fail forms and its listed miss |
+| repairs | `make repairs` | the port-level tests of the RTL repairs, each also on its unmended form, which must fail |
 | flow | `make flow-ci` | synthesis, floorplan, power grid and placement, with the report checks of both modes and the floorplan and scan check |
 | bad inputs | `make check-floorplan-bad check-reports-bad path-excerpts-bad` | the own checks fail on damaged inputs |
 | scan | `make scan-shift scan-shift-bad` | shift through every chain of the placed netlist, and the failure on a cut chain |
@@ -217,28 +212,29 @@ CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (r
 (ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021) with an empty HOME, in 21.8, 20.8, 23, 22,
 22, 22, 14, 13, 15, 13, 17, 20, 23, 18, 17, 19, 32 (at low priority beside two flow builds) and 20 minutes. On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
 `signoff/dcd_slice.toml`, which now takes them from an included file; `00042cd` follows the
-include list. `make gds` builds the
-block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn, place, cts, route, eco_1,
-patch, fix, final, gds). Each stage's stamp is named after a hash of its scripts, its settings, its
-recipe with the thread count and the previous stage's hash, so a stage is redone only when the
-content of its inputs changes. `make signoff` builds the block to GDS and ECO 1 on it, runs the
-full sign-off of both and every own script on both, and fails if any of them fails: 208 minutes from
-an empty build folder at 8 threads on a 15-core machine (run 020: block flow 92, ECO stages and
-patched synthesis 27, block sign-off 39, ECO sign-off 39, own scripts 11; run 021 from its fix stage
-on: 141 minutes, of them block sign-off 40 and ECO sign-off 40). With `SIGNOFF_FLAGS=--record` it writes `runs/signoff.csv` from its own
-figures, to be committed; without it the record check compares the build with that file, which
-tests that a rebuild repeats. `make release` runs the sign-off's release bars for both
-(27.5 minutes in run 020: block 14.3, ECO 13.2). `make compare-builds COMPARE_WITH=FOLDER` compares the build folder with another stage
-by stage, judging databases as DEF, and `make compare-builds-bad` shows it failing on a damaged DEF. `make insertion-table`
-lists the register clock arrivals of the final database by clock, corner and mode, one corner a
-session (`doc/integration.rst` section 3.1), and `make eco1-insertion-table` those of the ECO's. `make eco-copy` applies the
-patch of ECO 1 in `eco/` to a copy of the committed tree in `build/eco1/src`, and `make
-eco-directed eco-test` runs the directed test, the four-state check, the case check and the bench
-there. `make views` writes the
-hand-off views into `build/views/` (`doc/integration.rst` section 8) and `make eco1-views` the ECO's
-into `build/eco1/views/`, and `make check-timing-model
-check-lef-gds` compares them with the block; `check-lef-gds` takes `$PYTHON_EXE`, a Python with the
-KLayout module, from the environment.
+include list.
+
+`make gds` builds the block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn,
+place, cts, route, eco_1, patch, fix, final, gds). Each stage's stamp is named after a hash of its
+scripts, its settings, its recipe with the thread count and the previous stage's hash, so a stage is
+redone only when the content of its inputs changes. `make signoff` builds the block to GDS, runs the
+full sign-off and every own script on it, and fails if any of them fails: TBD22 minutes from an
+empty build folder at 8 threads on a 15-core machine (run 022). With `SIGNOFF_FLAGS=--record` it
+writes `runs/signoff.csv` from its own figures, to be committed; without it the record check
+compares the build with that file, which tests that a rebuild repeats. `make release` runs the
+sign-off's release bars. `make compare-builds COMPARE_WITH=FOLDER` compares the build folder with
+another stage by stage, judging databases as DEF, and `make compare-builds-bad` shows it failing on
+a damaged DEF. `make insertion-table` lists the register clock arrivals of the final database by
+clock, corner and mode, one corner a session (`doc/integration.rst` section 3.1). `make views`
+writes the hand-off views into `build/views/` (`doc/integration.rst` section 8), one corner a
+session, and `make check-timing-model check-lef-gds` compares them with the block;
+`check-lef-gds` takes `$PYTHON_EXE`, a Python with the KLayout module, from the environment.
+
+ECO 1's patch, stages and sign-off configuration (`eco/`, `flow/eco1.mk`, `flow/eco1.tcl`,
+`flow/eco1_map.tcl`, `flow/eco1_lane.sv`, `scripts/eco1_*.py`, `signoff/dcd_slice_eco1.toml`)
+made release 1.2 from release 1.1. Its change is part of `rtl/` since release 1.3, so they are
+outside the build and CI. They run at commit `e92bf64`, whose Makefile includes them (`make
+eco-copy eco-directed eco-test`, `make signoff` for the block and the ECO).
 
 Required tools, all used where they are installed: `signoff` (the sign-off command; only its
 SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus
