@@ -2,9 +2,10 @@
 ===============
 
 Run 021 sizes the clock tree buffers to their loads (``doc/spec.rst`` section 7.1) and makes ECO 1
-again on the new block. It is one ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads on a clean
-clone of commit ``COMMIT_A`` (build A), started on an empty build folder on a 15-core machine, and a
-second clone of the same commit built to GDS from its own empty folder at the same time (build B).
+again on the new block. Two clean clones of commit ``034f40a`` were built to GDS from empty build
+folders at the same time, 8 threads each on a 15-core machine (builds A and B), and both were then
+taken to ``80af02f`` and built again from the fix stage by their stamps. Build A ran ``make signoff
+SIGNOFF_FLAGS=--record``, build B the ECO and the hand-off views (section 3).
 The RTL, constraints and synthesis are release 1.1's: the synthesis stamp is ``57a81d96df05`` and the
 placement stamp ``cc776272d5f0``, as in runs 019 and 020.
 
