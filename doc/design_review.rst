@@ -869,7 +869,8 @@ Five faults of release 1.2's RTL were found by tests at the ports. Each row give
 the repair in ``rtl/`` (specification section 10) and the test of ``make repairs`` that fails on
 the unmended form and passes on the repaired RTL. A reader with no part in the repairs then worked
 resets at every phase, lane choice with two and three lanes, plan writes around a core reset and
-the new logic's timing through them, and found rows R83 to R85.
+the new logic's timing through them, and found rows R83 to R85. Row R86 comes from the block's own
+clock-net check on the first build of run 022.
 
 .. list-table::
    :header-rows: 1
@@ -954,3 +955,15 @@ the new logic's timing through them, and found rows R83 to R85.
        would take the multiplexer off the path. The placed block of run 022 does not show the path
        among its worst.
      - ``place_timing.rpt`` and ``signoff`` timing of run 022.
+   * - R86
+     - The slot buffer's entry leaves have registers on both sides of an SRAM. After the patch stage
+       one routed over the macro (1.30 times its box) and three round it (1.29 to 1.53), and the
+       fix stage, which hands over pins by the spread of a leaf's pins, left one at 1.53 (first
+       build of run 022; run 021 failed the same way at 1.65). Handing over only the leaves above
+       1.45 cleared those, but the second round's routes then took another entry leaf round the
+       macro at 1.57.
+     - medium
+     - Fixed: a leaf whose pin box covers a macro and that routes over 1.2 times its box hands its
+       pins one at a time to siblings whose box stays off the macros (specification section 7.2).
+       Open: the receiving leaf's arrival is not compared with the donor's, as for R41.
+     - ``make check-clock-nets`` of run 022.

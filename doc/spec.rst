@@ -486,7 +486,17 @@ qualifies two pins trade places, and where neither does a first move within 240 
 leaf's spanning tree 0.08 nearer may be followed by a second, which may not be found. No buffer is
 added, and the second round repairs on the routes that follow. In run 018 the first round changed
 36 leaves (26 moves and 11 trades); one leaf kept a spanning tree of 1.42 after a first move, and no
-leaf net routed over 1.5 times its box afterwards (worst 1.48). The open findings on this step are
+leaf net routed over 1.5 times its box afterwards (worst 1.48).
+
+A leaf whose pin box covers part of a macro routes round the macro whatever the spread of its pins
+(the slot buffer's entry leaves in runs 021 and 022 routed at 1.65 and 1.53 times their box), and a
+later round's routes can take it over the macro or round it. Each such leaf that routes over 1.2
+times its box after the patch stage hands its pins one at a time, at most four, to leaves
+under the same parent or grandparent net, taking each time the pin whose move leaves the least of
+its box over a macro. The receiving leaf's buffer lies within 120 um of the pin, its box stays off
+the macros, its spanning tree within 1.35 times its box and its loads at 8, and the register keeps
+the slack margins of the other moves. The hand-over ends when the leaf's box is clear of the macros
+or no move lessens its cover. The open findings on this step are
 rows R40 to R47 of the design review.
 
 7.3 Skew schedule

@@ -116,6 +116,10 @@ set leaf_route_limit  1.45
 set leaf_spread_limit 1.35
 set leaf_hand_reach   120.0
 
+# A leaf across a macro can route over it or round it, and a later round's
+# routes can take the other way, so it hands over from 1.2 times its box.
+set leaf_macro_route_limit 1.2
+
 proc iterm_centre {iterm} {
     set box [$iterm getBBox]
     return [list [$box xCenter] [$box yCenter]]
@@ -285,6 +289,45 @@ proc best_trade {net siblings spread_limit reach} {
     return $best
 }
 
+# Area in um2 by which the box of POINTS covers the macros
+proc macro_cover {points} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set cover 0.0
+    foreach box $::macro_boxes {
+        lassign $box mx0 my0 mx1 my1
+        set w [expr {min($x1, $mx1) - max($x0, $mx0)}]
+        set h [expr {min($y1, $my1) - max($y0, $my0)}]
+        if {$w > 0 && $h > 0} { set cover [expr {$cover + double($w) * $h / $dbu / $dbu}] }
+    }
+    return $cover
+}
+
+# The move of one pin off NET that leaves the least of its box over a
+# macro, to a sibling whose box stays off the macros: a list of that
+# cover, the pin and the receiving net, or "" if none lessens it
+proc best_macro_move {net siblings spread_limit reach} {
+    set best ""
+    set current [macro_cover [net_points $net]]
+    foreach sink [$net getITerms] {
+        if {![movable_sink $sink 0.2 0.1]} continue
+        set cover [macro_cover [net_points $net $sink]]
+        if {$cover >= $current} continue
+        foreach sibling $siblings {
+            if {[driver_distance $sink $sibling] > $reach} continue
+            set with [net_points $sibling "" $sink]
+            if {[macro_cover $with] > 0 || [spread_ratio $with] > $spread_limit} continue
+            if {$best eq "" || $cover < [lindex $best 0]} { set best [list $cover $sink $sibling] }
+        }
+    }
+    return $best
+}
+
 # Returns the names of the nets changed
 proc hand_over_leaf_pins {route_limit spread_limit reach} {
     set block [ord::get_db_block]
@@ -294,13 +337,37 @@ proc hand_over_leaf_pins {route_limit spread_limit reach} {
         # Leaves whose pins span little route short: only those spread wider
         # than the limit allows are measured (the router's report of each
         # net's length is limited to 1,000 nets a session).
-        if {[spread_ratio [net_points $net]] <= $spread_limit} continue
+        set across [expr {[macro_cover [net_points $net]] > 0}]
+        if {!$across && [spread_ratio [net_points $net]] <= $spread_limit} continue
         set ratio [routed_ratio $net]
-        if {$ratio > $route_limit} { lappend donors [list $ratio $net] }
+        set limit [expr {$across ? $::leaf_macro_route_limit : $route_limit}]
+        if {$ratio > $limit} { lappend donors [list $ratio $net $across] }
     }
     set changed {}
     foreach donor [lsort -real -decreasing -index 0 $donors] {
-        lassign $donor ratio net
+        lassign $donor ratio net across
+        # A leaf across a macro routes round it whatever its spread: its pins
+        # on the far side go to siblings there, one at a time.
+        if {$across} {
+            for {set move 1} {$move <= 4} {incr move} {
+                set choice [best_macro_move $net [leaf_siblings $net] $spread_limit $reach]
+                if {$choice eq ""} {
+                    if {$move == 1} {
+                        utl::info FLW 130 [format "%s routed at %.2f of its box across a macro: no pin to hand over." \
+                            [$net getName] $ratio]
+                    }
+                    break
+                }
+                lassign $choice cover sink sibling
+                $sink disconnect
+                $sink connect $sibling
+                lappend changed [$net getName] [$sibling getName]
+                utl::info FLW 131 [format "%s routed at %.2f of its box across a macro: %s to %s, %.0f um2 of its box left over macros." \
+                    [$net getName] $ratio [[$sink getInst] getName] [$sibling getName] $cover]
+                if {$cover == 0} break
+            }
+            continue
+        }
         for {set move 1} {$move <= 2} {incr move} {
             set current [spread_ratio [net_points $net]]
             if {$move > 1 && $current <= $spread_limit} break
@@ -334,6 +401,13 @@ proc hand_over_leaf_pins {route_limit spread_limit reach} {
         }
     }
     return [lsort -unique $changed]
+}
+
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 set handed_nets {}
