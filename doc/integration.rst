@@ -12,32 +12,53 @@ and eight scan chains. The chip delivers the four clocks and three resets at the
 VDD and VSS on TopMetal2 and balances its ``clk_core`` tree to the insertion delays of section 3.
 
 Measured figures are kept in tables, each with the run that made it. The block described here is
-the final database of run 019 (``runs/019-clean-rebuild.rst``), which is release 1.1. It was built
-whole, from synthesis to GDS, in an empty build folder, and a second build from another clean
-checkout gave the same netlist and DEF byte for byte, and the same extraction and GDS but for their
-dates of writing. Every figure below is of
-that database, its hand-off views or the sign-off run of run 019. The state that matters to the
-chip is listed below. The worst hold path runs between registers, but hold at the SRAM inputs rests
-on the fast SRAM view and is an estimate (section 7.2).
+release 1.3, the final database of run 022 (``runs/022-rtl-repairs.rst``), built whole from
+synthesis to GDS. The outline, pins, straps and insertion delays of sections 2 to 4 and the checks
+of its hand-off views are of that database. Tables and figures that name run 019 are of release 1.1
+and were not made again for release 1.3; section 1.1 gives how release 1.3 differs. The state that
+matters to the chip is listed below. The worst hold path runs between registers, but hold at the
+SRAM inputs rests on the fast SRAM view and is an estimate (section 7.2).
 
 =================================== ================== ========================== =======
 Figure                              Limit              Measured                   Run
 =================================== ================== ========================== =======
-outline, die                        3:2 at 52%         2373.12 x 1598.94 um       019
-setup slack, every mode and corner  at least 0         +0.0856 ns                 019
-hold slack, every mode and corner   at least 0         +0.0305 ns                 019
-latest clk_core sink, slow          at most 2.7 ns     2.423 ns                   019
-unscheduled clk_core skew, slow     at most 0.6 ns     0.392 ns                   019
-clock-pin slew, typical             at most 150 ps     63.5 ps                    019
-SRAM input and output limits, slow  0.595 ns, 64 fF    met                        019
-DRC                                 no violation       0, SRAMs as black boxes    019
-LVS                                 match              matched                    019
+outline, die                        3:2 at 52%         2378.88 x 1602.72 um       022
+setup slack, every mode and corner  at least 0         +0.0939 ns                 022
+hold slack, every mode and corner   at least 0         +0.0306 ns                 022
+latest clk_core sink, slow          at most 2.7 ns     2.401 ns                   022
+unscheduled clk_core skew, slow     at most 0.6 ns     0.529 ns                   022
+clock-pin slew, typical             at most 150 ps     79.4 ps                    022
+SRAM input and output limits, slow  0.595 ns, 64 fF    met                        022
+DRC                                 no violation       0, SRAMs as black boxes    022
+LVS                                 match              matched                    022
 =================================== ================== ========================== =======
 
-1.1 Release 1.2 (ECO 1)
+1.1 Release 1.3
+---------------
+
+Release 1.3 is a new layout of the block from RTL that holds ECO 1's step range and five repairs
+(``doc/spec.rst`` section 10). For the chip it replaces release 1.2 as listed below.
+
+* Outline and pins: the die is 2378.88 x 1602.72 um (2373.12 x 1598.94 um before), since the
+  floorplan sizes the core from the synthesized cell area, and the pin placer orders pins by the
+  new wiring. The pin and strap tables of sections 2 and 4.1 are of run 022. The chip takes the
+  pins from release 1.3's LEF.
+* Ports and registers: no port, register, packet or report field is added. ``ctl_in_ready`` falls
+  with ``rst_core_n`` without waiting for a ``clk_ctl`` edge, so the controller must not rely on it
+  being steady while ``rst_core_n`` falls, and it rises at most 12 ``clk_ctl`` cycles after the later
+  of the two resets rises (``doc/interface.rst`` section 8).
+* Function: a PLAN_WRITE cut by a core reset leaves its entry old or new; an idle lane takes a
+  slot's channel before a table read that waits for a hold, so such a slot is served; after a burst
+  cut inside a pilot block the next burst's estimate is right; the lane holds its step within 0.5
+  to 1.5 as release 1.2 did.
+* Timing views: ``make views`` writes them one corner a session, and ``check-timing-model`` finds
+  them within 23 ps of the flat block at every compared port. The insertion delays of section 3.1
+  are of run 022; the chip's ``clk_core`` tree balances to them.
+
+1.2 Release 1.2 (ECO 1)
 -----------------------
 
-Release 1.2 is ECO 1 made on this database (``doc/spec.rst`` section 11, run 020,
+Release 1.2 is ECO 1 made on release 1.1 (``doc/spec.rst`` section 11, run 020,
 ``runs/020-eco1.rst``). For the chip it is a drop-in replacement of release 1.1:
 
 * Ports, pins, pin order, outline, every start cell's place and the clock tree are kept; the
@@ -71,22 +92,22 @@ pin is 0.2 um wide and 0.72 um deep.
 The pin placer orders the bits of a bus by the block's own wiring, not by index, so the chip's route
 must bring each bit to its own position. ``clk_core`` is placed before the other pins, and the
 others are kept 2 um clear of it on each side, so that their wires keep the Metal4 spacing to the
-clock's. In run 019 its neighbours are ``ctl_out_data[23]`` at 2.88 um and ``ctl_in_data[10]`` at
-4.32 um, so the chip's clock route enters between two control data pins.
+clock's. In run 022 its neighbours are ``ctl_out_data[23]`` at 3.36 um and ``ctl_in_data[10]`` at
+3.84 um, so the chip's clock route enters between two control data pins.
 
 .. pin table begin
 
-Generated by ``scripts/pin_table.py`` from the final DEF of run 019. Regenerate it rather than edit
+Generated by ``scripts/pin_table.py`` from the final DEF of run 022. Regenerate it rather than edit
 it.
 
-The die is 2373.12 x 1598.94 um. The signal pins lie on the edges as summarized below.
+The die is 2378.88 x 1602.72 um. The signal pins lie on the edges as summarized below.
 
 ===== ==== ====== ========== =========
 Edge  Pins Layer  First (um) Last (um)
 ===== ==== ====== ========== =========
 west  51   Metal3 748.02     853.02
-south 96   Metal4 806.88     1282.08
-east  78   Metal3 718.62     880.32
+south 96   Metal4 806.88     1284.48
+east  78   Metal3 720.72     882.42
 north 0    none
 ===== ==== ====== ========== =========
 
@@ -96,57 +117,57 @@ the south and north edges and y on the west and east edges, from the lower-left 
 ===== ============= ================ ========= ======
 Edge  Position (um) Pin              Direction Layer
 ===== ============= ================ ========= ======
-west  748.02        smp_data[46]     input     Metal3
-west  750.12        smp_data[12]     input     Metal3
-west  752.22        smp_data[41]     input     Metal3
-west  754.32        smp_data[25]     input     Metal3
-west  756.42        smp_data[14]     input     Metal3
-west  758.52        smp_data[8]      input     Metal3
-west  760.62        smp_data[40]     input     Metal3
-west  762.72        smp_data[34]     input     Metal3
-west  764.82        smp_data[20]     input     Metal3
-west  766.92        smp_data[1]      input     Metal3
-west  769.02        smp_data[16]     input     Metal3
-west  771.12        smp_data[11]     input     Metal3
-west  773.22        smp_valid        input     Metal3
-west  775.32        smp_data[7]      input     Metal3
-west  777.42        smp_data[47]     input     Metal3
-west  779.52        smp_data[43]     input     Metal3
-west  781.62        smp_data[3]      input     Metal3
-west  783.72        smp_data[36]     input     Metal3
-west  785.82        smp_data[32]     input     Metal3
-west  787.92        smp_data[29]     input     Metal3
-west  790.02        smp_data[37]     input     Metal3
-west  792.12        smp_data[21]     input     Metal3
-west  794.22        smp_data[18]     input     Metal3
-west  796.32        smp_data[38]     input     Metal3
-west  798.42        smp_data[0]      input     Metal3
-west  800.52        smp_data[10]     input     Metal3
-west  802.62        smp_data[19]     input     Metal3
-west  804.72        smp_data[6]      input     Metal3
-west  806.82        smp_data[13]     input     Metal3
-west  808.92        smp_data[15]     input     Metal3
-west  811.02        smp_data[28]     input     Metal3
-west  813.12        smp_data[17]     input     Metal3
-west  815.22        smp_data[23]     input     Metal3
-west  817.32        smp_data[31]     input     Metal3
-west  819.42        smp_data[35]     input     Metal3
-west  821.52        smp_data[22]     input     Metal3
-west  823.62        smp_data[5]      input     Metal3
-west  825.72        smp_data[24]     input     Metal3
-west  827.82        smp_data[26]     input     Metal3
-west  829.92        smp_data[27]     input     Metal3
-west  832.02        smp_data[45]     input     Metal3
-west  834.12        smp_data[2]      input     Metal3
-west  836.22        smp_data[30]     input     Metal3
-west  838.32        smp_data[44]     input     Metal3
-west  840.42        smp_data[33]     input     Metal3
-west  842.52        smp_frame        input     Metal3
-west  844.62        smp_data[39]     input     Metal3
-west  846.72        smp_data[42]     input     Metal3
-west  848.82        smp_data[9]      input     Metal3
+west  748.02        clk_smp          input     Metal3
+west  750.12        smp_data[21]     input     Metal3
+west  752.22        smp_data[24]     input     Metal3
+west  754.32        smp_data[40]     input     Metal3
+west  756.42        smp_data[29]     input     Metal3
+west  758.52        smp_data[16]     input     Metal3
+west  760.62        smp_data[7]      input     Metal3
+west  762.72        smp_data[41]     input     Metal3
+west  764.82        smp_data[33]     input     Metal3
+west  766.92        smp_data[25]     input     Metal3
+west  769.02        smp_data[20]     input     Metal3
+west  771.12        smp_data[10]     input     Metal3
+west  773.22        smp_data[11]     input     Metal3
+west  775.32        smp_frame        input     Metal3
+west  777.42        smp_data[6]      input     Metal3
+west  779.52        smp_data[46]     input     Metal3
+west  781.62        smp_data[42]     input     Metal3
+west  783.72        smp_data[39]     input     Metal3
+west  785.82        smp_data[35]     input     Metal3
+west  787.92        smp_data[31]     input     Metal3
+west  790.02        smp_data[28]     input     Metal3
+west  792.12        smp_data[47]     input     Metal3
+west  794.22        smp_data[9]      input     Metal3
+west  796.32        smp_data[17]     input     Metal3
+west  798.42        smp_data[13]     input     Metal3
+west  800.52        smp_data[0]      input     Metal3
+west  802.62        smp_data[36]     input     Metal3
+west  804.72        smp_data[3]      input     Metal3
+west  806.82        smp_data[12]     input     Metal3
+west  808.92        smp_data[14]     input     Metal3
+west  811.02        smp_data[15]     input     Metal3
+west  813.12        smp_data[37]     input     Metal3
+west  815.22        smp_data[18]     input     Metal3
+west  817.32        smp_data[19]     input     Metal3
+west  819.42        smp_data[1]      input     Metal3
+west  821.52        smp_valid        input     Metal3
+west  823.62        smp_data[22]     input     Metal3
+west  825.72        smp_data[23]     input     Metal3
+west  827.82        smp_data[38]     input     Metal3
+west  829.92        smp_data[26]     input     Metal3
+west  832.02        smp_data[27]     input     Metal3
+west  834.12        smp_data[5]      input     Metal3
+west  836.22        smp_data[2]      input     Metal3
+west  838.32        smp_data[30]     input     Metal3
+west  840.42        smp_data[32]     input     Metal3
+west  842.52        smp_data[34]     input     Metal3
+west  844.62        smp_data[45]     input     Metal3
+west  846.72        smp_data[43]     input     Metal3
+west  848.82        smp_data[44]     input     Metal3
 west  850.92        smp_data[4]      input     Metal3
-west  853.02        clk_smp          input     Metal3
+west  853.02        smp_data[8]      input     Metal3
 south 806.88        scan_in[0]       input     Metal4
 south 809.28        scan_in[1]       input     Metal4
 south 811.68        scan_in[2]       input     Metal4
@@ -163,164 +184,164 @@ south 835.68        scan_out[4]      output    Metal4
 south 838.08        scan_out[5]      output    Metal4
 south 840.48        scan_out[6]      output    Metal4
 south 842.88        scan_out[7]      output    Metal4
-south 1090.08       clk_ctl          input     Metal4
-south 1092.48       ctl_out_first    output    Metal4
-south 1094.88       ctl_out_data[8]  output    Metal4
-south 1097.28       test_mode        input     Metal4
-south 1099.68       ctl_out_data[6]  output    Metal4
-south 1102.08       ctl_out_data[27] output    Metal4
-south 1104.48       ctl_out_data[24] output    Metal4
-south 1106.88       ctl_out_data[1]  output    Metal4
-south 1109.28       ctl_out_data[19] output    Metal4
-south 1111.68       rst_smp_n        input     Metal4
-south 1114.08       ctl_out_data[13] output    Metal4
-south 1116.48       ctl_out_data[0]  output    Metal4
-south 1118.88       ctl_out_data[16] output    Metal4
-south 1121.28       ctl_out_valid    output    Metal4
-south 1123.68       ctl_in_first     input     Metal4
-south 1126.08       ctl_out_ready    input     Metal4
-south 1128.48       ctl_in_data[8]   input     Metal4
-south 1130.88       ctl_out_data[31] output    Metal4
-south 1133.28       scan_en          input     Metal4
-south 1135.68       ctl_in_data[4]   input     Metal4
-south 1138.08       ctl_in_data[9]   input     Metal4
-south 1140.48       ctl_in_data[30]  input     Metal4
-south 1142.88       ctl_in_ready     output    Metal4
-south 1145.28       ctl_in_data[28]  input     Metal4
-south 1147.68       ctl_out_data[15] output    Metal4
-south 1150.08       ctl_in_data[26]  input     Metal4
-south 1152.48       ctl_in_data[24]  input     Metal4
-south 1154.88       ctl_in_data[23]  input     Metal4
-south 1157.28       ctl_out_data[17] output    Metal4
-south 1159.68       ctl_in_data[20]  input     Metal4
-south 1162.08       ctl_in_data[1]   input     Metal4
-south 1164.48       ctl_in_data[19]  input     Metal4
-south 1166.88       ctl_out_data[2]  output    Metal4
-south 1169.28       ctl_out_data[9]  output    Metal4
-south 1171.68       ctl_in_data[15]  input     Metal4
-south 1174.08       ctl_out_data[20] output    Metal4
-south 1176.48       ctl_in_valid     input     Metal4
-south 1178.88       ctl_in_data[11]  input     Metal4
-south 1181.28       ctl_in_data[0]   input     Metal4
-south 1183.68       ctl_out_data[23] output    Metal4
-south 1186.56       clk_core         input     Metal4
-south 1190.88       ctl_in_data[10]  input     Metal4
-south 1193.28       ctl_in_data[14]  input     Metal4
-south 1195.68       ctl_in_data[2]   input     Metal4
-south 1198.08       ctl_out_data[26] output    Metal4
-south 1200.48       ctl_out_data[22] output    Metal4
-south 1202.88       ctl_in_data[29]  input     Metal4
-south 1205.28       ctl_in_data[3]   input     Metal4
-south 1207.68       ctl_in_data[16]  input     Metal4
-south 1210.08       ctl_in_data[6]   input     Metal4
-south 1212.48       ctl_out_data[10] output    Metal4
-south 1214.88       ctl_in_data[17]  input     Metal4
-south 1217.28       ctl_out_data[18] output    Metal4
-south 1219.68       ctl_in_last      input     Metal4
-south 1222.08       ctl_out_data[25] output    Metal4
-south 1224.48       ctl_out_data[29] output    Metal4
-south 1226.88       ctl_out_data[3]  output    Metal4
-south 1229.28       ctl_out_data[7]  output    Metal4
-south 1231.68       ctl_out_data[28] output    Metal4
-south 1234.08       rst_ctl_n        input     Metal4
-south 1236.48       clk_scan         input     Metal4
-south 1238.88       ctl_in_data[13]  input     Metal4
-south 1241.28       rst_core_n       input     Metal4
-south 1243.68       ctl_in_data[22]  input     Metal4
-south 1246.08       ctl_in_data[27]  input     Metal4
-south 1248.48       ctl_in_data[31]  input     Metal4
-south 1250.88       ctl_in_data[7]   input     Metal4
-south 1253.28       ctl_out_data[11] output    Metal4
-south 1255.68       ctl_out_data[21] output    Metal4
-south 1258.08       ctl_out_data[30] output    Metal4
-south 1260.48       ctl_out_last     output    Metal4
-south 1262.88       ctl_in_data[12]  input     Metal4
-south 1265.28       ctl_in_data[21]  input     Metal4
-south 1267.68       ctl_in_data[5]   input     Metal4
-south 1270.08       ctl_out_data[12] output    Metal4
-south 1272.48       ctl_out_data[5]  output    Metal4
-south 1274.88       ctl_in_data[18]  input     Metal4
-south 1277.28       ctl_out_data[14] output    Metal4
-south 1279.68       ctl_in_data[25]  input     Metal4
-south 1282.08       ctl_out_data[4]  output    Metal4
-east  718.62        dec_term[7]      output    Metal3
-east  720.72        dec_first        output    Metal3
-east  722.82        dec_ready        input     Metal3
-east  724.92        dec_data[61]     output    Metal3
-east  727.02        dec_data[5]      output    Metal3
-east  729.12        dec_data[0]      output    Metal3
-east  731.22        dec_data[53]     output    Metal3
-east  733.32        dec_data[7]      output    Metal3
-east  735.42        dec_data[49]     output    Metal3
-east  737.52        dec_term[4]      output    Metal3
-east  739.62        dec_data[45]     output    Metal3
-east  741.72        dec_data[60]     output    Metal3
-east  743.82        dec_term[3]      output    Metal3
-east  745.92        dec_term[5]      output    Metal3
-east  748.02        dec_data[3]      output    Metal3
-east  750.12        dec_data[50]     output    Metal3
-east  752.22        dec_data[38]     output    Metal3
-east  754.32        dec_data[46]     output    Metal3
-east  756.42        dec_data[35]     output    Metal3
-east  758.52        dec_data[34]     output    Metal3
-east  760.62        dec_data[47]     output    Metal3
-east  762.72        dec_data[54]     output    Metal3
-east  764.82        dec_data[30]     output    Metal3
-east  766.92        dec_data[29]     output    Metal3
-east  769.02        dec_data[4]      output    Metal3
-east  771.12        dec_data[27]     output    Metal3
-east  773.22        dec_term[8]      output    Metal3
-east  775.32        dec_data[24]     output    Metal3
-east  777.42        dec_data[52]     output    Metal3
-east  779.52        dec_data[21]     output    Metal3
-east  781.62        dec_data[25]     output    Metal3
-east  783.72        dec_data[1]      output    Metal3
-east  785.82        dec_data[43]     output    Metal3
-east  787.92        dec_term[1]      output    Metal3
-east  790.02        dec_data[16]     output    Metal3
-east  792.12        dec_data[56]     output    Metal3
-east  794.22        dec_data[13]     output    Metal3
-east  796.32        dec_data[12]     output    Metal3
-east  798.42        dec_data[58]     output    Metal3
-east  800.52        dec_data[39]     output    Metal3
-east  802.62        dec_data[15]     output    Metal3
-east  804.72        dec_data[6]      output    Metal3
-east  806.82        dec_data[22]     output    Metal3
-east  808.92        dec_data[20]     output    Metal3
-east  811.02        dec_error        output    Metal3
-east  813.12        dec_data[33]     output    Metal3
-east  815.22        dec_data[17]     output    Metal3
-east  817.32        dec_data[36]     output    Metal3
-east  819.42        dec_data[26]     output    Metal3
-east  821.52        dec_data[41]     output    Metal3
-east  823.62        dec_data[51]     output    Metal3
-east  825.72        dec_data[40]     output    Metal3
-east  827.82        dec_data[59]     output    Metal3
-east  829.92        dec_data[62]     output    Metal3
-east  832.02        dec_data[48]     output    Metal3
-east  834.12        dec_last         output    Metal3
-east  836.22        dec_term[2]      output    Metal3
-east  838.32        dec_data[57]     output    Metal3
-east  840.42        dec_data[9]      output    Metal3
-east  842.52        dec_data[14]     output    Metal3
-east  844.62        dec_data[19]     output    Metal3
-east  846.72        dec_data[23]     output    Metal3
-east  848.82        dec_data[28]     output    Metal3
-east  850.92        dec_data[32]     output    Metal3
-east  853.02        dec_data[37]     output    Metal3
-east  855.12        dec_data[44]     output    Metal3
-east  857.22        dec_data[55]     output    Metal3
-east  859.32        dec_data[63]     output    Metal3
-east  861.42        dec_term[0]      output    Metal3
-east  863.52        dec_valid        output    Metal3
-east  865.62        dec_data[18]     output    Metal3
-east  867.72        dec_data[2]      output    Metal3
-east  869.82        dec_data[42]     output    Metal3
-east  871.92        dec_data[8]      output    Metal3
+south 1092.48       clk_ctl          input     Metal4
+south 1094.88       ctl_out_first    output    Metal4
+south 1097.28       ctl_out_data[8]  output    Metal4
+south 1099.68       test_mode        input     Metal4
+south 1102.08       ctl_out_data[6]  output    Metal4
+south 1104.48       ctl_out_data[27] output    Metal4
+south 1106.88       ctl_out_data[24] output    Metal4
+south 1109.28       ctl_out_data[1]  output    Metal4
+south 1111.68       ctl_out_data[19] output    Metal4
+south 1114.08       rst_smp_n        input     Metal4
+south 1116.48       ctl_out_data[13] output    Metal4
+south 1118.88       ctl_out_data[0]  output    Metal4
+south 1121.28       ctl_out_data[16] output    Metal4
+south 1123.68       ctl_out_valid    output    Metal4
+south 1126.08       ctl_in_first     input     Metal4
+south 1128.48       ctl_out_ready    input     Metal4
+south 1130.88       ctl_in_data[8]   input     Metal4
+south 1133.28       ctl_out_data[31] output    Metal4
+south 1135.68       scan_en          input     Metal4
+south 1138.08       ctl_in_data[4]   input     Metal4
+south 1140.48       ctl_in_data[9]   input     Metal4
+south 1142.88       ctl_in_data[30]  input     Metal4
+south 1145.28       ctl_in_ready     output    Metal4
+south 1147.68       ctl_in_data[28]  input     Metal4
+south 1150.08       ctl_out_data[15] output    Metal4
+south 1152.48       ctl_in_data[26]  input     Metal4
+south 1154.88       ctl_in_data[24]  input     Metal4
+south 1157.28       ctl_in_data[23]  input     Metal4
+south 1159.68       ctl_out_data[17] output    Metal4
+south 1162.08       ctl_in_data[20]  input     Metal4
+south 1164.48       ctl_in_data[1]   input     Metal4
+south 1166.88       ctl_in_data[19]  input     Metal4
+south 1169.28       ctl_out_data[2]  output    Metal4
+south 1171.68       ctl_out_data[9]  output    Metal4
+south 1174.08       ctl_in_data[15]  input     Metal4
+south 1176.48       ctl_out_data[20] output    Metal4
+south 1178.88       ctl_in_valid     input     Metal4
+south 1181.28       ctl_in_data[11]  input     Metal4
+south 1183.68       ctl_in_data[0]   input     Metal4
+south 1186.08       ctl_out_data[23] output    Metal4
+south 1189.44       clk_core         input     Metal4
+south 1193.28       ctl_in_data[10]  input     Metal4
+south 1195.68       ctl_in_data[14]  input     Metal4
+south 1198.08       ctl_in_data[2]   input     Metal4
+south 1200.48       ctl_out_data[26] output    Metal4
+south 1202.88       ctl_out_data[22] output    Metal4
+south 1205.28       ctl_in_data[29]  input     Metal4
+south 1207.68       ctl_in_data[3]   input     Metal4
+south 1210.08       ctl_in_data[16]  input     Metal4
+south 1212.48       ctl_in_data[6]   input     Metal4
+south 1214.88       ctl_out_data[10] output    Metal4
+south 1217.28       ctl_in_data[17]  input     Metal4
+south 1219.68       ctl_out_data[18] output    Metal4
+south 1222.08       ctl_in_last      input     Metal4
+south 1224.48       ctl_out_data[25] output    Metal4
+south 1226.88       ctl_out_data[29] output    Metal4
+south 1229.28       ctl_out_data[3]  output    Metal4
+south 1231.68       ctl_out_data[7]  output    Metal4
+south 1234.08       ctl_out_data[28] output    Metal4
+south 1236.48       rst_ctl_n        input     Metal4
+south 1238.88       clk_scan         input     Metal4
+south 1241.28       ctl_in_data[13]  input     Metal4
+south 1243.68       rst_core_n       input     Metal4
+south 1246.08       ctl_in_data[22]  input     Metal4
+south 1248.48       ctl_in_data[27]  input     Metal4
+south 1250.88       ctl_in_data[31]  input     Metal4
+south 1253.28       ctl_in_data[7]   input     Metal4
+south 1255.68       ctl_out_data[11] output    Metal4
+south 1258.08       ctl_out_data[21] output    Metal4
+south 1260.48       ctl_out_data[30] output    Metal4
+south 1262.88       ctl_out_last     output    Metal4
+south 1265.28       ctl_in_data[12]  input     Metal4
+south 1267.68       ctl_in_data[21]  input     Metal4
+south 1270.08       ctl_in_data[5]   input     Metal4
+south 1272.48       ctl_out_data[12] output    Metal4
+south 1274.88       ctl_out_data[5]  output    Metal4
+south 1277.28       ctl_in_data[18]  input     Metal4
+south 1279.68       ctl_out_data[14] output    Metal4
+south 1282.08       ctl_in_data[25]  input     Metal4
+south 1284.48       ctl_out_data[4]  output    Metal4
+east  720.72        dec_valid        output    Metal3
+east  722.82        dec_term[4]      output    Metal3
+east  724.92        dec_data[8]      output    Metal3
+east  727.02        dec_data[61]     output    Metal3
+east  729.12        dec_data[60]     output    Metal3
+east  731.22        dec_term[6]      output    Metal3
+east  733.32        dec_data[55]     output    Metal3
+east  735.42        dec_data[51]     output    Metal3
+east  737.52        dec_data[4]      output    Metal3
+east  739.62        dec_data[7]      output    Metal3
+east  741.72        dec_data[46]     output    Metal3
+east  743.82        dec_data[44]     output    Metal3
+east  745.92        dec_data[42]     output    Metal3
+east  748.02        dec_data[40]     output    Metal3
+east  750.12        dec_data[43]     output    Metal3
+east  752.22        dec_last         output    Metal3
+east  754.32        dec_data[37]     output    Metal3
+east  756.42        dec_data[36]     output    Metal3
+east  758.52        dec_data[35]     output    Metal3
+east  760.62        dec_data[33]     output    Metal3
+east  762.72        dec_data[62]     output    Metal3
+east  764.82        dec_data[31]     output    Metal3
+east  766.92        dec_data[48]     output    Metal3
+east  769.02        dec_data[29]     output    Metal3
+east  771.12        dec_data[28]     output    Metal3
+east  773.22        dec_data[47]     output    Metal3
+east  775.32        dec_data[50]     output    Metal3
+east  777.42        dec_data[24]     output    Metal3
+east  779.52        dec_data[22]     output    Metal3
+east  781.62        dec_data[21]     output    Metal3
+east  783.72        dec_term[2]      output    Metal3
+east  785.82        dec_data[19]     output    Metal3
+east  787.92        dec_data[18]     output    Metal3
+east  790.02        dec_data[17]     output    Metal3
+east  792.12        dec_data[15]     output    Metal3
+east  794.22        dec_term[1]      output    Metal3
+east  796.32        dec_data[13]     output    Metal3
+east  798.42        dec_data[57]     output    Metal3
+east  800.52        dec_data[10]     output    Metal3
+east  802.62        dec_data[12]     output    Metal3
+east  804.72        dec_data[58]     output    Metal3
+east  806.82        dec_data[1]      output    Metal3
+east  808.92        dec_data[23]     output    Metal3
+east  811.02        dec_data[27]     output    Metal3
+east  813.12        dec_data[6]      output    Metal3
+east  815.22        dec_data[14]     output    Metal3
+east  817.32        dec_data[38]     output    Metal3
+east  819.42        dec_data[41]     output    Metal3
+east  821.52        dec_data[45]     output    Metal3
+east  823.62        dec_data[32]     output    Metal3
+east  825.72        dec_data[52]     output    Metal3
+east  827.82        dec_data[56]     output    Metal3
+east  829.92        dec_data[5]      output    Metal3
+east  832.02        dec_data[63]     output    Metal3
+east  834.12        dec_data[54]     output    Metal3
+east  836.22        dec_ready        input     Metal3
+east  838.32        dec_term[3]      output    Metal3
+east  840.42        dec_term[7]      output    Metal3
+east  842.52        dec_error        output    Metal3
+east  844.62        dec_term[5]      output    Metal3
+east  846.72        dec_data[20]     output    Metal3
+east  848.82        dec_data[25]     output    Metal3
+east  850.92        dec_data[2]      output    Metal3
+east  853.02        dec_data[34]     output    Metal3
+east  855.12        dec_data[3]      output    Metal3
+east  857.22        dec_data[49]     output    Metal3
+east  859.32        dec_data[59]     output    Metal3
+east  861.42        dec_data[9]      output    Metal3
+east  863.52        dec_term[8]      output    Metal3
+east  865.62        dec_data[16]     output    Metal3
+east  867.72        dec_data[26]     output    Metal3
+east  869.82        dec_data[39]     output    Metal3
+east  871.92        dec_data[53]     output    Metal3
 east  874.02        dec_data[11]     output    Metal3
-east  876.12        dec_data[31]     output    Metal3
-east  878.22        dec_data[10]     output    Metal3
-east  880.32        dec_term[6]      output    Metal3
+east  876.12        dec_data[30]     output    Metal3
+east  878.22        dec_term[0]      output    Metal3
+east  880.32        dec_first        output    Metal3
+east  882.42        dec_data[0]      output    Metal3
 ===== ============= ================ ========= ======
 
 .. pin table end
@@ -338,7 +359,7 @@ arrival of each slice agree with that of its neighbours and the decoder. The spe
 every ``clk_core`` sink, scheduled SRAM clock pins included, at most 2.7 ns after the pin at the
 slow corner, so that the slices and the decoder can be matched to one figure.
 
-The insertion delays of the final database of run 019 are listed below, as ``make
+The insertion delays of the final database of run 022 are listed below, as ``make
 insertion-table`` measures them with the flow's extraction (whose slacks equal the sign-off's to the
 ps at the slow corner) and the cell Liberty that the sign-off command reads, one corner a session.
 They run from the pin, driven by the ``sg13g2_buf_4`` of the block's constraints, to the register
@@ -351,22 +372,22 @@ slow and fast corners its copies with 12% more and 12% less wire capacitance.
 ========== ======= ========= ============= ========= =========== =======
 Clock      Corner  Registers Earliest (ns) Mean (ns) Latest (ns) Run
 ========== ======= ========= ============= ========= =========== =======
-clk_core   slow    7,787     1.834         2.146     2.423       019
-clk_core   typical 7,787     1.171         1.369     1.581       019
-clk_core   fast    7,787     0.787         0.926     1.094       019
-clk_smp    slow    193       1.835         1.949     2.067       019
-clk_smp    typical 193       1.157         1.232     1.310       019
-clk_smp    fast    193       0.777         0.830     0.887       019
-clk_ctl    slow    504       1.747         1.866     1.985       019
-clk_ctl    typical 504       1.103         1.183     1.260       019
-clk_ctl    fast    504       0.731         0.792     0.861       019
-clk_scan   slow    8,484     2.130         2.463     2.751       019
-clk_scan   typical 8,484     1.366         1.576     1.797       019
-clk_scan   fast    8,484     0.928         1.074     1.250       019
+clk_core   slow    7,785     1.682         2.067     2.401       022
+clk_core   typical 7,785     1.068         1.305     1.533       022
+clk_core   fast    7,785     0.717         0.872     1.030       022
+clk_smp    slow    193       1.748         1.866     1.996       022
+clk_smp    typical 193       1.094         1.170     1.253       022
+clk_smp    fast    193       0.731         0.783     0.838       022
+clk_ctl    slow    504       1.549         1.706     1.869       022
+clk_ctl    typical 504       0.972         1.068     1.161       022
+clk_ctl    fast    504       0.647         0.709     0.772       022
+clk_scan   slow    8,482     1.974         2.370     2.723       022
+clk_scan   typical 8,482     1.257         1.500     1.741       022
+clk_scan   fast    8,482     0.853         1.012     1.180       022
 ========== ======= ========= ============= ========= =========== =======
 
-The latest ``clk_core`` sink of run 019, scheduled SRAM clock pins included, is the register
-``g_lane[1].u_corr_lane.shadow_daccel_q[12]_reg`` at the slow corner, 0.277 ns within the
+The latest ``clk_core`` sink of run 022, scheduled SRAM clock pins included, is the register
+``g_lane[0].u_corr_lane.shadow_step_q[4]_reg`` at the slow corner (2.401 ns), 0.299 ns within the
 specification's 2.7 ns.
 
 Most registers are clocked through a clock gate (``sg13g2_slgcp_1``), whose delay is part of their
@@ -480,7 +501,7 @@ rule (M1.b) in this layout, so the block adds no decoupling capacitance to the c
 
 .. strap table begin
 
-Generated by ``scripts/pin_table.py`` from the final DEF of run 019. Regenerate it rather than edit
+Generated by ``scripts/pin_table.py`` from the final DEF of run 022. Regenerate it rather than edit
 it.
 
 The supply pins are the straps listed below, each running from the south edge to the north edge.
@@ -575,18 +596,18 @@ The chains are listed below as the flow stitched them, by placement and within o
 ===== ========= ======== =======
 Chain Clock     Length   Run
 ===== ========= ======== =======
-0     clk_core  1,298    019
-1     clk_core  1,298    019
-2     clk_core  1,298    019
-3     clk_core  1,298    019
-4     clk_core  1,298    019
-5     clk_core  1,297    019
-6     clk_smp   193      019
-7     clk_ctl   504      019
+0     clk_core  1,298    022
+1     clk_core  1,298    022
+2     clk_core  1,298    022
+3     clk_core  1,298    022
+4     clk_core  1,298    022
+5     clk_core  1,295    022
+6     clk_smp   193      022
+7     clk_ctl   504      022
 ===== ========= ======== =======
 
 A load of the longest chain takes as many cycles of ``clk_scan`` as it has registers. The scan
-shift simulation (``make scan-shift``) passed through every chain of the final netlist of run 019.
+shift simulation (``make scan-shift``) passed through every chain of the final netlist of run 022.
 The first and last register of each chain are in ``scan_chains.txt`` among the views.
 
 7. Timing models
@@ -732,16 +753,16 @@ OpenSTA, with the budgets converted as in section 7.3 and the ``_min`` copy read
 Both sides are timed without derate. At each port the setup and hold slack are compared, and at a
 clock port the latest and earliest insertion delay. The check fails when a difference exceeds
 50 ps, when a port is missing from the model or timed on one side only, or when no port is timed.
-The results of run 019 are listed below.
+The results of run 022 are listed below.
 
 ================== =========== ================ ================== ====== ===
 View               Ports timed Worst difference At                 Result Run
 ================== =========== ================ ================== ====== ===
-func, slow         214 of 225  +0.018 ns        clk_core late      pass   019
-func, typical      214 of 225  +0.015 ns        clk_core late      pass   019
-func, fast         214 of 225  +0.013 ns        clk_core late      pass   019
-shift, slow        220 of 225  +0.022 ns        dec_data[34] hold  pass   019
-damaged func, slow 213 of 225  -0.779 ns        ctl_in_ready setup fail   019
+func, slow         214 of 225  -0.023 ns        rst_smp_n setup    pass   022
+func, typical      214 of 225  -0.019 ns        rst_smp_n setup    pass   022
+func, fast         214 of 225  -0.017 ns        rst_smp_n setup    pass   022
+shift, slow        220 of 225  -0.023 ns        rst_smp_n setup    pass   022
+damaged func, slow 213 of 225  -0.786 ns        ctl_in_ready setup fail   022
 ================== =========== ================ ================== ====== ===
 
 The ports left untimed in each mode are listed below. They carry no arc in the model and no path
@@ -841,18 +862,18 @@ TopMetal1 straps of section 4.1.
 ``make check-lef-gds`` compares the abstract with the GDS. Each LEF pin must match a labelled pin
 shape of the GDS by name, layer and position, the LEF size must equal the GDS outline, the LEF
 must obstruct the layers on which the GDS draws, and every GDS shape on those layers must lie
-inside an obstruction or a pin. The results of run 019 are listed below.
+inside an obstruction or a pin. The results of run 022 are listed below.
 
 ================== ================================================ ======================= =======
 Item               Compared                                         Result                  Run
 ================== ================================================ ======================= =======
-pins               227 (225 signal, 2 supply), by name, layer and   all match               019
+pins               227 (225 signal, 2 supply), by name, layer and   all match               022
                    position
-size               LEF size against GDS outline                     equal, 2373.12 x        019
-                                                                    1598.94 um
-layers             layers drawn in the GDS against layers           Metal1 to TopMetal1 on  019
+size               LEF size against GDS outline                     equal, 2378.88 x        022
+                                                                    1602.72 um
+layers             layers drawn in the GDS against layers           Metal1 to TopMetal1 on  022
                    obstructed in the LEF                            both
-obstructions       GDS shapes outside obstructions and pins         none                    019
-damaged abstract   ``clk_core`` moved 2 um along the south edge     fails on ``clk_core``   019
+obstructions       GDS shapes outside obstructions and pins         none                    022
+damaged abstract   ``clk_core`` moved 2 um along the south edge     fails on ``clk_core``   022
                                                                     alone
 ================== ================================================ ======================= =======

@@ -2,25 +2,94 @@
 dcd_slice release notes
 =====================================
 
-The flow at the head of the repository sizes the clock tree buffers to their loads (``doc/spec.rst``
-section 7.1). Its block (run 021, ``runs/021-clock-power.rst``) draws 62.7 mW at the sustained
-workload, of which 14.6 mW in the clock network, against 76.0 and 27.9 mW for release 1.1, and both
-it and ECO 1 on it pass the sign-off command. It is not a release: four of its clock leaf nets route
-over 1.5 times their pin box (``signoff/pending``), so release 1.3 was not made, and release 1.2
-below is the current release. ``make signoff`` on ``9f2cbcc`` rebuilds release 1.2, and on
-``3a5958d`` release 1.1.
+Release 1.3 below is the current release. ``make signoff`` on ``a89054d`` rebuilds it, on
+``9f2cbcc`` release 1.2 and on ``3a5958d`` release 1.1.
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 of ``dcd_slice`` is the final database of run 022 (``runs/022-rtl-repairs.rst``), built
+from synthesis to GDS by the flow of commit ``a89054d`` on RTL that takes ECO 1's step hold into
+``rtl/`` and repairs five faults found at the ports. ``make signoff SIGNOFF_FLAGS=--record`` on that
+build gave SIGNOFF PASS with every own script passing.
+
+1.1 Changes since release 1.2
+-----------------------------
+
+The changes are listed below with their reasons.
+
+=========================== =======================================================================
+Change                      Reason
+=========================== =======================================================================
+Step hold in ``rtl/``       ECO 1's change (section 2) is part of the RTL, so the block is built
+                            from it; ECO 1's patch, stages and configuration run at ``e92bf64``.
+Control port at core reset  ``ctl_in_ready`` falls with ``rst_core_n``. It stayed 1 for one or two
+                            ``clk_ctl`` edges after the core was in reset, and the words taken then
+                            were lost (R78).
+Lane choice                 An idle lane takes a slot's channel when the evaluator claims it, before
+                            the table read that can wait for a hold. A slot set up in the lane of
+                            the other channel after such a wait was reported BROKEN (R79).
+Plan write at core reset    The second word of a plan entry write follows its first, so a core
+                            reset leaves the entry old or new, never torn (R80).
+Pilot symbol after a cut    The sample that comes with a context load takes pilot symbol 0. After a
+                            burst cut inside a pilot block with ``PILOT_OFFSET`` 0, the next
+                            burst's estimate was wrong (R81).
+Latency assertion           The simulation assertion finds the last pilot sample from the effective
+                            pilot layout (R82). It is not part of the netlist.
+Clock leaves across macros  The fix stage hands the pins of a clock leaf that covers a macro to
+                            neighbouring leaves (R86), so no leaf routes over 1.5 times its box.
+New layout                  Synthesis of the new RTL gives more cells, and the floorplan, sized from
+                            the cell area, makes the die 2378.88 x 1602.72 um. Pin positions and the
+                            order of bus bits follow the new wiring, so the chip takes the pins
+                            from release 1.3's LEF (``doc/integration.rst`` section 2).
+=========================== =======================================================================
+
+1.2 Sign-off runs
+-----------------
+
+Build B of run 022 is a clean clone of ``a89054d`` whose build folder took build A's stages up to
+the patch stage, which share their stamps, and ran the fix, final and gds stages itself, at 8
+threads on a 15-core machine.
+
+========================= ============================================================== =======
+Run                       Result                                                         Minutes
+========================= ============================================================== =======
+B: make signoff --record  ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 29      50.9
+                          passed, not applicable frozen, rebuilt, levels, faults and
+                          record (recording); every own script passes;
+                          ``runs/signoff.csv`` recorded from it
+B: make views             the hand-off views, one corner a session                       5
+B: view checks            ``check-timing-model`` (worst difference 23 ps) and            5
+                          ``check-lef-gds`` (227 of 227 pins) pass; their bad cases fail
+                          as they must
+========================= ============================================================== =======
+
+Build A (the same flow without the hand-over of leaves across a macro, ``5b3cc40``) also gave
+SIGNOFF PASS with 29 passed, but ``check-clock-nets`` failed on one leaf at 1.53 times its box
+(``runs/022-rtl-repairs.rst``).
+
+1.3 Open items
+--------------
+
+The sign-off command finds nothing open. Two of the project's own targets stay missed in
+``signoff/pending``: the tree latency budget at placement (2.427 ns against 2.35 ns) and the
+predict-correct latency of a contended write-back at step 0.76 (27 cycles with the held cycles left
+out, against 26, R26). Review rows R85 (the context load ahead of the correlator's adders, not
+binding in run 022) and R86's open part (the receiving leaf's arrival) are new. The block was built
+once; ``make compare-builds`` was not run on it. The open items of release 1.2 below stand, less
+R27, whose step hold is now in ``rtl/``.
+
+2. Release 1.2
 ==============
 
 Release 1.2 of ``dcd_slice`` is ECO 1 on release 1.1's routed block: the final database of run 020
 (``runs/020-eco1.rst``), made by the ECO stages of ``flow/eco1.mk`` from release 1.1's final
-database, which the same run rebuilt from an empty build folder with run 019's stamps. It is the
-current release, and both the block and the ECO are signed off: ``make signoff`` on a clean checkout
+database, which the same run rebuilt from an empty build folder with run 019's stamps. It was the
+current release until release 1.3, and both the block and the ECO are signed off: ``make signoff`` on a clean checkout
 of ``9f2cbcc``, started on an empty build folder, gave SIGNOFF PASS for ``signoff/dcd_slice.toml``
 and for ``signoff/dcd_slice_eco1.toml``, with every own script passing on both databases.
 
-1.1 Change and reason
+2.1 Change and reason
 ---------------------
 
 ========================== ========================================================================
@@ -42,10 +111,10 @@ How it was made            As an ECO: the RTL and test change is ``eco/01-step-r
                            ``make gds`` still rebuilds release 1.1.
 What changes at the block  Nothing at the ports, pins, LEF or clock tree. The samples, residuals
                            and written-back Doppler words of a burst whose step reaches the range's
-                           edges follow the held step (``doc/integration.rst`` section 1.1).
+                           edges follow the held step (``doc/integration.rst`` section 1.2).
 ========================== ========================================================================
 
-1.2 ECO figures
+2.2 ECO figures
 ---------------
 
 The ECO added 135 cells (118 of the netlist change, 16 buffers on the two hold selects and one more
@@ -57,7 +126,7 @@ mW, and the clock limits stay met (latest ``clk_core`` sink 2.424 ns, skew 0.393
 directed test on the patched copy gives at most 26 cycles in every uncontended case, including
 steps driven into the hold.
 
-1.3 Sign-off runs
+2.3 Sign-off runs
 -----------------
 
 ========================= ============================================================== =======
@@ -78,7 +147,7 @@ make eco1-views           the ECO's hand-off views; ``check-timing-model`` and  
                           ``check-lef-gds`` pass; the LEF equals release 1.1's
 ========================= ============================================================== =======
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The sign-off command finds nothing open for either database. Two of the project's own targets stay
@@ -95,7 +164,7 @@ pattern of the released netlist; equivalence proves the result). R69 records the
 The ECO's nets rerouted (389) lie close to its goal of 400. The release 1.1 open items below stand,
 less R27.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 of ``dcd_slice`` is the final database of run 019 (``runs/019-clean-rebuild.rst``),
@@ -103,7 +172,7 @@ built by the flow of commit ``3a5958d`` from an empty build folder. It was the c
 release 1.2, and the block is signed off: ``make signoff`` on a clean checkout, started on an empty build folder,
 gave SIGNOFF PASS with every own script passing.
 
-2.1 Changes since release 1.0
+3.1 Changes since release 1.0
 -----------------------------
 
 The changes are listed below with their reasons.
@@ -142,7 +211,7 @@ Die and pins               The die is 2373.12 x 1598.94 um against 2376.96 x 159
                            LEF (``doc/integration.rst`` section 2).
 ========================== ========================================================================
 
-2.2 Sign-off runs
+3.2 Sign-off runs
 -----------------
 
 The runs of release 1.1 were made on two clean clones of ``3a5958d``, each with an empty build
@@ -165,7 +234,7 @@ B: make release           SIGNOFF PASS, 30 passed, not applicable frozen, rebuil
                           levels and faults; ``record`` compares B with A's figures
 ========================= ============================================================== =======
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The sign-off command finds nothing open. Two of the project's own targets are missed and stand in
@@ -183,9 +252,9 @@ scheduled macros). The bench catches 28 of 30 mutants and 19 of 20 control mutan
 mutants and the other known weaknesses are listed in the README.
 
 ECO 1 (``doc/spec.rst`` section 11) is prepared as an RTL and test patch in ``eco/`` that holds the
-lane's step in range (R27). It was not part of release 1.1; its database is release 1.2 (section 1).
+lane's step in range (R27). It was not part of release 1.1; its database is release 1.2 (section 2).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of ``dcd_slice`` is commit ``db38284``. Its block is the final database of run 011
@@ -198,7 +267,7 @@ Release 1.0 of ``dcd_slice`` is commit ``db38284``. Its block is the final datab
 
 The release run took 19.7 minutes. ``make signoff`` ran once on a second clean checkout of the same
 commit for 58.8 minutes. Its sign-off gave the same verdict, and every own script passed except
-``check-clock-nets`` (section 5), so the target exits with an error. ``make views`` wrote the hand-off views on that checkout in 13
+``check-clock-nets`` (section 6), so the target exits with an error. ``make views`` wrote the hand-off views on that checkout in 13
 minutes, and ``make check-timing-model check-lef-gds`` and their damaged-input cases passed and
 failed as they must (``doc/integration.rst`` section 8). The build folders of these runs held the
 flow stages of run 011, which the content-hashed stamps accepted as up to date.
@@ -210,65 +279,66 @@ parasitics) and the predict-correct bound of 27 cycles for a step falling across
 burst. ``make signoff`` therefore failed on ``check-clock-nets``. Open review findings were R22 and
 R23.
 
-4. Contents
+5. Contents
 ===========
 
 The release contains:
 
-* the RTL of ``rtl/``, frozen at ``5756af3`` with the ``smp_ingress`` and ``corr_lane`` changes of the
-  specification's section 10, the testbenches, the directed tests and the test cases;
-* the constraints of both modes (``constraints/``) and the sign-off configurations of the block and
-  of ECO 1 (``signoff/``);
+* the RTL of ``rtl/``, frozen at ``5756af3`` with the changes of the specification's section 10,
+  the testbenches, the directed tests, the repair tests and the test cases;
+* the constraints of both modes (``constraints/``) and the sign-off configuration of the block
+  (``signoff/``);
 * the flow from synthesis to GDS (``flow/``), which ``make gds`` runs and ``make views`` extends to
   the hand-off views;
-* ECO 1: the RTL and test patch (``eco/``), the netlist change and its stages on the routed block
-  (``flow/eco1_lane.sv``, ``flow/eco1_map.tcl``, ``flow/eco1.tcl``, ``flow/eco1.mk``, and
-  ``scripts/eco1_cells.py``, ``eco1_design.py`` and ``eco1_picture.py``);
+* ECO 1, which made release 1.2 and runs at ``e92bf64``: the RTL and test patch (``eco/``), the
+  netlist change and its stages on the routed block (``flow/eco1_lane.sv``, ``flow/eco1_map.tcl``,
+  ``flow/eco1.tcl``, ``flow/eco1.mk``, and ``scripts/eco1_cells.py``, ``eco1_design.py`` and
+  ``eco1_picture.py``) and its sign-off configuration (``signoff/dcd_slice_eco1.toml``);
 * the specification, interface, integration notes, design review and run records.
 
 No netlist, database, GDS, SPEF or view is committed. They are rebuilt from the checkout.
 
-5. Figures
+6. Figures
 ==========
 
 The figures of each release come from its sign-off runs (``runs/signoff.csv`` holds those of the
-current one, for the block and the ECO). Those of release 1.2 are of run 020's ``make signoff`` and,
+current one). Those of release 1.3 are of build B's ``make signoff`` in run 022 and
+``check-clocks`` in it. Those of release 1.2 are of run 020's ``make signoff`` and,
 for the clock limits, of ``make eco1-checks`` in it; those of release 1.1 of build A's ``make
 signoff`` and ``check-clocks`` in it:
 
-============================================ ========================== ========================== ==========================
-Figure                                       Release 1.2 (run 020)      Release 1.1 (run 019)      Release 1.0 (run 011)
-============================================ ========================== ========================== ==========================
-Setup, worst (func, slow corner)             +0.090 ns                  +0.086 ns                  +0.023 ns
-Setup, func typical and fast                 +2.436 ns, +3.098 ns       +2.436 ns, +3.098 ns       not listed
-Setup, shift mode (slow corner)              +2.502 ns                  +2.503 ns                  +2.054 ns
-Hold, worst (fast corner, both modes)        +0.031 ns                  +0.031 ns                  +0.031 ns
-clk_core insertion, latest sink              2.424 ns (limit 2.7 ns)    2.423 ns (limit 2.7 ns)    2.544 ns
-Skew among unscheduled clk_core registers    0.393 ns (limit 0.6 ns)    0.392 ns (limit 0.6 ns)    0.418 ns
-Scheduled latency error, worst               -0.064 ns (limit 0.15 ns)  -0.064 ns (limit 0.15 ns)  not listed
-Clock leaf nets over 1.5 times their box     0 of 1,814                 0 of 1,814                 50
-Clock-pin slew, typical corner               63.6 ps (limit 150 ps)     63.5 ps (limit 150 ps)     75.8 ps
-Largest port skew                            0.130 ns                   0.129 ns                   not listed
-Hold cells, share of cell area               536, 0.71%                 535, 0.71%                 not listed
-Electrical limits                            met                        met                        met
-DRC, LVS                                     clean, matched             clean, matched             clean, matched
-Power, sustained workload                    76.1 mW (clock 27.9 mW)    76.0 mW (clock 27.9 mW)    73.1 mW
-Static IR drop, worst rail                   0.073% (0.88 mV)           0.076% (0.91 mV)           0.064% (0.77 mV)
-Throughput, sustained workload               196.92 Ms/s                196.92 Ms/s                196.92 Ms/s
-Line and branch coverage                     99.05%, 98.18%             99.04%, 98.17%             99.04%, 98.16%
-Mutants caught, all and control              28 of 30, 19 of 20         28 of 30, 19 of 20         28 of 30, 19 of 20
-Die                                          2373.12 x 1598.94 um       2373.12 x 1598.94 um       2376.96 x 1598.94 um
-Cell area, utilization                       1,227,910 um2, 57.0%       1,226,139 um2, 57.0%       not listed
-============================================ ========================== ========================== ==========================
+============================================ ========================== ========================== ========================== ==========================
+Figure                                       Release 1.3 (run 022)      Release 1.2 (run 020)      Release 1.1 (run 019)      Release 1.0 (run 011)
+============================================ ========================== ========================== ========================== ==========================
+Setup, worst (func, slow corner)             +0.094 ns                  +0.090 ns                  +0.086 ns                  +0.023 ns
+Setup, func typical and fast                 +2.454 ns, +3.123 ns       +2.436 ns, +3.098 ns       +2.436 ns, +3.098 ns       not listed
+Setup, shift mode (slow corner)              +2.063 ns                  +2.502 ns                  +2.503 ns                  +2.054 ns
+Hold, worst (fast corner, both modes)        +0.031 ns                  +0.031 ns                  +0.031 ns                  +0.031 ns
+clk_core insertion, latest sink              2.401 ns (limit 2.7 ns)    2.424 ns (limit 2.7 ns)    2.423 ns (limit 2.7 ns)    2.544 ns
+Skew among unscheduled clk_core registers    0.529 ns (limit 0.6 ns)    0.393 ns (limit 0.6 ns)    0.392 ns (limit 0.6 ns)    0.418 ns
+Scheduled latency error, worst               -0.137 ns (limit 0.15 ns)  -0.064 ns (limit 0.15 ns)  -0.064 ns (limit 0.15 ns)  not listed
+Clock leaf nets over 1.5 times their box     0 of 1,818                 0 of 1,814                 0 of 1,814                 50
+Clock-pin slew, typical corner               79.4 ps (limit 150 ps)     63.6 ps (limit 150 ps)     63.5 ps (limit 150 ps)     75.8 ps
+Largest port skew                            0.176 ns                   0.130 ns                   0.129 ns                   not listed
+Hold cells, share of cell area               483, 0.67%                 536, 0.71%                 535, 0.71%                 not listed
+Electrical limits                            met                        met                        met                        met
+DRC, LVS                                     clean, matched             clean, matched             clean, matched             clean, matched
+Power, sustained workload                    62.9 mW (clock 14.4 mW)    76.1 mW (clock 27.9 mW)    76.0 mW (clock 27.9 mW)    73.1 mW
+Static IR drop, worst rail                   0.066% (0.80 mV)           0.073% (0.88 mV)           0.076% (0.91 mV)           0.064% (0.77 mV)
+Throughput, sustained workload               196.92 Ms/s                196.92 Ms/s                196.92 Ms/s                196.92 Ms/s
+Line and branch coverage                     99.05%, 98.20%             99.05%, 98.18%             99.04%, 98.17%             99.04%, 98.16%
+Mutants caught, all and control              28 of 30, 19 of 20         28 of 30, 19 of 20         28 of 30, 19 of 20         28 of 30, 19 of 20
+Die                                          2378.88 x 1602.72 um       2373.12 x 1598.94 um       2373.12 x 1598.94 um       2376.96 x 1598.94 um
+Cell area, utilization                       1,172,044 um2, 55.2%       1,227,910 um2, 57.0%       1,226,139 um2, 57.0%       not listed
+============================================ ========================== ========================== ========================== ==========================
 
-6. Rebuilding
+7. Rebuilding
 =============
 
 From a clean checkout, with the tools listed in the README and the IHP SG13G2 kit under
-``$PDK_ROOT``, ``make gds`` builds release 1.1's block on 8 threads (91.9 minutes in run 020) and
-``make eco1-gds`` release 1.2's database on it (24.8 minutes more). ``make signoff`` runs both with
-the sign-off command and the own scripts (208 minutes from an empty build folder in run 020), and
-``make release`` the release bars of both. ``make views`` writes the block's hand-off views into
-``build/views/`` and ``make eco1-views`` the ECO's into ``build/eco1/views/``, each with ``make
-check-timing-model check-lef-gds`` comparing them with their database. ``build/`` may be a link to
-a cache folder; every stage is redone when the content of its inputs changes.
+``$PDK_ROOT``, ``make gds`` builds release 1.3's block on 8 threads (about 115 minutes in run 022,
+beside other work). ``make signoff`` runs it with the sign-off command and the own scripts, and
+``make release`` the release bars. ``make views`` writes the hand-off views into ``build/views/``,
+and ``make check-timing-model check-lef-gds`` compares them with the database. ``build/`` may be a
+link to a cache folder; every stage is redone when the content of its inputs changes. Release 1.2
+is rebuilt by ``make signoff`` at ``9f2cbcc`` and release 1.1 at ``3a5958d``.

@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,c
 019-clean-rebuild,2026-12-22,3a5958d,signoff,0.086,0.000,0.031,0,0,1226139,72402
 020-eco1,2026-12-22,9f2cbcc,signoff,0.090,0.000,0.031,0,0,1227910,72539
 021-clock-power,2026-12-23,80af02f,signoff,0.082,0.000,0.035,0,0,1160898,71817
+022-rtl-repairs,2026-12-24,a89054d,signoff,0.094,0.000,0.031,0,0,1172044,73318

@@ -7,51 +7,48 @@ corrected samples to the burst decoder, and writes the residual frequency and ra
 burst's pilots back into the terminal's trajectory. It is one flat hardened block in IHP SG13G2 with
 seven SRAM macros, for 120 MHz.
 
-<img src="runs/eco1-layout.png" alt="dcd_slice layout, release 1.2 (final database of run 020)" width="420">
+<img src="runs/layout.png" alt="dcd_slice layout, release 1.3 (final database of run 022)" width="420">
 
-Release 1.2 (`doc/release.rst`) is the current release: ECO 1 on release 1.1's routed block, signed
-off in run 020. The flow at the head of this repository sizes the clock tree buffers to their loads
-(`doc/spec.rst` section 7.1) and builds a block that draws 62.7 mW at the sustained workload, of which
-14.6 mW in the clock network, against 76.0 and 27.9 mW for release 1.1 (run 021,
-`runs/021-clock-power.rst`). The sign-off command gives SIGNOFF PASS for that block (29 checks passed) and for ECO 1 made again on
-it (30 passed, `frozen` and its goals among them), but four clock leaf nets route over 1.5 times their
-pin box (`check-clock-nets` fails, listed in `signoff/pending`), so it is not released and release 1.3
-is not made.
+Release 1.3 (`doc/release.rst`) is the current release: the block of run 022, built from
+synthesis to GDS on RTL that holds ECO 1's step range and the repairs of five faults found at the
+ports (`doc/spec.rst` section 10, `runs/022-rtl-repairs.rst`). `make signoff` on commit `a89054d` (build B
+of run 022) gave SIGNOFF PASS (29 checks passed, the power goals among them), and every own script
+passes on it. The die grew to 2378.88 x 1602.72 um with the new synthesis, so pins and outline
+differ from release 1.2 (`doc/integration.rst` section 1.1).
 
 ## Targets and results
 
-Each target of the specification is listed with the figure measured on the block of run 021 (the
-head's flow, `make signoff` on a clean checkout of `80af02f`) and, where the release differs, on
-release 1.2 (run 020). Function figures come from the sign-off run.
+Each target of the specification is listed with the figure measured on release 1.3 (run 022) and
+on release 1.2 (run 020). Function figures come from the sign-off run.
 
-| Target | Specification | Run 021 | Release 1.2 (run 020) |
+| Target | Specification | Release 1.3 (run 022) | Release 1.2 (run 020) |
 |---|---|---|---|
 | Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | 196.92 Ms/s |
 | Terminal's second burst uses its corrected trajectory | shown by a test | passes, same channel and across channels | passes |
-| Predict-correct latency, without contention | at most 26 cycles | at most 26 in the eight step cases; release 1.1's RTL counts 27 for a step carried below 0.5 (R27), which ECO 1 holds | at most 26, steps carried into the hold 26 and 24 |
+| Predict-correct latency, without contention | at most 26 cycles | at most 26 in the eight step cases and the three steps driven into the hold (26, 26, 24) | the same, in ECO 1's patched copy |
 | Predict-correct latency, contended, held cycles left out | at most 26 cycles | **27** at step 0.76 held 4 cycles (listed miss, R26) | **27** (R26) |
 | `CNT_OVERFLOW` at a sample reset | never torn | none torn in 84 reads | the same |
-| Line and branch coverage | at least 90% each | 99.04% lines, 98.17% branches | 99.04%, 98.17% |
+| No transfer taken while the logic behind the port is in reset | shown by a test | no control word taken in 20 core resets at random phases (`make repairs`) | words taken for one or two `clk_ctl` edges (R78) |
+| Line and branch coverage | at least 90% each | 99.05% lines, 98.20% branches | 99.05%, 98.18% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Control outputs known after reset | none unknown | none unknown (476 samples) | none unknown |
-| Scan shift through every chain | eight chains | 8 chains, 8,484 registers, 1,554 shifts, on the final netlists of the block and the ECO | 8 chains, 1,554 shifts |
-| Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | 2373.12 x 1598.94 um, 3,794,476 um2 | the same |
-| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.082 ns (func, slow); typical +2.491 ns, fast +3.129 ns; shift slow +1.964 ns | +0.090 ns (func, slow) |
-| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.035 ns (fast, both modes); typical +0.111 ns, slow +0.186 ns | +0.031 ns (fast) |
+| Scan shift through every chain | eight chains | 8 chains, 8,482 registers, on the final netlist | 8 chains, 8,484 registers |
+| Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | 2378.88 x 1602.72 um, 3,812,679 um2 | 2373.12 x 1598.94 um, 3,794,476 um2 |
+| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.094 ns (func, slow); typical +2.454 ns, fast +3.123 ns; shift slow +2.063 ns | +0.090 ns (func, slow) |
+| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.031 ns (fast, both modes); typical +0.082 ns, slow +0.142 ns | +0.031 ns (fast) |
 | Electrical: slew, capacitance, fanout | within Liberty and SDC limits | met (19 of 19 items) | met |
-| clk_core insertion delay, every sink | at most 2.7 ns | 2.507 ns (9 scheduled SRAM pins included) | 2.424 ns |
-| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.555 ns (1.952 to 2.507 ns) | 0.393 ns |
-| Scheduled latency error | within 150 ps | +124 ps at the plan memory's clock | -64 ps |
-| Hold buffers | under 8% of cell area | 0.71% (506 cells) | 0.71% (536 cells) |
-| Clock leaf nets, routed length against pin box | at most 1.5 | **4 of 1,815 over**, worst 1.65 (listed) | 0 of 1,814 over, worst 1.49 |
-| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.073 ns, -0.013 ns (mean clk_scan arrival against clk_core's, `final_clocks.rpt`) | +0.123 ns, +0.035 ns |
-| Static IR drop per rail | at most 3% | worst rail 0.054% (0.65 mV) | 0.073% (0.88 mV) |
-| Power, `test=workload` (own goals: at most 68.4 mW, clock at most 19.5 mW) | recorded | 62.7 mW, clock network 14.6 mW (goals met); registers 21.4, SRAMs 17.6, logic 9.0 mW | 76.1 mW, clock 27.9 mW |
+| clk_core insertion delay, every sink | at most 2.7 ns | 2.401 ns (9 scheduled SRAM pins included) | 2.424 ns |
+| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.529 ns (1.871 to 2.401 ns) | 0.393 ns |
+| Scheduled latency error | within 150 ps | -137 ps at lane 1's window | -64 ps |
+| Hold buffers | under 8% of cell area | 0.67% (483 cells) | 0.71% (536 cells) |
+| Clock leaf nets, routed length against pin box | at most 1.5 | 0 of 1,818 over, worst 1.48 | 0 of 1,814 over, worst 1.49 |
+| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.042 ns, -0.081 ns (mean clk_scan arrival against clk_core's, `final_clocks.rpt`) | +0.123 ns, +0.035 ns |
+| Static IR drop per rail | at most 3% | worst rail 0.066% (0.80 mV) | 0.073% (0.88 mV) |
+| Power, `test=workload` (own goals: at most 68.4 mW, clock at most 19.5 mW) | recorded | 62.9 mW, clock network 14.4 mW (goals met); registers 21.4, SRAMs 17.6, logic 9.5 mW | 76.1 mW, clock 27.9 mW |
 | Signal layers | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5 | the same |
 | DRC, LVS | clean | clean: 0 violations (macros as black boxes), LVS matched | clean, matched |
-| Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.479 ns** (listed) | 2.372 ns (listed) |
-| Logic cells | about 31,000 in the first plan | 126,064 at synthesis (sign-off figure `synth_cells`) | 125,528 |
-| ECO 1: cells added, removed, resized; nets rerouted (own goals) | at most 160, 0, 20; 400 | 137, 0, 1; 388 (no start cell moved) | 135, 0, 1; 389 |
+| Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.427 ns** (listed) | 2.372 ns (listed) |
+| Logic cells | about 31,000 in the first plan | 128,357 at synthesis (sign-off figure `synth_cells`) | 125,528 |
 
 ## Status
 
@@ -60,18 +57,15 @@ at their SRAM pins and setup repair, clock trees of 6-pin leaves whose buffers a
 loads, the late branches brought forward and the trunk on a double width and spacing rule, route,
 one ECO round on the extraction, a patch stage that repairs and routes every clock net again, and a
 fix stage that repairs in two rounds on each round's own extraction, hands clock pins of spread
-leaves to neighbouring leaves, aims each scheduled SRAM clock again and routes only the changed nets.
-ECO 1 (`flow/eco1.mk`, `doc/spec.rst` section 11) is made on the block's final database by its own
-stages and has its own sign-off configuration. Run 021 built the block twice from empty folders on
-clean clones of the same commit; every netlist, DEF, extraction, database and the GDS are equal byte
-for byte (`make compare-builds`).
+leaves and of leaves across a macro to neighbouring leaves, aims each scheduled SRAM clock again
+and routes only the changed nets. Run 021 built the block twice from empty folders on clean clones
+of the same commit, and every netlist, DEF, extraction, database and the GDS were equal byte for
+byte (`make compare-builds`). Run 022 was built once and not compared.
 
 The project's own misses, each in `signoff/pending` with its figure and cause:
 
-- four clock leaf nets over 1.5 times their pin box in run 021, two of them leaves of the slot
-  buffer's entry clocks routed round an SRAM (review row R74);
-- the tree latency budget, 2.479 ns against 2.35 ns at the latest register on placement parasitics
-  (2.507 ns routed against the 2.7 ns limit);
+- the tree latency budget, 2.427 ns against 2.35 ns at the latest register on placement parasitics
+  (2.401 ns routed against the 2.7 ns limit);
 - a contended write-back at step 0.76 that counts 27 cycles with the held cycles left out (R26).
 
 ## Known weaknesses
@@ -117,12 +111,10 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   being hung, with no check in the tree stage (R35).
 - The ECO, patch and fix stages read the stage hashes' `Routing and finishing` settings; the
   settings of earlier sections reach them only through the chained hashes of earlier stages.
-- Setup is met with 82 ps at the slow corner on the block of run 021, and with 86 ps in release 1.1 (run 019). Its worst path runs from
-  lane 0's `su_step[19]_reg`, a scan flop of the smallest drive loaded with 124 fF, through two
-  fanout buffers into the trajectory evaluator's accumulator (`runs/019-worst-paths.rst`). In
-  release 1.2 the ECO's fix round sized the first of those buffers up, and setup is met with 90 ps
-  on a path from lane 0's window queue count into its farrow filter (`runs/020-worst-paths.rst`).
-  Hold is met with 31 ps at the fast corner in both.
+- Setup is met with 94 ps at the slow corner in release 1.3 (run 022), on a path through lane 0's
+  pilot estimator multiplier from `angle_sum[6]_reg` into `product_sum[14]_reg`
+  (`runs/022-worst-paths.rst`), and with 90 ps in release 1.2 (`runs/020-worst-paths.rst`). Hold
+  is met with 31 ps at the fast corner in both.
 - The fix stage's hand-over of leaf clock pins decides on the spanning tree of the pins, while the
   router makes a leaf 0.90 to 1.14 times its spanning tree (run 017), so a handed leaf at the 1.35
   bar could route over 1.5; `check-clock-nets` is the guard. A review of the step left rows R40 to
@@ -143,13 +135,17 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   its buffers about 150 ps, the late-branch moves and the macros' buffers join nets after they are
   sized, and neither checks the fanout limit on the nets it joins (review rows R72, R75). With
   leaves at the smallest size within 80 ps, sizing a capture leaf down delays its clock by a few
-  picoseconds at most, so the fix stage's leaf step has little left (R73); run 021 did not need it.
+    picoseconds at most, so the fix stage's leaf step has little left (R73); runs 021 and 022 did not
+  need it.
   A leaf has 16 to 68 fF of headroom to the fix stage's 0.13 ns for its routed wire, and the
   hand-over of clock pins checks no transition (R74).
 - The fix stage moves a late scheduled macro's buffer one level up the tree by the driver's delay,
   which missed the plan memory's routed feed by 0.19 ns in a build of `d4edc73` (R77); only the first
-  round moves, so the plan memory stays +0.124 ns from its target in run 021, within the 0.15 ns
-  limit by 26 ps.
+  round moves. In run 022 lane 1's window clock stays -0.137 ns from its target, within the 0.15 ns
+  limit by 13 ps, since no size of its buffer brings it nearer.
+- The fix stage's hand-over of clock pins of leaves across a macro (R86) does not compare the
+  receiving leaf's arrival with the donor's, and found no move for one entry leaf of the slot buffer
+  (1.29 times its box after the patch stage), which stays across its SRAM.
 - The fix stage adds no buffer on a setup path: the resizer builds buffers from the global routes,
   which an extracted block does not match (RSZ-0074), and pin swaps and clones were left out because
   their nets lose their extracted wire (`runs/011-fix-stage.rst`).
@@ -175,20 +171,20 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | `make repairs` | the five RTL repairs of release 1.3 at the ports, and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) fails with its fault's message; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
 | `make scan-shift` | every chain shifts | passes on the placed netlist (CI) and on the final netlist of run 019 (8 chains, 1,554 shifts) |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes (run 019) |
-| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 021: latest clk_core sink 2.507 ns (limit 2.7), skew 0.555 ns (0.6), schedule error +124 ps at the plan memory's clock (150), hold cells 0.71% (8%); failed on the first build of run 021 (+150 ps at the first FIFO) |
-| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | **fails** on run 021: 4 of 1,815 leaf nets over, worst 1.65 (listed in `signoff/pending`); passed on run 019 (worst 1.49) |
-| `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 021 (build B): 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 23 ps; the damaged model fails |
-| `make check-lef-gds` | LEF abstract against the GDS | passes on run 021 (227 of 227 pins; LEF equal to release 1.1's byte for byte); a pin moved by 2 um fails |
-| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/019-worst-paths.rst`; the ECO's in `runs/020-worst-paths.rst` |
+| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 022: latest clk_core sink 2.401 ns (limit 2.7), skew 0.529 ns (0.6), schedule error -137 ps at lane 1's window clock (150), hold cells 0.67% (8%) |
+| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | passes on run 022: 0 of 1,818 over, worst 1.48; failed on the first build of run 022 (1 over, 1.53) and on run 021 (4 over, 1.65) before the fix stage handed over the pins of leaves across a macro |
+| `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 022: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 23 ps; the damaged model fails |
+| `make check-lef-gds` | LEF abstract against the GDS | passes on run 022 (227 of 227 pins); a pin moved by 2 um fails |
+| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/022-worst-paths.rst`; release 1.2's in `runs/020-worst-paths.rst` |
 | flat timing across a hierarchy | one flat level | not applicable: the block is a single hardened level |
-| `make compare-builds` | two builds stage by stage, databases judged as DEF | passes on run 021 (builds A and B equal in every file); `make compare-builds-bad` fails on a DEF that lost a line |
+| `make compare-builds` | two builds stage by stage, databases judged as DEF | passes on run 021 (builds A and B equal in every file); not run on run 022, which was built once; `make compare-builds-bad` fails on a DEF that lost a line |
 | `scripts/clock_power.tcl` | clock power by clock and tree level, with the workload's activity | run on release 1.1's and run 021's final databases (`runs/021-clock-power.rst`); seen to stop with an error on a missing database and on an activity file that holds no activity |
 
 Each own check is seen to fail on a bad input in CI or in `make signoff`: `check-floorplan-bad`,
 `check-reports-bad`, `scan-shift-bad`, `path-excerpts-bad`, `check-clocks-bad`,
-`check-clock-nets-bad`, `check-timing-model-bad`, `check-lef-gds-bad`, and the listed known miss
-and the frozen forms rebuilt by `make directed` (the unguarded count, the limit held from the burst
-start).
+`check-clock-nets-bad`, `check-timing-model-bad`, `check-lef-gds-bad`, the listed known miss and
+the altered forms rebuilt by `make directed` (the unguarded count, the limit held from the burst
+start, the lane without the step hold), and the unmended forms rebuilt by `make repairs`.
 
 ## Using the repository
 
@@ -209,8 +205,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
 `e41f997`, `0fa7788`, `b0a7c8a`, `7485a8a` (run 017), `7023813`, `396a533` (run 018),
 `895d395`, `4f10368` (run 019, release 1.1), `e23885e` (ECO 1 patch), `609e8e1`, `00042cd`
-(ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021) with an empty HOME, in 21.8, 20.8, 23, 22,
-22, 22, 14, 13, 15, 13, 17, 20, 23, 18, 17, 19, 32 (at low priority beside two flow builds) and 20 minutes. On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
+(ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021) and `01c52e6` (the repaired RTL) with an empty HOME, in 21.8,
+20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17, 20, 23, 18, 17, 19, 32 (at low priority beside two flow
+builds), 20 and 20 minutes (the last at low priority beside a flow build). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
 `signoff/dcd_slice.toml`, which now takes them from an included file; `00042cd` follows the
 include list.
 
@@ -218,8 +215,9 @@ include list.
 place, cts, route, eco_1, patch, fix, final, gds). Each stage's stamp is named after a hash of its
 scripts, its settings, its recipe with the thread count and the previous stage's hash, so a stage is
 redone only when the content of its inputs changes. `make signoff` builds the block to GDS, runs the
-full sign-off and every own script on it, and fails if any of them fails: TBD22 minutes from an
-empty build folder at 8 threads on a 15-core machine (run 022). With `SIGNOFF_FLAGS=--record` it
+full sign-off and every own script on it, and fails if any of them fails. In run 022 at 8 threads
+on a 15-core machine the flow took about 115 minutes from synthesis to GDS and the sign-off with
+the own scripts 51 minutes, each beside other work. With `SIGNOFF_FLAGS=--record` it
 writes `runs/signoff.csv` from its own figures, to be committed; without it the record check
 compares the build with that file, which tests that a rebuild repeats. `make release` runs the
 sign-off's release bars. `make compare-builds COMPARE_WITH=FOLDER` compares the build folder with
