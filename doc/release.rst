@@ -62,6 +62,9 @@ B: make views             the hand-off views, one corner a session              
 B: view checks            ``check-timing-model`` (worst difference 23 ps) and            5
                           ``check-lef-gds`` (227 of 227 pins) pass; their bad cases fail
                           as they must
+B: make release           on the same checkout and build folder: SIGNOFF PASS, 30        15.2
+                          passed, not applicable frozen, rebuilt, levels and faults;
+                          ``record`` compares the build with the recorded figures
 ========================= ============================================================== =======
 
 Build A (the same flow without the hand-over of leaves across a macro, ``5b3cc40``) also gave

@@ -107,8 +107,10 @@ Build B ran ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 29 checks pas
 frozen, rebuilt, levels, faults and record), the power goals met, and every own script passed
 (``check-clocks``, ``check-clock-nets``, ``check-floorplan``, ``xcheck``, ``directed``,
 ``repairs``, scan shift on the final netlist, and the bad cases of the clock checks).
-``runs/signoff.csv`` was recorded from it. The hand-off views were written one corner a session
-and checked (``check-timing-model`` worst difference 23 ps, ``check-lef-gds`` 227 of 227 pins).
+``runs/signoff.csv`` was recorded from it (51 minutes). ``make release`` on the same checkout and
+build folder then gave SIGNOFF PASS with 30 passed, ``record`` among them (15 minutes). The hand-off
+views were written one corner a session and checked (``check-timing-model`` worst difference 23 ps,
+``check-lef-gds`` 227 of 227 pins).
 
 .. code-block:: text
 
