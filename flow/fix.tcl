@@ -292,12 +292,7 @@ proc best_trade {net siblings spread_limit reach} {
 # Area in um2 by which the box of POINTS covers the macros
 proc macro_cover {points} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set x0 [tcl::mathfunc::min {*}$xs]
-    set x1 [tcl::mathfunc::max {*}$xs]
-    set y0 [tcl::mathfunc::min {*}$ys]
-    set y1 [tcl::mathfunc::max {*}$ys]
+    lassign [points_box $points] x0 y0 x1 y1
     set cover 0.0
     foreach box $::macro_boxes {
         lassign $box mx0 my0 mx1 my1
@@ -403,12 +398,7 @@ proc hand_over_leaf_pins {route_limit spread_limit reach} {
     return [lsort -unique $changed]
 }
 
-set macro_boxes {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+set macro_boxes [macro_boxes 0]
 
 set handed_nets {}
 if {$fix_round == 1} {

@@ -98,7 +98,10 @@ found no move for ``g_entry[1]`` (1.29):
 
 Build B is a clean clone of ``a89054d`` that took build A's folder up to the patch stage, whose
 stamps it shares, and ran the fix, final and gds stages again (24 minutes for the fix stage beside
-build A's sign-off). Its block is release 1.3.
+build A's sign-off). Its block is release 1.3. The fix stage of ``flow/fix.tcl`` as later written
+with the flow's own box helpers (``macro_boxes``, ``points_box``) ran again on build B's patch
+database and gave the same fix and final databases, DEF and netlist byte for byte; its
+extractions differ only in their dates.
 
 3. Sign-off
 -----------
