@@ -20,7 +20,8 @@ estimator in ``doc/estimator.rst``, and the clocking, floorplan and budgets in `
 -------------
 
 The ports are listed below by interface. All inputs are sampled and all outputs are driven on the
-rising edge of the interface's clock. Every port of an interface carries its prefix.
+rising edge of the interface's clock, except that ``ctl_in_ready`` also falls with ``rst_core_n`` (4.1).
+Every port of an interface carries its prefix.
 
 =================== ===== ===== ========= =====================================================
 Port                Dir   Width Clock     Function
