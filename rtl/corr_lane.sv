@@ -54,6 +54,7 @@ module corr_lane #(
   output logic        lane_idle,
   output logic        lane_busy,
   output logic        lane_chan,
+  output logic        lane_fits,
   output logic        lane_burst_start,
 
   output logic        out_valid,
@@ -210,6 +211,8 @@ module corr_lane #(
   logic        read_strobe;
   logic [2:0]  read_time;
   logic        slow_step_q;
+  logic        probe_held;
+  logic        fits_q;
 
   assign read_enable = (engine_state_q == ENGINE_RUN);
 
@@ -224,6 +227,8 @@ module corr_lane #(
     .in_time         (gw_time[15:0]),
     .chan            (chan_q),
     .chan_change     (chan_change),
+    .probe           (su_pos[31:16] - 16'd1),
+    .probe_held      (probe_held),
     .read_start      (start_burst),
     .read_first      (shadow_pos_q[31:16] - 16'd1),
     .read_enable     (read_enable),
@@ -236,6 +241,17 @@ module corr_lane #(
     .read_strobe     (read_strobe),
     .read_time       (read_time)
   );
+
+  // Fit of the burst on offer, for the evaluator's lane check
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fits_q <= 1'b0;
+    end else begin
+      fits_q <= (su_chan == chan_q) && probe_held;
+    end
+  end
+
+  assign lane_fits = fits_q;
 
   // --------------------------------------------------------------------------
   // Delay and phase accumulators

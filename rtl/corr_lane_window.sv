@@ -15,6 +15,8 @@ module corr_lane_window (
   input  logic [15:0] in_time,
   input  logic        chan,
   input  logic        chan_change,
+  input  logic [15:0] probe,
+  output logic        probe_held,
 
   input  logic        read_start,
   input  logic [15:0] read_first,
@@ -72,6 +74,13 @@ module corr_lane_window (
       end
     end
   end
+
+  // Probe of the first sample of a burst on offer
+  logic [15:0] probe_distance;
+
+  assign probe_distance = newest_q - probe;
+  assign probe_held     = probe_distance[15]
+                       || ((probe_distance[15:10] == '0) && (probe_distance[9:0] < fill_q));
 
   // --------------------------------------------------------------------------
   // Read issue

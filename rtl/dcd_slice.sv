@@ -248,6 +248,7 @@ module dcd_slice #(
   logic [LANES-1:0] lane_chan;
   logic [LANES-1:0] lane_idle;
   logic [LANES-1:0] lane_can_take;
+  logic [LANES-1:0] lane_fits;
   logic [LANES-1:0] lane_burst_start;
 
   logic [1:0] ev_written;
@@ -409,6 +410,9 @@ module dcd_slice #(
   logic [63:0] ev_rd_delay;
   logic [63:0] ev_rd_doppler;
   logic        ev_rd_tag;
+  logic        ev_move;
+  logic [1:0]  ev_move_lane;
+  logic        ev_move_tag;
 
   logic [LANES-1:0] su_claim;
   logic [LANES-1:0] su_valid;
@@ -452,6 +456,11 @@ module dcd_slice #(
     .ev_rd_delay      (ev_rd_delay),
     .ev_rd_doppler    (ev_rd_doppler),
     .ev_rd_tag        (ev_rd_tag),
+    .ev_move          (ev_move),
+    .ev_move_lane     (ev_move_lane),
+    .ev_move_tag      (ev_move_tag),
+    .lane_fits        (lane_fits),
+    .lane_can_take    (lane_can_take),
     .su_claim         (su_claim),
     .su_valid         (su_valid),
     .su_ready         (su_ready),
@@ -500,6 +509,10 @@ module dcd_slice #(
     .ev_rd_delay     (ev_rd_delay),
     .ev_rd_doppler   (ev_rd_doppler),
     .ev_rd_tag       (ev_rd_tag),
+    .ev_move         (ev_move),
+    .ev_move_lane    (ev_move_lane),
+    .ev_move_from    (su_tag),
+    .ev_move_tag     (ev_move_tag),
     .cfg_traj_valid  (cfg_traj_valid),
     .cfg_traj_ready  (cfg_traj_ready),
     .cfg_traj_write  (cfg_traj_write),
@@ -572,6 +585,7 @@ module dcd_slice #(
       .lane_idle        (lane_idle[lane]),
       .lane_busy        (lane_busy[lane]),
       .lane_chan        (lane_chan[lane]),
+      .lane_fits        (lane_fits[lane]),
       .lane_burst_start (lane_burst_start[lane]),
       .out_valid        (ln_valid[lane]),
       .out_ready        (ln_ready[lane]),

@@ -28,6 +28,11 @@ module traj_eval #(
   input  logic [63:0]      ev_rd_delay,
   input  logic [63:0]      ev_rd_doppler,
   input  logic             ev_rd_tag,
+  output logic             ev_move,
+  output logic [1:0]       ev_move_lane,
+  input  logic             ev_move_tag,
+  input  logic [LANES-1:0] lane_fits,
+  input  logic [LANES-1:0] lane_can_take,
   output logic [LANES-1:0] su_claim,
   output logic [LANES-1:0] su_valid,
   input  logic [LANES-1:0] su_ready,
@@ -55,7 +60,8 @@ module traj_eval #(
     READ,
     WAIT,
     COMPUTE,
-    OFFER
+    OFFER,
+    MOVE
   } state_t;
 
   state_t     state;
@@ -64,6 +70,8 @@ module traj_eval #(
   logic       take;
   logic       capture;
   logic       handed;
+  logic       retarget;
+  logic [1:0] target;
 
   assign take    = seq_valid & (state == IDLE);
   assign capture = ev_rd_rvalid & (state == WAIT);
@@ -95,10 +103,15 @@ module traj_eval #(
             state <= OFFER;
           end
         end
-        default: begin
+        OFFER: begin
           if (handed) begin
             state <= IDLE;
+          end else if (retarget) begin
+            state <= MOVE;
           end
+        end
+        default: begin
+          state <= OFFER;
         end
       endcase
 
@@ -115,13 +128,46 @@ module traj_eval #(
   assign ev_rd_term  = su_term;
   assign ev_rd_lane  = lane;
 
+  // Lane check
+  // A lane fits the burst when it records the slot's channel and holds, or
+  // will record, the burst's first sample. A claimed lane that changed
+  // channel after that sample passes the slot, with its hold, to the lowest
+  // lane that fits once that lane can take it. With no lane fitting, the
+  // claimed lane takes the burst and cuts it.
+  logic [LANES-1:0] fit_free;
+  logic             offer_open;
+
+  assign fit_free   = lane_fits & lane_can_take;
+  assign offer_open = lane_fits[lane] | ~|lane_fits;
+  assign retarget   = (state == OFFER) & ~lane_fits[lane] & |fit_free;
+
+  always_comb begin
+    target = '0;
+    for (int index = LANES - 1; index >= 0; index--) begin
+      if (fit_free[index]) begin
+        target = 2'(index);
+      end
+    end
+  end
+
   // The slot's lane is claimed from the take to the setup transfer, so an
   // idle lane of the other channel records the new channel before a table
   // read that waits for a terminal's hold.
   for (genvar index = 0; index < LANES; index++) begin : g_offer
     assign su_claim[index] = (state != IDLE) & (lane == 2'(index));
-    assign su_valid[index] = (state == OFFER) & (lane == 2'(index));
+    assign su_valid[index] = (state == OFFER) & (lane == 2'(index)) & offer_open;
   end
+
+  logic [1:0] move_lane_q;
+
+  always_ff @(posedge core_clk) begin
+    if (retarget) begin
+      move_lane_q <= target;
+    end
+  end
+
+  assign ev_move      = (state == MOVE);
+  assign ev_move_lane = move_lane_q;
 
   // --------------------------------------------------------------------------
   // Slot fields
@@ -137,8 +183,15 @@ module traj_eval #(
     .clk_gated (slot_clk)
   );
 
+  always_ff @(posedge core_clk) begin
+    if (take) begin
+      lane <= seq_lane;
+    end else if (state == MOVE) begin
+      lane <= move_lane_q;
+    end
+  end
+
   always_ff @(posedge slot_clk) begin
-    lane      <= seq_lane;
     su_term   <= seq_term;
     su_ts     <= seq_ts;
     su_length <= seq_length;
@@ -165,8 +218,15 @@ module traj_eval #(
     .clk_gated (table_clk)
   );
 
+  always_ff @(posedge core_clk) begin
+    if (capture) begin
+      su_tag <= ev_rd_tag;
+    end else if (state == MOVE) begin
+      su_tag <= ev_move_tag;
+    end
+  end
+
   always_ff @(posedge table_clk) begin
-    su_tag     <= ev_rd_tag;
     su_step    <= {7'b0, ~ev_rd_delay[31], ev_rd_delay[31:8]};
     rate_low   <= ev_rd_delay[7:0];
     su_doppler <= ev_rd_doppler;

@@ -27,6 +27,10 @@ module traj_store #(
   output logic [63:0]         ev_rd_delay,
   output logic [63:0]         ev_rd_doppler,
   output logic                ev_rd_tag,
+  input  logic                ev_move,
+  input  logic [1:0]          ev_move_lane,
+  input  logic                ev_move_from,
+  output logic                ev_move_tag,
 
   input  logic                cfg_traj_valid,
   output logic                cfg_traj_ready,
@@ -135,6 +139,31 @@ module traj_store #(
     end
   end
 
+  // Hold move
+  // The evaluator moves the hold of the slot on offer from the claimed lane
+  // to the lane that takes the burst, into that lane's first free entry. The
+  // taking lane holds at most one burst, so an entry is free.
+  logic       move_cancel;
+  logic [8:0] move_term;
+
+  always_comb begin
+    ev_move_tag = 1'b0;
+    move_cancel = 1'b0;
+    move_term   = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (ev_move_lane == 2'(lane)) begin
+        ev_move_tag = hold_valid_q[lane][0];
+      end
+      if (ev_rd_lane == 2'(lane)) begin
+        move_cancel = hold_cancel_q[lane][ev_move_from];
+        move_term   = hold_term_q[lane][ev_move_from];
+      end
+    end
+    if (cfg_store && (move_term == cfg_traj_term)) begin
+      move_cancel = 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Hold table
   // --------------------------------------------------------------------------
@@ -155,6 +184,12 @@ module traj_store #(
             hold_valid_q[lane][entry]  <= 1'b1;
             hold_cancel_q[lane][entry] <= 1'b0;
             hold_term_q[lane][entry]   <= ev_rd_term;
+          end else if (ev_move && (ev_move_lane == 2'(lane)) && (ev_move_tag == 1'(entry))) begin
+            hold_valid_q[lane][entry]  <= 1'b1;
+            hold_cancel_q[lane][entry] <= move_cancel;
+            hold_term_q[lane][entry]   <= move_term;
+          end else if (ev_move && (ev_rd_lane == 2'(lane)) && (ev_move_from == 1'(entry))) begin
+            hold_valid_q[lane][entry] <= 1'b0;
           end else if (wb_grant[lane] && (wb_tag[lane] == 1'(entry))) begin
             hold_valid_q[lane][entry] <= 1'b0;
           end else if (cfg_store && hold_valid_q[lane][entry]
