@@ -364,6 +364,15 @@ reset lane ``k`` records channel ``k mod 2``. A slot not set up when the gateway
 ``Ts + 256`` is missed, counted in ``CNT_MISSED`` and reported as MISSED (the report can follow up to
 two samples later).
 
+A lane that changes channel holds only the samples that arrive after the change (``doc/lane.rst``
+section 3.2), and the burst's first sample, at ``Ts`` plus the terminal's delay, can come before
+that, since the delay can be negative and a set-up can come after ``Ts``. When the starting values
+are ready, the evaluator therefore checks the chosen lane. The lane fits when it records the slot's
+channel and the burst's first sample is readable there or has not yet arrived. A chosen lane that
+does not fit passes the slot, with its terminal's hold, to the lowest-numbered lane that fits, as
+soon as that lane can take a new burst, and the evaluator holds the slot until then. Where no lane
+fits, the chosen lane takes the burst and cuts it (6.4).
+
 Clearing ``CTRL.RUN`` discards the buffered slots without reports and stops the sequencer. A request
 already offered to the evaluator completes, and bursts already set up run to their end. The sequencer
 restarts at entry 0 with the next frame marker after ``CTRL.RUN`` is set again. ``TIME_NEXT`` written
@@ -372,9 +381,7 @@ while the sequencer runs shifts every later slot, so the controller stops the se
 The output samples of a burst are the lane's interpolations at sample positions from ``Ts`` plus the
 terminal's delay onwards (``doc/lane.rst``), so a burst's first output can leave only once the
 window holds the samples that it needs. A burst that starts late, after a wait for its terminal's
-hold, reads its first samples from the window and catches up. A lane that changes channel for a slot
-holds only the samples that arrive after the slot is set up. The burst is cut (6.4) when its first
-samples arrived before that, or when they have been overwritten by the time the burst starts.
+hold, reads its first samples from the window and catches up.
 
 6.4 Broken bursts
 -----------------

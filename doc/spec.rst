@@ -564,8 +564,8 @@ timing gate, and the remaining timing, clock and electrical work is physical. A 
 message and in ``doc/design_review.rst``, and is followed by the bench, coverage, mutant, equivalence
 and gate-level checks of CI.
 
-The changes made after the freeze are listed below with their reasons. The last six are in release
-1.3.
+The changes made after the freeze are listed below with their reasons. Rows three to eight came in
+release 1.3 and the last row in release 1.4.
 
 ================= =============================================== ===========================================
 Unit              Change                                          Reason
@@ -614,6 +614,14 @@ Unit              Change                                          Reason
                   is not synthesized into the block.              for a spacing below 16, and the assertion
                                                                   fired on right write-backs (R82, test
                                                                   ``last_pilot``).
+``traj_eval``,    At the offer the evaluator checks the chosen    A burst with a delay of -360 samples, set
+``traj_store``,   lane against the burst's first sample. A lane   up while the lane of its channel held a
+``corr_lane``     that does not record the slot's channel from    burst in its shadow set, went to the idle
+                  that sample on passes the slot and its hold to  lane of the other channel, which changed
+                  the lowest lane that does, once that lane can   channel after the burst's first samples
+                  take a burst (interface section 6.3).           had arrived, and was reported BROKEN with
+                                                                  two and three lanes (R87, test
+                                                                  ``early_samples``).
 ================= =============================================== ===========================================
 
 No other RTL change is made.

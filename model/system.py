@@ -490,10 +490,10 @@ class System:
 
     def traj_write(self, terminal, values):
         self.table[terminal] = tuple(value & MASK32 for value in values)
-        for lane in self.lanes:
-            for slot in lane.holding:
-                if slot.terminal == terminal:
-                    slot.cancelled = True
+        waiting = [self.pending[0]] if self.pending is not None and self.pending[0].entry is not None else []
+        for slot in waiting + [slot for lane in self.lanes for slot in lane.holding]:
+            if slot.terminal == terminal:
+                slot.cancelled = True
 
     # ------------------------------------------------------------------
     # Sample pairs
@@ -671,7 +671,8 @@ class System:
         return (self.registers[CARRIER_CHAN] >> carrier) & 1
 
     def held(self, terminal):
-        return any(slot.terminal == terminal for lane in self.lanes for slot in lane.holding)
+        return any(slot.terminal == terminal for lane in self.lanes for slot in lane.holding) \
+            or (self.pending is not None and self.pending[0].entry is not None and self.pending[0].terminal == terminal)
 
     def lane_for(self, channel, states):
         """The lowest lane recording the channel that can take a burst, else the lowest idle one."""
@@ -732,9 +733,14 @@ class System:
         while True:
             if self.pending:
                 slot, lane = self.pending
-                if self.held(slot.terminal):
-                    if self.tick >= slot.tick + MISS_AFTER - MARGIN:
-                        raise Ambiguous(f"terminal {slot.terminal} still held near the end of its set-up window")
+                if slot.entry is None:
+                    if self.held(slot.terminal):
+                        if self.tick >= slot.tick + MISS_AFTER - MARGIN:
+                            raise Ambiguous(f"terminal {slot.terminal} still held near the end of its set-up window")
+                        return
+                    self.read_entry(slot)
+                lane = self.offer_lane(slot, lane)
+                if lane is None:
                     return
                 self.pending = None
                 self.setup(slot, lane)
@@ -798,12 +804,42 @@ class System:
         self.counters[CNT_BURSTS] += 1
         self.lane_event(lane, "start")
 
-    def setup(self, slot, lane):
-        slot.setup_tick = self.tick
+    def read_entry(self, slot):
+        """The table read, which holds the terminal from then on."""
         if self.table[slot.terminal] is None:
             raise Ambiguous(f"terminal {slot.terminal} was never seeded")
         slot.entry = self.table[slot.terminal]
         slot.first, slot.last, slot.pilot = self.span(slot)
+
+    def fits(self, lane, slot):
+        """The lane records the slot's channel and can read its first sample, or will."""
+        if lane.channel != slot.channel:
+            return False
+        needed = slot.tick + slot.first
+        oldest = max(self.tick - 511, lane.since + 1)
+        if abs(needed - oldest) < MARGIN:
+            raise Ambiguous(f"the first samples of terminal {slot.terminal} are at the edge of lane {lane.index}'s window")
+        return needed >= oldest
+
+    def offer_lane(self, slot, chosen):
+        """The chosen lane if it fits, else the lowest lane that fits once it can take a burst."""
+        if self.fits(chosen, slot):
+            return chosen
+        fitting = [lane for lane in self.lanes if self.fits(lane, slot)]
+        if not fitting:
+            return chosen
+        target = next((lane for lane in fitting if lane_takes(lane.state())[0]), None)
+        if target is None:
+            return None
+        for lane in fitting[:fitting.index(target)]:
+            variants = (lane.earlier_state(self.tick - MARGIN), lane.later_state(self.tick + MARGIN))
+            if any(lane_takes(state)[0] for state in variants):
+                raise Ambiguous(f"lanes {lane.index} and {target.index} race for the slot of terminal {slot.terminal}")
+        slot.lane = target.index
+        return target
+
+    def setup(self, slot, lane):
+        slot.setup_tick = self.tick
         lane.shadow = slot
         lane.holding.append(slot)
         self.slots.append(slot)
