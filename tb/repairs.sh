@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.." || exit 1
 out=build/repairs
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-tests="ctl_ready lane_pick plan_tear pilot_symbol last_pilot"
+tests="ctl_ready lane_pick plan_tear pilot_symbol last_pilot early_samples"
 failures=""
 
 fail() {
@@ -48,7 +48,9 @@ runs() {
     lane_pick)
       echo "3 +test=lane_pick +plan=hop +frames=3 +seed=4"
       echo "3 +test=lane_pick +plan=overlap"
-      echo "2 +test=lane_pick +plan=overlap" ;;
+      echo "2 +test=lane_pick +plan=overlap"
+      echo "3 +test=lane_pick +plan=spread +frames=1"
+      echo "2 +test=lane_pick +plan=spread +frames=1" ;;
     plan_tear)
       echo "2 +test=plan_tear +seed=1" ;;
     pilot_symbol)
@@ -56,17 +58,23 @@ runs() {
       echo "2 +test=pilot_symbol +pilot_count=2 +seed=1" ;;
     last_pilot)
       echo "2 +test=last_pilot" ;;
+    early_samples)
+      echo "2 +test=early_samples +seed=1"
+      echo "3 +test=early_samples +seed=2"
+      echo "3 +test=early_samples +seed=3 +delay_r=-460"
+      echo "2 +test=early_samples +seed=4 +delay_r=-300" ;;
   esac
 }
 
 # The fault's own message, as the unmended form must print it
 message() {
   case $1 in
-    ctl_ready)    echo "ctl_in took a word" ;;
-    lane_pick)    echo "reported BROKEN" ;;
-    plan_tear)    echo "neither the old" ;;
-    pilot_symbol) echo "after the misfit burst" ;;
-    last_pilot)   echo "cycles from the last pilot read to the write-back" ;;
+    ctl_ready)     echo "ctl_in took a word" ;;
+    lane_pick)     echo "reported BROKEN" ;;
+    plan_tear)     echo "neither the old" ;;
+    pilot_symbol)  echo "after the misfit burst" ;;
+    last_pilot)    echo "cycles from the last pilot read to the write-back" ;;
+    early_samples) echo "reported BROKEN" ;;
   esac
 }
 

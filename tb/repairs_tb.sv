@@ -1,6 +1,6 @@
 // ============================================================================
 // repairs_tb.sv
-// Port-level tests of five mended RTL faults
+// Port-level tests of six mended RTL faults
 // ============================================================================
 `timescale 1ns/1ps
 
@@ -25,20 +25,24 @@ module repairs_tb #(
   localparam real CTL_HALF    = 10.0;
   localparam real WAIT_LIMIT  = 200_000.0;
 
-  localparam logic [7:0] CTRL          = 8'h01;
-  localparam logic [7:0] PLAN_COMMIT   = 8'h03;
-  localparam logic [7:0] FRAME_LEN     = 8'h04;
-  localparam logic [7:0] PILOT_OFFSET  = 8'h10;
-  localparam logic [7:0] PILOT_SPACING = 8'h11;
-  localparam logic [7:0] PILOT_COUNT   = 8'h12;
-  localparam logic [7:0] PILOT_PATTERN = 8'h13;
-  localparam logic [7:0] RECIP_F       = 8'h14;
-  localparam logic [7:0] RECIP_R       = 8'h15;
-  localparam logic [7:0] MAG_THRESHOLD = 8'h16;
-  localparam logic [7:0] CLAMP_F       = 8'h17;
-  localparam logic [7:0] CLAMP_R       = 8'h18;
-  localparam logic [7:0] DELAY_SCALE   = 8'h19;
-  localparam logic [7:0] CARRIER_CHAN  = 8'h1A;
+  localparam logic [7:0] CTRL            = 8'h01;
+  localparam logic [7:0] PLAN_COMMIT     = 8'h03;
+  localparam logic [7:0] FRAME_LEN       = 8'h04;
+  localparam logic [7:0] PILOT_OFFSET    = 8'h10;
+  localparam logic [7:0] PILOT_SPACING   = 8'h11;
+  localparam logic [7:0] PILOT_COUNT     = 8'h12;
+  localparam logic [7:0] PILOT_PATTERN   = 8'h13;
+  localparam logic [7:0] RECIP_F         = 8'h14;
+  localparam logic [7:0] RECIP_R         = 8'h15;
+  localparam logic [7:0] MAG_THRESHOLD   = 8'h16;
+  localparam logic [7:0] CLAMP_F         = 8'h17;
+  localparam logic [7:0] CLAMP_R         = 8'h18;
+  localparam logic [7:0] DELAY_SCALE     = 8'h19;
+  localparam logic [7:0] CARRIER_CHAN    = 8'h1A;
+  localparam logic [7:0] CNT_BURSTS      = 8'h33;
+  localparam logic [7:0] CNT_BROKEN      = 8'h36;
+  localparam logic [7:0] CNT_MISSED      = 8'h37;
+  localparam logic [7:0] CNT_REPORT_DROP = 8'h39;
 
   localparam int WRITTEN         = 0;
   localparam int BROKEN          = 3;
@@ -630,10 +634,11 @@ module repairs_tb #(
   endtask
 
   // ==========================================================================
-  // lane_pick: a slot that waits for its terminal's hold is still served
+  // lane_pick: a slot claimed by an idle lane of the other channel is served
   // ==========================================================================
   localparam int TERM_X = 36;
   localparam int TERM_Y = 409;
+  localparam int TERM_Z = 122;
 
   task automatic check_slot_reports(int count, string label);
     logic [159:0] words;
@@ -682,6 +687,30 @@ module repairs_tb #(
       for (int i = 0; i < slots / 2; i++) begin
         check_burst(TERM_X, 406, "hop");
         check_burst(TERM_Y, 406, "hop");
+      end
+    end else if (plan == "spread") begin
+      // Y's slot waits in lane 1's shadow for Y's first sample, 400 samples
+      // late, so lane 1 cannot take Z's slot before Z's first sample has
+      // left its window. That sample arrives just after Z's set-up claims
+      // idle lane 0, which must then record channel 1 from the claim.
+      $display("lane_pick: %0d lanes, channel 1 slots at 300 (%0d, 400, delay 0), 700 (%0d, 64, delay 400) and 764 (%0d, 200, delay -252), %0d frames",
+               LANES, TERM_X, TERM_Y, TERM_Z, frames + 1);
+      traj_write(TERM_Y, {96'h0, 32'(400 * 65536)});
+      traj_write(TERM_Z, {96'h0, 32'(-252 * 65536)});
+      configure(6000, 16, 16, 2, 32'h1B4E_93C6, 16'h0002);
+      plan_slot(0, TERM_X, 1, 300, 400);
+      plan_slot(1, TERM_Y, 1, 700, 64);
+      plan_slot(2, TERM_Z, 1, 764, 200);
+      plan_end(3);
+      start_plan();
+      play(6000 * frames + 1600);
+      slots = 3 * (frames + 1);
+      check_slot_reports(slots, "spread");
+      repeat (200) @(posedge clk_core);
+      for (int i = 0; i <= frames; i++) begin
+        check_burst(TERM_X, 400, "spread");
+        check_burst(TERM_Y, 64, "spread");
+        check_burst(TERM_Z, 200, "spread");
       end
     end else begin
       // Slot S of X on channel 1 is set up while lane 1 holds Q in its
@@ -1014,6 +1043,136 @@ module repairs_tb #(
   endtask
 
   // ==========================================================================
+  // early_samples: a burst whose first samples precede its set-up is served
+  // ==========================================================================
+  localparam int TERM_P = 17;
+  localparam int TERM_Q = 230;
+  localparam int TERM_R = 501;
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] value);
+    logic [159:0] words;
+    int           length;
+    packet(1, {4'h2, 20'h0, address});
+    wait_response(words, length);
+    if (length != 2 || words[31:28] != 4'h2 || words[7:0] != address)
+      fail($sformatf("REG_READ of %02h answered by %0d words, header %08h", address, length, words[31:0]));
+    value = words[63:32];
+  endtask
+
+  task automatic test_early_samples();
+    int           frames = 2;
+    int           first_seed = seed;
+    int           offset;
+    int           late_delay;
+    logic [31:0]  pattern;
+    string        names [3];
+    int           terminals [3];
+    int           starts [3];
+    int           lengths [3];
+    int           delays [3];
+    int           carriers [3];
+    int           reported [3];
+    int           slot;
+    int           status;
+    logic [31:0]  value;
+    logic [159:0] words;
+
+    names[0] = "A";
+    names[1] = "A2";
+    names[2] = "B";
+    terminals[0] = TERM_P;
+    terminals[1] = TERM_Q;
+    terminals[2] = TERM_R;
+    starts[0] = 1000;
+    starts[1] = 1900;
+    starts[2] = 1964;
+    lengths[0] = 900;
+    lengths[1] = 64;
+    lengths[2] = 400;
+
+    // Delays in 2^-16 samples, R far enough ahead that B's first samples
+    // arrive before its set-up window opens at 1700
+    void'($value$plusargs("frames=%d", frames));
+    offset = draw(0, 16);
+    pattern = $random(seed);
+    delays[0] = draw(0, 20 << 16);
+    delays[1] = draw(0, 20 << 16);
+    delays[2] = -draw(300 << 16, 460 << 16);
+    if ($value$plusargs("delay_r=%d", late_delay))
+      delays[2] = late_delay * 65536;
+    for (int i = 0; i < 3; i++) begin
+      carriers[i] = draw(8, 15);
+      reported[i] = 0;
+    end
+    $display("early_samples: %0d lanes, channel 1 slots A (%0d at 1000, 900), A2 (%0d at 1900, 64), B (%0d at 1964, 400), %0d frames",
+             LANES, TERM_P, TERM_Q, TERM_R, frames);
+    $display("early_samples: delays %0.3f, %0.3f and %0.3f samples, carriers %0d, %0d and %0d, PILOT_OFFSET %0d, seed %0d",
+             real'(delays[0]) / 65536.0, real'(delays[1]) / 65536.0, real'(delays[2]) / 65536.0, carriers[0],
+             carriers[1], carriers[2], offset, first_seed);
+
+    power_on();
+    frame_length = 6000;
+    configure(6000, offset, 16, 2, pattern, 16'hFF00);
+    for (int i = 0; i < 3; i++) begin
+      traj_write(terminals[i], {96'h0, 32'(delays[i])});
+      plan_slot(i, terminals[i], carriers[i], starts[i], lengths[i]);
+    end
+    plan_end(3);
+    start_plan();
+    play(6000 * (frames - 1) + 2600);
+    wait_reports(3 * frames);
+    repeat (200) @(posedge clk_core);
+
+    // Reports, one a slot and frame
+    while (report_words.size() > 0) begin
+      words = report_words.pop_front();
+      status = words[27:24];
+      slot = -1;
+      for (int i = 0; i < 3; i++)
+        if (words[8:0] == 9'(terminals[i]) && words[51:32] == 20'(starts[i]))
+          slot = i;
+      if (slot < 0) begin
+        fail($sformatf("early: report for terminal %0d at start %0d matches no slot", words[8:0], words[51:32]));
+        continue;
+      end
+      if (words[63:52] != 12'(reported[slot]))
+        fail($sformatf("early: slot %s reported for frame %0d, frame %0d expected", names[slot], words[63:52],
+                       reported[slot]));
+      reported[slot]++;
+      if (status != WRITTEN && status != WRITTEN_CLAMPED)
+        fail($sformatf("early: slot %s of terminal %0d at start %0d of frame %0d reported %s", names[slot],
+                       words[8:0], words[51:32], words[63:52], status_name(status)));
+      if (slot == 2)
+        $display("early_samples: B of frame %0d reported %s by lane %0d", words[63:52], status_name(status),
+                 words[23:20]);
+    end
+    for (int i = 0; i < 3; i++)
+      if (reported[i] != frames)
+        fail($sformatf("early: slot %s reported %0d times in %0d frames", names[i], reported[i], frames));
+
+    // Output bursts
+    for (int frame = 0; frame < frames; frame++)
+      for (int i = 0; i < 3; i++)
+        check_burst(terminals[i], lengths[i], $sformatf("early %s (%0d of %0d)", names[i], frame + 1, frames));
+    if (burst_terms.size() != 0)
+      fail($sformatf("%0d output bursts more than slots", burst_terms.size()));
+
+    // Counters
+    reg_read(CNT_BURSTS, value);
+    if (value != 32'(3 * frames))
+      fail($sformatf("early: CNT_BURSTS %0d, %0d expected", value, 3 * frames));
+    reg_read(CNT_BROKEN, value);
+    if (value != 0)
+      fail($sformatf("early: CNT_BROKEN %0d", value));
+    reg_read(CNT_MISSED, value);
+    if (value != 0)
+      fail($sformatf("early: CNT_MISSED %0d", value));
+    reg_read(CNT_REPORT_DROP, value);
+    if (value != 0)
+      fail($sformatf("early: CNT_REPORT_DROP %0d", value));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1034,6 +1193,9 @@ module repairs_tb #(
     end else if (test == "last_pilot") begin
       test_label = "LAST_PILOT";
       test_last_pilot();
+    end else if (test == "early_samples") begin
+      test_label = "EARLY_SAMPLES";
+      test_early_samples();
     end else begin
       $display("REPAIRS FAIL: unknown test '%s'", test);
       $finish;
