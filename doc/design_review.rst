@@ -967,3 +967,77 @@ clock-net check on the first build of run 022.
        pins one at a time to siblings whose box stays off the macros (specification section 7.2).
        Open: the receiving leaf's arrival is not compared with the donor's, as for R41.
      - ``make check-clock-nets`` of run 022.
+
+11. Lane check of release 1.4
+=============================
+
+A port-level test found that R79's repair left the same loss where a burst's first samples arrive
+before its slot is set up. The rows below give that fault, the test cases that a reader with no part
+in the RTL change wrote for it, and what the reader and the sign-off run found about the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R87
+     - Two or three lanes, on channel 1 slots A (1000, 900), A2 (1900, 64) and B (1964, 400), B's
+       terminal at a delay of -300 to -460 samples. At B's set-up (1700) lane 1 runs A and holds A2,
+       so B went to the idle lane 0, which changed to channel 1 after B's first samples (from 1604)
+       had arrived. B was reported BROKEN in the first frame in every run, while lane 1 could take
+       it when A ended and still held its samples. A slot set up after its ``Ts`` met the same.
+     - high
+     - Fixed: at the offer each lane reports whether it records the slot's channel and can read, or
+       will record, the burst's first sample. A chosen lane that does not fit passes the slot and
+       its terminal hold to the lowest lane that fits once that lane can take a burst (interface
+       6.3). With no lane fitting the chosen lane takes the burst as before.
+     - ``make repairs``, test ``early_samples`` (four runs, seeds 1 to 4).
+   * - R88
+     - Undoing only R79's claim-time channel change no longer failed ``lane_pick``, since the lane
+       check serves its cases through a lane of the slot's channel.
+     - medium
+     - Fixed in the test: ``lane_pick`` has a legal plan (``spread``: slots at 300, 700 with a delay
+       of +400 and 764 with -252, one channel) where only the claimed idle lane can serve the third
+       slot. It fails with each of the three claim edits alone, with two and three lanes. The
+       unmended form of ``lane_pick`` turns the lane check off as well.
+     - ``make repairs``, test ``lane_pick``, runs ``spread``.
+   * - R89
+     - The lane chosen at the set-up still changes channel at the claim when the slot then passes to
+       another lane, so in R87's case lane 0 records channel 1 from then on. A later slot of channel
+       0 finds no lane of its channel and must change a lane again.
+     - low
+     - Open: the change comes before the table read that gives the delay, so the lane cannot know
+       that it will not be used. In the next frame of R87's case both lanes record channel 1 and B
+       goes to lane 1 without the check.
+     - Reasoning; ``early_samples`` prints the serving lane.
+   * - R90
+     - The check is made once, at the offer. With B's delay at -500 samples lane 1 fits at the
+       offer, but B waits behind A2 and its first sample is overwritten before it starts, so B is
+       cut. Its BROKEN report then meets lane 1's full one-entry report queue and is dropped
+       (``CNT_REPORT_DROP`` 1). The last delay served lies between -490 and -495 samples. No lane
+       could serve that burst.
+     - low
+     - Open: interface 6.3 states the limit. A check against the lane's start time would need the
+       end of the burst ahead of it.
+     - A trial run of ``early_samples`` with ``+delay_r=-500``, not kept as a run.
+   * - R91
+     - The evaluator holds a slot that waits for its fitting lane, about 200 samples in R87's case,
+       and no later slot of either channel is set up meanwhile.
+     - low
+     - Open, stated in interface 6.3. The wait ends when the fitting lane's running burst has ended
+       and written back. In R87's case B was handed to lane 1 at gateway time 1927, before its
+       ``Ts`` of 1964 (scratch run with a probe on the setup transfer).
+     - ``early_samples``, ``lane_pick`` runs ``spread``.
+   * - R92
+     - The bench does not reach the lane check. A generated case of R87's plan was refused by the
+       system model, which does not predict bursts that start more than 48 samples after their
+       first sample. Line coverage fell from 99.05% to 98.20% and branch coverage from 98.20% to
+       97.43%, and the mutant that takes the reset off the lane's fit register survives, since the
+       register is rewritten every cycle and read only at an offer, at least 20 cycles after a take.
+     - low
+     - Open: the check is tested by ``make repairs`` only.
+     - ``make function`` of commit ``32ec8a8``.

@@ -370,8 +370,10 @@ that, since the delay can be negative and a set-up can come after ``Ts``. When t
 are ready, the evaluator therefore checks the chosen lane. The lane fits when it records the slot's
 channel and the burst's first sample is readable there or has not yet arrived. A chosen lane that
 does not fit passes the slot, with its terminal's hold, to the lowest-numbered lane that fits, as
-soon as that lane can take a new burst, and the evaluator holds the slot until then. Where no lane
-fits, the chosen lane takes the burst and cuts it (6.4).
+soon as that lane can take a new burst. The evaluator holds the slot until then, and no later slot
+is set up meanwhile. Where no lane fits, the chosen lane takes the burst and cuts it (6.4). The check
+is made once, at the offer, so a burst that waits in its new lane behind another burst is still cut
+if its first sample is overwritten before it starts.
 
 Clearing ``CTRL.RUN`` discards the buffered slots without reports and stops the sequencer. A request
 already offered to the evaluator completes, and bursts already set up run to their end. The sequencer
