@@ -472,6 +472,14 @@ from -0.122 to +0.014 ns, and the pilot estimator's ``angle_carry[5]_reg``), and
 sized, two of the pipeline clock and one of the product registers; the second round added one hold
 cell at the Doppler table's data input.
 
+Sizing cannot mend a path whose last net is long and whose driver has no larger size. The trim stage
+after the fix stage therefore reads the fixed block's extraction and, on the worst path to each
+endpoint under the fix stage's setup margin (0.08 ns), puts an ``sg13g2_buf_4`` at the driver of
+every net with over 0.1 pF of wire whose driver is a logic cell. Only the new buffers move, and only
+the changed nets are routed again; no clock net may change. In run 023 the fix stage left one
+endpoint at -0.018 ns, the evaluator's ``su_daccel[30]`` register, fed by an ``sg13g2_xor2_1``
+through 0.19 pF of wire at a slew of 2.5 ns, and the trim stage buffered that net alone.
+
 The leaf nets that still route over 1.5 times their pin box after the patch stage do so because of
 the spread of their pins: in run 017 the 18 such nets routed at 0.90 to 1.14 times the rectilinear
 spanning tree of their pins (median 0.94 over all leaves), and their spanning trees were 1.35 to

@@ -1,0 +1,136 @@
+# ============================================================================
+# trim.tcl
+# Buffers on long nets of the setup paths left short
+# ============================================================================
+
+# The fix stage sizes cells only. A setup path that it leaves short can
+# end in a long net driven by a cell that has no larger size: in run 023
+# an sg13g2_xor2_1 drove 0.19 pF of wire to an evaluator register at a
+# slew of 2.5 ns and missed by 0.018 ns. Here such a net takes a buffer
+# at its driver, and only the changed nets are routed again. The stage
+# reads 5_fix and its extraction and writes 5_trim; with no path short it
+# changes nothing.
+
+source flow/common.tcl
+source flow/clock.tcl
+source flow/eco_procs.tcl
+source flow/spef.tcl
+
+open_stage $build/5_fix.odb
+set_parasitics_model
+dont_use_cells
+set block [ord::get_db_block]
+
+proc read_extraction {} {
+    global build rc_scale
+    foreach {corner scale} $rc_scale {
+        read_spef -corner $corner $build/5_fix_$corner.spef
+    }
+}
+
+read_extraction
+read_constraints 1
+read_extraction
+
+set report $build/trim_timing.rpt
+tee -file $report {report_timing_summary "5_fix, extracted"}
+
+# Endpoints under the target are examined, and a net on their worst path
+# takes a buffer when its wire is over the limit and its driver is a logic
+# cell. The fix stage's setup margin is the target.
+set trim_target     0.08
+set trim_wire_limit 0.10
+set trim_buffer     sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Long nets on the short paths
+# ----------------------------------------------------------------------------
+
+set long_nets {}
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                  -slack_max $trim_target -sort_by_slack] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[sta::object_type $pin] ne "Pin" || [get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {![llength $cell]} continue
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_sdf* $master]} continue
+        set net [get_nets -of_objects $pin]
+        set wire [expr {[sta::Net_wire_capacitance $net [sta::cmd_scene] max] * 1e12}]
+        if {$wire < $trim_wire_limit} continue
+        set name [get_full_name $net]
+        if {[lsearch -exact $long_nets $name] >= 0} continue
+        lappend long_nets $name
+        utl::info FLW 140 [format "%s (%s) drives %s, %.3f pF of wire, on a path to %s at %+.3f ns." \
+            [get_full_name $cell] $master $name $wire [get_full_name [get_property $path endpoint]] \
+            [get_property $path slack]]
+    }
+}
+if {[info exists ::env(TRIM_DRY_RUN)]} { exit }
+
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
+
+set before [net_signatures]
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set index 0
+foreach name $long_nets {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver [driver_iterm $net]
+    lassign [$driver getAvgXY] found x y
+    if {!$found} { lassign [[$driver getInst] getLocation] x y }
+    insert_buffer -buffer_cell $trim_buffer -net [get_nets $name] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name trim_buffer_$index -net_name trim_net_$index
+    utl::info FLW 141 "trim_buffer_$index ($trim_buffer) placed at the driver of $name."
+    incr index
+}
+
+# Cells that exist now keep their place; only the new buffers move.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+filler_placement $fill_cells
+global_connect
+
+# ----------------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------------
+
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+        utl::error FLW 142 "Clock net $name changed in the trim stage."
+    }
+}
+set rerouted [unroute_changed_nets $before]
+utl::info FLW 143 "$index buffers, $rerouted changed nets to route again."
+
+global_route -end_incremental -congestion_report_file $build/trim_congestion.rpt
+detailed_route -output_drc $build/trim_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+repair_routed_antennas trim
+
+global_connect
+save_stage 5_trim
