@@ -1041,3 +1041,21 @@ in the RTL change wrote for it, and what the reader and the sign-off run found a
      - low
      - Open: the check is tested by ``make repairs`` only.
      - ``make function`` of commit ``32ec8a8``.
+   * - R93
+     - Run 023, the block built on the lane check's RTL: the fix stage left one setup endpoint at
+       -0.018 ns (sign-off -0.0179 ns), the evaluator's ``su_daccel[30]`` register fed by an
+       ``sg13g2_xor2_1`` through 0.19 pF of wire at a slew of 2.5 ns. The fix stage only sizes
+       cells, and that cell has no larger size. The evaluator's cells spread over about 450 by
+       350 um in this placement, and its multiplier paths were the worst after the patch stage
+       (-0.311 ns before the fix stage's first round).
+     - medium
+     - Fixed: a trim stage after the fix stage puts a buffer at the driver of each net over 0.1 pF
+       of wire on the worst path of an endpoint under 0.08 ns (specification section 7.2).
+     - ``signoff`` slack of run 023.
+   * - R94
+     - Run 023: three clock leaf nets route over 1.5 times their pin box, the worst a slot buffer
+       entry leaf across an SRAM at 1.99 after the hand-over of R86 moved two of its pins.
+     - medium
+     - Open, listed in ``signoff/pending``: the hand-over stops when no pin lessens the leaf's
+       cover of the macro.
+     - ``make check-clock-nets`` of run 023.

@@ -12,28 +12,47 @@ and eight scan chains. The chip delivers the four clocks and three resets at the
 VDD and VSS on TopMetal2 and balances its ``clk_core`` tree to the insertion delays of section 3.
 
 Measured figures are kept in tables, each with the run that made it. The block described here is
-release 1.3, the final database of run 022 (``runs/022-rtl-repairs.rst``), built whole from
+release 1.4, the final database of run 023 (``runs/023-lane-check.rst``), built whole from
 synthesis to GDS. The outline, pins, straps and insertion delays of sections 2 to 4 and the checks
 of its hand-off views are of that database. Tables and figures that name run 019 are of release 1.1
-and were not made again for release 1.3; section 1.1 gives how release 1.3 differs. The state that
+and were not made again for releases 1.3 and 1.4; section 1.1 gives how release 1.4 differs from
+release 1.3. The state that
 matters to the chip is listed below. The worst hold path runs between registers, but hold at the
 SRAM inputs rests on the fast SRAM view and is an estimate (section 7.2).
 
 =================================== ================== ========================== =======
 Figure                              Limit              Measured                   Run
 =================================== ================== ========================== =======
-outline, die                        3:2 at 52%         2378.88 x 1602.72 um       022
-setup slack, every mode and corner  at least 0         +0.0939 ns                 022
-hold slack, every mode and corner   at least 0         +0.0306 ns                 022
-latest clk_core sink, slow          at most 2.7 ns     2.401 ns                   022
-unscheduled clk_core skew, slow     at most 0.6 ns     0.529 ns                   022
-clock-pin slew, typical             at most 150 ps     79.4 ps                    022
-SRAM input and output limits, slow  0.595 ns, 64 fF    met                        022
-DRC                                 no violation       0, SRAMs as black boxes    022
-LVS                                 match              matched                    022
+outline, die                        3:2 at 52%         2382.24 x 1602.72 um       023
+setup slack, every mode and corner  at least 0         +0.0827 ns                 023
+hold slack, every mode and corner   at least 0         +0.0315 ns                 023
+latest clk_core sink, slow          at most 2.7 ns     2.460 ns                   023
+unscheduled clk_core skew, slow     at most 0.6 ns     0.513 ns                   023
+clock-pin slew, typical             at most 150 ps     79.5 ps                    023
+SRAM input and output limits, slow  0.595 ns, 64 fF    met                        023
+DRC                                 no violation       0, SRAMs as black boxes    023
+LVS                                 match              matched                    023
 =================================== ================== ========================== =======
 
-1.1 Release 1.3
+1.1 Release 1.4
+---------------
+
+Release 1.4 is a new layout of the block from RTL that adds the lane check of ``doc/interface.rst``
+section 6.3 (``doc/spec.rst`` section 10). For the chip it replaces release 1.3 as listed below.
+
+* Outline and pins: the die is 2382.24 x 1602.72 um (2378.88 x 1602.72 um before), and the pin
+  placer orders the pins by the new wiring. The pin and strap tables of sections 2 and 4.1 are of
+  run 023. The chip takes the pins from release 1.4's LEF.
+* Ports and registers: no port, register, packet or report field is added.
+* Function: a burst whose first samples arrive before its set-up, or before the lane chosen for it
+  changes channel, is passed to a lane of its channel that holds them and is served. The evaluator
+  holds such a slot until that lane can take it, and no later slot is set up meanwhile.
+* Timing views and insertion: ``make views`` writes the views one corner a session, and on run 023
+  ``check-timing-model`` finds them within 24 ps of the flat block at every compared port. The
+  insertion delays of section 3.1 are of run 023 (latest ``clk_core`` register 2.460 ns at the slow
+  corner, 2.401 ns in release 1.3); the chip's ``clk_core`` tree balances to them.
+
+1.2 Release 1.3
 ---------------
 
 Release 1.3 is a new layout of the block from RTL that holds ECO 1's step range and five repairs
@@ -41,8 +60,7 @@ Release 1.3 is a new layout of the block from RTL that holds ECO 1's step range 
 
 * Outline and pins: the die is 2378.88 x 1602.72 um (2373.12 x 1598.94 um before), since the
   floorplan sizes the core from the synthesized cell area, and the pin placer orders pins by the
-  new wiring. The pin and strap tables of sections 2 and 4.1 are of run 022. The chip takes the
-  pins from release 1.3's LEF.
+  new wiring. Its pins came from release 1.3's LEF (run 022).
 * Ports and registers: no port, register, packet or report field is added. ``ctl_in_ready`` falls
   with ``rst_core_n`` without waiting for a ``clk_ctl`` edge, so the controller must not rely on it
   being steady while ``rst_core_n`` falls, and it rises at most 12 ``clk_ctl`` cycles after the later
@@ -51,11 +69,10 @@ Release 1.3 is a new layout of the block from RTL that holds ECO 1's step range 
   slot's channel before a table read that waits for a hold, so such a slot is served; after a burst
   cut inside a pilot block the next burst's estimate is right; the lane holds its step within 0.5
   to 1.5 as release 1.2 did.
-* Timing views: ``make views`` writes them one corner a session, and ``check-timing-model`` finds
-  them within 23 ps of the flat block at every compared port. The insertion delays of section 3.1
-  are of run 022; the chip's ``clk_core`` tree balances to them.
+* Timing views: ``make views`` writes them one corner a session. On run 022 ``check-timing-model``
+  found them within 23 ps of the flat block at every compared port.
 
-1.2 Release 1.2 (ECO 1)
+1.3 Release 1.2 (ECO 1)
 -----------------------
 
 Release 1.2 is ECO 1 made on release 1.1 (``doc/spec.rst`` section 11, run 020,
@@ -92,15 +109,15 @@ pin is 0.2 um wide and 0.72 um deep.
 The pin placer orders the bits of a bus by the block's own wiring, not by index, so the chip's route
 must bring each bit to its own position. ``clk_core`` is placed before the other pins, and the
 others are kept 2 um clear of it on each side, so that their wires keep the Metal4 spacing to the
-clock's. In run 022 its neighbours are ``ctl_out_data[23]`` at 3.36 um and ``ctl_in_data[10]`` at
-3.84 um, so the chip's clock route enters between two control data pins.
+clock's. In run 023 its neighbours are ``ctl_out_data[23]`` at 2.88 um and ``ctl_in_data[10]`` at
+4.32 um, so the chip's clock route enters between two control data pins.
 
 .. pin table begin
 
-Generated by ``scripts/pin_table.py`` from the final DEF of run 022. Regenerate it rather than edit
+Generated by ``scripts/pin_table.py`` from the final DEF of run 023. Regenerate it rather than edit
 it.
 
-The die is 2378.88 x 1602.72 um. The signal pins lie on the edges as summarized below.
+The die is 2382.24 x 1602.72 um. The signal pins lie on the edges as summarized below.
 
 ===== ==== ====== ========== =========
 Edge  Pins Layer  First (um) Last (um)
@@ -185,85 +202,85 @@ south 838.08        scan_out[5]      output    Metal4
 south 840.48        scan_out[6]      output    Metal4
 south 842.88        scan_out[7]      output    Metal4
 south 1092.48       clk_ctl          input     Metal4
-south 1094.88       ctl_out_first    output    Metal4
-south 1097.28       ctl_out_data[8]  output    Metal4
-south 1099.68       test_mode        input     Metal4
+south 1094.88       test_mode        input     Metal4
+south 1097.28       ctl_out_first    output    Metal4
+south 1099.68       ctl_out_data[8]  output    Metal4
 south 1102.08       ctl_out_data[6]  output    Metal4
-south 1104.48       ctl_out_data[27] output    Metal4
-south 1106.88       ctl_out_data[24] output    Metal4
-south 1109.28       ctl_out_data[1]  output    Metal4
-south 1111.68       ctl_out_data[19] output    Metal4
-south 1114.08       rst_smp_n        input     Metal4
-south 1116.48       ctl_out_data[13] output    Metal4
-south 1118.88       ctl_out_data[0]  output    Metal4
-south 1121.28       ctl_out_data[16] output    Metal4
-south 1123.68       ctl_out_valid    output    Metal4
-south 1126.08       ctl_in_first     input     Metal4
-south 1128.48       ctl_out_ready    input     Metal4
-south 1130.88       ctl_in_data[8]   input     Metal4
-south 1133.28       ctl_out_data[31] output    Metal4
-south 1135.68       scan_en          input     Metal4
-south 1138.08       ctl_in_data[4]   input     Metal4
-south 1140.48       ctl_in_data[9]   input     Metal4
-south 1142.88       ctl_in_data[30]  input     Metal4
-south 1145.28       ctl_in_ready     output    Metal4
-south 1147.68       ctl_in_data[28]  input     Metal4
-south 1150.08       ctl_out_data[15] output    Metal4
-south 1152.48       ctl_in_data[26]  input     Metal4
-south 1154.88       ctl_in_data[24]  input     Metal4
-south 1157.28       ctl_in_data[23]  input     Metal4
-south 1159.68       ctl_out_data[17] output    Metal4
-south 1162.08       ctl_in_data[20]  input     Metal4
-south 1164.48       ctl_in_data[1]   input     Metal4
-south 1166.88       ctl_in_data[19]  input     Metal4
-south 1169.28       ctl_out_data[2]  output    Metal4
-south 1171.68       ctl_out_data[9]  output    Metal4
-south 1174.08       ctl_in_data[15]  input     Metal4
-south 1176.48       ctl_out_data[20] output    Metal4
-south 1178.88       ctl_in_valid     input     Metal4
-south 1181.28       ctl_in_data[11]  input     Metal4
-south 1183.68       ctl_in_data[0]   input     Metal4
-south 1186.08       ctl_out_data[23] output    Metal4
-south 1189.44       clk_core         input     Metal4
-south 1193.28       ctl_in_data[10]  input     Metal4
-south 1195.68       ctl_in_data[14]  input     Metal4
-south 1198.08       ctl_in_data[2]   input     Metal4
-south 1200.48       ctl_out_data[26] output    Metal4
-south 1202.88       ctl_out_data[22] output    Metal4
-south 1205.28       ctl_in_data[29]  input     Metal4
-south 1207.68       ctl_in_data[3]   input     Metal4
-south 1210.08       ctl_in_data[16]  input     Metal4
-south 1212.48       ctl_in_data[6]   input     Metal4
-south 1214.88       ctl_out_data[10] output    Metal4
-south 1217.28       ctl_in_data[17]  input     Metal4
-south 1219.68       ctl_out_data[18] output    Metal4
-south 1222.08       ctl_in_last      input     Metal4
-south 1224.48       ctl_out_data[25] output    Metal4
-south 1226.88       ctl_out_data[29] output    Metal4
-south 1229.28       ctl_out_data[3]  output    Metal4
-south 1231.68       ctl_out_data[7]  output    Metal4
-south 1234.08       ctl_out_data[28] output    Metal4
-south 1236.48       rst_ctl_n        input     Metal4
-south 1238.88       clk_scan         input     Metal4
-south 1241.28       ctl_in_data[13]  input     Metal4
-south 1243.68       rst_core_n       input     Metal4
-south 1246.08       ctl_in_data[22]  input     Metal4
-south 1248.48       ctl_in_data[27]  input     Metal4
-south 1250.88       ctl_in_data[31]  input     Metal4
-south 1253.28       ctl_in_data[7]   input     Metal4
-south 1255.68       ctl_out_data[11] output    Metal4
-south 1258.08       ctl_out_data[21] output    Metal4
-south 1260.48       ctl_out_data[30] output    Metal4
-south 1262.88       ctl_out_last     output    Metal4
-south 1265.28       ctl_in_data[12]  input     Metal4
-south 1267.68       ctl_in_data[21]  input     Metal4
-south 1270.08       ctl_in_data[5]   input     Metal4
-south 1272.48       ctl_out_data[12] output    Metal4
-south 1274.88       ctl_out_data[5]  output    Metal4
-south 1277.28       ctl_in_data[18]  input     Metal4
-south 1279.68       ctl_out_data[14] output    Metal4
-south 1282.08       ctl_in_data[25]  input     Metal4
-south 1284.48       ctl_out_data[4]  output    Metal4
+south 1104.48       ctl_out_data[4]  output    Metal4
+south 1106.88       ctl_out_data[27] output    Metal4
+south 1109.28       ctl_out_data[24] output    Metal4
+south 1111.68       ctl_out_data[1]  output    Metal4
+south 1114.08       ctl_out_data[19] output    Metal4
+south 1116.48       rst_smp_n        input     Metal4
+south 1118.88       ctl_out_data[13] output    Metal4
+south 1121.28       ctl_out_data[0]  output    Metal4
+south 1123.68       ctl_out_data[16] output    Metal4
+south 1126.08       ctl_out_valid    output    Metal4
+south 1128.48       ctl_in_first     input     Metal4
+south 1130.88       ctl_out_ready    input     Metal4
+south 1133.28       ctl_in_data[8]   input     Metal4
+south 1135.68       ctl_out_data[31] output    Metal4
+south 1138.08       scan_en          input     Metal4
+south 1140.48       ctl_in_data[4]   input     Metal4
+south 1142.88       ctl_in_data[9]   input     Metal4
+south 1145.28       ctl_in_data[30]  input     Metal4
+south 1147.68       ctl_in_ready     output    Metal4
+south 1150.08       ctl_in_data[28]  input     Metal4
+south 1152.48       ctl_out_data[15] output    Metal4
+south 1154.88       ctl_in_data[26]  input     Metal4
+south 1157.28       ctl_in_data[24]  input     Metal4
+south 1159.68       ctl_in_data[23]  input     Metal4
+south 1162.08       ctl_out_data[17] output    Metal4
+south 1164.48       ctl_in_data[20]  input     Metal4
+south 1166.88       ctl_in_data[1]   input     Metal4
+south 1169.28       ctl_in_data[19]  input     Metal4
+south 1171.68       ctl_out_data[2]  output    Metal4
+south 1174.08       ctl_out_data[9]  output    Metal4
+south 1176.48       ctl_in_data[15]  input     Metal4
+south 1178.88       ctl_out_data[20] output    Metal4
+south 1181.28       ctl_in_valid     input     Metal4
+south 1183.68       ctl_in_data[11]  input     Metal4
+south 1186.08       ctl_in_data[0]   input     Metal4
+south 1188.48       ctl_out_data[23] output    Metal4
+south 1191.36       clk_core         input     Metal4
+south 1195.68       ctl_in_data[10]  input     Metal4
+south 1198.08       ctl_in_data[14]  input     Metal4
+south 1200.48       ctl_in_data[2]   input     Metal4
+south 1202.88       ctl_out_data[26] output    Metal4
+south 1205.28       ctl_out_data[22] output    Metal4
+south 1207.68       ctl_in_data[29]  input     Metal4
+south 1210.08       ctl_in_data[3]   input     Metal4
+south 1212.48       ctl_in_data[16]  input     Metal4
+south 1214.88       ctl_in_data[6]   input     Metal4
+south 1217.28       ctl_out_data[10] output    Metal4
+south 1219.68       ctl_in_data[17]  input     Metal4
+south 1222.08       ctl_out_data[18] output    Metal4
+south 1224.48       ctl_in_last      input     Metal4
+south 1226.88       ctl_out_data[25] output    Metal4
+south 1229.28       ctl_out_data[29] output    Metal4
+south 1231.68       ctl_out_data[3]  output    Metal4
+south 1234.08       ctl_out_data[7]  output    Metal4
+south 1236.48       ctl_out_data[28] output    Metal4
+south 1238.88       rst_ctl_n        input     Metal4
+south 1241.28       clk_scan         input     Metal4
+south 1243.68       ctl_in_data[13]  input     Metal4
+south 1246.08       rst_core_n       input     Metal4
+south 1248.48       ctl_in_data[22]  input     Metal4
+south 1250.88       ctl_in_data[27]  input     Metal4
+south 1253.28       ctl_in_data[31]  input     Metal4
+south 1255.68       ctl_in_data[7]   input     Metal4
+south 1258.08       ctl_out_data[11] output    Metal4
+south 1260.48       ctl_out_data[21] output    Metal4
+south 1262.88       ctl_out_data[30] output    Metal4
+south 1265.28       ctl_out_last     output    Metal4
+south 1267.68       ctl_in_data[12]  input     Metal4
+south 1270.08       ctl_in_data[21]  input     Metal4
+south 1272.48       ctl_in_data[5]   input     Metal4
+south 1274.88       ctl_out_data[12] output    Metal4
+south 1277.28       ctl_out_data[5]  output    Metal4
+south 1279.68       ctl_in_data[18]  input     Metal4
+south 1282.08       ctl_out_data[14] output    Metal4
+south 1284.48       ctl_in_data[25]  input     Metal4
 east  720.72        dec_valid        output    Metal3
 east  722.82        dec_term[4]      output    Metal3
 east  724.92        dec_data[8]      output    Metal3
@@ -359,7 +376,7 @@ arrival of each slice agree with that of its neighbours and the decoder. The spe
 every ``clk_core`` sink, scheduled SRAM clock pins included, at most 2.7 ns after the pin at the
 slow corner, so that the slices and the decoder can be matched to one figure.
 
-The insertion delays of the final database of run 022 are listed below, as ``make
+The insertion delays of the final database of run 023 are listed below, as ``make
 insertion-table`` measures them with the flow's extraction (whose slacks equal the sign-off's to the
 ps at the slow corner) and the cell Liberty that the sign-off command reads, one corner a session.
 They run from the pin, driven by the ``sg13g2_buf_4`` of the block's constraints, to the register
@@ -372,22 +389,22 @@ slow and fast corners its copies with 12% more and 12% less wire capacitance.
 ========== ======= ========= ============= ========= =========== =======
 Clock      Corner  Registers Earliest (ns) Mean (ns) Latest (ns) Run
 ========== ======= ========= ============= ========= =========== =======
-clk_core   slow    7,785     1.682         2.067     2.401       022
-clk_core   typical 7,785     1.068         1.305     1.533       022
-clk_core   fast    7,785     0.717         0.872     1.030       022
-clk_smp    slow    193       1.748         1.866     1.996       022
-clk_smp    typical 193       1.094         1.170     1.253       022
-clk_smp    fast    193       0.731         0.783     0.838       022
-clk_ctl    slow    504       1.549         1.706     1.869       022
-clk_ctl    typical 504       0.972         1.068     1.161       022
-clk_ctl    fast    504       0.647         0.709     0.772       022
-clk_scan   slow    8,482     1.974         2.370     2.723       022
-clk_scan   typical 8,482     1.257         1.500     1.741       022
-clk_scan   fast    8,482     0.853         1.012     1.180       022
+clk_core   slow    7,788     1.758         2.139     2.460       023
+clk_core   typical 7,788     1.105         1.351     1.551       023
+clk_core   fast    7,788     0.740         0.904     1.037       023
+clk_smp    slow    193       1.731         1.856     1.992       023
+clk_smp    typical 193       1.081         1.163     1.251       023
+clk_smp    fast    193       0.722         0.777     0.837       023
+clk_ctl    slow    504       1.638         1.781     1.993       023
+clk_ctl    typical 504       1.035         1.123     1.247       023
+clk_ctl    fast    504       0.695         0.753     0.839       023
+clk_scan   slow    8,485     2.073         2.470     2.808       023
+clk_scan   typical 8,485     1.307         1.561     1.774       023
+clk_scan   fast    8,485     0.884         1.053     1.196       023
 ========== ======= ========= ============= ========= =========== =======
 
-The latest ``clk_core`` sink of run 022, scheduled SRAM clock pins included, is the register
-``g_lane[0].u_corr_lane.shadow_step_q[4]_reg`` at the slow corner (2.401 ns), 0.299 ns within the
+The latest ``clk_core`` sink of run 023, scheduled SRAM clock pins included, is the register
+``g_lane[0].u_corr_lane.su_daccel[6]_reg`` at the slow corner (2.460 ns), 0.240 ns within the
 specification's 2.7 ns.
 
 Most registers are clocked through a clock gate (``sg13g2_slgcp_1``), whose delay is part of their
@@ -397,10 +414,10 @@ every corner.
 ========== ========= ============= =======
 Clock      Registers Behind a gate Run
 ========== ========= ============= =======
-clk_core   7,787     5,623 (72.2%) 019
-clk_smp    193       0 (0%)        019
-clk_ctl    504       437 (86.7%)   019
-clk_scan   8,484     6,060 (71.4%) 019
+clk_core   7,788     5,621 (72.2%) 023
+clk_smp    193       0 (0%)        023
+clk_ctl    504       437 (86.7%)   023
+clk_scan   8,485     6,058 (71.4%) 023
 ========== ========= ============= =======
 
 The spread between port registers of one clock is listed below, as the sign-off run of run 019
@@ -501,7 +518,7 @@ rule (M1.b) in this layout, so the block adds no decoupling capacitance to the c
 
 .. strap table begin
 
-Generated by ``scripts/pin_table.py`` from the final DEF of run 022. Regenerate it rather than edit
+Generated by ``scripts/pin_table.py`` from the final DEF of run 023. Regenerate it rather than edit
 it.
 
 The supply pins are the straps listed below, each running from the south edge to the north edge.
@@ -596,18 +613,18 @@ The chains are listed below as the flow stitched them, by placement and within o
 ===== ========= ======== =======
 Chain Clock     Length   Run
 ===== ========= ======== =======
-0     clk_core  1,298    022
-1     clk_core  1,298    022
-2     clk_core  1,298    022
-3     clk_core  1,298    022
-4     clk_core  1,298    022
-5     clk_core  1,295    022
-6     clk_smp   193      022
-7     clk_ctl   504      022
+0     clk_core  1,298    023
+1     clk_core  1,298    023
+2     clk_core  1,298    023
+3     clk_core  1,298    023
+4     clk_core  1,298    023
+5     clk_core  1,298    023
+6     clk_smp   193      023
+7     clk_ctl   504      023
 ===== ========= ======== =======
 
 A load of the longest chain takes as many cycles of ``clk_scan`` as it has registers. The scan
-shift simulation (``make scan-shift``) passed through every chain of the final netlist of run 022.
+shift simulation (``make scan-shift``) passed through every chain of the final netlist of run 023.
 The first and last register of each chain are in ``scan_chains.txt`` among the views.
 
 7. Timing models
@@ -753,16 +770,16 @@ OpenSTA, with the budgets converted as in section 7.3 and the ``_min`` copy read
 Both sides are timed without derate. At each port the setup and hold slack are compared, and at a
 clock port the latest and earliest insertion delay. The check fails when a difference exceeds
 50 ps, when a port is missing from the model or timed on one side only, or when no port is timed.
-The results of run 022 are listed below.
+The results of run 023 are listed below.
 
 ================== =========== ================ ================== ====== ===
 View               Ports timed Worst difference At                 Result Run
 ================== =========== ================ ================== ====== ===
-func, slow         214 of 225  -0.023 ns        rst_smp_n setup    pass   022
-func, typical      214 of 225  -0.019 ns        rst_smp_n setup    pass   022
-func, fast         214 of 225  -0.017 ns        rst_smp_n setup    pass   022
-shift, slow        220 of 225  -0.023 ns        rst_smp_n setup    pass   022
-damaged func, slow 213 of 225  -0.786 ns        ctl_in_ready setup fail   022
+func, slow         214 of 225  +0.017 ns        clk_core early     pass   023
+func, typical      214 of 225  +0.014 ns        clk_core late      pass   023
+func, fast         214 of 225  +0.013 ns        clk_core late      pass   023
+shift, slow        220 of 225  +0.024 ns        clk_scan late      pass   023
+damaged func, slow 213 of 225  -0.819 ns        ctl_in_ready setup fail   023
 ================== =========== ================ ================== ====== ===
 
 The ports left untimed in each mode are listed below. They carry no arc in the model and no path
@@ -862,18 +879,18 @@ TopMetal1 straps of section 4.1.
 ``make check-lef-gds`` compares the abstract with the GDS. Each LEF pin must match a labelled pin
 shape of the GDS by name, layer and position, the LEF size must equal the GDS outline, the LEF
 must obstruct the layers on which the GDS draws, and every GDS shape on those layers must lie
-inside an obstruction or a pin. The results of run 022 are listed below.
+inside an obstruction or a pin. The results of run 023 are listed below.
 
 ================== ================================================ ======================= =======
 Item               Compared                                         Result                  Run
 ================== ================================================ ======================= =======
-pins               227 (225 signal, 2 supply), by name, layer and   all match               022
+pins               227 (225 signal, 2 supply), by name, layer and   all match               023
                    position
-size               LEF size against GDS outline                     equal, 2378.88 x        022
+size               LEF size against GDS outline                     equal, 2382.24 x        023
                                                                     1602.72 um
-layers             layers drawn in the GDS against layers           Metal1 to TopMetal1 on  022
+layers             layers drawn in the GDS against layers           Metal1 to TopMetal1 on  023
                    obstructed in the LEF                            both
-obstructions       GDS shapes outside obstructions and pins         none                    022
-damaged abstract   ``clk_core`` moved 2 um along the south edge     fails on ``clk_core``   022
+obstructions       GDS shapes outside obstructions and pins         none                    023
+damaged abstract   ``clk_core`` moved 2 um along the south edge     fails on ``clk_core``   023
                                                                     alone
 ================== ================================================ ======================= =======

@@ -2,18 +2,19 @@
 dcd_slice release notes
 =====================================
 
-Release 1.3 below is the current release. ``make signoff`` on ``a89054d`` rebuilds it, on
-``9f2cbcc`` release 1.2 and on ``3a5958d`` release 1.1.
+Release 1.4 below is the current release. ``make signoff`` on ``7e1ec46`` rebuilds it, on
+``a89054d`` release 1.3, on ``9f2cbcc`` release 1.2 and on ``3a5958d`` release 1.1.
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
-Release 1.3 of ``dcd_slice`` is the final database of run 022 (``runs/022-rtl-repairs.rst``), built
-from synthesis to GDS by the flow of commit ``a89054d`` on RTL that takes ECO 1's step hold into
-``rtl/`` and repairs five faults found at the ports. ``make signoff SIGNOFF_FLAGS=--record`` on that
-build gave SIGNOFF PASS with every own script passing.
+Release 1.4 of ``dcd_slice`` is the final database of run 023 (``runs/023-lane-check.rst``), built
+from synthesis to GDS on RTL that adds the lane check of interface section 6.3, with the trim stage
+of commit ``7e1ec46`` after the fix stage. ``make signoff SIGNOFF_FLAGS=--record`` on that build
+gave SIGNOFF PASS. Every own script passes except ``check-clock-nets`` (three leaf nets over 1.5
+times their box, listed in ``signoff/pending``).
 
-1.1 Changes since release 1.2
+1.1 Changes since release 1.3
 -----------------------------
 
 The changes are listed below with their reasons.
@@ -21,7 +22,68 @@ The changes are listed below with their reasons.
 =========================== =======================================================================
 Change                      Reason
 =========================== =======================================================================
-Step hold in ``rtl/``       ECO 1's change (section 2) is part of the RTL, so the block is built
+Lane check at the offer     A burst whose first samples arrived before the lane chosen for it
+                            changed channel was cut and reported BROKEN, while a lane of its channel
+                            held them (R87). The chosen lane now passes such a slot, with its hold,
+                            to the lowest lane that fits, once that lane can take a burst.
+Trim stage                  The fix stage only sizes cells and left one setup endpoint at
+                            -0.018 ns behind an ``sg13g2_xor2_1`` driving 0.19 pF of wire. The
+                            trim stage buffers such nets at their drivers (R93).
+New layout                  The die is 2382.24 x 1602.72 um, and pins follow the new wiring, so the
+                            chip takes the pins from release 1.4's LEF (``doc/integration.rst``
+                            section 1.1).
+=========================== =======================================================================
+
+1.2 Sign-off runs
+-----------------
+
+Run 023 built the block once on a clean clone of ``32ec8a8`` at 8 threads on a 15-core machine;
+the trim, final and gds stages ran at ``7e1ec46`` on the same build folder.
+
+========================= ============================================================== =======
+Run                       Result                                                         Minutes
+========================= ============================================================== =======
+without the trim stage    ``make signoff``: SIGNOFF FAIL, 28 passed, ``slack`` failed    about 35
+                          (setup -0.0179 ns at one endpoint); ``check-clock-nets``
+                          failed
+make signoff --record     ``make signoff SIGNOFF_FLAGS=--record`` with the trim stage:   about 55
+                          SIGNOFF PASS, 29 passed, not applicable frozen, rebuilt,
+                          levels, faults and record (recording); every own script
+                          passes but ``check-clock-nets``; ``runs/signoff.csv``
+                          recorded from it
+make views                the hand-off views, one corner a session                       5
+view checks               ``check-timing-model`` (worst difference 24 ps) and            5
+                          ``check-lef-gds`` (227 of 227 pins) pass; their bad cases fail
+                          as they must
+========================= ============================================================== =======
+
+1.3 Open items
+--------------
+
+The sign-off command finds nothing open. Three of the project's own targets stay missed in
+``signoff/pending``: the tree latency budget at placement (2.448 ns against 2.35 ns), the
+predict-correct latency of a contended write-back at step 0.76 (R26), and three clock leaf nets
+over 1.5 times their box (R94, worst 1.99). Review rows R89 to R92 on the lane check are open, and
+the bench does not reach the check (coverage 98.20% of lines, 97.43% of branches). The block was
+built once; ``make compare-builds`` was not run on it. The open items of release 1.3 below stand.
+
+2. Release 1.3
+==============
+
+Release 1.3 of ``dcd_slice`` is the final database of run 022 (``runs/022-rtl-repairs.rst``), built
+from synthesis to GDS by the flow of commit ``a89054d`` on RTL that takes ECO 1's step hold into
+``rtl/`` and repairs five faults found at the ports. ``make signoff SIGNOFF_FLAGS=--record`` on that
+build gave SIGNOFF PASS with every own script passing.
+
+2.1 Changes since release 1.2
+-----------------------------
+
+The changes are listed below with their reasons.
+
+=========================== =======================================================================
+Change                      Reason
+=========================== =======================================================================
+Step hold in ``rtl/``       ECO 1's change (section 3) is part of the RTL, so the block is built
                             from it; ECO 1's patch, stages and configuration run at ``e92bf64``.
 Control port at core reset  ``ctl_in_ready`` falls with ``rst_core_n``. It stayed 1 for one or two
                             ``clk_ctl`` edges after the core was in reset, and the words taken then
@@ -44,7 +106,7 @@ New layout                  Synthesis of the new RTL gives more cells, and the f
                             from release 1.3's LEF (``doc/integration.rst`` section 2).
 =========================== =======================================================================
 
-1.2 Sign-off runs
+2.2 Sign-off runs
 -----------------
 
 Build B of run 022 is a clean clone of ``a89054d`` whose build folder took build A's stages up to
@@ -71,7 +133,7 @@ Build A (the same flow without the hand-over of leaves across a macro, ``5b3cc40
 SIGNOFF PASS with 29 passed, but ``check-clock-nets`` failed on one leaf at 1.53 times its box
 (``runs/022-rtl-repairs.rst``).
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The sign-off command finds nothing open. Two of the project's own targets stay missed in
@@ -82,7 +144,7 @@ binding in run 022) and R86's open part (the receiving leaf's arrival) are new. 
 once; ``make compare-builds`` was not run on it. The open items of release 1.2 below stand, less
 R27, whose step hold is now in ``rtl/``.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 of ``dcd_slice`` is ECO 1 on release 1.1's routed block: the final database of run 020
@@ -92,7 +154,7 @@ current release until release 1.3, and both the block and the ECO are signed off
 of ``9f2cbcc``, started on an empty build folder, gave SIGNOFF PASS for ``signoff/dcd_slice.toml``
 and for ``signoff/dcd_slice_eco1.toml``, with every own script passing on both databases.
 
-2.1 Change and reason
+3.1 Change and reason
 ---------------------
 
 ========================== ========================================================================
@@ -117,7 +179,7 @@ What changes at the block  Nothing at the ports, pins, LEF or clock tree. The sa
                            edges follow the held step (``doc/integration.rst`` section 1.2).
 ========================== ========================================================================
 
-2.2 ECO figures
+3.2 ECO figures
 ---------------
 
 The ECO added 135 cells (118 of the netlist change, 16 buffers on the two hold selects and one more
@@ -129,7 +191,7 @@ mW, and the clock limits stay met (latest ``clk_core`` sink 2.424 ns, skew 0.393
 directed test on the patched copy gives at most 26 cycles in every uncontended case, including
 steps driven into the hold.
 
-2.3 Sign-off runs
+3.3 Sign-off runs
 -----------------
 
 ========================= ============================================================== =======
@@ -150,7 +212,7 @@ make eco1-views           the ECO's hand-off views; ``check-timing-model`` and  
                           ``check-lef-gds`` pass; the LEF equals release 1.1's
 ========================= ============================================================== =======
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The sign-off command finds nothing open for either database. Two of the project's own targets stay
@@ -167,7 +229,7 @@ pattern of the released netlist; equivalence proves the result). R69 records the
 The ECO's nets rerouted (389) lie close to its goal of 400. The release 1.1 open items below stand,
 less R27.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 of ``dcd_slice`` is the final database of run 019 (``runs/019-clean-rebuild.rst``),
@@ -175,7 +237,7 @@ built by the flow of commit ``3a5958d`` from an empty build folder. It was the c
 release 1.2, and the block is signed off: ``make signoff`` on a clean checkout, started on an empty build folder,
 gave SIGNOFF PASS with every own script passing.
 
-3.1 Changes since release 1.0
+4.1 Changes since release 1.0
 -----------------------------
 
 The changes are listed below with their reasons.
@@ -214,7 +276,7 @@ Die and pins               The die is 2373.12 x 1598.94 um against 2376.96 x 159
                            LEF (``doc/integration.rst`` section 2).
 ========================== ========================================================================
 
-3.2 Sign-off runs
+4.2 Sign-off runs
 -----------------
 
 The runs of release 1.1 were made on two clean clones of ``3a5958d``, each with an empty build
@@ -237,7 +299,7 @@ B: make release           SIGNOFF PASS, 30 passed, not applicable frozen, rebuil
                           levels and faults; ``record`` compares B with A's figures
 ========================= ============================================================== =======
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The sign-off command finds nothing open. Two of the project's own targets are missed and stand in
@@ -255,9 +317,9 @@ scheduled macros). The bench catches 28 of 30 mutants and 19 of 20 control mutan
 mutants and the other known weaknesses are listed in the README.
 
 ECO 1 (``doc/spec.rst`` section 11) is prepared as an RTL and test patch in ``eco/`` that holds the
-lane's step in range (R27). It was not part of release 1.1; its database is release 1.2 (section 2).
+lane's step in range (R27). It was not part of release 1.1; its database is release 1.2 (section 3).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of ``dcd_slice`` is commit ``db38284``. Its block is the final database of run 011
@@ -270,7 +332,7 @@ Release 1.0 of ``dcd_slice`` is commit ``db38284``. Its block is the final datab
 
 The release run took 19.7 minutes. ``make signoff`` ran once on a second clean checkout of the same
 commit for 58.8 minutes. Its sign-off gave the same verdict, and every own script passed except
-``check-clock-nets`` (section 6), so the target exits with an error. ``make views`` wrote the hand-off views on that checkout in 13
+``check-clock-nets`` (section 7), so the target exits with an error. ``make views`` wrote the hand-off views on that checkout in 13
 minutes, and ``make check-timing-model check-lef-gds`` and their damaged-input cases passed and
 failed as they must (``doc/integration.rst`` section 8). The build folders of these runs held the
 flow stages of run 011, which the content-hashed stamps accepted as up to date.
@@ -282,7 +344,7 @@ parasitics) and the predict-correct bound of 27 cycles for a step falling across
 burst. ``make signoff`` therefore failed on ``check-clock-nets``. Open review findings were R22 and
 R23.
 
-5. Contents
+6. Contents
 ===========
 
 The release contains:
@@ -301,47 +363,49 @@ The release contains:
 
 No netlist, database, GDS, SPEF or view is committed. They are rebuilt from the checkout.
 
-6. Figures
+7. Figures
 ==========
 
 The figures of each release come from its sign-off runs (``runs/signoff.csv`` holds those of the
-current one). Those of release 1.3 are of build B's ``make signoff`` in run 022 and
+current one). Those of release 1.4 are of run 023's ``make signoff`` and ``check-clocks`` and
+``check-clock-nets`` in it, those of release 1.3 of build B's ``make signoff`` in run 022 and
 ``check-clocks`` in it. Those of release 1.2 are of run 020's ``make signoff`` and,
 for the clock limits, of ``make eco1-checks`` in it; those of release 1.1 of build A's ``make
 signoff`` and ``check-clocks`` in it:
 
-============================================ ========================== ========================== ========================== ==========================
-Figure                                       Release 1.3 (run 022)      Release 1.2 (run 020)      Release 1.1 (run 019)      Release 1.0 (run 011)
-============================================ ========================== ========================== ========================== ==========================
-Setup, worst (func, slow corner)             +0.094 ns                  +0.090 ns                  +0.086 ns                  +0.023 ns
-Setup, func typical and fast                 +2.454 ns, +3.123 ns       +2.436 ns, +3.098 ns       +2.436 ns, +3.098 ns       not listed
-Setup, shift mode (slow corner)              +2.063 ns                  +2.502 ns                  +2.503 ns                  +2.054 ns
-Hold, worst (fast corner, both modes)        +0.031 ns                  +0.031 ns                  +0.031 ns                  +0.031 ns
-clk_core insertion, latest sink              2.401 ns (limit 2.7 ns)    2.424 ns (limit 2.7 ns)    2.423 ns (limit 2.7 ns)    2.544 ns
-Skew among unscheduled clk_core registers    0.529 ns (limit 0.6 ns)    0.393 ns (limit 0.6 ns)    0.392 ns (limit 0.6 ns)    0.418 ns
-Scheduled latency error, worst               -0.137 ns (limit 0.15 ns)  -0.064 ns (limit 0.15 ns)  -0.064 ns (limit 0.15 ns)  not listed
-Clock leaf nets over 1.5 times their box     0 of 1,818                 0 of 1,814                 0 of 1,814                 50
-Clock-pin slew, typical corner               79.4 ps (limit 150 ps)     63.6 ps (limit 150 ps)     63.5 ps (limit 150 ps)     75.8 ps
-Largest port skew                            0.176 ns                   0.130 ns                   0.129 ns                   not listed
-Hold cells, share of cell area               483, 0.67%                 536, 0.71%                 535, 0.71%                 not listed
-Electrical limits                            met                        met                        met                        met
-DRC, LVS                                     clean, matched             clean, matched             clean, matched             clean, matched
-Power, sustained workload                    62.9 mW (clock 14.4 mW)    76.1 mW (clock 27.9 mW)    76.0 mW (clock 27.9 mW)    73.1 mW
-Static IR drop, worst rail                   0.066% (0.80 mV)           0.073% (0.88 mV)           0.076% (0.91 mV)           0.064% (0.77 mV)
-Throughput, sustained workload               196.92 Ms/s                196.92 Ms/s                196.92 Ms/s                196.92 Ms/s
-Line and branch coverage                     99.05%, 98.20%             99.05%, 98.18%             99.04%, 98.17%             99.04%, 98.16%
-Mutants caught, all and control              28 of 30, 19 of 20         28 of 30, 19 of 20         28 of 30, 19 of 20         28 of 30, 19 of 20
-Die                                          2378.88 x 1602.72 um       2373.12 x 1598.94 um       2373.12 x 1598.94 um       2376.96 x 1598.94 um
-Cell area, utilization                       1,172,044 um2, 55.2%       1,227,910 um2, 57.0%       1,226,139 um2, 57.0%       not listed
-============================================ ========================== ========================== ========================== ==========================
+============================================ ========================== ========================== ========================== ========================== ==========================
+Figure                                       Release 1.4 (run 023)      Release 1.3 (run 022)      Release 1.2 (run 020)      Release 1.1 (run 019)      Release 1.0 (run 011)
+============================================ ========================== ========================== ========================== ========================== ==========================
+Setup, worst (func, slow corner)             +0.083 ns                  +0.094 ns                  +0.090 ns                  +0.086 ns                  +0.023 ns
+Setup, func typical and fast                 +2.430 ns, +3.104 ns       +2.454 ns, +3.123 ns       +2.436 ns, +3.098 ns       +2.436 ns, +3.098 ns       not listed
+Setup, shift mode (slow corner)              +1.718 ns                  +2.063 ns                  +2.502 ns                  +2.503 ns                  +2.054 ns
+Hold, worst (fast corner, both modes)        +0.032 ns                  +0.031 ns                  +0.031 ns                  +0.031 ns                  +0.031 ns
+clk_core insertion, latest sink              2.460 ns (limit 2.7 ns)    2.401 ns (limit 2.7 ns)    2.424 ns (limit 2.7 ns)    2.423 ns (limit 2.7 ns)    2.544 ns
+Skew among unscheduled clk_core registers    0.513 ns (limit 0.6 ns)    0.529 ns (limit 0.6 ns)    0.393 ns (limit 0.6 ns)    0.392 ns (limit 0.6 ns)    0.418 ns
+Scheduled latency error, worst               -0.111 ns (limit 0.15 ns)  -0.137 ns (limit 0.15 ns)  -0.064 ns (limit 0.15 ns)  -0.064 ns (limit 0.15 ns)  not listed
+Clock leaf nets over 1.5 times their box     3 of 1,833 (listed)        0 of 1,818                 0 of 1,814                 0 of 1,814                 50
+Clock-pin slew, typical corner               79.5 ps (limit 150 ps)     79.4 ps (limit 150 ps)     63.6 ps (limit 150 ps)     63.5 ps (limit 150 ps)     75.8 ps
+Largest port skew                            0.114 ns                   0.176 ns                   0.130 ns                   0.129 ns                   not listed
+Hold cells, share of cell area               610, 0.84%                 483, 0.67%                 536, 0.71%                 535, 0.71%                 not listed
+Electrical limits                            met                        met                        met                        met                        met
+DRC, LVS                                     clean, matched             clean, matched             clean, matched             clean, matched             clean, matched
+Power, sustained workload                    63.0 mW (clock 14.6 mW)    62.9 mW (clock 14.4 mW)    76.1 mW (clock 27.9 mW)    76.0 mW (clock 27.9 mW)    73.1 mW
+Static IR drop, worst rail                   0.054% (0.65 mV)           0.066% (0.80 mV)           0.073% (0.88 mV)           0.076% (0.91 mV)           0.064% (0.77 mV)
+Throughput, sustained workload               196.92 Ms/s                196.92 Ms/s                196.92 Ms/s                196.92 Ms/s                196.92 Ms/s
+Line and branch coverage                     98.20%, 97.43%             99.05%, 98.20%             99.05%, 98.18%             99.04%, 98.17%             99.04%, 98.16%
+Mutants caught, all and control              28 of 30, 18 of 20         28 of 30, 19 of 20         28 of 30, 19 of 20         28 of 30, 19 of 20         28 of 30, 19 of 20
+Die                                          2382.24 x 1602.72 um       2378.88 x 1602.72 um       2373.12 x 1598.94 um       2373.12 x 1598.94 um       2376.96 x 1598.94 um
+Cell area, utilization                       1,181,144 um2, 55.4%       1,172,044 um2, 55.2%       1,227,910 um2, 57.0%       1,226,139 um2, 57.0%       not listed
+============================================ ========================== ========================== ========================== ========================== ==========================
 
-7. Rebuilding
+8. Rebuilding
 =============
 
 From a clean checkout, with the tools listed in the README and the IHP SG13G2 kit under
-``$PDK_ROOT``, ``make gds`` builds release 1.3's block on 8 threads (about 115 minutes in run 022,
+``$PDK_ROOT``, ``make gds`` builds release 1.4's block on 8 threads (about 130 minutes in run 023,
 beside other work). ``make signoff`` runs it with the sign-off command and the own scripts, and
 ``make release`` the release bars. ``make views`` writes the hand-off views into ``build/views/``,
 and ``make check-timing-model check-lef-gds`` compares them with the database. ``build/`` may be a
-link to a cache folder; every stage is redone when the content of its inputs changes. Release 1.2
-is rebuilt by ``make signoff`` at ``9f2cbcc`` and release 1.1 at ``3a5958d``.
+link to a cache folder; every stage is redone when the content of its inputs changes. Release 1.3
+is rebuilt by ``make signoff`` at ``a89054d``, release 1.2 at ``9f2cbcc`` and release 1.1 at
+``3a5958d``.

@@ -7,48 +7,50 @@ corrected samples to the burst decoder, and writes the residual frequency and ra
 burst's pilots back into the terminal's trajectory. It is one flat hardened block in IHP SG13G2 with
 seven SRAM macros, for 120 MHz.
 
-<img src="runs/layout.png" alt="dcd_slice layout, release 1.3 (final database of run 022)" width="420">
+<img src="runs/layout.png" alt="dcd_slice layout, release 1.4 (final database of run 023)" width="420">
 
-Release 1.3 (`doc/release.rst`) is the current release: the block of run 022, built from
-synthesis to GDS on RTL that holds ECO 1's step range and the repairs of five faults found at the
-ports (`doc/spec.rst` section 10, `runs/022-rtl-repairs.rst`). `make signoff` on commit `a89054d` (build B
-of run 022) gave SIGNOFF PASS (29 checks passed, the power goals among them), and every own script
-passes on it. The die grew to 2378.88 x 1602.72 um with the new synthesis, so pins and outline
-differ from release 1.2 (`doc/integration.rst` section 1.1).
+Release 1.4 (`doc/release.rst`) is the current release: the block of run 023, built from
+synthesis to GDS on RTL that adds the lane check at the setup transfer (`doc/interface.rst` section
+6.3, `doc/spec.rst` section 10, `runs/023-lane-check.rst`) to release 1.3's repairs. `make signoff`
+on commit `7e1ec46` (run 023) gave SIGNOFF PASS (29 checks passed, the power goals among them).
+Every own script passes except `check-clock-nets`, whose three leaf nets over 1.5 times their box
+are listed in `signoff/pending`. The die is 2382.24 x 1602.72 um, so pins and outline differ from
+release 1.3 (`doc/integration.rst` section 1.1).
 
 ## Targets and results
 
-Each target of the specification is listed with the figure measured on release 1.3 (run 022) and
-on release 1.2 (run 020). Function figures come from the sign-off run.
+Each target of the specification is listed with the figure measured on release 1.4 (run 023) and
+on release 1.3 (run 022). Function figures come from the sign-off run.
 
-| Target | Specification | Release 1.3 (run 022) | Release 1.2 (run 020) |
+| Target | Specification | Release 1.4 (run 023) | Release 1.3 (run 022) |
 |---|---|---|---|
 | Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | 196.92 Ms/s |
 | Terminal's second burst uses its corrected trajectory | shown by a test | passes, same channel and across channels | passes |
-| Predict-correct latency, without contention | at most 26 cycles | at most 26 in the eight step cases and the three steps driven into the hold (26, 26, 24) | the same, in ECO 1's patched copy |
+| Every slot of a legal plan served, first samples before the set-up | shown by a test | served in every run of `early_samples` (`make repairs`, two and three lanes, delays -300 to -460) | BROKEN in the first frame (R87) |
+| Predict-correct latency, without contention | at most 26 cycles | at most 26 in the eight step cases and the three steps driven into the hold (26, 26, 24) | the same |
 | Predict-correct latency, contended, held cycles left out | at most 26 cycles | **27** at step 0.76 held 4 cycles (listed miss, R26) | **27** (R26) |
 | `CNT_OVERFLOW` at a sample reset | never torn | none torn in 84 reads | the same |
-| No transfer taken while the logic behind the port is in reset | shown by a test | no control word taken in 20 core resets at random phases (`make repairs`) | words taken for one or two `clk_ctl` edges (R78) |
-| Line and branch coverage | at least 90% each | 99.05% lines, 98.20% branches | 99.05%, 98.18% |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| No transfer taken while the logic behind the port is in reset | shown by a test | no control word taken in 20 core resets at random phases (`make repairs`) | the same |
+| Line and branch coverage | at least 90% each | 98.20% lines, 97.43% branches | 99.05%, 98.20% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 |
 | Control outputs known after reset | none unknown | none unknown (476 samples) | none unknown |
-| Scan shift through every chain | eight chains | 8 chains, 8,482 registers, on the final netlist | 8 chains, 8,484 registers |
-| Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | 2378.88 x 1602.72 um, 3,812,679 um2 | 2373.12 x 1598.94 um, 3,794,476 um2 |
-| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.094 ns (func, slow); typical +2.454 ns, fast +3.123 ns; shift slow +2.063 ns | +0.090 ns (func, slow) |
-| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.031 ns (fast, both modes); typical +0.082 ns, slow +0.142 ns | +0.031 ns (fast) |
+| Scan shift through every chain | eight chains | 8 chains, 8,485 registers, on the final netlist | 8 chains, 8,482 registers |
+| Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | 2382.24 x 1602.72 um, 3,818,064 um2 | 2378.88 x 1602.72 um, 3,812,679 um2 |
+| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.083 ns (func, slow); typical +2.430 ns, fast +3.104 ns; shift slow +1.718 ns | +0.094 ns (func, slow) |
+| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.032 ns (fast, both modes); typical +0.078 ns, slow +0.134 ns | +0.031 ns (fast) |
 | Electrical: slew, capacitance, fanout | within Liberty and SDC limits | met (19 of 19 items) | met |
-| clk_core insertion delay, every sink | at most 2.7 ns | 2.401 ns (9 scheduled SRAM pins included) | 2.424 ns |
-| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.529 ns (1.871 to 2.401 ns) | 0.393 ns |
-| Scheduled latency error | within 150 ps | -137 ps at lane 1's window | -64 ps |
-| Hold buffers | under 8% of cell area | 0.67% (483 cells) | 0.71% (536 cells) |
-| Clock leaf nets, routed length against pin box | at most 1.5 | 0 of 1,818 over, worst 1.48 | 0 of 1,814 over, worst 1.49 |
-| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.042 ns, -0.081 ns (mean clk_scan arrival against clk_core's, `final_clocks.rpt`) | +0.123 ns, +0.035 ns |
-| Static IR drop per rail | at most 3% | worst rail 0.066% (0.80 mV) | 0.073% (0.88 mV) |
-| Power, `test=workload` (own goals: at most 68.4 mW, clock at most 19.5 mW) | recorded | 62.9 mW, clock network 14.4 mW (goals met); registers 21.4, SRAMs 17.6, logic 9.5 mW | 76.1 mW, clock 27.9 mW |
+| clk_core insertion delay, every sink | at most 2.7 ns | 2.460 ns (9 scheduled SRAM pins included) | 2.401 ns |
+| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.513 ns (1.947 to 2.460 ns) | 0.529 ns |
+| Scheduled latency error | within 150 ps | -111 ps at lane 1's window | -137 ps |
+| Hold buffers | under 8% of cell area | 0.84% (610 cells) | 0.67% (483 cells) |
+| Clock leaf nets, routed length against pin box | at most 1.5 | **3 of 1,833 over, worst 1.99** (listed, R94) | 0 of 1,818 over, worst 1.48 |
+| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.019 ns, -0.044 ns (mean clk_scan arrival against clk_core's, `final_clocks.rpt`) | +0.042 ns, -0.081 ns |
+| Static IR drop per rail | at most 3% | worst rail 0.054% (0.65 mV) | 0.066% (0.80 mV) |
+| Power, `test=workload` (own goals: at most 68.4 mW, clock at most 19.5 mW) | recorded | 63.0 mW, clock network 14.6 mW (goals met); registers 21.4, SRAMs 17.6, logic 9.4 mW | 62.9 mW, clock 14.4 mW |
 | Signal layers | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5 | the same |
 | DRC, LVS | clean | clean: 0 violations (macros as black boxes), LVS matched | clean, matched |
-| Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.427 ns** (listed) | 2.372 ns (listed) |
-| Logic cells | about 31,000 in the first plan | 128,357 at synthesis (sign-off figure `synth_cells`) | 125,528 |
+| Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.448 ns** (listed) | 2.427 ns (listed) |
+| Logic cells | about 31,000 in the first plan | 129,851 at synthesis (sign-off figure `synth_cells`) | 128,357 |
 
 ## Status
 
@@ -58,15 +60,18 @@ loads, the late branches brought forward and the trunk on a double width and spa
 one ECO round on the extraction, a patch stage that repairs and routes every clock net again, and a
 fix stage that repairs in two rounds on each round's own extraction, hands clock pins of spread
 leaves and of leaves across a macro to neighbouring leaves, aims each scheduled SRAM clock again
-and routes only the changed nets. Run 021 built the block twice from empty folders on clean clones
-of the same commit, and every netlist, DEF, extraction, database and the GDS were equal byte for
-byte (`make compare-builds`). Run 022 was built once and not compared.
+and routes only the changed nets, and a trim stage that buffers long nets of setup paths still
+short at their drivers. Run 021 built the block twice from empty folders on clean clones of the
+same commit, and every netlist, DEF, extraction, database and the GDS were equal byte for byte
+(`make compare-builds`). Runs 022 and 023 were built once and not compared.
 
 The project's own misses, each in `signoff/pending` with its figure and cause:
 
-- the tree latency budget, 2.427 ns against 2.35 ns at the latest register on placement parasitics
-  (2.401 ns routed against the 2.7 ns limit);
-- a contended write-back at step 0.76 that counts 27 cycles with the held cycles left out (R26).
+- the tree latency budget, 2.448 ns against 2.35 ns at the latest register on placement parasitics
+  (2.460 ns routed against the 2.7 ns limit);
+- a contended write-back at step 0.76 that counts 27 cycles with the held cycles left out (R26);
+- three clock leaf nets routed over 1.5 times their pin box, worst 1.99 at a slot buffer entry leaf
+  across an SRAM (R94).
 
 ## Known weaknesses
 
@@ -87,9 +92,17 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 - The repair of R81 puts the context load and a multiplexer ahead of the correlator's adders, a
   path that is false in function and cost 0.47 ns on a synthesized netlist (review row R85). The
   look-ahead form that would remove it is not made.
-- The fixed case of the `lane_pick` test uses three overlapping slots on one channel, which the
-  plan rules do not allow, because it meets R79 in every run; the legal three-lane hop plan meets it
-  only for some seeds (seed 4 of 3 frames is the one run).
+- The `lane_pick` test keeps a case of three overlapping slots on one channel, which the plan rules
+  do not allow, beside its legal hop and spread plans. The spread plan, the one legal case that
+  fails when only the claim-time channel change is undone (R88), relies on delays 650 samples apart
+  within one channel, which the plan rules do not limit.
+- The lane check is made once, at the offer: a burst passed to a lane that runs another burst can
+  lose its first sample before it starts at delays below about -490 samples, and its BROKEN report
+  can then be dropped by the lane's full report queue (R90). The lane chosen at the set-up changes
+  channel even when the slot passes on (R89), and the evaluator's wait holds later set-ups (R91).
+- The bench does not reach the lane check, since the system model refuses bursts that start more
+  than 48 samples after their first sample; it is tested by `make repairs` only, and the mutant
+  that takes the reset off the lane's fit register survives (R92).
 - With the read-ahead limit of 2 below a step of 0.75, a lane gives at most 0.67 / step outputs a
   cycle between 2/3 and 0.75 (review row R29); the throughput figure is measured near step 1.
 - The directed latency test drives one burst at a time, so contention from `dec_out` serving the
@@ -97,9 +110,9 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 - The `CNT_OVERFLOW` guard rests on the restart request reaching its synchronizer within a core
   period of the overflow bits (R23); run 010 meets it with 5.8 ns to spare, but no constraint
   holds it.
-- Three mutants survive the bench: two in the sample FIFO's flush handshake (one more of 600 pairs
-  admitted during a flush) and one that holds `out_valid` at 1 in the logic of `ctl_out_last`, which
-  changes it only while `ctl_out_valid` is 0.
+- Four mutants survive the bench: two in the sample FIFO's flush handshake (one more of 600 pairs
+  admitted during a flush), one that holds `out_valid` at 1 in the logic of `ctl_out_last`, which
+  changes it only while `ctl_out_valid` is 0, and the lane fit register without its reset (R92).
 - The block is 1.7 times the first plan's cell count (`doc/spec.rst` section 1). `pilot_est_mult`
   and `traj_eval_mult` are near copies of one multiplier.
 - The tree stage times clock wires at 1.1 ohm a micron, half the value fitted to leaf nets, so that
@@ -111,10 +124,11 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   being hung, with no check in the tree stage (R35).
 - The ECO, patch and fix stages read the stage hashes' `Routing and finishing` settings; the
   settings of earlier sections reach them only through the chained hashes of earlier stages.
-- Setup is met with 94 ps at the slow corner in release 1.3 (run 022), on a path through lane 0's
-  pilot estimator multiplier from `angle_sum[6]_reg` into `product_sum[14]_reg`
-  (`runs/022-worst-paths.rst`), and with 90 ps in release 1.2 (`runs/020-worst-paths.rst`). Hold
-  is met with 31 ps at the fast corner in both.
+- Setup is met with 83 ps at the slow corner in release 1.4 (run 023), on a path through the
+  evaluator from `add_select[5]_reg` into the `su_pos[31]` register (`runs/023-worst-paths.rst`),
+  and with 94 ps in release 1.3 (`runs/022-worst-paths.rst`). Hold is met with 32 ps and 31 ps at
+  the fast corner. The evaluator's cells spread over about 450 by 350 um in run 023, which no step
+  of the flow checks (R93).
 - The fix stage's hand-over of leaf clock pins decides on the spanning tree of the pins, while the
   router makes a leaf 0.90 to 1.14 times its spanning tree (run 017), so a handed leaf at the 1.35
   bar could route over 1.5; `check-clock-nets` is the guard. A review of the step left rows R40 to
@@ -141,14 +155,17 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   hand-over of clock pins checks no transition (R74).
 - The fix stage moves a late scheduled macro's buffer one level up the tree by the driver's delay,
   which missed the plan memory's routed feed by 0.19 ns in a build of `d4edc73` (R77); only the first
-  round moves. In run 022 lane 1's window clock stays -0.137 ns from its target, within the 0.15 ns
-  limit by 13 ps, since no size of its buffer brings it nearer.
+  round moves. In run 023 lane 1's window clock stays -0.111 ns from its target (run 022: -0.137 ns,
+  within the 0.15 ns limit by 13 ps), since no size of its buffer brings it nearer.
 - The fix stage's hand-over of clock pins of leaves across a macro (R86) does not compare the
-  receiving leaf's arrival with the donor's, and found no move for one entry leaf of the slot buffer
-  (1.29 times its box after the patch stage), which stays across its SRAM.
+  receiving leaf's arrival with the donor's, and stops when no pin lessens a leaf's cover of the
+  macro: in run 023 one entry leaf of the slot buffer moved two pins and stays across its SRAM at
+  1.99 times its box (R94, listed).
 - The fix stage adds no buffer on a setup path: the resizer builds buffers from the global routes,
   which an extracted block does not match (RSZ-0074), and pin swaps and clones were left out because
-  their nets lose their extracted wire (`runs/011-fix-stage.rst`).
+  their nets lose their extracted wire (`runs/011-fix-stage.rst`). The trim stage after it buffers
+  only nets over 0.1 pF of wire at their drivers, judged on the fixed block's extraction, and the
+  new wires are timed first by the final stage's extraction.
 - The flow's own fanout report counts antenna diodes: it lists `fanout22648` at 13 loads against 8
   (8 logic loads and 5 diodes). The sign-off's electrical check sets antenna diodes aside and passes
   the net.
@@ -168,16 +185,16 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 |---|---|---|
 | `make xcheck` | no control output unknown after reset | passes |
 | `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases, three steps driven into the step hold and the held output at step 1.0 meet 26; the read-ahead limit held from the burst start and the lane without the step hold fail at 27, as they must; one listed miss reported (R26, held output at step 0.76, 27 counted) |
-| `make repairs` | the five RTL repairs of release 1.3 at the ports, and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) fails with its fault's message; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
+| `make repairs` | the RTL repairs of releases 1.3 and 1.4 at the ports (six tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) fails with its fault's message; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
 | `make scan-shift` | every chain shifts | passes on the placed netlist (CI) and on the final netlist of run 019 (8 chains, 1,554 shifts) |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes (run 019) |
-| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 022: latest clk_core sink 2.401 ns (limit 2.7), skew 0.529 ns (0.6), schedule error -137 ps at lane 1's window clock (150), hold cells 0.67% (8%) |
-| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | passes on run 022: 0 of 1,818 over, worst 1.48; failed on the first build of run 022 (1 over, 1.53) and on run 021 (4 over, 1.65) before the fix stage handed over the pins of leaves across a macro |
-| `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 022: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 23 ps; the damaged model fails |
-| `make check-lef-gds` | LEF abstract against the GDS | passes on run 022 (227 of 227 pins); a pin moved by 2 um fails |
-| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/022-worst-paths.rst`; release 1.2's in `runs/020-worst-paths.rst` |
+| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
+| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | **fails** on run 023: 3 of 1,833 over, worst 1.99 at a slot buffer entry leaf across an SRAM (listed in `signoff/pending`, R94); passed on run 022 (0 of 1,818 over, worst 1.48) |
+| `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 023: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 24 ps; the damaged model fails |
+| `make check-lef-gds` | LEF abstract against the GDS | passes on run 023 (227 of 227 pins); a pin moved by 2 um fails |
+| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/023-worst-paths.rst`; release 1.3's in `runs/022-worst-paths.rst` |
 | flat timing across a hierarchy | one flat level | not applicable: the block is a single hardened level |
-| `make compare-builds` | two builds stage by stage, databases judged as DEF | passes on run 021 (builds A and B equal in every file); not run on run 022, which was built once; `make compare-builds-bad` fails on a DEF that lost a line |
+| `make compare-builds` | two builds stage by stage, databases judged as DEF | passes on run 021 (builds A and B equal in every file); not run on runs 022 and 023, each built once; `make compare-builds-bad` fails on a DEF that lost a line |
 | `scripts/clock_power.tcl` | clock power by clock and tree level, with the workload's activity | run on release 1.1's and run 021's final databases (`runs/021-clock-power.rst`); seen to stop with an error on a missing database and on an activity file that holds no activity |
 
 Each own check is seen to fail on a bad input in CI or in `make signoff`: `check-floorplan-bad`,
@@ -213,12 +230,12 @@ sign-off run) and 17.6 minutes. On `9f2cbcc` CI stopped at `path-excerpts-bad`: 
 include list.
 
 `make gds` builds the block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn,
-place, cts, route, eco_1, patch, fix, final, gds). Each stage's stamp is named after a hash of its
+place, cts, route, eco_1, patch, fix, trim, final, gds). Each stage's stamp is named after a hash of its
 scripts, its settings, its recipe with the thread count and the previous stage's hash, so a stage is
 redone only when the content of its inputs changes. `make signoff` builds the block to GDS, runs the
-full sign-off and every own script on it, and fails if any of them fails. In run 022 at 8 threads
-on a 15-core machine the flow took about 115 minutes from synthesis to GDS and the sign-off with
-the own scripts 51 minutes, each beside other work. With `SIGNOFF_FLAGS=--record` it
+full sign-off and every own script on it, and fails if any of them fails. In run 023 at 8 threads
+on a 15-core machine the flow took about 130 minutes from synthesis to GDS, the trim stage
+included, and the sign-off with the own scripts about 55 minutes, each beside other work. With `SIGNOFF_FLAGS=--record` it
 writes `runs/signoff.csv` from its own figures, to be committed; without it the record check
 compares the build with that file, which tests that a rebuild repeats. `make release` runs the
 sign-off's release bars. `make compare-builds COMPARE_WITH=FOLDER` compares the build folder with
