@@ -55,6 +55,9 @@ make views                the hand-off views, one corner a session              
 view checks               ``check-timing-model`` (worst difference 24 ps) and            5
                           ``check-lef-gds`` (227 of 227 pins) pass; their bad cases fail
                           as they must
+make release              on the same checkout and build folder: SIGNOFF PASS, 30        17
+                          passed, not applicable frozen, rebuilt, levels and faults;
+                          ``record`` compares the build with the recorded figures
 ========================= ============================================================== =======
 
 1.3 Open items

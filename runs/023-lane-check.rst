@@ -94,7 +94,8 @@ faults and record), the power goals met. Every own script passed but ``check-clo
 (``check-clocks``, ``check-floorplan``, ``xcheck``, ``directed``, ``repairs``, scan shift on the
 final netlist, and the bad cases of the clock checks). ``runs/signoff.csv`` was recorded from it.
 The hand-off views were written one corner a session and checked (``check-timing-model`` worst
-difference 24 ps, ``check-lef-gds`` 227 of 227 pins).
+difference 24 ps, ``check-lef-gds`` 227 of 227 pins). ``make release`` on the same checkout and
+build folder then gave SIGNOFF PASS with 30 passed, ``record`` among them (17 minutes).
 
 .. code-block:: text
 

@@ -13,8 +13,9 @@ Release 1.4 (`doc/release.rst`) is the current release: the block of run 023, bu
 synthesis to GDS on RTL that adds the lane check at the setup transfer (`doc/interface.rst` section
 6.3, `doc/spec.rst` section 10, `runs/023-lane-check.rst`) to release 1.3's repairs. `make signoff`
 on commit `7e1ec46` (run 023) gave SIGNOFF PASS (29 checks passed, the power goals among them).
-Every own script passes except `check-clock-nets`, whose three leaf nets over 1.5 times their box
-are listed in `signoff/pending`. The die is 2382.24 x 1602.72 um, so pins and outline differ from
+`make release` on the same build gave SIGNOFF PASS (30 passed, the record check among them). Every
+own script passes except `check-clock-nets`, whose three leaf nets over 1.5 times their box are
+listed in `signoff/pending`. The die is 2382.24 x 1602.72 um, so pins and outline differ from
 release 1.3 (`doc/integration.rst` section 1.1).
 
 ## Targets and results
