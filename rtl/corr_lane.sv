@@ -30,6 +30,7 @@ module corr_lane #(
   // verilator lint_on UNUSEDSIGNAL
 
   input  logic        su_claim,
+  input  logic        su_drop,
   input  logic        su_valid,
   output logic        su_ready,
   input  logic [8:0]  su_term,
@@ -171,12 +172,20 @@ module corr_lane #(
 
   logic       chan_q;
   logic       chan_change;
+  logic       chan_return;
+  logic       chan_tentative;
+  logic       chan_restoring;
   logic [1:0] holds_q;
 
-  // An idle lane changes channel when it is claimed, ahead of the table read.
-  // It stays idle until the setup transfer, since the evaluator holds one slot.
-  assign lane_idle   = (engine_state_q == ENGINE_IDLE) && (shadow_state_q == SHADOW_EMPTY);
-  assign chan_change = su_claim && lane_idle && (su_chan != chan_q);
+  // An idle lane changes channel when it is claimed, ahead of the table read,
+  // and returns to the previous one when the evaluator drops it for the slot.
+  // A lane that takes a slot of the other channel without a claim changes at
+  // the setup transfer.
+  assign lane_idle   = (engine_state_q == ENGINE_IDLE) && (shadow_state_q == SHADOW_EMPTY)
+                     && !chan_restoring;
+  assign chan_change = (su_chan != chan_q)
+                     && ((su_claim && lane_idle) || (setup_take && (engine_state_q == ENGINE_IDLE)));
+  assign chan_return = su_drop && chan_tentative && !setup_take;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -186,6 +195,8 @@ module corr_lane #(
     end else begin
       if (chan_change) begin
         chan_q <= su_chan;
+      end else if (chan_return) begin
+        chan_q <= !chan_q;
       end
       holds_q <= holds_q + 2'(setup_take) - 2'(wb_done);
       disc_q  <= in_valid && in_disc;
@@ -220,6 +231,7 @@ module corr_lane #(
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .core_mem_enable (core_mem_enable),
+    .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_ch0          (in_ch0),
     .in_ch1          (in_ch1),
@@ -227,6 +239,10 @@ module corr_lane #(
     .in_time         (gw_time[15:0]),
     .chan            (chan_q),
     .chan_change     (chan_change),
+    .chan_commit     (setup_take),
+    .chan_return     (chan_return),
+    .tentative       (chan_tentative),
+    .restoring       (chan_restoring),
     .probe           (su_pos[31:16] - 16'd1),
     .probe_held      (probe_held),
     .read_start      (start_burst),

@@ -7,6 +7,7 @@ module corr_lane_window (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_mem_enable,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [23:0] in_ch0,
@@ -15,6 +16,10 @@ module corr_lane_window (
   input  logic [15:0] in_time,
   input  logic        chan,
   input  logic        chan_change,
+  input  logic        chan_commit,
+  input  logic        chan_return,
+  output logic        tentative,
+  output logic        restoring,
   input  logic [15:0] probe,
   output logic        probe_held,
 
@@ -51,9 +56,23 @@ module corr_lane_window (
   // Newest recorded time and the run of samples behind it
   logic [15:0] newest_q;
   logic [9:0]  fill_q;
+  logic [9:0]  fill_next;
+  logic [9:0]  restored_fill;
   logic        in_step;
 
-  assign in_step = (in_time == newest_q + 16'd1);
+  function automatic logic [9:0] run_after_pair(logic [9:0] run, logic pair, logic broken);
+    if (!pair) begin
+      return run;
+    end else if (broken) begin
+      return 10'd1;
+    end else if (!run[9]) begin
+      return run + 10'd1;
+    end
+    return run;
+  endfunction
+
+  assign in_step   = (in_time == newest_q + 16'd1);
+  assign fill_next = run_after_pair(fill_q, in_valid, in_disc || !in_step);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -65,12 +84,99 @@ module corr_lane_window (
       end
       if (chan_change) begin
         fill_q <= '0;
-      end else if (in_valid) begin
-        if (in_disc || !in_step) begin
-          fill_q <= 10'd1;
-        end else if (!fill_q[9]) begin
-          fill_q <= fill_q + 10'd1;
-        end
+      end else if (chan_return) begin
+        fill_q <= restored_fill;
+      end else begin
+        fill_q <= fill_next;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Previous channel while a change is tentative
+  // --------------------------------------------------------------------------
+
+  // A change made at the claim stays tentative until the setup transfer.
+  // Meanwhile the pairs of the previous channel are kept, newest first, so
+  // that a return writes them back through port B and the previous run of
+  // samples is whole again. Past KEEP pairs the oldest are lost.
+  localparam int KEEP = 16;
+
+  logic        tentative_q;
+  logic [9:0]  kept_run_q;
+  logic [9:0]  kept_run_next;
+  logic [4:0]  kept_count_q;
+  logic [4:0]  kept_count_next;
+  logic        kept_lost_q;
+  logic        kept_lost_next;
+  logic [23:0] kept_q [KEEP];
+  logic        capture;
+  logic [4:0]  restore_left_q;
+  logic [8:0]  restore_address_q;
+  logic        kept_clk;
+
+  assign capture         = tentative_q && in_valid;
+  assign kept_run_next   = run_after_pair(kept_run_q, in_valid, in_disc || !in_step);
+  assign kept_count_next = kept_count_q + 5'(capture && !kept_count_q[4]);
+  assign kept_lost_next  = kept_lost_q || (capture && kept_count_q[4]);
+  assign restored_fill   = (kept_lost_next && (kept_run_next > 10'(KEEP))) ? 10'(KEEP) : kept_run_next;
+  assign tentative       = tentative_q;
+  assign restoring       = (restore_left_q != '0);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tentative_q       <= 1'b0;
+      kept_run_q        <= '0;
+      kept_count_q      <= '0;
+      kept_lost_q       <= 1'b0;
+      restore_left_q    <= '0;
+      restore_address_q <= '0;
+    end else begin
+      if (chan_commit) begin
+        tentative_q <= 1'b0;
+      end else if (chan_change) begin
+        tentative_q <= 1'b1;
+      end else if (chan_return) begin
+        tentative_q <= 1'b0;
+      end
+
+      if (chan_change) begin
+        kept_run_q   <= fill_next;
+        kept_count_q <= '0;
+        kept_lost_q  <= 1'b0;
+      end else if (tentative_q) begin
+        kept_run_q   <= kept_run_next;
+        kept_count_q <= kept_count_next;
+        kept_lost_q  <= kept_lost_next;
+      end
+
+      if (chan_change) begin
+        restore_left_q <= '0;
+      end else if (chan_return) begin
+        restore_left_q    <= (10'(kept_count_next) < kept_run_next) ? kept_count_next : 5'(kept_run_next);
+        restore_address_q <= in_valid ? in_time[8:0] : newest_q[8:0];
+      end else if (restoring) begin
+        restore_left_q    <= restore_left_q - 5'd1;
+        restore_address_q <= restore_address_q - 9'd1;
+      end
+    end
+  end
+
+  dcd_clock_gate u_kept_gate (
+    .clk       (core_clk),
+    .enable    (capture || restoring),
+    .scan_en   (scan_en),
+    .clk_gated (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    for (int entry = 0; entry < KEEP; entry++) begin
+      if (restoring) begin
+        kept_q[entry] <= (entry < KEEP - 1) ? kept_q[entry+1] : kept_q[entry];
+      end else if (entry == 0) begin
+        kept_q[entry] <= chan ? in_ch0 : in_ch1;
+      end else begin
+        kept_q[entry] <= kept_q[entry-1];
       end
     end
   end
@@ -119,11 +225,17 @@ module corr_lane_window (
   assign items = 3'(stage1_valid_q) + 3'(stage2_valid_q) + 3'(data_valid_q) + 3'(queue_count_q);
   assign limit = slow_step ? 3'd2 : 3'd3;
   assign room  = (items < limit) || ((items == limit) && pop);
-  assign issue = !flush && present && !collision && room;
+  assign issue = !flush && present && !collision && room && !restoring;
+
+  // Port B reads for the burst and writes the kept pairs back
+  logic        restore_enable_q;
+  logic [23:0] restore_data_q;
 
   always_ff @(posedge core_clk) begin
-    read_enable_q  <= issue & core_mem_enable;
-    read_address_q <= next_q[8:0];
+    read_enable_q    <= issue & core_mem_enable;
+    restore_enable_q <= restoring & core_mem_enable;
+    read_address_q   <= restoring ? restore_address_q : next_q[8:0];
+    restore_data_q   <= kept_q[0];
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -164,9 +276,11 @@ module corr_lane_window (
     .a_addr (write_address_q),
     .a_din  ({8'd0, write_data_q}),
     .b_clk  (core_clk),
-    .b_men  (read_enable_q),
+    .b_men  (read_enable_q | restore_enable_q),
+    .b_wen  (restore_enable_q),
     .b_ren  (read_enable_q),
     .b_addr (read_address_q),
+    .b_din  ({8'd0, restore_data_q}),
     .b_dout (read_word)
   );
 

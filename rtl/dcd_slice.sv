@@ -415,6 +415,7 @@ module dcd_slice #(
   logic        ev_move_tag;
 
   logic [LANES-1:0] su_claim;
+  logic [LANES-1:0] su_drop;
   logic [LANES-1:0] su_valid;
   logic [LANES-1:0] su_ready;
   logic [8:0]       su_term;
@@ -462,6 +463,7 @@ module dcd_slice #(
     .lane_fits        (lane_fits),
     .lane_can_take    (lane_can_take),
     .su_claim         (su_claim),
+    .su_drop          (su_drop),
     .su_valid         (su_valid),
     .su_ready         (su_ready),
     .su_term          (su_term),
@@ -566,6 +568,7 @@ module dcd_slice #(
       .in_disc          (in_disc),
       .gw_time          (gw_time),
       .su_claim         (su_claim[lane]),
+      .su_drop          (su_drop[lane]),
       .su_valid         (su_valid[lane]),
       .su_ready         (su_ready[lane]),
       .su_term          (su_term),

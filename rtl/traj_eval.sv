@@ -34,6 +34,7 @@ module traj_eval #(
   input  logic [LANES-1:0] lane_fits,
   input  logic [LANES-1:0] lane_can_take,
   output logic [LANES-1:0] su_claim,
+  output logic [LANES-1:0] su_drop,
   output logic [LANES-1:0] su_valid,
   input  logic [LANES-1:0] su_ready,
   output logic [8:0]       su_term,
@@ -136,10 +137,28 @@ module traj_eval #(
   // claimed lane takes the burst and cuts it.
   logic [LANES-1:0] fit_free;
   logic             offer_open;
+  logic             drop;
+  logic             dropped_q;
 
   assign fit_free   = lane_fits & lane_can_take;
   assign offer_open = lane_fits[lane] | ~|lane_fits;
   assign retarget   = (state == OFFER) & ~lane_fits[lane] & |fit_free;
+
+  // The fits of su_pos are known from step 9. A claimed lane that does not
+  // fit where another lane does is dropped then, so that it returns to its
+  // previous channel while the slot waits, and at a move in any case.
+  assign drop = (state == MOVE)
+              | ((state == COMPUTE) & (step == 4'd9) & ~lane_fits[lane] & |lane_fits);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dropped_q <= 1'b0;
+    end else if (take) begin
+      dropped_q <= 1'b0;
+    end else if (drop) begin
+      dropped_q <= 1'b1;
+    end
+  end
 
   always_comb begin
     target = '0;
@@ -150,11 +169,12 @@ module traj_eval #(
     end
   end
 
-  // The slot's lane is claimed from the take to the setup transfer, so an
-  // idle lane of the other channel records the new channel before a table
-  // read that waits for a terminal's hold.
+  // The slot's lane is claimed from the take to the setup transfer or its
+  // drop, so an idle lane of the other channel records the new channel
+  // before a table read that waits for a terminal's hold.
   for (genvar index = 0; index < LANES; index++) begin : g_offer
-    assign su_claim[index] = (state != IDLE) & (lane == 2'(index));
+    assign su_claim[index] = (state != IDLE) & (lane == 2'(index)) & ~dropped_q;
+    assign su_drop[index]  = drop & (lane == 2'(index));
     assign su_valid[index] = (state == OFFER) & (lane == 2'(index)) & offer_open;
   end
 

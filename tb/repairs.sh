@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.." || exit 1
 out=build/repairs
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-tests="ctl_ready lane_pick plan_tear pilot_symbol last_pilot early_samples"
+tests="ctl_ready lane_pick plan_tear pilot_symbol last_pilot early_samples old_channel"
 failures=""
 
 fail() {
@@ -63,6 +63,13 @@ runs() {
       echo "3 +test=early_samples +seed=2"
       echo "3 +test=early_samples +seed=3 +delay_r=-460"
       echo "2 +test=early_samples +seed=4 +delay_r=-300" ;;
+    old_channel)
+      echo "2 +test=old_channel +seed=1"
+      echo "2 +test=old_channel +seed=2"
+      echo "2 +test=old_channel +seed=3 +swap=1"
+      echo "2 +test=old_channel +seed=4"
+      echo "2 +test=old_channel +seed=4 +delay_u=-380 +start_c=1990"
+      echo "3 +test=old_channel +seed=2" ;;
   esac
 }
 
@@ -75,6 +82,7 @@ message() {
     pilot_symbol)  echo "after the misfit burst" ;;
     last_pilot)    echo "cycles from the last pilot read to the write-back" ;;
     early_samples) echo "reported BROKEN" ;;
+    old_channel)   echo "reported BROKEN" ;;
   esac
 }
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // repairs_tb.sv
-// Port-level tests of six mended RTL faults
+// Port-level tests of mended RTL faults
 // ============================================================================
 `timescale 1ns/1ps
 
@@ -1173,6 +1173,149 @@ module repairs_tb #(
   endtask
 
   // ==========================================================================
+  // old_channel: both channels served while a slot waits for its lane
+  // ==========================================================================
+  localparam int TERM_U = 344;
+
+  task automatic test_old_channel();
+    int           frames = 2;
+    int           first_seed = seed;
+    int           swap = 0;
+    int           offset;
+    int           pinned;
+    logic [31:0]  pattern;
+    logic [15:0]  carrier_channels;
+    string        names [4];
+    int           terminals [4];
+    int           starts [4];
+    int           lengths [4];
+    int           delays [4];
+    int           carriers [4];
+    int           reported [4];
+    int           slot;
+    int           status;
+    logic [31:0]  value;
+    logic [159:0] words;
+
+    names[0] = "A";
+    names[1] = "A2";
+    names[2] = "B";
+    names[3] = "C";
+    terminals[0] = TERM_P;
+    terminals[1] = TERM_Q;
+    terminals[2] = TERM_R;
+    terminals[3] = TERM_U;
+    starts[0] = 1000;
+    starts[1] = 1900;
+    starts[2] = 1964;
+    lengths[0] = 900;
+    lengths[1] = 64;
+    lengths[2] = 400;
+    lengths[3] = 400;
+
+    // B is set up while A2 fills the shadow set of the lane of its channel.
+    // C's first sample arrives between 1580 and 1880, before B has a lane
+    // and so before C can be set up, and only a lane that recorded C's
+    // channel all along still holds it.
+    void'($value$plusargs("frames=%d", frames));
+    void'($value$plusargs("swap=%d", swap));
+    offset = draw(0, 16);
+    pattern = $random(seed);
+    delays[0] = draw(0, 20 << 16);
+    delays[1] = draw(0, 20 << 16);
+    delays[2] = -draw(300 << 16, 460 << 16);
+    delays[3] = -draw(140 << 16, 400 << 16);
+    starts[3] = draw(1980, 2020);
+    for (int i = 0; i < 4; i++) begin
+      carriers[i] = i < 3 ? draw(8, 15) : draw(0, 7);
+      reported[i] = 0;
+    end
+
+    // Pinned values
+    if ($value$plusargs("delay_p=%d", pinned))
+      delays[0] = pinned * 65536;
+    if ($value$plusargs("delay_q=%d", pinned))
+      delays[1] = pinned * 65536;
+    if ($value$plusargs("delay_r=%d", pinned))
+      delays[2] = pinned * 65536;
+    if ($value$plusargs("delay_u=%d", pinned))
+      delays[3] = pinned * 65536;
+    if ($value$plusargs("start_c=%d", pinned))
+      starts[3] = pinned;
+
+    // Carrier channels, exchanged by swap
+    carrier_channels = swap ? 16'h00FF : 16'hFF00;
+    $display("old_channel: %0d lanes, CARRIER_CHAN %04h, channel %0d slots A (%0d at 1000, 900), A2 (%0d at 1900, 64), B (%0d at 1964, 400), channel %0d slot C (%0d at %0d, 400), %0d frames",
+             LANES, carrier_channels, swap ? 0 : 1, TERM_P, TERM_Q, TERM_R, swap ? 1 : 0, TERM_U, starts[3], frames);
+    $display("old_channel: delays %0.3f, %0.3f, %0.3f and %0.3f samples, C's first sample at %0.3f, carriers %0d, %0d, %0d and %0d, PILOT_OFFSET %0d, seed %0d",
+             real'(delays[0]) / 65536.0, real'(delays[1]) / 65536.0, real'(delays[2]) / 65536.0,
+             real'(delays[3]) / 65536.0, starts[3] + real'(delays[3]) / 65536.0, carriers[0], carriers[1],
+             carriers[2], carriers[3], offset, first_seed);
+
+    power_on();
+    frame_length = 6000;
+    configure(6000, offset, 16, 2, pattern, carrier_channels);
+    for (int i = 0; i < 4; i++) begin
+      traj_write(terminals[i], {96'h0, 32'(delays[i])});
+      plan_slot(i, terminals[i], carriers[i], starts[i], lengths[i]);
+    end
+    plan_end(4);
+    start_plan();
+    play(6000 * (frames - 1) + 2600);
+    wait_reports(4 * frames);
+    repeat (200) @(posedge clk_core);
+
+    // Reports, one a slot and frame
+    while (report_words.size() > 0) begin
+      words = report_words.pop_front();
+      status = words[27:24];
+      slot = -1;
+      for (int i = 0; i < 4; i++)
+        if (words[8:0] == 9'(terminals[i]) && words[51:32] == 20'(starts[i]))
+          slot = i;
+      if (slot < 0) begin
+        fail($sformatf("old_channel: report for terminal %0d at start %0d matches no slot", words[8:0],
+                       words[51:32]));
+        continue;
+      end
+      if (words[63:52] != 12'(reported[slot]))
+        fail($sformatf("old_channel: slot %s reported for frame %0d, frame %0d expected", names[slot],
+                       words[63:52], reported[slot]));
+      reported[slot]++;
+      if (status != WRITTEN && status != WRITTEN_CLAMPED)
+        fail($sformatf("old_channel: slot %s of terminal %0d at start %0d of frame %0d reported %s by lane %0d",
+                       names[slot], words[8:0], words[51:32], words[63:52], status_name(status), words[23:20]));
+      if (slot >= 2)
+        $display("old_channel: %s of frame %0d reported %s by lane %0d", names[slot], words[63:52],
+                 status_name(status), words[23:20]);
+    end
+    for (int i = 0; i < 4; i++)
+      if (reported[i] != frames)
+        fail($sformatf("old_channel: slot %s reported %0d times in %0d frames", names[i], reported[i], frames));
+
+    // Output bursts
+    for (int frame = 0; frame < frames; frame++)
+      for (int i = 0; i < 4; i++)
+        check_burst(terminals[i], lengths[i], $sformatf("old_channel %s (%0d of %0d)", names[i], frame + 1, frames));
+    if (burst_terms.size() != 0)
+      fail($sformatf("%0d output bursts more than slots", burst_terms.size()));
+
+    // Counters
+    reg_read(CNT_BURSTS, value);
+    if (value != 32'(4 * frames))
+      fail($sformatf("old_channel: CNT_BURSTS %0d, %0d expected", value, 4 * frames));
+    reg_read(CNT_BROKEN, value);
+    if (value != 0)
+      fail($sformatf("old_channel: CNT_BROKEN %0d", value));
+    reg_read(CNT_MISSED, value);
+    if (value != 0)
+      fail($sformatf("old_channel: CNT_MISSED %0d", value));
+    reg_read(CNT_REPORT_DROP, value);
+    if (value != 0)
+      fail($sformatf("old_channel: CNT_REPORT_DROP %0d", value));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1196,6 +1339,9 @@ module repairs_tb #(
     end else if (test == "early_samples") begin
       test_label = "EARLY_SAMPLES";
       test_early_samples();
+    end else if (test == "old_channel") begin
+      test_label = "OLD_CHANNEL";
+      test_old_channel();
     end else begin
       $display("REPAIRS FAIL: unknown test '%s'", test);
       $finish;

@@ -1,6 +1,6 @@
 // ============================================================================
 // dcd_sram_2p_512x32.sv
-// Two-port 512x32 SRAM, port A writes, port B reads
+// Two-port 512x32 SRAM, port A writes, port B reads and writes
 // ============================================================================
 
 module dcd_sram_2p_512x32 (
@@ -11,8 +11,10 @@ module dcd_sram_2p_512x32 (
   input  logic [31:0] a_din,
   input  logic        b_clk,
   input  logic        b_men,
+  input  logic        b_wen,
   input  logic        b_ren,
   input  logic [8:0]  b_addr,
+  input  logic [31:0] b_din,
   output logic [31:0] b_dout
 );
 
@@ -39,10 +41,10 @@ module dcd_sram_2p_512x32 (
     .A_BIST_BM   ('0),
     .B_CLK       (b_clk),
     .B_MEN       (b_men),
-    .B_WEN       (1'b0),
+    .B_WEN       (b_wen),
     .B_REN       (b_ren),
     .B_ADDR      (b_addr),
-    .B_DIN       ('0),
+    .B_DIN       (b_din),
     .B_DLY       (1'b1),
     .B_DOUT      (b_dout),
     .B_BM        ({32{1'b1}}),
