@@ -106,6 +106,12 @@ SETUP_AHEAD = 264
 MISS_AFTER = 256
 BUFFER_SLOTS = 4
 
+# A dropped lane returns about ten ticks after the table read, with at most
+# KEEP_PAIRS pairs of its previous channel kept, and writes them back in as
+# many cycles.
+DROP_AFTER_READ = 10
+KEEP_PAIRS = 16
+
 
 class Datapath:
     """The lane, evaluator and estimator models, as the system model calls them."""
@@ -211,6 +217,7 @@ class Slot:
         self.first = 0
         self.last = 0
         self.pilot = 0
+        self.change = None
         self.done = False
         self.absent = False
         self.start_values = None
@@ -253,6 +260,7 @@ class Lane:
         self.holding = []
         self.events = []
         self.since = -(1 << 20)
+        self.returned = -(1 << 20)
 
     def can_take(self):
         return self.shadow is None and len(self.holding) <= 1
@@ -739,6 +747,7 @@ class System:
                             raise Ambiguous(f"terminal {slot.terminal} still held near the end of its set-up window")
                         return
                     self.read_entry(slot)
+                    self.drop_lane(slot, lane)
                 lane = self.offer_lane(slot, lane)
                 if lane is None:
                     return
@@ -773,6 +782,9 @@ class System:
             self.queue.pop(0)
             slot.channel = self.channel_of(slot.carrier)
             if lane.channel != slot.channel:
+                if self.tick < lane.returned + DROP_AFTER_READ + KEEP_PAIRS + MARGIN:
+                    raise Ambiguous(f"lane {lane.index} is chosen as it writes back its previous channel")
+                slot.change = (lane.channel, lane.since, self.tick)
                 lane.since = self.tick
             lane.channel = slot.channel
             slot.lane = lane.index
@@ -821,6 +833,21 @@ class System:
             raise Ambiguous(f"the first samples of terminal {slot.terminal} are at the edge of lane {lane.index}'s window")
         return needed >= oldest
 
+    def drop_lane(self, slot, lane):
+        """A lane that changed channel for the slot and does not fit returns when another lane fits."""
+        if slot.change is None or self.fits(lane, slot):
+            return
+        if not any(self.fits(other, slot) for other in self.lanes if other is not lane):
+            return
+        channel, since, tick = slot.change
+        kept = self.tick + DROP_AFTER_READ - tick
+        if self.tick > tick and kept < KEEP_PAIRS + MARGIN:
+            raise Ambiguous(f"lane {lane.index} returns with about {kept} pairs of its previous channel kept")
+        lane.channel = channel
+        lane.since = since if kept < KEEP_PAIRS else max(since, self.tick + DROP_AFTER_READ - KEEP_PAIRS)
+        lane.returned = self.tick
+        slot.change = None
+
     def offer_lane(self, slot, chosen):
         """The chosen lane if it fits, else the lowest lane that fits once it can take a burst."""
         if self.fits(chosen, slot):
@@ -839,6 +866,9 @@ class System:
         return target
 
     def setup(self, slot, lane):
+        if lane.channel != slot.channel:
+            lane.channel = slot.channel
+            lane.since = self.tick
         slot.setup_tick = self.tick
         lane.shadow = slot
         lane.holding.append(slot)
