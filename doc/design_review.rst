@@ -1010,10 +1010,9 @@ in the RTL change wrote for it, and what the reader and the sign-off run found a
        another lane, so in R87's case lane 0 records channel 1 from then on. A later slot of channel
        0 finds no lane of its channel and must change a lane again.
      - low
-     - Open: the change comes before the table read that gives the delay, so the lane cannot know
-       that it will not be used. In the next frame of R87's case both lanes record channel 1 and B
-       goes to lane 1 without the check.
-     - Reasoning; ``early_samples`` prints the serving lane.
+     - Fixed in release 1.5 (R95): the change stays tentative, and the lane returns to its previous
+       channel when the slot passes on.
+     - ``make repairs``, test ``old_channel``.
    * - R90
      - The check is made once, at the offer. With B's delay at -500 samples lane 1 fits at the
        offer, but B waits behind A2 and its first sample is overwritten before it starts, so B is
@@ -1059,3 +1058,49 @@ in the RTL change wrote for it, and what the reader and the sign-off run found a
      - Open, listed in ``signoff/pending``: the hand-over stops when no pin lessens the leaf's
        cover of the macro.
      - ``make check-clock-nets`` of run 023.
+
+12. Channel return of release 1.5
+=================================
+
+A port-level test showed that R89 loses slots: the lane that changed channel for a slot that then
+passed on had lost the previous channel's samples that a later slot needed. The rows below give that
+fault, its repair and what the repair leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R95
+     - Two lanes, R87's plan on channel 1 and slot C (start 1980 to 2020, 400 samples) on channel 0
+       with its terminal at a delay of -140 to -400 samples, so that C's first sample lies between
+       1580 and 1880. B's claim changed lane 0 to channel 1 at 1702, B passed to lane 1, and C, set
+       up at about 1931, found no lane holding its first samples. C was reported BROKEN by lane 0 in
+       every frame of every run. Swapping the channels gives the same.
+     - high
+     - Fixed: the change at the claim is tentative. The lane keeps up to 16 pairs of its previous
+       channel, and when the evaluator drops it in step 9 (it does not fit, another lane does) or
+       at a move, it returns to that channel and writes the kept pairs back through port B of its
+       window (``doc/lane.rst`` section 3.4). In R95's case lane 0 returns at 1713 and serves C.
+     - ``make repairs``, test ``old_channel`` (six runs, two lanes in five). Its unmended form
+       (no drop) fails 5 of 6 runs.
+   * - R96
+     - A table read that waits for a hold more than about five pairs lets more than 16 pairs arrive
+       before the drop. The lane then returns with only the last 16 pairs of its previous channel, so
+       a later slot of that channel whose first sample lies before them is cut.
+     - low
+     - Open: reading the delay word ahead of the hold, which the write-back never changes (interface
+       5.2), would bring the drop before the wait.
+     - Reasoning; the system model refuses such a return as ambiguous.
+   * - R97
+     - A returned lane is not idle while it writes the kept pairs back (at most 16 cycles), so a
+       set-up that would change its channel waits, and a burst of its channel set up in it reads
+       only after the write-back.
+     - low
+     - Open by design: port B serves either the burst's reads or the write-back.
+     - Reasoning; the system model refuses a set-up in that time as ambiguous.
+

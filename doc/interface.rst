@@ -359,8 +359,10 @@ The slot goes to the lowest-numbered lane that records its carrier's channel and
 (a lane can take one burst while it still runs another). Otherwise it goes to the lowest-numbered
 idle lane that can take one. That lane changes to the slot's channel two core cycles after the slot
 is set up, before the evaluator's table read, which can wait for a hold (5.3). It stays idle until
-the burst's starting values reach it, because the evaluator takes one slot at a time. After a core
-reset lane ``k`` records channel ``k mod 2``. A slot not set up when the gateway time reaches
+the burst's starting values reach it, because the evaluator takes one slot at a time. The change is
+tentative until the setup transfer: the lane keeps the pairs of its previous channel that arrive
+meanwhile, up to 16, and returns to that channel if the slot passes to another lane (below). After a
+core reset lane ``k`` records channel ``k mod 2``. A slot not set up when the gateway time reaches
 ``Ts + 256`` is missed, counted in ``CNT_MISSED`` and reported as MISSED (the report can follow up to
 two samples later).
 
@@ -371,9 +373,14 @@ are ready, the evaluator therefore checks the chosen lane. The lane fits when it
 channel and the burst's first sample is readable there or has not yet arrived. A chosen lane that
 does not fit passes the slot, with its terminal's hold, to the lowest-numbered lane that fits, as
 soon as that lane can take a new burst. The evaluator holds the slot until then, and no later slot
-is set up meanwhile. Where no lane fits, the chosen lane takes the burst and cuts it (6.4). The check
-is made once, at the offer, so a burst that waits in its new lane behind another burst is still cut
-if its first sample is overwritten before it starts.
+is set up meanwhile. A chosen lane that changed channel for the slot and does not fit, while another
+lane does, returns to its previous channel 13 core cycles after the table read is granted. It writes
+the kept pairs back into its window (``doc/lane.rst`` section 3.4), so the samples of that channel
+are readable as if it had never changed, except that after a table read that waited more than
+about five pairs for a hold only the last 16 pairs before the return are kept. Where no lane fits,
+the chosen lane takes the burst and cuts it (6.4). The check is made once, at the offer, so a burst
+that waits in its new lane behind another burst is still cut if its first sample is overwritten
+before it starts.
 
 Clearing ``CTRL.RUN`` discards the buffered slots without reports and stops the sequencer. A request
 already offered to the evaluator completes, and bursts already set up run to their end. The sequencer

@@ -573,7 +573,7 @@ message and in ``doc/design_review.rst``, and is followed by the bench, coverage
 and gate-level checks of CI.
 
 The changes made after the freeze are listed below with their reasons. Rows three to eight came in
-release 1.3 and the last row in release 1.4.
+release 1.3, the ninth row in release 1.4 and the last row in release 1.5.
 
 ================= =============================================== ===========================================
 Unit              Change                                          Reason
@@ -630,6 +630,15 @@ Unit              Change                                          Reason
                   take a burst (interface section 6.3).           had arrived, and was reported BROKEN with
                                                                   two and three lanes (R87, test
                                                                   ``early_samples``).
+``traj_eval``,    A channel change at the claim is tentative.     With two lanes a slot whose first samples
+``corr_lane``,    The lane keeps up to 16 pairs of its previous   preceded its set-up claimed the idle lane
+``corr_lane_``    channel, and when the evaluator drops it        of the other channel and passed to the
+``window``        (``su_drop``) it returns to that channel and    lane of its own channel. The claimed lane
+                  writes them back through its window's port B    kept the new channel, and a slot of its
+                  (``doc/lane.rst`` section 3.4).                 previous channel set up later found none
+                                                                  of its first samples and was reported
+                                                                  BROKEN in every frame (R95, test
+                                                                  ``old_channel``).
 ================= =============================================== ===========================================
 
 No other RTL change is made.

@@ -106,10 +106,10 @@ SETUP_AHEAD = 264
 MISS_AFTER = 256
 BUFFER_SLOTS = 4
 
-# A dropped lane returns about ten ticks after the table read, with at most
-# KEEP_PAIRS pairs of its previous channel kept, and writes them back in as
-# many cycles.
-DROP_AFTER_READ = 10
+# A dropped lane returns 13 core cycles (about 11 ticks) after the table
+# read, with at most KEEP_PAIRS pairs of its previous channel kept, and
+# writes them back in as many cycles.
+DROP_AFTER_READ = 11
 KEEP_PAIRS = 16
 
 
