@@ -10,6 +10,7 @@ out=build/repairs
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 tests="ctl_ready lane_pick plan_tear pilot_symbol last_pilot early_samples old_channel"
+compared="old_channel"
 failures=""
 
 fail() {
@@ -63,14 +64,32 @@ runs() {
       echo "3 +test=early_samples +seed=2"
       echo "3 +test=early_samples +seed=3 +delay_r=-460"
       echo "2 +test=early_samples +seed=4 +delay_r=-300" ;;
+    # With the channels as they are, the 3-lane runs serve C by lane 0 after
+    # its own return, so only the swapped pairs compare C with a lane that
+    # never changed channel.
     old_channel)
       echo "2 +test=old_channel +seed=1"
       echo "2 +test=old_channel +seed=2"
       echo "2 +test=old_channel +seed=3 +swap=1"
       echo "2 +test=old_channel +seed=4"
       echo "2 +test=old_channel +seed=4 +delay_u=-380 +start_c=1990"
-      echo "3 +test=old_channel +seed=2" ;;
+      echo "3 +test=old_channel +seed=2"
+      echo "3 +test=old_channel +seed=4 +delay_u=-380 +start_c=1990"
+      echo "2 +test=old_channel +seed=2 +delay_u=-290 +start_c=1995"
+      echo "3 +test=old_channel +seed=2 +delay_u=-290 +start_c=1995"
+      echo "3 +test=old_channel +seed=3 +swap=1"
+      echo "2 +test=old_channel +seed=4 +delay_u=-380 +start_c=1990 +swap=1"
+      echo "3 +test=old_channel +seed=4 +delay_u=-380 +start_c=1990 +swap=1"
+      echo "2 +test=old_channel +seed=2 +delay_u=-290 +start_c=1995 +swap=1"
+      echo "3 +test=old_channel +seed=2 +delay_u=-290 +start_c=1995 +swap=1" ;;
   esac
+}
+
+# Runs of a test that have a twin with the other number of lanes
+paired_runs() {
+  runs "$1" | awk '{ lanes[NR] = $1; $1 = ""; args[NR] = $0; seen[lanes[NR], $0] = 1 }
+                   END { for (i = 1; i <= NR; i++)
+                           if (seen[2, args[i]] && seen[3, args[i]]) print lanes[i] args[i] }'
 }
 
 # The fault's own message, as the unmended form must print it
@@ -86,9 +105,10 @@ message() {
   esac
 }
 
-# run_test DIR TEST: runs every run of TEST with the simulations in DIR.
-# Sets passed and failed to the number of runs that passed and failed, and
-# broken when a run timed out or printed no result.
+# run_test DIR TEST [LIST]: runs every run of TEST that LIST (runs by
+# default) gives, with the simulations in DIR. Sets passed and failed to the
+# number of runs that passed and failed, and broken when a run timed out or
+# printed no result.
 run_test() {
   dir=$1
   test=$2
@@ -97,12 +117,16 @@ run_test() {
   failed=0
   broken=0
   index=0
-  runs "$test" > "$dir/$test.runs"
+  "${3:-runs}" "$test" > "$dir/$test.runs"
   while read -r lanes args; do
     index=$((index + 1))
     log=$dir/$test.$index.log
+    dump=""
+    case " $compared " in
+      *" $test "*) dump="+dump_file=$dir/$test.$index.beats" ;;
+    esac
     # shellcheck disable=SC2086
-    timeout 300 vvp -n "$dir/lanes$lanes.vvp" $args < /dev/null > "$log" 2>&1
+    timeout 300 vvp -n "$dir/lanes$lanes.vvp" $args $dump < /dev/null > "$log" 2>&1
     rc=$?
     if [ $rc -eq 124 ]; then
       echo "$test ($lanes lanes, $args): time-out; see $log"
@@ -121,6 +145,102 @@ run_test() {
   done < "$dir/$test.runs"
 }
 
+# First line that differs between two beat dumps (burst, beat, dec_data,
+# dec_first, dec_last, dec_error)
+first_difference() {
+  awk 'function beat(line) { if (line == "") return "no beat"; split(line, field, " ")
+                             return field[3] " " field[4] " " field[5] " " field[6] }
+       NR == FNR { dump[FNR] = $0; count = FNR; next }
+       dump[FNR] != $0 { split(FNR <= count ? dump[FNR] : $0, field, " ")
+                         printf "burst %s beat %s, %s against %s\n", field[1], field[2], beat(dump[FNR]), beat($0)
+                         found = 1; exit }
+       END { if (!found) { split(dump[FNR + 1], field, " ")
+                           printf "burst %s beat %s, %s against no beat\n", field[1], field[2], beat(dump[FNR + 1]) } }' \
+      "$1" "$2"
+}
+
+# compare_runs DIR TEST: compares the dumped beats of every 2-lane run of
+# TEST in DIR with its 3-lane twin. Sets pairs, differing and missing, and
+# independent to the number of pairs whose 3-lane run was served only by
+# lanes that kept their reset channel. Differences go to DIR/TEST.compare.
+compare_runs() {
+  dir=$1
+  test=$2
+  pairs=0
+  differing=0
+  missing=0
+  independent=0
+  : > "$dir/$test.compare"
+  awk '{ lanes = $1; $1 = ""; sub(/^ /, "")
+         if (lanes == 2) two[$0] = NR
+         if (lanes == 3) three[$0] = NR }
+       END { for (args in two) if (args in three) print two[args], three[args], args }' "$dir/$test.runs" |
+    sort -n > "$dir/$test.pairs"
+  while read -r first second args; do
+    pairs=$((pairs + 1))
+    two=$dir/$test.$first.beats
+    three=$dir/$test.$second.beats
+    if [ ! -s "$two" ] || [ ! -s "$three" ]; then
+      echo "$test ($args): no beats dumped by run $first (2 lanes) or run $second (3 lanes)" |
+        tee -a "$dir/$test.compare"
+      missing=$((missing + 1))
+      continue
+    fi
+
+    if grep -q "every report by a lane that kept its reset channel" "$dir/$test.$second.log"; then
+      independent=$((independent + 1))
+      reference="a lane that kept its channel"
+    else
+      reference="a lane that changed channel, so no independent reference"
+    fi
+
+    if cmp -s "$two" "$three"; then
+      echo "$test ($args): beats equal with 2 and 3 lanes, 3-lane run served by $reference"
+    else
+      echo "$test ($args): beats differ between 2 lanes (run $first) and 3 lanes (run $second), first at $(first_difference "$two" "$three")" |
+        tee -a "$dir/$test.compare"
+      differing=$((differing + 1))
+    fi
+  done < "$dir/$test.pairs"
+}
+
+# edit_copy DIR SCRIPT...: applies every sed SCRIPT (NAME.FILE.sed) to a copy
+# of rtl/FILE.sv or rtl/lib/FILE.sv in DIR, and sets rtl_files and lib_files
+# to the sources with the copies in place.
+edit_copy() {
+  dir=$1
+  shift
+  rtl_files=$(ls rtl/*.sv)
+  lib_files=$(ls rtl/lib/*.sv)
+  status=0
+  for script in "$@"; do
+    file=${script##*/}
+    file=${file#*.}
+    file=${file%.sed}
+    if [ -f "rtl/$file.sv" ]; then
+      source=rtl/$file.sv
+      rtl_files=$(echo "$rtl_files" | grep -v "^$source\$")
+      rtl_files="$rtl_files $dir/$file.sv"
+    elif [ -f "rtl/lib/$file.sv" ]; then
+      source=rtl/lib/$file.sv
+      lib_files=$(echo "$lib_files" | grep -v "^$source\$")
+      lib_files="$lib_files $dir/$file.sv"
+    else
+      fail "$script names no file of rtl/ or rtl/lib/"
+      status=1
+      continue
+    fi
+    if ! sed -f "$script" "$source" > "$dir/$file.sv"; then
+      fail "$script does not apply"
+      status=1
+    elif cmp -s "$source" "$dir/$file.sv"; then
+      fail "$script no longer changes $source"
+      status=1
+    fi
+  done
+  return $status
+}
+
 # ----------------------------------------------------------------------------
 # Tests on the RTL as it stands
 # ----------------------------------------------------------------------------
@@ -131,6 +251,24 @@ if build "$out/rtl" 2 rtl/lib/*.sv rtl/*.sv && build "$out/rtl" 3 rtl/lib/*.sv r
     run_test "$out/rtl" "$test"
     if [ $failed -ne 0 ] || [ $broken -ne 0 ] || [ $passed -eq 0 ]; then
       fail "$test fails on rtl/"
+    fi
+    case " $compared " in
+      *" $test "*) ;;
+      *) continue ;;
+    esac
+
+    compare_runs "$out/rtl" "$test"
+    if [ $pairs -eq 0 ]; then
+      fail "$test has no pair of runs with 2 and 3 lanes"
+    fi
+    if [ $missing -ne 0 ]; then
+      fail "$test: $missing of $pairs pairs without beats on rtl/"
+    fi
+    if [ $differing -ne 0 ]; then
+      fail "$test: beats differ with 2 and 3 lanes in $differing of $pairs pairs on rtl/; see $out/rtl/$test.compare"
+    fi
+    if [ $independent -eq 0 ]; then
+      fail "$test: no pair has a 3-lane run served by a lane that kept its channel"
     fi
   done
 else
@@ -151,35 +289,8 @@ for test in $tests; do
     fail "$test has no unmended form (tests/cases/unmended_$test.<file>.sed)"
     continue
   fi
-
-  rtl_files=$(ls rtl/*.sv)
-  lib_files=$(ls rtl/lib/*.sv)
-  usable=1
-  for script in $scripts; do
-    file=${script#tests/cases/unmended_"$test".}
-    file=${file%.sed}
-    if [ -f "rtl/$file.sv" ]; then
-      source=rtl/$file.sv
-      rtl_files=$(echo "$rtl_files" | grep -v "^$source\$")
-      rtl_files="$rtl_files $dir/$file.sv"
-    elif [ -f "rtl/lib/$file.sv" ]; then
-      source=rtl/lib/$file.sv
-      lib_files=$(echo "$lib_files" | grep -v "^$source\$")
-      lib_files="$lib_files $dir/$file.sv"
-    else
-      fail "$script names no file of rtl/ or rtl/lib/"
-      usable=0
-      continue
-    fi
-    if ! sed -f "$script" "$source" > "$dir/$file.sv"; then
-      fail "$script does not apply"
-      usable=0
-    elif cmp -s "$source" "$dir/$file.sv"; then
-      fail "$script no longer changes $source"
-      usable=0
-    fi
-  done
-  [ $usable -eq 1 ] || continue
+  # shellcheck disable=SC2086
+  edit_copy "$dir" $scripts || continue
 
   # shellcheck disable=SC2086
   if ! build "$dir" 2 $lib_files $rtl_files || ! build "$dir" 3 $lib_files $rtl_files; then
@@ -195,6 +306,43 @@ for test in $tests; do
   else
     echo "$test: the unmended form failed as expected ($failed of $((failed + passed)) runs)"
   fi
+done
+
+# ----------------------------------------------------------------------------
+# Faults in the beats
+# ----------------------------------------------------------------------------
+
+# A sed file TEST_bad_FAULT.FILE.sed breaks the samples of the dumped burst
+# where the reports may not show it. The paired runs of TEST must then differ.
+for test in $compared; do
+  scripts=$(ls tests/cases/"$test"_bad_*.sed 2>/dev/null)
+  if [ -z "$scripts" ]; then
+    fail "$test has no bad form (tests/cases/${test}_bad_<fault>.<file>.sed)"
+    continue
+  fi
+
+  for script in $scripts; do
+    name=${script##*/}
+    name=${name%%.*}
+    dir=$out/$name
+    mkdir -p "$dir"
+    edit_copy "$dir" "$script" || continue
+
+    # shellcheck disable=SC2086
+    if ! build "$dir" 2 $lib_files $rtl_files || ! build "$dir" 3 $lib_files $rtl_files; then
+      fail "$name does not build; see $dir"
+      continue
+    fi
+    run_test "$dir" "$test" paired_runs
+    compare_runs "$dir" "$test"
+    if [ $broken -ne 0 ]; then
+      fail "a run of $name gave no result"
+    elif [ $differing -eq 0 ] || ! grep -q "beats differ between 2 lanes" "$dir/$test.compare"; then
+      fail "the beats of $name are equal with 2 and 3 lanes in all $pairs pairs"
+    else
+      echo "$name: beats differ in $differing of $pairs pairs, as expected"
+    fi
+  done
 done
 
 if [ -z "$failures" ]; then

@@ -230,6 +230,40 @@ module repairs_tb #(
   endtask
 
   // ==========================================================================
+  // Beat dump and lane channels
+  // ==========================================================================
+  // Beats of dump_term, one a line
+  int dump_term = -1;
+  int dump_file = 0;
+  int dump_burst = 0;
+  int dump_beat = 0;
+  int dump_reports = 0;
+  bit dump_lane_changed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (dump_file != 0 && dump_term >= 0 && dec_valid && dec_ready && dec_term == 9'(dump_term)) begin
+      if (dec_first) begin
+        dump_burst++;
+        dump_beat = 0;
+      end
+      dump_beat++;
+      $fdisplay(dump_file, "%0d %0d %016h %b %b %b", dump_burst, dump_beat, dec_data, dec_first, dec_last,
+                dec_error);
+    end
+  end
+
+  // Lane k records channel k mod 2 after reset. The lanes are watched
+  // directly, because a change that a drop undoes lasts about a dozen
+  // samples, shorter than a STATUS read.
+  logic [LANES-1:0] chan_left = '0;
+
+  always @(posedge clk_core) begin
+    for (int lane = 0; lane < LANES; lane++)
+      if (dut.lane_chan[lane] === !1'(lane % 2))
+        chan_left[lane] = 1'b1;
+  end
+
+  // ==========================================================================
   // Outgoing packets
   // ==========================================================================
   // Word k of a packet is held in bits [32k+31:32k].
@@ -261,6 +295,11 @@ module repairs_tb #(
           4'h8: begin
             if (out_length != 4)
               fail($sformatf("residual report of %0d words", out_length));
+            if (dump_term >= 0 && out_words[8:0] == 9'(dump_term)) begin
+              dump_reports++;
+              if (out_words[23:20] < LANES && chan_left[out_words[23:20]])
+                dump_lane_changed = 1'b1;
+            end
             report_words.push_back(out_words);
             reports_seen++;
           end
@@ -1213,6 +1252,10 @@ module repairs_tb #(
     lengths[2] = 400;
     lengths[3] = 400;
 
+    // Dump of C unless another terminal is named
+    if (dump_term < 0)
+      dump_term = TERM_U;
+
     // B is set up while A2 fills the shadow set of the lane of its channel.
     // C's first sample arrives between 1580 and 1880, before B has a lane
     // and so before C can be set up, and only a lane that recorded C's
@@ -1319,8 +1362,18 @@ module repairs_tb #(
   // Sequence
   // ==========================================================================
   initial begin
+    string dump_path;
+    string dump_lanes;
+
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("dump_term=%d", dump_term));
+    if ($value$plusargs("dump_file=%s", dump_path)) begin
+      dump_file = $fopen(dump_path, "w");
+      if (dump_file == 0)
+        fail($sformatf("cannot write %s", dump_path));
+    end
+
     if (test == "ctl_ready") begin
       test_label = "CTL_READY";
       test_ctl_ready();
@@ -1345,6 +1398,18 @@ module repairs_tb #(
     end else begin
       $display("REPAIRS FAIL: unknown test '%s'", test);
       $finish;
+    end
+    if (dump_file != 0) begin
+      if (dump_term < 0)
+        dump_lanes = "no terminal named";
+      else if (dump_reports == 0)
+        dump_lanes = "no report";
+      else if (dump_lane_changed)
+        dump_lanes = "reported by a lane that changed channel";
+      else
+        dump_lanes = "every report by a lane that kept its reset channel";
+      $display("dump: terminal %0d, %0d bursts, %s", dump_term, dump_burst, dump_lanes);
+      $fclose(dump_file);
     end
     if (errors == 0)
       $display("%s PASS", test_label);
