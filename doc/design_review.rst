@@ -1103,4 +1103,12 @@ fault, its repair and what the repair leaves.
      - low
      - Open by design: port B serves either the burst's reads or the write-back.
      - Reasoning; the system model refuses a set-up in that time as ambiguous.
-
+   * - R98
+     - The bench does not reach the channel return, for the reason of R92. Line coverage fell from
+       98.20% to 97.40% and branch coverage from 97.43% to 95.95%, and the mutant that scrambles
+       the order of the kept pairs (bit 2 of the shift index) survives the bench.
+     - low
+     - Open: the return is tested by ``make repairs`` only. Its test compares slot C's output beats
+       of two- and three-lane runs, and the same edit made in a scratch copy of ``rtl/`` fails that
+       comparison in 3 of 3 pairs with swapped channels while every report check passes.
+     - ``make function`` of commit ``00eefbd``; ``make repairs``, test ``old_channel``.

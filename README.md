@@ -99,11 +99,18 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   within one channel, which the plan rules do not limit.
 - The lane check is made once, at the offer: a burst passed to a lane that runs another burst can
   lose its first sample before it starts at delays below about -490 samples, and its BROKEN report
-  can then be dropped by the lane's full report queue (R90). The lane chosen at the set-up changes
-  channel even when the slot passes on (R89), and the evaluator's wait holds later set-ups (R91).
-- The bench does not reach the lane check, since the system model refuses bursts that start more
-  than 48 samples after their first sample; it is tested by `make repairs` only, and the mutant
-  that takes the reset off the lane's fit register survives (R92).
+  can then be dropped by the lane's full report queue (R90). The evaluator's wait holds later
+  set-ups (R91).
+- A lane dropped for a slot returns to its previous channel with only the last 16 pairs of that
+  channel when the table read waited for a hold for more than about five pairs, so a later slot of
+  that channel whose first sample lies before them is cut (R96). A returned lane is not idle while
+  it writes its kept pairs back, at most 16 cycles (R97).
+- The bench does not reach the lane check or the channel return, since the system model refuses
+  bursts that start more than 48 samples after their first sample; both are tested by `make
+  repairs` only, and the mutant that takes the reset off the lane's fit register survives (R92).
+  In `old_channel` only the pairs with the channels swapped have an independent reference (a
+  three-lane run whose serving lane never changed channel); in the other pairs both runs return
+  and restore. The test reads `lane_chan` inside the block to judge which pairs are references.
 - With the read-ahead limit of 2 below a step of 0.75, a lane gives at most 0.67 / step outputs a
   cycle between 2/3 and 0.75 (review row R29); the throughput figure is measured near step 1.
 - The directed latency test drives one burst at a time, so contention from `dec_out` serving the
@@ -111,9 +118,12 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 - The `CNT_OVERFLOW` guard rests on the restart request reaching its synchronizer within a core
   period of the overflow bits (R23); run 010 meets it with 5.8 ns to spare, but no constraint
   holds it.
-- Four mutants survive the bench: two in the sample FIFO's flush handshake (one more of 600 pairs
+- Five mutants survive the bench: two in the sample FIFO's flush handshake (one more of 600 pairs
   admitted during a flush), one that holds `out_valid` at 1 in the logic of `ctl_out_last`, which
-  changes it only while `ctl_out_valid` is 0, and the lane fit register without its reset (R92).
+  changes it only while `ctl_out_valid` is 0, the lane fit register without its reset (R92), and one
+  that scrambles the order of the kept pairs in the lane window. The bench never drops a lane; the
+  same edit made in a scratch copy of `rtl/` fails `old_channel`'s beat comparison in 3 of 3
+  swapped pairs, but the mutant check runs the bench only.
 - The block is 1.7 times the first plan's cell count (`doc/spec.rst` section 1). `pilot_est_mult`
   and `traj_eval_mult` are near copies of one multiplier.
 - The tree stage times clock wires at 1.1 ohm a micron, half the value fitted to leaf nets, so that
@@ -186,7 +196,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 |---|---|---|
 | `make xcheck` | no control output unknown after reset | passes |
 | `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases, three steps driven into the step hold and the held output at step 1.0 meet 26; the read-ahead limit held from the burst start and the lane without the step hold fail at 27, as they must; one listed miss reported (R26, held output at step 0.76, 27 counted) |
-| `make repairs` | the RTL repairs of releases 1.3 and 1.4 at the ports (six tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) fails with its fault's message; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
+| `make repairs` | the RTL repairs of releases 1.3 to 1.5 at the ports (seven tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) fails with its fault's message; `old_channel` compares slot C's output beats of two- and three-lane runs, and its bad-restore form (`tests/cases/old_channel_bad_restore.corr_lane_window.sed`) must make the swapped pairs differ; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
 | `make scan-shift` | every chain shifts | passes on the placed netlist (CI) and on the final netlist of run 019 (8 chains, 1,554 shifts) |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes (run 019) |
 | `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
