@@ -4,12 +4,13 @@
 # ============================================================================
 
 # The fix stage sizes cells only. A setup path that it leaves short can
-# end in a long net driven by a cell that has no larger size: in run 023
-# an sg13g2_xor2_1 drove 0.19 pF of wire to an evaluator register at a
-# slew of 2.5 ns and missed by 0.018 ns. Here such a net takes a buffer
-# at its driver, and only the changed nets are routed again. The stage
-# reads 5_fix and its extraction and writes 5_trim; with no path short it
-# changes nothing.
+# pass a net whose driver has no larger size: in run 023 an sg13g2_xor2_1
+# drove 0.19 pF of wire to an evaluator register at a slew of 2.5 ns and
+# missed by 0.018 ns, and in run 024 two sg13g2_o21ai_1 drove 0.06 pF at
+# slews of 0.9 and 1.0 ns on a path that missed by 0.091 ns. Here such a
+# net takes a buffer at its driver, and only the changed nets are routed
+# again. The stage reads 5_fix and its extraction and writes 5_trim; with
+# no path short it changes nothing.
 
 source flow/common.tcl
 source flow/clock.tcl
@@ -36,10 +37,12 @@ set report $build/trim_timing.rpt
 tee -file $report {report_timing_summary "5_fix, extracted"}
 
 # Endpoints under the target are examined, and a net on their worst path
-# takes a buffer when its wire is over the limit and its driver is a logic
-# cell. The fix stage's setup margin is the target.
+# takes a buffer when its driver is a logic cell and either its wire or
+# the driver's slow-corner transition is over its limit. The fix stage's
+# setup margin is the target.
 set trim_target     0.08
 set trim_wire_limit 0.10
+set trim_slew_limit 0.60
 set trim_buffer     sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
@@ -58,12 +61,13 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_p
         if {[string match sg13g2_buf_* $master] || [string match sg13g2_sdf* $master]} continue
         set net [get_nets -of_objects $pin]
         set wire [expr {[sta::Net_wire_capacitance $net [sta::cmd_scene] max] * 1e12}]
-        if {$wire < $trim_wire_limit} continue
+        set slew [get_property $pin slew_max]
+        if {$wire < $trim_wire_limit && $slew < $trim_slew_limit} continue
         set name [get_full_name $net]
         if {[lsearch -exact $long_nets $name] >= 0} continue
         lappend long_nets $name
-        utl::info FLW 140 [format "%s (%s) drives %s, %.3f pF of wire, on a path to %s at %+.3f ns." \
-            [get_full_name $cell] $master $name $wire [get_full_name [get_property $path endpoint]] \
+        utl::info FLW 140 [format "%s (%s) drives %s, %.3f pF of wire at %.2f ns, on a path to %s at %+.3f ns." \
+            [get_full_name $cell] $master $name $wire $slew [get_full_name [get_property $path endpoint]] \
             [get_property $path slack]]
     }
 }
