@@ -37,13 +37,23 @@ set report $build/trim_timing.rpt
 tee -file $report {report_timing_summary "5_fix, extracted"}
 
 # Endpoints under the target are examined, and a net on their worst path
-# takes a buffer when its driver is a logic cell and either its wire or
-# the driver's slow-corner transition is over its limit. The fix stage's
-# setup margin is the target.
+# takes a buffer when its driver is a logic cell and either its wire is
+# over the limit or the driver has no larger size and its slow-corner
+# transition is over the limit. The fix stage's setup margin is the
+# target.
 set trim_target     0.08
 set trim_wire_limit 0.10
-set trim_slew_limit 0.60
+set trim_slew_limit 0.35
 set trim_buffer     sg13g2_buf_4
+
+set largest {}
+foreach cell [get_lib_cells */sg13g2_*] {
+    set name [get_name $cell]
+    if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} continue
+    if {![dict exists $largest $base] || [dict get $largest $base] < $size} {
+        dict set largest $base $size
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Long nets on the short paths
@@ -62,7 +72,9 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_p
         set net [get_nets -of_objects $pin]
         set wire [expr {[sta::Net_wire_capacitance $net [sta::cmd_scene] max] * 1e12}]
         set slew [get_property $pin slew_max]
-        if {$wire < $trim_wire_limit && $slew < $trim_slew_limit} continue
+        regexp {^(.*)_([0-9]+)$} $master -> base size
+        set sizable [expr {[dict exists $largest $base] && [dict get $largest $base] > $size}]
+        if {$wire < $trim_wire_limit && ($sizable || $slew < $trim_slew_limit)} continue
         set name [get_full_name $net]
         if {[lsearch -exact $long_nets $name] >= 0} continue
         lappend long_nets $name
