@@ -278,8 +278,10 @@ select and is written as a carry-save stage and one fast adder, so it completes 
 
 The outline is a 3:2 rectangle, wider than tall because data flows from west to east. Its core area
 is set by a starting utilization of 52%, counted as standard-cell area plus macro area over core
-area, from the standard-cell area after synthesis and the removal of the mapper's buffers. The
-figures below come from the floorplan of flow runs 003 to 005.
+area, from the standard-cell area of the frozen netlist after synthesis and the removal of the
+mapper's buffers (``frozen_cell_area`` in ``flow/settings.tcl``). Later netlists keep the outline,
+which the sign-off holds as a goal, so their starting utilization is higher. The figures below come
+from the floorplan of flow runs 003 to 005.
 
 =========================================== ===============
 Quantity                                    Value

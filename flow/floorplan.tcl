@@ -41,14 +41,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core of the starting utilization, 3:2, on the site and row grid
+# Core of the starting utilization of the frozen netlist, 3:2, on the site
+# and row grid. Later netlists keep that outline, the locked outline goal.
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
     if {$found ne "NULL"} { set core_site $found }
 }
 set site_width  [expr {[$core_site getWidth] / double($dbu)}]
 set row_height  [expr {[$core_site getHeight] / double($dbu)}]
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_area   [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set core_width  [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
 set core_left   [expr {ceil($core_margin / $site_width) * $site_width}]

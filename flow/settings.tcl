@@ -74,6 +74,7 @@ set synth_dont_use {
 
 set site             CoreSite
 set utilization      0.52
+set frozen_cell_area 1036088.0
 set aspect           1.5
 set core_margin      12.0
 set halo_pin         40.0

@@ -23,15 +23,25 @@ set floorplan [[$floorplan_db getChip] getBlock]
 set dbu [$floorplan getDbUnitsPerMicron]
 
 set area 0.0
+set macro_area 0.0
 foreach inst [$floorplan getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {$area + $size}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $size}] }
 }
 set core [$floorplan getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set frozen_core [expr {($frozen_cell_area + $macro_area) / $utilization}]
+verdict frozen_core [expr {abs($core_area - $frozen_core) <= 0.01 * $frozen_core}] \
+    [format "core %.0f um2, %.0f um2 for the frozen netlist at %.0f%%" $core_area $frozen_core \
+        [expr {100.0 * $utilization}]]
+
+# The outline stays that of the frozen netlist, so a grown netlist starts
+# denser; 4 points over the plan is the most that is accepted.
 set used [expr {100.0 * $area / $core_area}]
-verdict utilization [expr {abs($used - 100.0 * $utilization) <= 2.0}] \
-    [format "%.1f%% of the core at floorplan, %.0f%% +-2 planned" $used [expr {100.0 * $utilization}]]
+verdict utilization [expr {$used <= 100.0 * $utilization + 4.0}] \
+    [format "%.1f%% of the core at floorplan, at most %.0f%%" $used [expr {100.0 * $utilization + 4.0}]]
 
 set ratio [expr {[um [$core dx]] / [um [$core dy]]}]
 verdict outline [expr {abs($ratio - $aspect) <= 0.01 * $aspect}] \
