@@ -77,20 +77,23 @@ proc register_domain {inst} {
     return ""
 }
 
-# Net through buffers towards its source
+# Net through buffers and inverters towards its source. Synthesis can
+# keep a register's complement and put an inverter ahead of the
+# synchronizer that samples it (run 024).
 proc source_net {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver [net_driver $net]
         if {$driver eq "NULL"} { return $net }
         set cell [$driver getInst]
-        if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} { return $net }
+        set master [[$cell getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { return $net }
         set net [[$cell findITerm A] getNet]
     }
     return $net
 }
 
 # A synchronizer's first stage samples a register of another domain, or an
-# asynchronous port, with nothing but buffers between.
+# asynchronous port, with nothing but buffers and inverters between.
 proc is_first_stage {inst domain} {
     global async_ports
     set net [source_net [[$inst findITerm D] getNet]]
