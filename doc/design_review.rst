@@ -1112,3 +1112,51 @@ fault, its repair and what the repair leaves.
        of two- and three-lane runs, and the same edit made in a scratch copy of ``rtl/`` fails that
        comparison in 3 of 3 pairs with swapped channels while every report check passes.
      - ``make function`` of commit ``00eefbd``; ``make repairs``, test ``old_channel``.
+
+13. Layout of the channel return
+================================
+
+Run 024 laid out the RTL with the channel return (``runs/024-channel-return.rst``). Its sign-off
+found the rows below, and the fixes are in the flow from commit ``e6df55f``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R99
+     - The channel return adds 768 registers of kept pairs and their multiplexers, and the floorplan
+       sized the core from the netlist's own cell area at 52%. The standard-cell area at the
+       floorplan grew from 1,054,107 to 1,119,443 um2 and the die to 2422.08 x 1629.18 um
+       (3,946,004 um2), over the locked outline goal of 3,745,000 to 3,820,000 um2.
+     - high
+     - Fixed in the flow: the core is sized from the frozen netlist's cell area (specification
+       section 6.1), so the die stays 2371.20 x 1595.16 um and the starting utilization rises to
+       54.3%. ``check-floorplan`` compares the core with the frozen netlist's and holds the starting
+       utilization to at most 56%. No run with this floorplan has reached sign-off.
+     - ``check-floorplan`` fails run 024's floorplan (``frozen_core``); run 025's floorplan.
+   * - R100
+     - Synthesis kept the complement of the control output FIFO's ``w_req`` and put an inverter
+       between ``w_req_reg`` and the synchronizer's first stage. The scan stitching looked for
+       first stages through buffers only, so chain 7 ended on ``u_sync_w_hs.stage1[1]_reg``, and
+       the sign-off's crossings check failed on it.
+     - high
+     - Fixed: first stages are found through inverters as well (``flow/scan.tcl``), for the
+       stitching and for ``check-floorplan``.
+     - ``check-floorplan`` fails run 024's placement (``scan_chains``, chain 7); sign-off
+       ``crossings`` of run 024.
+   * - R101
+     - Run 024's fix stage left the evaluator's multiplier at -0.091 ns behind two
+       ``sg13g2_o21ai_1`` at 0.9 and 1.0 ns on 0.06 pF of load, and with those buffered, lane 0's
+       pilot estimator at -0.013 ns behind an ``sg13g2_a22oi_1`` at 0.38 ns. Neither cell has a
+       larger size.
+     - medium
+     - Fixed: the trim stage also buffers a net whose driver has no larger size and a slow-corner
+       transition over 0.35 ns (specification section 7.2). It took 21 nets and the final database
+       of run 024 reads +0.058 ns. The limit is taken from this one run.
+     - ``signoff`` slack of run 024.
+

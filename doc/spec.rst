@@ -477,13 +477,15 @@ cell at the Doppler table's data input.
 Sizing cannot mend a path whose last net is long and whose driver has no larger size. The trim stage
 after the fix stage therefore reads the fixed block's extraction and, on the worst path to each
 endpoint under the fix stage's setup margin (0.08 ns), puts an ``sg13g2_buf_4`` at the driver of
-every net whose driver is a logic cell and that has over 0.1 pF of wire or a transition over 0.6 ns
-at the driver. Only the new buffers move, and only the changed nets are routed again; no clock net
-may change. In run 023 the fix stage left one endpoint at -0.018 ns, the evaluator's
-``su_daccel[30]`` register, fed by an ``sg13g2_xor2_1`` through 0.19 pF of wire at a slew of 2.5
-ns, and the trim stage buffered that net alone. In run 024 it left the evaluator's multiplier at
--0.091 ns, on a path through two ``sg13g2_o21ai_1``, which has no larger size, driving 0.06 pF at
-0.9 and 1.0 ns.
+every net whose driver is a logic cell and that has over 0.1 pF of wire, or whose driver has no
+larger size in the library and a slow-corner transition over 0.35 ns. Only the new buffers move,
+and only the changed nets are routed again; no clock net may change. In run 023 the fix stage left
+one endpoint at -0.018 ns, the evaluator's ``su_daccel[30]`` register, fed by an ``sg13g2_xor2_1``
+through 0.19 pF of wire at a slew of 2.5 ns, and the trim stage buffered that net alone. In run 024
+it left the evaluator's multiplier at -0.091 ns, on a path through two ``sg13g2_o21ai_1`` driving
+0.06 pF at 0.9 and 1.0 ns, and with those buffered, lane 0's pilot estimator at -0.013 ns behind an
+``sg13g2_a22oi_1`` at 0.38 ns. The rule of 0.35 ns took 21 nets in run 024 and left the final
+database at +0.058 ns.
 
 The leaf nets that still route over 1.5 times their pin box after the patch stage do so because of
 the spread of their pins: in run 017 the 18 such nets routed at 0.90 to 1.14 times the rectilinear
