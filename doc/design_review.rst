@@ -1117,7 +1117,8 @@ fault, its repair and what the repair leaves.
 ================================
 
 Run 024 laid out the RTL with the channel return (``runs/024-channel-return.rst``). Its sign-off
-found the rows below, and the fixes are in the flow from commit ``e6df55f``.
+and the project's own checks found the rows below. The fixes of R99 to R101 are in the flow from
+commit ``e6df55f``, and no run with them has reached sign-off yet.
 
 .. list-table::
    :header-rows: 1
@@ -1159,4 +1160,11 @@ found the rows below, and the fixes are in the flow from commit ``e6df55f``.
        transition over 0.35 ns (specification section 7.2). It took 21 nets and the final database
        of run 024 reads +0.058 ns. The limit is taken from this one run.
      - ``signoff`` slack of run 024.
+   * - R102
+     - Run 024: the slot plan memory's scheduled clock pin arrives 0.196 ns before its target, over
+       the 0.15 ns limit of ``check-clocks``. The fix stage kept its buffer and found no size that
+       brings it nearer (run 023: -0.111 ns at lane 1's window, the worst).
+     - medium
+     - Open: not traced. Run 025's smaller die places the macros anew.
+     - ``make check-clocks`` of run 024.
 

@@ -16,7 +16,11 @@ release 1.4, the final database of run 023 (``runs/023-lane-check.rst``), built 
 synthesis to GDS. The outline, pins, straps and insertion delays of sections 2 to 4 and the checks
 of its hand-off views are of that database. Tables and figures that name run 019 are of release 1.1
 and were not made again for releases 1.3 and 1.4; section 1.1 gives how release 1.4 differs from
-release 1.3. The state that
+release 1.3. The RTL after release 1.4 adds the channel return (``doc/lane.rst`` section 3.4): a
+lane that changed channel for a slot that then passes to another lane returns to its previous
+channel with its samples whole. It adds no port, register or report field. Its layout is not
+signed off, and its die, kept at 2371.20 x 1595.16 um by the flow, will change the pins and
+outline again. The state that
 matters to the chip is listed below. The worst hold path runs between registers, but hold at the
 SRAM inputs rests on the fast SRAM view and is an estimate (section 7.2).
 

@@ -5,6 +5,10 @@ dcd_slice release notes
 Release 1.4 below is the current release. ``make signoff`` on ``7e1ec46`` rebuilds it, on
 ``a89054d`` release 1.3, on ``9f2cbcc`` release 1.2 and on ``3a5958d`` release 1.1.
 
+``rtl/`` has moved on since release 1.4 with the channel return (``doc/lane.rst`` section 3.4).
+Run 024 laid it out and its sign-off failed (``runs/024-channel-return.rst``), so there is no
+release of that RTL yet.
+
 1. Release 1.4
 ==============
 

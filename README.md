@@ -18,6 +18,17 @@ own script passes except `check-clock-nets`, whose three leaf nets over 1.5 time
 listed in `signoff/pending`. The die is 2382.24 x 1602.72 um, so pins and outline differ from
 release 1.3 (`doc/integration.rst` section 1.1).
 
+`rtl/` has moved on from release 1.4 and has no signed-off layout yet. It adds the channel return
+(`doc/interface.rst` section 6.3, `doc/lane.rst` section 3.4, review row R95): a lane that changed
+channel for a slot that then passes to another lane returns to its previous channel with that
+channel's samples whole, so a later slot of that channel is served (`make repairs`, test
+`old_channel`). Run 024 laid this RTL out (`runs/024-channel-return.rst`) and its sign-off failed
+(SIGNOFF FAIL, 27 passed: `crossings` failed on a scan chain ending on a synchronizer's first
+stage, and the outline goal on a die of 3,946,004 um2; timing, DRC and LVS passed). The flow now
+keeps the frozen netlist's outline and finds a synchronizer's first stage through inverters when it
+stitches the scan chains (review rows R99 and R100, commit `e6df55f`); run 025, the layout with
+those fixes, was started and has not finished.
+
 ## Targets and results
 
 Each target of the specification is listed with the figure measured on release 1.4 (run 023) and
@@ -53,6 +64,11 @@ on release 1.3 (run 022). Function figures come from the sign-off run.
 | Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.448 ns** (listed) | 2.427 ns (listed) |
 | Logic cells | about 31,000 in the first plan | 129,851 at synthesis (sign-off figure `synth_cells`) | 128,357 |
 
+On `rtl/` as it stands (the channel return, RTL of commit `00eefbd`), `make function` gives the bench
+at 196.92 Ms/s, 97.40% of lines and 95.95% of branches covered, and 27 of 30 mutants caught, 18 of
+20 of control; `make repairs` passes with `old_channel`, and slot C of R95's plan is served in every
+run, while the unmended form cuts it in 8 of 14 runs.
+
 ## Status
 
 The flow builds the block from synthesis to GDS: floorplan, grid, placement with registers placed
@@ -64,10 +80,12 @@ leaves and of leaves across a macro to neighbouring leaves, aims each scheduled 
 and routes only the changed nets, and a trim stage that buffers long nets of setup paths still
 short at their drivers. Run 021 built the block twice from empty folders on clean clones of the
 same commit, and every netlist, DEF, extraction, database and the GDS were equal byte for byte
-(`make compare-builds`). Runs 022 and 023 were built once and not compared.
+(`make compare-builds`). Runs 022, 023 and 024 were built once and not compared.
 
 The project's own misses, each in `signoff/pending` with its figure and cause:
 
+- `rtl/` has no signed-off layout: run 024 failed the sign-off and `check-clocks` and
+  `check-clock-nets`, and run 025, with the flow fixes of review rows R99 and R100, is unfinished;
 - the tree latency budget, 2.448 ns against 2.35 ns at the latest register on placement parasitics
   (2.460 ns routed against the 2.7 ns limit);
 - a contended write-back at step 0.76 that counts 27 cycles with the held cycles left out (R26);
@@ -174,9 +192,10 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   1.99 times its box (R94, listed).
 - The fix stage adds no buffer on a setup path: the resizer builds buffers from the global routes,
   which an extracted block does not match (RSZ-0074), and pin swaps and clones were left out because
-  their nets lose their extracted wire (`runs/011-fix-stage.rst`). The trim stage after it buffers
-  only nets over 0.1 pF of wire at their drivers, judged on the fixed block's extraction, and the
-  new wires are timed first by the final stage's extraction.
+  their nets lose their extracted wire (`runs/011-fix-stage.rst`). The trim stage after it buffers,
+  at their drivers, nets over 0.1 pF of wire and nets whose driver has no larger size and a
+  transition over 0.35 ns, judged on the fixed block's extraction; the new wires are timed first by
+  the final stage's extraction, and the 0.35 ns limit was taken from run 024 alone (R101).
 - The flow's own fanout report counts antenna diodes: it lists `fanout22648` at 13 loads against 8
   (8 logic loads and 5 diodes). The sign-off's electrical check sets antenna diodes aside and passes
   the net.
@@ -198,9 +217,9 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases, three steps driven into the step hold and the held output at step 1.0 meet 26; the read-ahead limit held from the burst start and the lane without the step hold fail at 27, as they must; one listed miss reported (R26, held output at step 0.76, 27 counted) |
 | `make repairs` | the RTL repairs of releases 1.3 to 1.5 at the ports (seven tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) fails with its fault's message; `old_channel` compares slot C's output beats of two- and three-lane runs, and its bad-restore form (`tests/cases/old_channel_bad_restore.corr_lane_window.sed`) must make the swapped pairs differ; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
 | `make scan-shift` | every chain shifts | passes on the placed netlist (CI) and on the final netlist of run 019 (8 chains, 1,554 shifts) |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes (run 019) |
-| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
-| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | **fails** on run 023: 3 of 1,833 over, worst 1.99 at a slot buffer entry leaf across an SRAM (listed in `signoff/pending`, R94); passed on run 022 (0 of 1,818 over, worst 1.48) |
+| `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on run 025's floorplan and placement (core 3,673,180 um2, 54.3%, chain 7 ends on an ordinary register); fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
+| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | **fails** on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
+| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | **fails** on run 024 (2 of 1,982 over, worst 1.60) and on run 023: 3 of 1,833 over, worst 1.99 at a slot buffer entry leaf across an SRAM (listed in `signoff/pending`, R94); passed on run 022 (0 of 1,818 over, worst 1.48) |
 | `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 023: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 24 ps; the damaged model fails |
 | `make check-lef-gds` | LEF abstract against the GDS | passes on run 023 (227 of 227 pins); a pin moved by 2 um fails |
 | `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/023-worst-paths.rst`; release 1.3's in `runs/022-worst-paths.rst` |
@@ -233,10 +252,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
 `e41f997`, `0fa7788`, `b0a7c8a`, `7485a8a` (run 017), `7023813`, `396a533` (run 018),
 `895d395`, `4f10368` (run 019, release 1.1), `e23885e` (ECO 1 patch), `609e8e1`, `00042cd`
-(ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021), `01c52e6` (the repaired RTL), `931ecd7` (release 1.3), `e9b0653`, `6fad629` (the lane check) and `364461c` (release 1.4) with
+(ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021), `01c52e6` (the repaired RTL), `931ecd7` (release 1.3), `e9b0653`, `6fad629` (the lane check), `364461c` (release 1.4), `257ec62` (the channel return) and `e6df55f` (the floorplan and scan fixes) with
 an empty HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17, 20, 23, 18, 17, 19, 32 (at low
 priority beside two flow builds), 20, 20, 18.5 (those two at low priority beside a flow build and a
-sign-off run), 17.6, 24.0 and 22.7 minutes (the last two beside a flow build or a release run). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
+sign-off run), 17.6, 24.0, 22.7, 33.1 and 31.4 minutes (the last four beside a flow build or a release or sign-off run, the last two at low priority; `make repairs` takes about 9 minutes since `old_channel` came in). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
 `signoff/dcd_slice.toml`, which now takes them from an included file; `00042cd` follows the
 include list.
 
