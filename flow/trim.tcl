@@ -46,15 +46,6 @@ set trim_wire_limit 0.10
 set trim_slew_limit 0.35
 set trim_buffer     sg13g2_buf_4
 
-set largest {}
-foreach cell [get_lib_cells */sg13g2_*] {
-    set name [get_name $cell]
-    if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} continue
-    if {![dict exists $largest $base] || [dict get $largest $base] < $size} {
-        dict set largest $base $size
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Long nets on the short paths
 # ----------------------------------------------------------------------------
@@ -72,8 +63,17 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_p
         set net [get_nets -of_objects $pin]
         set wire [expr {[sta::Net_wire_capacitance $net [sta::cmd_scene] max] * 1e12}]
         set slew [get_property $pin slew_max]
-        regexp {^(.*)_([0-9]+)$} $master -> base size
-        set sizable [expr {[dict exists $largest $base] && [dict get $largest $base] > $size}]
+
+        # A larger usable size of the driver's family, found as the fix stage finds its sizes
+        set sizable 0
+        if {[regexp {_([0-9]+)$} $master -> size]} {
+            foreach equiv [get_lib_cells [regsub {_[0-9]+$} $master {}]_*] {
+                if {[regexp {_([0-9]+)$} [get_name $equiv] -> other] && $other > $size
+                    && ![get_property $equiv dont_use]} {
+                    set sizable 1
+                }
+            }
+        }
         if {$wire < $trim_wire_limit && ($sizable || $slew < $trim_slew_limit)} continue
         set name [get_full_name $net]
         if {[lsearch -exact $long_nets $name] >= 0} continue
