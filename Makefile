@@ -56,7 +56,7 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/4_place.odb
 
-ci: function cases-check xcheck directed repairs flow-ci check-floorplan-bad check-reports-bad path-excerpts-bad scan-shift scan-shift-bad early
+ci: function cases-check xcheck directed repairs flow-ci check-floorplan-bad check-reports-bad path-excerpts-bad scan-shift scan-shift-bad check-antennas-bad early
 
 # ----------------------------------------------------------------------------
 # Full sign-off: the block to GDS, the sign-off command, and the own scripts
@@ -70,7 +70,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
-	$(MAKE) -k check-clocks check-clocks-bad check-clock-nets check-clock-nets-bad check-floorplan xcheck directed repairs scan-shift \
+	$(MAKE) -k check-clocks check-clocks-bad check-clock-nets check-clock-nets-bad check-floorplan check-antennas xcheck directed repairs scan-shift \
 	    SCAN_NETLIST=$(BUILD)/flow/6_final.v SCAN_REPORT=$(BUILD)/flow/scan_chains.rpt || status=1; \
 	exit $$status
 

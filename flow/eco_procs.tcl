@@ -74,9 +74,8 @@ proc tie_in_place {tie output group span} {
 # its origin, so one tie served eight pins up to 650 um apart (1.3 ns of
 # slew at the FIFO bit masks). Each macro pin on a tie net now gets a tie
 # of its own kind for every four neighbouring pins, just outside the pin
-# halo. A tie net left without loads goes with its cell. Ties already in
-# place, such as those of an earlier round, are left alone, so that their
-# nets keep their wiring.
+# halo. A tie net left without loads goes with its cell, and ties already
+# in place are left alone.
 proc regroup_macro_ties {group span} {
     global halo_pin
     set block [ord::get_db_block]

@@ -277,3 +277,35 @@ check-reports-bad:
 	grep -q "^FAIL place_check_setup.rpt: .*unconstrained" $(FLOW_BUILD)/check_reports_bad.log
 	grep -q "^FAIL place_power.rpt: VSS not connected" $(FLOW_BUILD)/check_reports_bad.log
 	grep -q "^FAIL place.log: no legal placement" $(FLOW_BUILD)/check_reports_bad.log
+
+# ----------------------------------------------------------------------------
+# Antennas with drivers counted strictly
+# ----------------------------------------------------------------------------
+
+.PHONY: check-antennas check-antennas-bad
+
+# The kit's deck counts any diffusion on a net as protecting every layer;
+# this check counts it only from the layer through which it joins the gate,
+# and sees the wiring inside the macros, which check_antennas does not.
+ANTENNA_THREADS ?= 4
+
+check-antennas: gds
+	$(PYTHON) scripts/check_antennas.py $(FLOW_BUILD)/6_final.gds dcd_slice $(BUILD)/antennas $(ANTENNA_THREADS) \
+	    | tee $(BUILD)/antennas.log; test $${PIPESTATUS[0]} -eq 0
+
+# A gate with 60 um2 of Metal2 must fail with no diode and with a diode
+# joined only through Metal3, and pass with the diode joined on Metal2.
+check-antennas-bad:
+	@mkdir -p $(BUILD)/antennas_bad
+	$(PYTHON_EXE) tests/cases/antenna_cases.py $(BUILD)/antennas_bad
+	for kind in bare diode_high diode_low; do \
+	    $(PYTHON) scripts/check_antennas.py $(BUILD)/antennas_bad/$$kind.gds top $(BUILD)/antennas_bad/$$kind 2 \
+	        > $(BUILD)/antennas_bad/$$kind.log 2>&1; echo $$? > $(BUILD)/antennas_bad/$$kind.status; \
+	done
+	cat $(BUILD)/antennas_bad/*.log
+	test $$(cat $(BUILD)/antennas_bad/bare.status) -eq 1
+	test $$(cat $(BUILD)/antennas_bad/diode_high.status) -eq 1
+	test $$(cat $(BUILD)/antennas_bad/diode_low.status) -eq 0
+	grep -q "^FAIL Ant.b_Metal2 gate at .*: ratio 248.6 against 200" $(BUILD)/antennas_bad/bare.log
+	grep -q "^FAIL Ant.b_Metal2 gate at .*: ratio 248.6 against 200" $(BUILD)/antennas_bad/diode_high.log
+	grep -q "^ANTENNA CHECK PASS" $(BUILD)/antennas_bad/diode_low.log

@@ -13,6 +13,161 @@ dont_use_cells
 unset_dont_use [get_lib_cells $antenna_cell]
 
 # ----------------------------------------------------------------------------
+# Macro ties and diodes
+# ----------------------------------------------------------------------------
+
+source flow/eco_procs.tcl
+
+# An SRAM pin's own wiring takes up to 41% of the kit's antenna ratio, and
+# check_antennas does not see it, so every macro input gets a diode just
+# outside its pin halo, and every gate that a macro output drives gets one
+# beside it. The ties are grouped at their pins first, so that a diode
+# stays on the net of its pin.
+mark_tie_nets 0
+regroup_macro_ties 4 60.0
+
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diode_width  [$diode_master getWidth]
+set row_height   [$diode_master getHeight]
+
+# Free sites: the rows' spans at each height, less the hard keep-outs and
+# the diodes already placed
+set row_spans {}
+set core_x 1e12
+set core_y 1e12
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    set core_x [expr {min($core_x, [$box xMin])}]
+    set core_y [expr {min($core_y, [$box yMin])}]
+    set site_width [[$row getSite] getWidth]
+}
+set keep_outs {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft]} { lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+set taken {}
+
+proc slot_free {x y} {
+    global row_spans keep_outs taken diode_width row_height
+    if {![dict exists $row_spans $y]} { return 0 }
+    set inside 0
+    foreach span [dict get $row_spans $y] {
+        if {$x >= [lindex $span 0] && $x + $diode_width <= [lindex $span 1]} { set inside 1 }
+    }
+    if {!$inside} { return 0 }
+    foreach box $keep_outs {
+        lassign $box x_min y_min x_max y_max
+        if {$x < $x_max && $x + $diode_width > $x_min && $y < $y_max && $y + $row_height > $y_min} { return 0 }
+    }
+    if {[dict exists $taken $y]} {
+        foreach used [dict get $taken $y] {
+            if {$x < $used + $diode_width && $x + $diode_width > $used} { return 0 }
+        }
+    }
+    return 1
+}
+
+# The diode goes to the first free slot of CANDIDATES (x y pairs) and stays
+# there while the legalizer moves the cells around it. With none free, the
+# legalizer places it near the first.
+set diode_count 0
+set diodes_moved 0
+proc place_diode {net candidates} {
+    global block diode_master diode_count diodes_moved taken
+    set name [fresh_name diode_macro diode_count]
+    set diode [odb::dbInst_create $block $diode_master $name]
+    foreach iterm [$diode getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $net }
+    }
+    set status PLACED
+    lassign $candidates x y
+    foreach {slot_x slot_y} $candidates {
+        if {[slot_free $slot_x $slot_y]} {
+            lassign [list $slot_x $slot_y FIRM] x y status
+            dict lappend taken $y $x
+            break
+        }
+    }
+    if {$status eq "PLACED"} { incr diodes_moved }
+    $diode setLocation $x $y
+    $diode setPlacementStatus $status
+}
+
+proc snap_x {x} {
+    global core_x site_width
+    return [expr {$core_x + round(double($x - $core_x) / $site_width) * $site_width}]
+}
+
+# A macro pin's diode stands in the first rows past its halo, under the pin
+# where a slot is free, else up to 12 diode widths along the edge. A
+# driven gate's diode stands beside the gate, on the side of its pin, in its
+# own row or the next.
+set macro_inputs 0
+set driven_gates 0
+set halo [expr {round($halo_pin * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} { utl::error FLW 56 "Macro pin [$inst getName]/[[$iterm getMTerm] getName] has no shape." }
+        if {[$iterm isInputSignal]} {
+            if {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])} {
+                set rows_from [expr {int(ceil(double([$box yMax] + $halo - $core_y) / $row_height))}]
+                set step 1
+            } else {
+                set rows_from [expr {int(floor(double([$box yMin] - $halo - $row_height - $core_y) / $row_height))}]
+                set step -1
+            }
+            set x [snap_x [expr {$pin_x - $diode_width / 2}]]
+            set candidates {}
+            foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+                foreach depth {0 1 2 3} {
+                    lappend candidates [expr {$x + $shift * $diode_width}] \
+                        [expr {$core_y + ($rows_from + $step * $depth) * $row_height}]
+                }
+            }
+            place_diode $net $candidates
+            incr macro_inputs
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                set gate [$sink getInst]
+                if {![$sink isInputSignal] || [[$gate getMaster] isBlock]} continue
+                set gate_box [$gate getBBox]
+                lassign [$sink getAvgXY] found gate_x gate_y
+                set slots {}
+                foreach shift {0 1 2 3 4 5 6 7} {
+                    foreach row {0 1 -1} {
+                        set y [expr {[$gate_box yMin] + $row * $row_height}]
+                        foreach x [list [expr {[$gate_box xMax] + $shift * $diode_width}] \
+                                       [expr {[$gate_box xMin] - ($shift + 1) * $diode_width}]] {
+                            set distance [expr {abs($x + $diode_width / 2 - $gate_x) + abs($y + $row_height / 2 - $gate_y)}]
+                            lappend slots [list $distance $x $y]
+                        }
+                    }
+                }
+                place_diode $net [concat {*}[lmap slot [lsort -real -index 0 $slots] {lrange $slot 1 2}]]
+                incr driven_gates
+            }
+        }
+    }
+}
+utl::info FLW 57 [format "Diodes at %d macro inputs and %d gates driven by macros, %d left to the legalizer." \
+    $macro_inputs $driven_gates $diodes_moved]
+mark_tie_nets 1
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose -report_file_name $build/route_diodes_legal.rpt
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -44,8 +199,6 @@ tee -file $build/route_timing.rpt {report_timing_summary "global route"}
 # ----------------------------------------------------------------------------
 # Antennas and fill
 # ----------------------------------------------------------------------------
-
-source flow/eco_procs.tcl
 
 mark_tie_nets 0
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
