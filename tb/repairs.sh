@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.." || exit 1
 out=build/repairs
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-tests="ctl_ready lane_pick plan_tear pilot_symbol last_pilot early_samples old_channel"
+tests="ctl_ready lane_pick plan_tear pilot_symbol last_pilot early_samples old_channel hold_move"
 compared="old_channel"
 failures=""
 
@@ -82,6 +82,13 @@ runs() {
       echo "3 +test=old_channel +seed=4 +delay_u=-380 +start_c=1990 +swap=1"
       echo "2 +test=old_channel +seed=2 +delay_u=-290 +start_c=1995 +swap=1"
       echo "3 +test=old_channel +seed=2 +delay_u=-290 +start_c=1995 +swap=1" ;;
+    hold_move)
+      echo "2 +test=hold_move +seed=1"
+      echo "3 +test=hold_move +seed=2"
+      echo "2 +test=hold_move +seed=3 +cancel_at=1800"
+      echo "3 +test=hold_move +seed=4 +cancel_at=1800"
+      echo "2 +test=hold_move +seed=5 +cancel_at=1960"
+      echo "3 +test=hold_move +seed=6 +cancel_at=1960" ;;
   esac
 }
 
@@ -102,6 +109,7 @@ message() {
     last_pilot)    echo "cycles from the last pilot read to the write-back" ;;
     early_samples) echo "reported BROKEN" ;;
     old_channel)   echo "reported BROKEN" ;;
+    hold_move)     echo "table entry of terminal" ;;
   esac
 }
 
@@ -276,35 +284,41 @@ else
 fi
 
 # ----------------------------------------------------------------------------
-# Unmended forms
+# Unmended and fault forms
 # ----------------------------------------------------------------------------
 
 # Every sed file of a test changes one RTL file in a copy, and the test
-# must then fail with the fault's own message.
+# must then fail with the fault's own message. An unmended form undoes a
+# repair. A fault form (TEST_fault.FILE.sed) is a fault that the bench
+# and the other tests miss.
 for test in $tests; do
   dir=$out/unmended_$test
   mkdir -p "$dir"
-  scripts=$(ls tests/cases/unmended_"$test".*.sed 2>/dev/null)
+  scripts=$(ls tests/cases/unmended_"$test".*.sed tests/cases/"$test"_fault.*.sed 2>/dev/null)
   if [ -z "$scripts" ]; then
-    fail "$test has no unmended form (tests/cases/unmended_$test.<file>.sed)"
+    fail "$test has no unmended form (tests/cases/unmended_$test.<file>.sed) or fault form (tests/cases/${test}_fault.<file>.sed)"
     continue
   fi
+  form="unmended form"
+  case $scripts in
+    *_fault.*) form="fault form" ;;
+  esac
   # shellcheck disable=SC2086
   edit_copy "$dir" $scripts || continue
 
   # shellcheck disable=SC2086
   if ! build "$dir" 2 $lib_files $rtl_files || ! build "$dir" 3 $lib_files $rtl_files; then
-    fail "the unmended form of $test does not build; see $dir"
+    fail "the $form of $test does not build; see $dir"
     continue
   fi
   run_test "$dir" "$test"
   text=$(message "$test")
   if [ $broken -ne 0 ]; then
-    fail "a run of the unmended form of $test gave no result"
+    fail "a run of the $form of $test gave no result"
   elif [ $failed -eq 0 ] || ! grep -q "$text" "$dir/$test".*.log; then
-    fail "the unmended form of $test did not fail with \"$text\""
+    fail "the $form of $test did not fail with \"$text\""
   else
-    echo "$test: the unmended form failed as expected ($failed of $((failed + passed)) runs)"
+    echo "$test: the $form failed as expected ($failed of $((failed + passed)) runs)"
   fi
 done
 

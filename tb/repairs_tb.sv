@@ -40,11 +40,14 @@ module repairs_tb #(
   localparam logic [7:0] DELAY_SCALE     = 8'h19;
   localparam logic [7:0] CARRIER_CHAN    = 8'h1A;
   localparam logic [7:0] CNT_BURSTS      = 8'h33;
+  localparam logic [7:0] CNT_WRITTEN     = 8'h34;
+  localparam logic [7:0] CNT_CANCELLED   = 8'h35;
   localparam logic [7:0] CNT_BROKEN      = 8'h36;
   localparam logic [7:0] CNT_MISSED      = 8'h37;
   localparam logic [7:0] CNT_REPORT_DROP = 8'h39;
 
   localparam int WRITTEN         = 0;
+  localparam int CANCELLED       = 2;
   localparam int BROKEN          = 3;
   localparam int WRITTEN_CLAMPED = 8;
 
@@ -1359,6 +1362,202 @@ module repairs_tb #(
   endtask
 
   // ==========================================================================
+  // hold_move: a hold passed to another lane keeps its terminal and cancel
+  // ==========================================================================
+  localparam int TERM_IDLE = 0;
+
+  // Moves are counted inside the block only to show that the run made one.
+  int moves_seen = 0;
+
+  always @(posedge clk_core) begin
+    if (dut.ev_move === 1'b1)
+      moves_seen++;
+  end
+
+  // Entry after a written correction: F' = F + df - ((dr * Tm) >>> 20),
+  // F_rate' = F_rate + dr, modulo 2^32
+  function automatic logic [127:0] corrected(logic [127:0] entry, logic [31:0] df, logic [31:0] dr,
+                                             logic [31:0] tm);
+    longint      product;
+    logic [31:0] freq;
+    logic [31:0] rate;
+    product = longint'($signed(dr)) * longint'({32'h0, tm});
+    freq = entry[95:64] + df - 32'(product >>> 20);
+    rate = entry[127:96] + dr;
+    return {rate, freq, entry[63:0]};
+  endfunction
+
+  function automatic logic [127:0] random_doppler(logic [31:0] delay);
+    logic [31:0] freq;
+    logic [31:0] rate;
+    freq = 32'(draw(-(1 << 24), 1 << 24));
+    rate = 32'(draw(-(1 << 16), 1 << 16));
+    return {rate, freq, 32'h0, delay};
+  endfunction
+
+  task automatic test_hold_move();
+    int           first_seed = seed;
+    int           cancel_at = 0;
+    int           offset;
+    int           spacing = 16;
+    int           count = 3;
+    int           pinned;
+    logic [31:0]  pattern;
+    logic [31:0]  tm;
+    logic [31:0]  ts;
+    string        names [4];
+    int           terminals [4];
+    int           starts [4];
+    int           lengths [4];
+    int           delays [4];
+    int           carriers [4];
+    int           reported [4];
+    int           expected_status [4];
+    logic [127:0] expected [4];
+    logic [127:0] seen;
+    logic [127:0] reseed;
+    int           slot;
+    int           status;
+    bit           unchanged = 1'b0;
+    logic [31:0]  value;
+    logic [159:0] words;
+
+    // Slots of early_samples, and a terminal that no slot names. Only B
+    // moves, from the idle lane of channel 0 to the lane of channel 1.
+    names[0] = "A";
+    names[1] = "A2";
+    names[2] = "B";
+    names[3] = "idle";
+    terminals[0] = TERM_P;
+    terminals[1] = TERM_Q;
+    terminals[2] = TERM_R;
+    terminals[3] = TERM_IDLE;
+    starts[0] = 1000;
+    starts[1] = 1900;
+    starts[2] = 1964;
+    lengths[0] = 900;
+    lengths[1] = 64;
+    lengths[2] = 400;
+
+    void'($value$plusargs("cancel_at=%d", cancel_at));
+    offset = draw(0, 16);
+    pattern = $random(seed);
+    delays[0] = draw(0, 20 << 16);
+    delays[1] = draw(0, 20 << 16);
+    delays[2] = -draw(300 << 16, 460 << 16);
+    delays[3] = 0;
+    if ($value$plusargs("delay_r=%d", pinned))
+      delays[2] = pinned * 65536;
+    for (int i = 0; i < 4; i++) begin
+      carriers[i] = draw(8, 15);
+      reported[i] = 0;
+      expected[i] = random_doppler(delays[i]);
+      expected_status[i] = WRITTEN;
+    end
+    reseed = random_doppler(delays[2]);
+    if (cancel_at)
+      expected_status[2] = CANCELLED;
+
+    $display("hold_move: %0d lanes, channel 1 slots A (%0d at 1000, 900), A2 (%0d at 1900, 64), B (%0d at 1964, 400), terminal %0d in no slot",
+             LANES, TERM_P, TERM_Q, TERM_R, TERM_IDLE);
+    $display("hold_move: delays %0.3f, %0.3f and %0.3f samples, PILOT_OFFSET %0d, seed %0d",
+             real'(delays[0]) / 65536.0, real'(delays[1]) / 65536.0, real'(delays[2]) / 65536.0, offset, first_seed);
+    if (cancel_at)
+      $display("hold_move: TRAJ_WRITE to B's terminal at sample %0d", cancel_at);
+
+    power_on();
+    frame_length = 6000;
+    configure(6000, offset, spacing, count, pattern, 16'hFF00);
+    for (int i = 0; i < 4; i++)
+      traj_write(terminals[i], expected[i]);
+    for (int i = 0; i < 3; i++)
+      plan_slot(i, terminals[i], carriers[i], starts[i], lengths[i]);
+    plan_end(3);
+    start_plan();
+
+    // B's hold is taken when its set-up window opens at 1700 and is held
+    // until its write-back, which comes after A2 ends in the lane of
+    // channel 1 at about 1970. That lane takes B when A ends, at about
+    // 1930, so a seed written at 1800 meets the hold in the claimed lane
+    // and one written at 1960 meets it in the lane that took it.
+    fork
+      play(2600);
+      if (cancel_at) begin
+        wait (smp_count >= cancel_at);
+        traj_write(TERM_R, reseed);
+      end
+    join
+    wait_reports(3);
+    repeat (200) @(posedge clk_core);
+    if (cancel_at)
+      expected[2] = reseed;
+
+    // Reports, and the entry each written correction makes
+    while (report_words.size() > 0) begin
+      words = report_words.pop_front();
+      status = words[27:24];
+      slot = -1;
+      for (int i = 0; i < 3; i++)
+        if (words[8:0] == 9'(terminals[i]) && words[51:32] == 20'(starts[i]))
+          slot = i;
+      if (slot < 0) begin
+        fail($sformatf("hold_move: report for terminal %0d at start %0d matches no slot", words[8:0], words[51:32]));
+        continue;
+      end
+      reported[slot]++;
+      $display("hold_move: %s reported %s by lane %0d, df %0d, dr %0d", names[slot], status_name(status),
+               words[23:20], $signed(words[95:64]), $signed(words[127:96]));
+      if (status == WRITTEN_CLAMPED)
+        status = WRITTEN;
+      if (status != expected_status[slot]) begin
+        fail($sformatf("hold_move: slot %s of terminal %0d reported %s, %s expected", names[slot], words[8:0],
+                       status_name(words[27:24]), status_name(expected_status[slot])));
+        continue;
+      end
+      if (status != WRITTEN)
+        continue;
+      ts = 32'(words[63:52] * 6000) + 32'(words[51:32]);
+      tm = ts + 32'((offset + (count - 1) * spacing) % 65536) - 32'(spacing >> 1) + 32'd8;
+      seen = corrected(expected[slot], words[95:64], words[127:96], tm);
+      if (seen == expected[slot])
+        unchanged = 1'b1;
+      expected[slot] = seen;
+    end
+    for (int i = 0; i < 3; i++)
+      if (reported[i] != 1)
+        fail($sformatf("hold_move: slot %s reported %0d times", names[i], reported[i]));
+    if (unchanged)
+      fail("hold_move: a written correction leaves its entry as it was, so the table cannot show where it went");
+
+    // Table entries, each as the seeds and the reported corrections make it
+    for (int i = 0; i < 4; i++) begin
+      read_entry(1'b0, terminals[i], seen);
+      if (seen !== expected[i])
+        fail($sformatf("hold_move: table entry of terminal %0d (%s) reads F %08h, F rate %08h, D %08h, D rate %08h; %08h, %08h, %08h, %08h expected",
+                       terminals[i], names[i], seen[95:64], seen[127:96], seen[31:0], seen[63:32], expected[i][95:64],
+                       expected[i][127:96], expected[i][31:0], expected[i][63:32]));
+    end
+
+    // Output bursts and counters
+    for (int i = 0; i < 3; i++)
+      check_burst(terminals[i], lengths[i], $sformatf("hold_move %s", names[i]));
+    if (burst_terms.size() != 0)
+      fail($sformatf("%0d output bursts more than slots", burst_terms.size()));
+    reg_read(CNT_WRITTEN, value);
+    if (value != 32'(cancel_at ? 2 : 3))
+      fail($sformatf("hold_move: CNT_WRITTEN %0d, %0d expected", value, cancel_at ? 2 : 3));
+    reg_read(CNT_CANCELLED, value);
+    if (value != 32'(cancel_at ? 1 : 0))
+      fail($sformatf("hold_move: CNT_CANCELLED %0d, %0d expected", value, cancel_at ? 1 : 0));
+    reg_read(CNT_BROKEN, value);
+    if (value != 0)
+      fail($sformatf("hold_move: CNT_BROKEN %0d", value));
+    $display("hold_move: %0d hold moves", moves_seen);
+    if (moves_seen == 0)
+      fail("hold_move: no hold moved, so the run cannot show the move");
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1395,6 +1594,9 @@ module repairs_tb #(
     end else if (test == "old_channel") begin
       test_label = "OLD_CHANNEL";
       test_old_channel();
+    end else if (test == "hold_move") begin
+      test_label = "HOLD_MOVE";
+      test_hold_move();
     end else begin
       $display("REPAIRS FAIL: unknown test '%s'", test);
       $finish;
