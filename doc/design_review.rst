@@ -1168,3 +1168,45 @@ commit ``e6df55f``, and no run with them has reached sign-off yet.
      - Open: not traced. Run 025's smaller die places the macros anew.
      - ``make check-clocks`` of run 024.
 
+
+14. Hold move of the lane check
+===============================
+
+An edit of one line in ``traj_store`` (line 157), which reads the moved hold from a lane other than
+the claimed lane, passed the bench, ``make repairs``, ``make directed`` and ``make xcheck`` in a
+scratch copy of ``rtl/``. The rows below give what that edit changes at the ports, the test written
+for it, and a related case that stays untested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R103
+     - R87's plan with two or three lanes. B's hold moves from lane 0 to lane 1 at about 1930.
+       With the edit the moved hold took the terminal and cancel flag of the other lane's entry
+       (A2's terminal with two lanes, terminal 0 with three), so B's correction was written into
+       that terminal's entry and B's own entry kept its seed. Reports, output bursts and counters
+       were unchanged, and ``early_samples`` checks only those.
+     - medium
+     - Fixed in the test: ``hold_move`` seeds every terminal of the plan and terminal 0, then reads
+       each entry back and compares it with its seed and the reported ``df`` and ``dr`` through
+       estimator section 3.9. Two runs of each lane count also write a new seed to B's terminal at
+       1800 (hold in the claimed lane) and 1960 (hold in the lane that took B), and B must then
+       report CANCELLED and keep the new seed. The late write also fails the edit that leaves the
+       moved hold invalid, which the other runs pass.
+     - ``make repairs``, test ``hold_move`` (six runs). Its fault form
+       (``tests/cases/hold_move_fault.traj_store.sed``) fails all six.
+   * - R104
+     - A TRAJ_WRITE to the moved terminal in the cycle of the move reaches the moved hold only
+       through the ``cfg_store`` term of ``move_cancel``. The edit that removes that term passes
+       every run of ``hold_move``.
+     - low
+     - Open: the cycle of the move cannot be aimed at from the ports, and interface 5.3 gives the
+       outcome only through the hold rule.
+     - A scratch run of ``make repairs`` with that edit as the fault form of ``hold_move``, which
+       reported that the form did not fail.

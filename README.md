@@ -129,6 +129,10 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   In `old_channel` only the pairs with the channels swapped have an independent reference (a
   three-lane run whose serving lane never changed channel); in the other pairs both runs return
   and restore. The test reads `lane_chan` inside the block to judge which pairs are references.
+- `hold_move` computes each expected table entry from the block's own reports of `df` and `dr`,
+  so it checks where a correction lands and that it follows estimator section 3.9, not the
+  estimate itself. A TRAJ_WRITE that meets a hold move in the move's own cycle is not driven, and
+  the edit that drops that case passes every test (R104).
 - With the read-ahead limit of 2 below a step of 0.75, a lane gives at most 0.67 / step outputs a
   cycle between 2/3 and 0.75 (review row R29); the throughput figure is measured near step 1.
 - The directed latency test drives one burst at a time, so contention from `dec_out` serving the
@@ -215,7 +219,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 |---|---|---|
 | `make xcheck` | no control output unknown after reset | passes |
 | `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases, three steps driven into the step hold and the held output at step 1.0 meet 26; the read-ahead limit held from the burst start and the lane without the step hold fail at 27, as they must; one listed miss reported (R26, held output at step 0.76, 27 counted) |
-| `make repairs` | the RTL repairs of releases 1.3 to 1.5 at the ports (seven tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) fails with its fault's message; `old_channel` compares slot C's output beats of two- and three-lane runs, and its bad-restore form (`tests/cases/old_channel_bad_restore.corr_lane_window.sed`) must make the swapped pairs differ; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
+| `make repairs` | the RTL repairs of releases 1.3 to 1.5 at the ports (eight tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) and the fault form of `hold_move` (`tests/cases/hold_move_fault.traj_store.sed`) fails with its fault's message; `hold_move` reads the trajectory table back after a hold has moved between lanes (R103); `old_channel` compares slot C's output beats of two- and three-lane runs, and its bad-restore form (`tests/cases/old_channel_bad_restore.corr_lane_window.sed`) must make the swapped pairs differ; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
 | `make scan-shift` | every chain shifts | passes on the placed netlist (CI) and on the final netlist of run 019 (8 chains, 1,554 shifts) |
 | `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on run 025's floorplan and placement (core 3,673,180 um2, 54.3%, chain 7 ends on an ordinary register); fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
 | `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | **fails** on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
@@ -231,7 +235,7 @@ Each own check is seen to fail on a bad input in CI or in `make signoff`: `check
 `check-reports-bad`, `scan-shift-bad`, `path-excerpts-bad`, `check-clocks-bad`,
 `check-clock-nets-bad`, `check-timing-model-bad`, `check-lef-gds-bad`, the listed known miss and
 the altered forms rebuilt by `make directed` (the unguarded count, the limit held from the burst
-start, the lane without the step hold), and the unmended forms rebuilt by `make repairs`.
+start, the lane without the step hold), and the unmended and fault forms rebuilt by `make repairs`.
 
 ## Using the repository
 
@@ -243,7 +247,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | cases | `make cases-check` | the generated test cases still match the reference models |
 | four-state | `make xcheck` | Icarus simulation: no control output unknown after reset |
 | directed | `make directed` | the torn `CNT_OVERFLOW` read at a sample reset and the predict-correct bound at its longest uncontended wait, with a held output, its must-fail forms and its listed miss |
-| repairs | `make repairs` | the port-level tests of the RTL repairs, each also on its unmended form, which must fail |
+| repairs | `make repairs` | the port-level tests of the RTL repairs, each also on its unmended or fault form, which must fail |
 | flow | `make flow-ci` | synthesis, floorplan, power grid and placement, with the report checks of both modes and the floorplan and scan check |
 | bad inputs | `make check-floorplan-bad check-reports-bad path-excerpts-bad` | the own checks fail on damaged inputs |
 | scan | `make scan-shift scan-shift-bad` | shift through every chain of the placed netlist, and the failure on a cut chain |
@@ -255,7 +259,7 @@ CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (r
 (ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021), `01c52e6` (the repaired RTL), `931ecd7` (release 1.3), `e9b0653`, `6fad629` (the lane check), `364461c` (release 1.4), `257ec62` (the channel return), `e6df55f` (the floorplan and scan fixes) `a7215e7` (run 024's record) and `3d030b0` (the trim stage's size lookup) with
 an empty HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17, 20, 23, 18, 17, 19, 32 (at low
 priority beside two flow builds), 20, 20, 18.5 (those two at low priority beside a flow build and a
-sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4 and 30.9 minutes (the last six beside a flow build or a release or sign-off run, the last three at low priority; `make repairs` takes about 9 minutes since `old_channel` came in). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
+sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4 and 30.9 minutes (the last six beside a flow build or a release or sign-off run, the last three at low priority; `make repairs` takes about 9 minutes since `old_channel` came in, and `hold_move` adds about one more). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
 `signoff/dcd_slice.toml`, which now takes them from an included file; `00042cd` follows the
 include list.
 
