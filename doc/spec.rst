@@ -315,6 +315,30 @@ The pins are placed by interface: ``smp_*`` and ``clk_smp`` on the west edge, ``
 edge, and ``ctl_*``, ``clk_ctl``, ``clk_core``, ``clk_scan``, the resets and the test pins in the
 centre of the south edge. The north edge has no signal pins.
 
+6.4 Antenna diodes
+------------------
+
+A macro input's own wiring inside the SRAM takes up to 41% of the kit's cumulative antenna ratio of
+200, and ``check_antennas`` does not count it. A driver's diffusion, and a diode's, protects a gate
+only from the metal layer through which it joins the gate, so a route that climbs above Metal2 and
+comes down at the pin leaves the pin's Metal2 unprotected. The route stage therefore places a
+``sg13g2_antennanp`` diode at every macro input, inside the pin halo in one of the seven rows
+nearest the pin that the row cut leaves, under the pin or up to 12 diode widths along the edge.
+There it takes no site from the logic and joins the pin's first wire on Metal2. The diodes stay
+FIRM, so no later legalization moves them. The macros' hard keep-outs are removed at that point,
+since they have served placement and the rows within 10 um of a macro stay cut. Every gate that a
+macro output drives gets a diode beside it, on the side of its pin. The macro tie cells are grouped
+at their pins (one tie for up to four pins within 60 um) before the diodes go in, so each diode
+stays on its pin's net. Antenna repair after global and detailed routing works as before.
+
+``make check-antennas`` runs the kit's antenna deck on the final GDS, changed so that a diffusion
+counts only from the layer that joins it (``scripts/check_antennas.py``), and lists each failing gate
+with its lowest failing layer and ratio. It takes the macros' wiring from the GDS.
+``make check-antennas-bad`` builds three small layouts (``tests/cases/antenna_cases.py``): a gate under
+60 um2 of Metal2 with no diode, with a diode joined only through Metal3, and with the diode joined on
+Metal2. The check must fail the first two, the kit's own deck passes the second, and the third must
+pass.
+
 7. Clock trees
 ==============
 

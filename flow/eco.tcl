@@ -154,9 +154,11 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Cells that exist now keep their place; only new and resized cells move.
+# FIRM cells, such as the diodes in the macro pin halos, stay FIRM.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }

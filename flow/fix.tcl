@@ -836,9 +836,11 @@ foreach net [$block getNets] {
 }
 
 # Cells that exist now keep their place; only new and resized cells move.
+# FIRM cells, such as the diodes in the macro pin halos, stay FIRM.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }

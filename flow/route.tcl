@@ -19,9 +19,8 @@ unset_dont_use [get_lib_cells $antenna_cell]
 source flow/eco_procs.tcl
 
 # An SRAM pin's own wiring takes up to 41% of the kit's antenna ratio, and
-# check_antennas does not see it, so every macro input gets a diode just
-# outside its pin halo, and every gate that a macro output drives gets one
-# beside it. The ties are grouped at their pins first, so that a diode
+# check_antennas does not see it, so every macro input gets a diode in its
+# pin halo, and every gate that a macro output drives gets one beside it. The ties are grouped at their pins first, so that a diode
 # stays on the net of its pin.
 mark_tie_nets 0
 regroup_macro_ties 4 60.0
@@ -32,8 +31,14 @@ set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diode_width  [$diode_master getWidth]
 set row_height   [$diode_master getHeight]
 
-# Free sites: the rows' spans at each height, less the hard keep-outs and
-# the diodes already placed
+# The macros' hard keep-outs have served placement. The diodes take the
+# halo rows nearest the pins, and the rows within the side halo of a macro
+# stay cut.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
+
+# Free sites: the rows' spans at each height, less the diodes already placed
 set row_spans {}
 set core_x 1e12
 set core_y 1e12
@@ -44,24 +49,20 @@ foreach row [$block getRows] {
     set core_y [expr {min($core_y, [$box yMin])}]
     set site_width [[$row getSite] getWidth]
 }
-set keep_outs {}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft]} { lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-}
 set taken {}
 
-proc slot_free {x y} {
-    global row_spans keep_outs taken diode_width row_height
+# A slot in a row, within BAND where one is given
+proc slot_free {x y band} {
+    global row_spans taken diode_width row_height
     if {![dict exists $row_spans $y]} { return 0 }
     set inside 0
     foreach span [dict get $row_spans $y] {
         if {$x >= [lindex $span 0] && $x + $diode_width <= [lindex $span 1]} { set inside 1 }
     }
     if {!$inside} { return 0 }
-    foreach box $keep_outs {
-        lassign $box x_min y_min x_max y_max
-        if {$x < $x_max && $x + $diode_width > $x_min && $y < $y_max && $y + $row_height > $y_min} { return 0 }
+    if {[llength $band]} {
+        lassign $band x_min y_min x_max y_max
+        if {$x < $x_min || $x + $diode_width > $x_max || $y < $y_min || $y + $row_height > $y_max} { return 0 }
     }
     if {[dict exists $taken $y]} {
         foreach used [dict get $taken $y] {
@@ -73,10 +74,10 @@ proc slot_free {x y} {
 
 # The diode goes to the first free slot of CANDIDATES (x y pairs) and stays
 # there while the legalizer moves the cells around it. With none free, the
-# legalizer places it near the first.
+# legalizer places it near the first. A diode in a pin halo stays FIRM.
 set diode_count 0
 set diodes_moved 0
-proc place_diode {net candidates} {
+proc place_diode {net candidates {band {}}} {
     global block diode_master diode_count diodes_moved taken
     set name [fresh_name diode_macro diode_count]
     set diode [odb::dbInst_create $block $diode_master $name]
@@ -86,7 +87,7 @@ proc place_diode {net candidates} {
     set status PLACED
     lassign $candidates x y
     foreach {slot_x slot_y} $candidates {
-        if {[slot_free $slot_x $slot_y]} {
+        if {[slot_free $slot_x $slot_y $band]} {
             lassign [list $slot_x $slot_y FIRM] x y status
             dict lappend taken $y $x
             break
@@ -95,6 +96,7 @@ proc place_diode {net candidates} {
     if {$status eq "PLACED"} { incr diodes_moved }
     $diode setLocation $x $y
     $diode setPlacementStatus $status
+    return $diode
 }
 
 proc snap_x {x} {
@@ -102,13 +104,16 @@ proc snap_x {x} {
     return [expr {$core_x + round(double($x - $core_x) / $site_width) * $site_width}]
 }
 
-# A macro pin's diode stands in the first rows past its halo, under the pin
-# where a slot is free, else up to 12 diode widths along the edge. A
-# driven gate's diode stands beside the gate, on the side of its pin, in its
-# own row or the next.
+# A macro pin's diode stands in its pin halo, in the rows nearest the pin
+# that the row cut leaves, under the pin where a slot is free, else up to
+# 12 diode widths along the edge. There it takes no site from the logic
+# and joins the pin's first wire on Metal2. A driven gate's diode stands
+# beside the gate, on the side of its pin, in its own row or the next.
 set macro_inputs 0
 set driven_gates 0
-set halo [expr {round($halo_pin * $dbu)}]
+set gate_diodes  {}
+set halo   [expr {round($halo_pin * $dbu)}]
+set margin [expr {round($halo_side * $dbu)}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -119,21 +124,23 @@ foreach inst [$block getInsts] {
         if {!$found} { utl::error FLW 56 "Macro pin [$inst getName]/[[$iterm getMTerm] getName] has no shape." }
         if {[$iterm isInputSignal]} {
             if {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])} {
-                set rows_from [expr {int(ceil(double([$box yMax] + $halo - $core_y) / $row_height))}]
+                set rows_from [expr {int(ceil(double([$box yMax] + $margin - $core_y) / $row_height))}]
                 set step 1
+                set band [list [$box xMin] [expr {[$box yMax] + $margin}] [$box xMax] [expr {[$box yMax] + $halo}]]
             } else {
-                set rows_from [expr {int(floor(double([$box yMin] - $halo - $row_height - $core_y) / $row_height))}]
+                set rows_from [expr {int(floor(double([$box yMin] - $margin - $row_height - $core_y) / $row_height))}]
                 set step -1
+                set band [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [expr {[$box yMin] - $margin}]]
             }
             set x [snap_x [expr {$pin_x - $diode_width / 2}]]
             set candidates {}
             foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
-                foreach depth {0 1 2 3} {
+                foreach depth {0 1 2 3 4 5 6} {
                     lappend candidates [expr {$x + $shift * $diode_width}] \
                         [expr {$core_y + ($rows_from + $step * $depth) * $row_height}]
                 }
             }
-            place_diode $net $candidates
+            place_diode $net $candidates $band
             incr macro_inputs
         } elseif {[$iterm isOutputSignal]} {
             foreach sink [$net getITerms] {
@@ -152,7 +159,7 @@ foreach inst [$block getInsts] {
                         }
                     }
                 }
-                place_diode $net [concat {*}[lmap slot [lsort -real -index 0 $slots] {lrange $slot 1 2}]]
+                lappend gate_diodes [place_diode $net [concat {*}[lmap slot [lsort -real -index 0 $slots] {lrange $slot 1 2}]]]
                 incr driven_gates
             }
         }
@@ -162,9 +169,7 @@ utl::info FLW 57 [format "Diodes at %d macro inputs and %d gates driven by macro
     $macro_inputs $driven_gates $diodes_moved]
 mark_tie_nets 1
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
-}
+foreach diode $gate_diodes { $diode setPlacementStatus PLACED }
 check_placement -verbose -report_file_name $build/route_diodes_legal.rpt
 
 # ----------------------------------------------------------------------------

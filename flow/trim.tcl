@@ -116,9 +116,11 @@ foreach name $long_nets {
 }
 
 # Cells that exist now keep their place; only the new buffers move.
+# FIRM cells, such as the diodes in the macro pin halos, stay FIRM.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }
