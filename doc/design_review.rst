@@ -1210,3 +1210,42 @@ for it, and a related case that stays untested.
        outcome only through the hold rule.
      - A scratch run of ``make repairs`` with that edit as the fault form of ``hold_move``, which
        reported that the form did not fail.
+
+
+15. Antennas at the macros
+==========================
+
+The final GDS of the block was measured with the kit's antenna deck changed so that a driver's
+diffusion, or a diode's, counts only from the layer through which it joins the gate. The row
+below gives what that found, and the row after it the cost of the first fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R105
+     - ``u_traj_store.u_doppler_mem`` pin ``A_BIST_ADDR[2]`` on a tie net: 225 on Metal2 against the
+       kit's cumulative ratio of 200. The SRAM's own wiring behind an input takes up to 41% of that
+       ratio, and ``check_antennas`` does not see it, so the flow's antenna repair passed the net.
+       The tie joined the pin's Metal2 only through Metal3. The kit's deck passes such a net,
+       because it counts any diffusion on the net as protecting every layer.
+     - high
+     - A diode at every macro input and beside every gate that a macro output drives, placed by
+       the route stage before global routing (specification section 6.4). ``make check-antennas``
+       runs the changed deck on the final GDS.
+     - ``make check-antennas`` in ``make signoff``; ``make check-antennas-bad`` in CI.
+   * - R106
+     - The first placement of the macro diodes, in the rows just past the pin halos, took about 300
+       sites a FIFO edge from the ingress logic. The slot plan port's nets that cross FIFO ch1
+       (``_072025_``, ``_072027_``) grew at global route from 0.16 to 0.25 pF, and setup there went
+       from +0.158 ns to -2.592 ns; the routed block read -11.0 ns before the ECO round.
+     - high
+     - The diodes stand inside the pin halo, in the rows that the row cut leaves, and stay FIRM.
+       Global route then reads -0.461 ns on the same path. The port's logic still stands on both
+       sides of FIFO ch1, as in the placement without diodes.
+     - Global route timing of the route stage.

@@ -331,6 +331,13 @@ macro output drives gets a diode beside it, on the side of its pin. The macro ti
 at their pins (one tie for up to four pins within 60 um) before the diodes go in, so each diode
 stays on its pin's net. Antenna repair after global and detailed routing works as before.
 
+The router's antenna repair judges a net as the kit's deck does, so an ordinary net whose driver
+joins a gate's lower metal only through a higher layer can pass it. On the routed block of run 026,
+before the ECO round, the strict check below found three such cells, with ratios of 207 to 364. The
+diodes stage after the trim stage therefore streams the trimmed block out, runs that check on it,
+and gives every signal input of each failing cell a diode beside the cell, then routes the changed
+nets (``flow/diodes.tcl``). A failing gate inside a macro or on a clock net is reported and left.
+
 ``make check-antennas`` runs the kit's antenna deck on the final GDS, changed so that a diffusion
 counts only from the layer that joins it (``scripts/check_antennas.py``), and lists each failing gate
 with its lowest failing layer and ratio. It takes the macros' wiring from the GDS.

@@ -11,7 +11,7 @@ the gate. The kit's deck lets any diffusion on the finished net protect
 every layer, so it passes a gate whose lower metal reaches its driver only
 through a higher layer, as the pin wiring inside an SRAM does. Writes WORK/
 strict.drc and WORK/antenna.lyrdb, prints each violation, and exits 1 on
-any violation or on anything that keeps the check from running.
+any violation and 2 on anything that keeps the check from running.
 """
 
 import os
@@ -38,9 +38,9 @@ RATIO_OF = {rule: ("m1_ratio" if index == 0 else f"sum_m1_{SHORT[index]}")
 
 
 def fail(message):
-    print(f"FAIL {message}")
+    print(f"ERROR {message}")
     print("ANTENNA CHECK FAIL")
-    sys.exit(1)
+    sys.exit(2)
 
 
 def strict_deck(decks, work):

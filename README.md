@@ -200,6 +200,13 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   at their drivers, nets over 0.1 pF of wire and nets whose driver has no larger size and a
   transition over 0.35 ns, judged on the fixed block's extraction; the new wires are timed first by
   the final stage's extraction, and the 0.35 ns limit was taken from run 024 alone (R101).
+- The slot plan port's logic stands on both sides of FIFO ch1, so a few of its nets run about
+  1,000 um around the macro (`_072025_` and `_072027_`, 0.16 to 0.19 pF at global route, R106).
+  The macro diodes in the pin halos do not take the logic's sites, but placement does not keep the
+  port together.
+- A buffer that a repair puts after the route stage between a macro output and its gates gets no
+  diode of its own; only `check-antennas` on the final GDS would show a fault there. That check
+  names each failing gate by its place, not by its net.
 - The flow's own fanout report counts antenna diodes: it lists `fanout22648` at 13 loads against 8
   (8 logic loads and 5 diodes). The sign-off's electrical check sets antenna diodes aside and passes
   the net.
@@ -224,6 +231,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on run 025's floorplan and placement (core 3,673,180 um2, 54.3%, chain 7 ends on an ordinary register); fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
 | `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | **fails** on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
 | `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | **fails** on run 024 (2 of 1,982 over, worst 1.60) and on run 023: 3 of 1,833 over, worst 1.99 at a slot buffer entry leaf across an SRAM (listed in `signoff/pending`, R94); passed on run 022 (0 of 1,818 over, worst 1.48) |
+| `make check-antennas` | kit's antenna deck on the final GDS with a diffusion counted only from the layer that joins it, SRAM wiring included; every gate at most the kit's cumulative ratio of 200 | RUN026_ANTENNA |
 | `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 023: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 24 ps; the damaged model fails |
 | `make check-lef-gds` | LEF abstract against the GDS | passes on run 023 (227 of 227 pins); a pin moved by 2 um fails |
 | `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/023-worst-paths.rst`; release 1.3's in `runs/022-worst-paths.rst` |
@@ -233,7 +241,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 
 Each own check is seen to fail on a bad input in CI or in `make signoff`: `check-floorplan-bad`,
 `check-reports-bad`, `scan-shift-bad`, `path-excerpts-bad`, `check-clocks-bad`,
-`check-clock-nets-bad`, `check-timing-model-bad`, `check-lef-gds-bad`, the listed known miss and
+`check-clock-nets-bad`, `check-timing-model-bad`, `check-lef-gds-bad`, `check-antennas-bad`, the listed known miss and
 the altered forms rebuilt by `make directed` (the unguarded count, the limit held from the burst
 start, the lane without the step hold), and the unmended and fault forms rebuilt by `make repairs`.
 
@@ -251,6 +259,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 | flow | `make flow-ci` | synthesis, floorplan, power grid and placement, with the report checks of both modes and the floorplan and scan check |
 | bad inputs | `make check-floorplan-bad check-reports-bad path-excerpts-bad` | the own checks fail on damaged inputs |
 | scan | `make scan-shift scan-shift-bad` | shift through every chain of the placed netlist, and the failure on a cut chain |
+| antennas | `make check-antennas-bad` | the strict antenna check fails a gate with no diode and one whose diode joins only through Metal3, and passes the diode joined on Metal2 (the full check needs the final GDS and runs in `make signoff`) |
 | early | `make early` | `signoff run --early` on the placed database |
 
 CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
@@ -264,7 +273,7 @@ sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4 and 30.9 minutes (the last six
 include list.
 
 `make gds` builds the block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn,
-place, cts, route, eco_1, patch, fix, trim, final, gds). Each stage's stamp is named after a hash of its
+place, cts, route, eco_1, patch, fix, trim, diodes, final, gds). Each stage's stamp is named after a hash of its
 scripts, its settings, its recipe with the thread count and the previous stage's hash, so a stage is
 redone only when the content of its inputs changes. `make signoff` builds the block to GDS, runs the
 full sign-off and every own script on it, and fails if any of them fails. In run 023 at 8 threads
