@@ -1236,8 +1236,10 @@ below gives what that found, and the row after it the cost of the first fix.
        because it counts any diffusion on the net as protecting every layer.
      - high
      - A diode at every macro input and beside every gate that a macro output drives, placed by
-       the route stage before global routing (specification section 6.4). ``make check-antennas``
-       runs the changed deck on the final GDS.
+       the route stage before global routing (specification section 6.4). Ordinary nets can fail
+       the same way: on run 026's routed block three cells did (207 to 364). The diodes stage runs
+       the changed deck on the trimmed block and gives each failing cell's inputs diodes, and
+       ``make check-antennas`` runs it on the final GDS.
      - ``make check-antennas`` in ``make signoff``; ``make check-antennas-bad`` in CI.
    * - R106
      - The first placement of the macro diodes, in the rows just past the pin halos, took about 300

@@ -809,7 +809,20 @@ set aimed_buffers [reaim_schedule [read_schedule flow/skew_schedule.csv] $schedu
 # Hold
 # ----------------------------------------------------------------------------
 
+# The hold repair legalizes the whole block around its buffers. Cells that
+# exist and are unchanged keep their place, so that no clock buffer moves
+# out from under the arrivals that the repair reads.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $hold_buffer_percent
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
 tee -file $report -append {report_timing_summary "repaired, before routing"}
 tee -file $report -append [list report_checks -path_delay max -group_path_count 10 -slack_max $leaf_setup_target -format end]
