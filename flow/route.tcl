@@ -42,9 +42,11 @@ foreach blockage [$block getBlockages] {
 set row_spans {}
 set core_x 1e12
 set core_y 1e12
+set row_orients {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set row_orients [$box yMin] [$row getOrient]
     set core_x [expr {min($core_x, [$box xMin])}]
     set core_y [expr {min($core_y, [$box yMin])}]
     set site_width [[$row getSite] getWidth]
@@ -78,7 +80,7 @@ proc slot_free {x y band} {
 set diode_count 0
 set diodes_moved 0
 proc place_diode {net candidates {band {}}} {
-    global block diode_master diode_count diodes_moved taken
+    global block diode_master diode_count diodes_moved taken row_orients
     set name [fresh_name diode_macro diode_count]
     set diode [odb::dbInst_create $block $diode_master $name]
     foreach iterm [$diode getITerms] {
@@ -94,6 +96,10 @@ proc place_diode {net candidates {band {}}} {
         }
     }
     if {$status eq "PLACED"} { incr diodes_moved }
+
+    # A FIRM cell keeps the orientation it is given, so it takes its row's,
+    # which puts its supply pins on the rails of their own nets.
+    if {[dict exists $row_orients $y]} { $diode setOrient [dict get $row_orients $y] }
     $diode setLocation $x $y
     $diode setPlacementStatus $status
     return $diode
