@@ -1217,7 +1217,7 @@ for it, and a related case that stays untested.
 
 The final GDS of the block was measured with the kit's antenna deck changed so that a driver's
 diffusion, or a diode's, counts only from the layer through which it joins the gate. The row
-below gives what that found, and the row after it the cost of the first fix.
+below gives what that found, and the rows after it what the fix cost in run 026.
 
 .. list-table::
    :header-rows: 1
@@ -1251,3 +1251,21 @@ below gives what that found, and the row after it the cost of the first fix.
        Global route then reads -0.461 ns on the same path. The port's logic still stands on both
        sides of FIFO ch1, as in the placement without diodes.
      - Global route timing of the route stage.
+   * - R107
+     - Run 026's sign-off: 1,828 macro diodes cut off from VDD and VSS and one VDD to VSS short on
+       Metal1 at 14.880, 646.380 um. The route stage placed the diodes FIRM at a location only, so
+       in the flipped rows they stood R0 with their supply pins on the other net's rail, and the
+       legalizer does not touch a FIRM cell.
+     - high
+     - Fixed in the flow (``8fedc59``): each diode takes its row's orientation. On run 026's tree
+       database all 2,212 diodes then match their rows, and ``check_power_grid`` finds every VDD
+       and VSS shape connected. No layout with the fix has been built.
+     - Sign-off ``grid``, ``ir`` and ``routing`` checks.
+   * - R108
+     - Run 026: lane 0's ``su_daccel`` registers take their clock at up to 3.607 ns with 192 ps of
+       slew at the typical corner. Their leaf routed at 2.34 times its pin box across a macro, and
+       the fix stage found no pin to hand over. Setup missed by 0.066 ns into ``su_pos[31]`` from
+       ``su_daccel[5]``.
+     - high
+     - Open: not traced. Run 024 had no such leaf.
+     - ``make check-clocks`` and the sign-off's ``clocks`` and ``slack`` checks of run 026.

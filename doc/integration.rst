@@ -13,7 +13,8 @@ VDD and VSS on TopMetal2 and balances its ``clk_core`` tree to the insertion del
 
 Measured figures are kept in tables, each with the run that made it. The block described here is
 release 1.4, the final database of run 023 (``runs/023-lane-check.rst``), built whole from
-synthesis to GDS. The outline, pins, straps and insertion delays of sections 2 to 4 and the checks
+synthesis to GDS. Its GDS breaks the kit's antenna rule at one SRAM input, ratio 225 against 200
+(``doc/release.rst``, ``doc/design_review.rst`` R105). The outline, pins, straps and insertion delays of sections 2 to 4 and the checks
 of its hand-off views are of that database. Tables and figures that name run 019 are of release 1.1
 and were not made again for releases 1.3 and 1.4; section 1.1 gives how release 1.4 differs from
 release 1.3. The RTL after release 1.4 adds the channel return (``doc/lane.rst`` section 3.4): a

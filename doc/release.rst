@@ -7,7 +7,14 @@ Release 1.4 below is the current release. ``make signoff`` on ``7e1ec46`` rebuil
 
 ``rtl/`` has moved on since release 1.4 with the channel return (``doc/lane.rst`` section 3.4).
 Run 024 laid it out and its sign-off failed (``runs/024-channel-return.rst``), so there is no
-release of that RTL yet.
+release of that RTL yet. Run 026 laid it out with antenna diodes at the macros and failed as well
+(``runs/026-macro-diodes.rst``).
+
+The GDS of release 1.4 breaks the kit's antenna rule at one SRAM input
+(``u_traj_store.u_doppler_mem.u_mem/A_BIST_ADDR[2]``, 225 on Metal2 against 200) when a diffusion
+counts only from the metal layer that joins it to the gate (``doc/design_review.rst`` R105). The
+sign-off of release 1.4 did not see it. The flow now places diodes at the macro pins and checks the
+final GDS with ``make check-antennas``; no release carries that fix yet.
 
 1. Release 1.4
 ==============

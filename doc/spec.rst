@@ -325,7 +325,8 @@ comes down at the pin leaves the pin's Metal2 unprotected. The route stage there
 ``sg13g2_antennanp`` diode at every macro input, inside the pin halo in one of the seven rows
 nearest the pin that the row cut leaves, under the pin or up to 12 diode widths along the edge.
 There it takes no site from the logic and joins the pin's first wire on Metal2. The diodes stay
-FIRM, so no later legalization moves them. The macros' hard keep-outs are removed at that point,
+FIRM, so no later legalization moves them, and each takes its row's orientation, which the
+legalizer would otherwise set. The macros' hard keep-outs are removed at that point,
 since they have served placement and the rows within 10 um of a macro stay cut. Every gate that a
 macro output drives gets a diode beside it, on the side of its pin. The macro tie cells are grouped
 at their pins (one tie for up to four pins within 60 um) before the diodes go in, so each diode

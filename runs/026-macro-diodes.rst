@@ -3,8 +3,10 @@
 
 Run 026 lays out the RTL of run 024 (the channel return) with the floorplan and scan fixes of
 ``e6df55f`` and antenna diodes at the macros (``doc/spec.rst`` section 6.4, ``doc/design_review.rst``
-rows R105 and R106). It was built at 8 threads from a clean build folder on a 15-core machine,
-beside scratch checks and CI. It stopped in the fix stage, so it has no GDS and no sign-off.
+rows R105 to R108). It was built once at 8 threads from a clean build folder on a 15-core machine,
+beside scratch checks and CI, from ``3f4bda6`` to the patch stage and from ``dcbbba6`` on. Its
+sign-off failed, on timing by 0.066 ns and on the supply of the macro diodes, so it is not a
+release.
 
 1. Antenna fault
 ----------------
@@ -70,23 +72,92 @@ block and gives each signal input of a failing cell a diode. Run on that routed 
 scratch folder it found the same six gates and placed three diodes (at ``fanout6812``,
 ``place19945`` and ``place19891``), and the changed nets routed with no violation.
 
-3. Where it stopped
+3. Build and stages
 -------------------
 
-The fix stage's first round stopped on its guard that no clock net outside its own changes may
-change:
+The fix stage's first round stopped at first on its guard that no clock net outside its own changes
+may change:
 
 .. code-block:: text
 
    [ERROR FLW-0100] Clock net clknet_0_u_slot_seq.u_buffer.g_entry\[1\].entry_clk_split_1_net changed in the fix stage.
 
-That net carries an antenna diode of the router's repair (``ANTENNA_204``) beside one of its leaf
-buffers. The fix stage read -0.447 ns on the patch stage's extraction and -0.329 ns after its first
-round of repair, before routing.
+The hold repair legalizes the whole block around its buffers, and after the sizing it had moved
+leaf clock buffers of the slot buffer and slot clocks by 1.4 to 4.8 um (a scratch copy of the stage
+printed the changed nets). Unchanged cells are now locked through the hold repair (``dcbbba6``),
+and the fix, trim, diodes, final and GDS stages were run again from the patch stage's database.
 
-4. What was not done
+===================== ======= =================================================================
+Stage                 Minutes Result
+===================== ======= =================================================================
+route                 42      no overflow; setup -0.461 ns at global route
+eco_1                 23      -8.527 ns on the extraction before the round
+patch                 16      -0.305 ns on the ECO round's extraction
+fix                   30      -0.447 ns before, -0.276 ns on its own extraction after two rounds
+trim                  15      33 buffers, 66 nets routed again
+diodes                37      strict check on the trimmed block: 6 gates in 2 cells, 7 diodes
+final, gds            6       routed and extracted: setup -0.067 ns, hold +0.015 ns
+===================== ======= =================================================================
+
+The diodes stage found two cells on the trimmed block, both at ratios just over the limit on Metal4:
+
+.. code-block:: text
+
+   FAIL Ant.b_Metal4 gate at 1413.355 458.600 um: ratio 200.9 against 200
+   ANTENNA CHECK FAIL 6 gates, worst ratio 201.0
+   [INFO FLW-0156] 2 cells, 7 diodes, 7 changed nets to route again.
+
+4. Sign-off
+-----------
+
+``signoff run signoff/dcd_slice.toml --record`` on the final database (``dcbbba6``, run beside the
+own scripts rather than through ``make signoff``, to save time) gave SIGNOFF_RESULT. Timing missed
+by one endpoint, and the macro diodes broke the supply:
+
+.. code-block:: text
+
+   FAIL  grid         5 of 7 items passed
+         fail connected/VSS: 1828 pins and shapes are cut off: diode_macro_1457/VSS, ...
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.066418 ns (at least 0), g_lane[0].u_corr_lane.su_daccel[5]_reg/Q to g_lane[0].u_corr_lane.su_pos[31]_reg/D
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 192.28 ps (at most 150), g_lane[0].u_corr_lane.su_daccel[28]_reg/CLK
+   ERROR ir           0 of 2 items passed
+         error drop/VDD: VDD is not in one piece; see the check grid
+   FAIL  routing      5 of 6 items passed
+         fail shorts: 1 shorts: VDD to VSS on Metal1 at 14.880 646.380 um
+
+The route stage placed the macro diodes FIRM without an orientation, so in the flipped rows they
+stood R0 and their supply pins lay on the other net's rail (R107). Each diode now takes its row's
+orientation (``8fedc59``). On run 026's tree database all 2,212 diodes then match their rows and
+``check_power_grid`` finds every VDD and VSS shape connected; no layout with that fix was built.
+
+The clock slew and the setup miss both sit at lane 0's ``su_daccel`` registers. Their leaf,
+``clknet_3_1__leaf_u_traj_eval.daccel_clk``, routed at 2.34 times its pin box across a macro, and the
+fix stage found no pin to hand over (R108, not traced).
+
+Of the own scripts, ``check-antennas`` (the strict antenna check on the final GDS),
+``check-floorplan`` and the scan shift on the final netlist (8 chains, 1,701 shifts) passed, and two
+failed. The antenna check passed with the diodes in the wrong orientation, so it must be run again
+on a layout with ``8fedc59``.
+
+.. code-block:: text
+
+   FAIL insertion_delay    8678 sinks, 9 scheduled, 0 unclocked, latest 3.607 ns at g_lane[0].u_corr_lane.su_daccel[31]_reg/CLK, limit 2.7
+   FAIL unscheduled_skew   8669 registers from 1.935 to 3.607 ns, skew 1.672, limit 0.6
+   PASS schedule_error     9 scheduled pins, worst error -0.108 ns at g_lane\[1\].u_corr_lane.u_window.u_sram.u_mem/A_CLK, limit 0.15
+   FAIL leaf_ratio 7 of 1977 leaf nets over 1.5
+   Strict antenna deck on /work/bG/build/flow/6_final.gds: 21.9 minutes, 4 threads.
+   ANTENNA CHECK PASS
+
+``xcheck``, ``directed`` and ``repairs`` were not run on this build; they read only the RTL and
+passed in CI on ``dcbbba6``.
+
+5. What was not done
 --------------------
 
-No GDS of run 026 exists, so ``make check-antennas`` has not run on a final GDS with the diodes, and
-the sign-off, the views and the own checks of the layout were not run. Release 1.4 (run 023) stays
-the signed-off block, and its GDS has the antenna fault above.
+No layout with the diodes in their rows' orientation was built, so no block with the antenna fix is
+signed off. The views, the view checks, the insertion and pin tables and ``make release`` were not
+run, and the build was not compared with a second one. The recorded sign-off figures were not
+committed, since ``runs/signoff.csv`` holds release 1.4's. Release 1.4 (run 023) stays the
+signed-off block, and its GDS has the antenna fault of section 1.

@@ -27,7 +27,20 @@ channel's samples whole, so a later slot of that channel is served (`make repair
 stage, and the outline goal on a die of 3,946,004 um2; timing, DRC and LVS passed). The flow now
 keeps the frozen netlist's outline and finds a synchronizer's first stage through inverters when it
 stitches the scan chains (review rows R99 and R100, commit `e6df55f`); run 025, the layout with
-those fixes, was started and has not finished.
+those fixes, was started and did not finish.
+
+The GDS of release 1.4 breaks the kit's antenna rule at one SRAM input
+(`u_traj_store.u_doppler_mem.u_mem/A_BIST_ADDR[2]`, 225 on Metal2 against 200) when a diffusion
+counts only from the metal layer that joins it to the gate (review row R105). The SRAM's own wiring
+takes up to 41% of the ratio, and neither the sign-off nor `check_antennas` sees it. The flow now
+places a diode at every macro input, in its pin halo, and beside every gate that a macro output
+drives, and a diodes stage after the trim stage runs the strict check on the trimmed block and gives
+the failing cells diodes (`doc/spec.rst` section 6.4). `make check-antennas` runs that check on the
+final GDS. Run 026 laid the channel-return RTL out with the diodes (`runs/026-macro-diodes.rst`)
+and its sign-off failed: the macro diodes stood in the flipped rows without their rows'
+orientation, so 1,828 of them were cut off from the supply and one shorted VDD to VSS (R107), and
+setup missed by 0.066 ns at lane 0's `su_daccel` registers, whose clock leaf routes across a macro
+(R108). The orientation is fixed in the flow (`8fedc59`) and no layout with that fix has been built.
 
 ## Targets and results
 
@@ -77,15 +90,21 @@ loads, the late branches brought forward and the trunk on a double width and spa
 one ECO round on the extraction, a patch stage that repairs and routes every clock net again, and a
 fix stage that repairs in two rounds on each round's own extraction, hands clock pins of spread
 leaves and of leaves across a macro to neighbouring leaves, aims each scheduled SRAM clock again
-and routes only the changed nets, and a trim stage that buffers long nets of setup paths still
-short at their drivers. Run 021 built the block twice from empty folders on clean clones of the
+and routes only the changed nets, a trim stage that buffers long nets of setup paths still
+short at their drivers, and a diodes stage that gives the cells failing the strict antenna check
+diodes. The route stage places a diode at every macro input and beside every gate that a macro
+output drives before global routing. Run 021 built the block twice from empty folders on clean clones of the
 same commit, and every netlist, DEF, extraction, database and the GDS were equal byte for byte
-(`make compare-builds`). Runs 022, 023 and 024 were built once and not compared.
+(`make compare-builds`). Runs 022, 023, 024 and 026 were built once and not compared.
 
 The project's own misses, each in `signoff/pending` with its figure and cause:
 
 - `rtl/` has no signed-off layout: run 024 failed the sign-off and `check-clocks` and
-  `check-clock-nets`, and run 025, with the flow fixes of review rows R99 and R100, is unfinished;
+  `check-clock-nets`, run 025 did not finish, and run 026 failed the sign-off on the supply of the macro diodes
+  (R107, fixed in the flow, not built), setup by 0.066 ns and clock slew 192 ps at lane 0's
+  `su_daccel` registers (R108), and `check-clocks` (latest register 3.607 ns, skew 1.672 ns) and
+  `check-clock-nets` (7 of 1,977 leaf nets over 1.5);
+- the GDS of release 1.4 breaks the antenna rule at one SRAM input (225 against 200, R105);
 - the tree latency budget, 2.448 ns against 2.35 ns at the latest register on placement parasitics
   (2.460 ns routed against the 2.7 ns limit);
 - a contended write-back at step 0.76 that counts 27 cycles with the held cycles left out (R26);
@@ -231,7 +250,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on run 025's floorplan and placement (core 3,673,180 um2, 54.3%, chain 7 ends on an ordinary register); fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
 | `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | **fails** on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
 | `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | **fails** on run 024 (2 of 1,982 over, worst 1.60) and on run 023: 3 of 1,833 over, worst 1.99 at a slot buffer entry leaf across an SRAM (listed in `signoff/pending`, R94); passed on run 022 (0 of 1,818 over, worst 1.48) |
-| `make check-antennas` | kit's antenna deck on the final GDS with a diffusion counted only from the layer that joins it, SRAM wiring included; every gate at most the kit's cumulative ratio of 200 | RUN026_ANTENNA |
+| `make check-antennas` | kit's antenna deck on the final GDS with a diffusion counted only from the layer that joins it, SRAM wiring included; every gate at most the kit's cumulative ratio of 200 | passes on run 026's final GDS (21.9 minutes at 4 threads), whose macro diodes stood in the wrong orientation (R107); on run 026's routed block before the ECO round it failed 6 gates in 3 ordinary cells (worst 364.0), and on its trimmed block 6 gates in 2 cells (worst 201.0), which the diodes stage then mended; not run on release 1.4's GDS; `check-antennas-bad` fails a gate with no diode and one whose diode joins only through Metal3 |
 | `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 023: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 24 ps; the damaged model fails |
 | `make check-lef-gds` | LEF abstract against the GDS | passes on run 023 (227 of 227 pins); a pin moved by 2 um fails |
 | `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/023-worst-paths.rst`; release 1.3's in `runs/022-worst-paths.rst` |
