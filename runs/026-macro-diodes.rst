@@ -111,7 +111,7 @@ The diodes stage found two cells on the trimmed block, both at ratios just over 
 -----------
 
 ``signoff run signoff/dcd_slice.toml --record`` on the final database (``dcbbba6``, run beside the
-own scripts rather than through ``make signoff``, to save time) gave SIGNOFF_RESULT. Timing missed
+own scripts rather than through ``make signoff``, to save time) gave SIGNOFF FAIL. Timing missed
 by one endpoint, and the macro diodes broke the supply:
 
 .. code-block:: text
