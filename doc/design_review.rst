@@ -1252,15 +1252,15 @@ below gives what that found, and the rows after it what the fix cost in run 026.
        sides of FIFO ch1, as in the placement without diodes.
      - Global route timing of the route stage.
    * - R107
-     - Run 026's sign-off: 1,828 macro diodes cut off from VDD and VSS and one VDD to VSS short on
-       Metal1 at 14.880, 646.380 um. The route stage placed the diodes FIRM at a location only, so
+     - Run 026's sign-off: 1,828 macro diodes cut off from VDD and VSS, one VDD to VSS short on
+       Metal1 at 14.880, 646.380 um, and 44,873 NWell and pSD violations in the pin halo rows. The route stage placed the diodes FIRM at a location only, so
        in the flipped rows they stood R0 with their supply pins on the other net's rail, and the
        legalizer does not touch a FIRM cell.
      - high
      - Fixed in the flow (``8fedc59``): each diode takes its row's orientation. On run 026's tree
        database all 2,212 diodes then match their rows, and ``check_power_grid`` finds every VDD
        and VSS shape connected. No layout with the fix has been built.
-     - Sign-off ``grid``, ``ir`` and ``routing`` checks.
+     - Sign-off ``grid``, ``ir``, ``routing``, ``drc`` and ``lvs`` checks.
    * - R108
      - Run 026: lane 0's ``su_daccel`` registers take their clock at up to 3.607 ns with 192 ps of
        slew at the typical corner. Their leaf routed at 2.34 times its pin box across a macro, and

@@ -111,8 +111,8 @@ The diodes stage found two cells on the trimmed block, both at ratios just over 
 -----------
 
 ``signoff run signoff/dcd_slice.toml --record`` on the final database (``dcbbba6``, run beside the
-own scripts rather than through ``make signoff``, to save time) gave SIGNOFF FAIL. Timing missed
-by one endpoint, and the macro diodes broke the supply:
+own scripts rather than through ``make signoff``, to save time) gave SIGNOFF FAIL with 22 checks
+passed. Timing missed by one endpoint, and the macro diodes broke the supply and the well rules:
 
 .. code-block:: text
 
@@ -126,9 +126,16 @@ by one endpoint, and the macro diodes broke the supply:
          error drop/VDD: VDD is not in one piece; see the check grid
    FAIL  routing      5 of 6 items passed
          fail shorts: 1 shorts: VDD to VSS on Metal1 at 14.880 646.380 um
+   FAIL  drc          3 of 15 items passed
+         fail rule/NW.d: 12620 of 'Min. NWell space to external N+Activ not inside ThickGateOx = 0.31' at (1771.44, 1342.34) ...
+   FAIL  lvs          12 of 13 items passed
+         fail shorts: 1 shorts: VDD [FILLER_413_3388/VDD (1640.16, 1578.15)] with VSS [FILLER_413_3388/VSS (1640.16, 1578.15)]
+   SIGNOFF FAIL dcd_slice (not signed off): 22 passed; failed: grid, routing, ir, drc, lvs, slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
 
 The route stage placed the macro diodes FIRM without an orientation, so in the flipped rows they
-stood R0 and their supply pins lay on the other net's rail (R107). Each diode now takes its row's
+stood R0, with their supply pins on the other net's rail and their NWell on the wrong side of the
+row (R107). That gave the cut-off supply pins, the short and the 44,873 NWell and pSD violations in
+the pin halo rows. Each diode now takes its row's
 orientation (``8fedc59``). On run 026's tree database all 2,212 diodes then match their rows and
 ``check_power_grid`` finds every VDD and VSS shape connected; no layout with that fix was built.
 
@@ -153,11 +160,31 @@ on a layout with ``8fedc59``.
 ``xcheck``, ``directed`` and ``repairs`` were not run on this build; they read only the RTL and
 passed in CI on ``dcbbba6``.
 
-5. What was not done
+5. Before and after
+-------------------
+
+The figures of release 1.4 (run 023) and run 024 are listed beside run 026's.
+
+====================================== ================ ================ ================
+Figure                                 Run 023          Run 024          Run 026
+====================================== ================ ================ ================
+Cells at synthesis                     129,851          132,435          132,435
+Die                                    2382.24 x        2422.08 x        2371.20 x
+                                       1602.72 um       1629.18 um       1595.16 um
+Cell area                              1,181,144 um2    1,261,932 um2    1,280,168 um2
+Setup, func slow                       +0.083 ns        +0.058 ns        -0.066 ns
+Setup, shift slow                      +1.718 ns        +2.481 ns        +2.120 ns
+Hold, fast                             +0.032 ns        +0.032 ns        +0.030 ns
+Power, workload (clock network)        63.0 (14.6) mW   63.8 (14.8) mW   64.2 (15.2) mW
+DRC violations                         0                0                44,873
+====================================== ================ ================ ================
+
+6. What was not done
 --------------------
 
 No layout with the diodes in their rows' orientation was built, so no block with the antenna fix is
 signed off. The views, the view checks, the insertion and pin tables and ``make release`` were not
-run, and the build was not compared with a second one. The recorded sign-off figures were not
+run, and the build was not compared with a second one. The worst paths are in
+``runs/026-worst-paths.rst`` and the layout in ``runs/026-layout.png``. The recorded sign-off figures were not
 committed, since ``runs/signoff.csv`` holds release 1.4's. Release 1.4 (run 023) stays the
 signed-off block, and its GDS has the antenna fault of section 1.

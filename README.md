@@ -38,7 +38,8 @@ drives, and a diodes stage after the trim stage runs the strict check on the tri
 the failing cells diodes (`doc/spec.rst` section 6.4). `make check-antennas` runs that check on the
 final GDS. Run 026 laid the channel-return RTL out with the diodes (`runs/026-macro-diodes.rst`)
 and its sign-off failed: the macro diodes stood in the flipped rows without their rows'
-orientation, so 1,828 of them were cut off from the supply and one shorted VDD to VSS (R107), and
+orientation, so 1,828 of them were cut off from the supply, one shorted VDD to VSS and their wells
+broke 44,873 DRC rules (R107), and
 setup missed by 0.066 ns at lane 0's `su_daccel` registers, whose clock leaf routes across a macro
 (R108). The orientation is fixed in the flow (`8fedc59`) and no layout with that fix has been built.
 
@@ -246,10 +247,10 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | `make xcheck` | no control output unknown after reset | passes |
 | `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases, three steps driven into the step hold and the held output at step 1.0 meet 26; the read-ahead limit held from the burst start and the lane without the step hold fail at 27, as they must; one listed miss reported (R26, held output at step 0.76, 27 counted) |
 | `make repairs` | the RTL repairs of releases 1.3 to 1.5 at the ports (eight tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) and the fault form of `hold_move` (`tests/cases/hold_move_fault.traj_store.sed`) fails with its fault's message; `hold_move` reads the trajectory table back after a hold has moved between lanes (R103); `old_channel` compares slot C's output beats of two- and three-lane runs, and its bad-restore form (`tests/cases/old_channel_bad_restore.corr_lane_window.sed`) must make the swapped pairs differ; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
-| `make scan-shift` | every chain shifts | passes on the placed netlist (CI) and on the final netlist of run 019 (8 chains, 1,554 shifts) |
-| `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on run 025's floorplan and placement (core 3,673,180 um2, 54.3%, chain 7 ends on an ordinary register); fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
-| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | **fails** on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
-| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | **fails** on run 024 (2 of 1,982 over, worst 1.60) and on run 023: 3 of 1,833 over, worst 1.99 at a slot buffer entry leaf across an SRAM (listed in `signoff/pending`, R94); passed on run 022 (0 of 1,818 over, worst 1.48) |
+| `make scan-shift` | every chain shifts | passes on the placed netlist (CI), on the final netlist of run 026 (8 chains, 1,701 shifts) and on that of run 019 (8 chains, 1,554 shifts) |
+| `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on run 026's floorplan and placement (core 3,673,180 um2, 54.3%, chain 7 ends on an ordinary register); fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
+| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | **fails** on run 026 (latest register 3.607 ns at lane 0's `su_daccel[31]`, skew 1.672 ns, R108; schedule error -0.108 ns passes) and on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
+| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | **fails** on run 026 (7 of 1,977 over) and on run 024 (2 of 1,982 over, worst 1.60) and on run 023: 3 of 1,833 over, worst 1.99 at a slot buffer entry leaf across an SRAM (listed in `signoff/pending`, R94); passed on run 022 (0 of 1,818 over, worst 1.48) |
 | `make check-antennas` | kit's antenna deck on the final GDS with a diffusion counted only from the layer that joins it, SRAM wiring included; every gate at most the kit's cumulative ratio of 200 | passes on run 026's final GDS (21.9 minutes at 4 threads), whose macro diodes stood in the wrong orientation (R107); on run 026's routed block before the ECO round it failed 6 gates in 3 ordinary cells (worst 364.0), and on its trimmed block 6 gates in 2 cells (worst 201.0), which the diodes stage then mended; not run on release 1.4's GDS; `check-antennas-bad` fails a gate with no diode and one whose diode joins only through Metal3 |
 | `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 023: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 24 ps; the damaged model fails |
 | `make check-lef-gds` | LEF abstract against the GDS | passes on run 023 (227 of 227 pins); a pin moved by 2 um fails |
