@@ -1257,9 +1257,10 @@ below gives what that found, and the rows after it what the fix cost in run 026.
        in the flipped rows they stood R0 with their supply pins on the other net's rail, and the
        legalizer does not touch a FIRM cell.
      - high
-     - Fixed in the flow (``8fedc59``): each diode takes its row's orientation. On run 026's tree
-       database all 2,212 diodes then match their rows, and ``check_power_grid`` finds every VDD
-       and VSS shape connected. No layout with the fix has been built.
+     - Fixed in the flow (``8fedc59``): each diode takes its row's orientation. A scratch route
+       stage on run 026's tree database placed 2,268 diodes, all in their rows' orientation, and
+       ``check_power_grid`` found every VDD and VSS shape connected. No layout with the fix went
+       past the route stage.
      - Sign-off ``grid``, ``ir``, ``routing``, ``drc`` and ``lvs`` checks.
    * - R108
      - Run 026: lane 0's ``su_daccel`` registers take their clock at up to 3.607 ns with 192 ps of

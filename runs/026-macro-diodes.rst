@@ -136,8 +136,11 @@ The route stage placed the macro diodes FIRM without an orientation, so in the f
 stood R0, with their supply pins on the other net's rail and their NWell on the wrong side of the
 row (R107). That gave the cut-off supply pins, the short and the 44,873 NWell and pSD violations in
 the pin halo rows. Each diode now takes its row's
-orientation (``8fedc59``). On run 026's tree database all 2,212 diodes then match their rows and
-``check_power_grid`` finds every VDD and VSS shape connected; no layout with that fix was built.
+orientation (``8fedc59``). A scratch run of the route stage at that commit on run 026's tree
+database placed 2,268 diodes (the router's repair included), all in their rows' orientation;
+``check_power_grid`` found every VDD and VSS shape of the filled database connected, and the
+detailed route reached no violation. Global route read -0.589 ns of setup. No layout with the fix
+went past the route stage, so DRC and LVS of the fixed diodes are not known.
 
 The clock slew and the setup miss both sit at lane 0's ``su_daccel`` registers. Their leaf,
 ``clknet_3_1__leaf_u_traj_eval.daccel_clk``, routed at 2.34 times its pin box across a macro, and the
