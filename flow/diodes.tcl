@@ -78,16 +78,10 @@ if {$macro_gates} {
 }
 
 set before [net_signatures]
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set placed [cell_places]
 
 remove_fillers
-set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+route_layers
 global_route -start_incremental
 
 # One diode for each input net of a failing cell, next to the cell; the
@@ -117,17 +111,7 @@ foreach inst $cells {
 }
 
 # Cells that exist now keep their place; only the new diodes move.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+with_unchanged_locked $placed detailed_placement
 check_placement -verbose -report_file_name $build/diodes_legal.rpt
 filler_placement $fill_cells
 global_connect

@@ -35,10 +35,7 @@ set eco_setup_margin 0.1
 # ----------------------------------------------------------------------------
 
 set before [net_signatures]
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set placed [cell_places]
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -78,10 +75,7 @@ if {![violations]} {
 # Sizing and buffering
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+route_layers
 
 # ----------------------------------------------------------------------------
 # Buffers at the drivers of overloaded nets
@@ -154,18 +148,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Cells that exist now keep their place; only new and resized cells move.
-# FIRM cells, such as the diodes in the macro pin halos, stay FIRM.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+with_unchanged_locked $placed detailed_placement
 
 # ----------------------------------------------------------------------------
 # Route of the changed nets

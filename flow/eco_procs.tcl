@@ -152,6 +152,46 @@ proc regroup_macro_ties {group span} {
 }
 
 # ----------------------------------------------------------------------------
+# Cells in place and routing layers
+# ----------------------------------------------------------------------------
+
+# Each cell's place and master, to tell afterwards the cells that a repair
+# left alone
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $places
+}
+
+# SCRIPT runs in the caller with every PLACED cell that PLACES holds
+# unchanged LOCKED, so that its legalization moves only new and resized
+# cells. FIRM cells, such as the diodes in the macro pin halos, stay FIRM.
+proc with_unchanged_locked {places script} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+            && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    uplevel 1 $script
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+}
+
+# The route stage's signal and clock layers and its layer adjustments
+proc route_layers {} {
+    global route_signal_layers clock_layers route_adjustment
+    set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
+    foreach {layer adjustment} $route_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Changed nets
 # ----------------------------------------------------------------------------
 

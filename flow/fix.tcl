@@ -74,10 +74,7 @@ tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fa
 # ----------------------------------------------------------------------------
 
 set before [net_signatures]
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set placed [cell_places]
 
 # ----------------------------------------------------------------------------
 # Repairs
@@ -88,10 +85,7 @@ remove_fillers
 # The global router follows the edits from here on, so that it routes the
 # changed nets alone at the end. Without it the resizer's first resize on
 # this routed database crashed in the router's change callback.
-set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+route_layers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -812,16 +806,8 @@ set aimed_buffers [reaim_schedule [read_schedule flow/skew_schedule.csv] $schedu
 # The hold repair legalizes the whole block around its buffers. Cells that
 # exist and are unchanged keep their place, so that no clock buffer moves
 # out from under the arrivals that the repair reads.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $hold_buffer_percent
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+with_unchanged_locked $placed {
+    repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $hold_buffer_percent
 }
 
 tee -file $report -append {report_timing_summary "repaired, before routing"}
@@ -849,18 +835,7 @@ foreach net [$block getNets] {
 }
 
 # Cells that exist now keep their place; only new and resized cells move.
-# FIRM cells, such as the diodes in the macro pin halos, stay FIRM.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+with_unchanged_locked $placed detailed_placement
 filler_placement $fill_cells
 global_connect
 

@@ -41,10 +41,7 @@ tee -file $build/patch_timing.rpt {report_timing_summary "repaired block, extrac
 # ----------------------------------------------------------------------------
 
 set before [net_signatures]
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set placed [cell_places]
 
 # ----------------------------------------------------------------------------
 # Electrical limits after the ECO's reroute
@@ -99,19 +96,8 @@ repair_design
 repair_timing -setup -setup_margin $patch_setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $patch_hold_margin -max_buffer_percent $hold_buffer_percent
 
-# Cells that exist now keep their place; only new cells move. FIRM
-# cells, such as the diodes in the macro pin halos, stay FIRM.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+# Cells that exist now keep their place; only new cells move.
+with_unchanged_locked $placed detailed_placement
 filler_placement $fill_cells
 global_connect
 
@@ -135,10 +121,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 81 "$rerouted changed nets and $clocks clock nets to route again."
 
-set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+route_layers
 global_route -congestion_iterations 50 -congestion_report_file $build/patch_congestion.rpt
 detailed_route -output_drc $build/patch_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 

@@ -185,10 +185,7 @@ check_placement -verbose -report_file_name $build/route_diodes_legal.rpt
 # Metal1 carries the cell pins and rails, so signals start on Metal2.
 # Lower capacity on Metal2 and Metal3 spreads the demand upwards, which
 # keeps the detailed router out of the crowded lower layers.
-set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+route_layers
 
 # A route with overflow stops the stage before detailed routing. Its
 # database is kept for the congestion picture.

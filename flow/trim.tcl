@@ -90,16 +90,10 @@ if {[info exists ::env(TRIM_DRY_RUN)]} { exit }
 # ----------------------------------------------------------------------------
 
 set before [net_signatures]
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set placed [cell_places]
 
 remove_fillers
-set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+route_layers
 global_route -start_incremental
 
 set index 0
@@ -116,18 +110,7 @@ foreach name $long_nets {
 }
 
 # Cells that exist now keep their place; only the new buffers move.
-# FIRM cells, such as the diodes in the macro pin halos, stay FIRM.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+with_unchanged_locked $placed detailed_placement
 filler_placement $fill_cells
 global_connect
 

@@ -235,10 +235,11 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   out (`flow/spef.tcl`), so it is timed without wire until the patch stage routes the clock nets
   again, but the ECO round itself does not repair it.
 - `split_fanout_nets` in `flow/patch.tcl` repeats the grouping of `split_clock_fanout` in
-  `flow/clock.tcl`, the placed-cell snapshot and the lock around legalization stand in `eco.tcl`,
-  `patch.tcl` and `fix.tcl` alike, and `eco.tcl` and `patch.tcl` read the extraction twice around the
-  constraints. The fix stage reads the extraction twice as well. Merging them changes the route, ECO
-  and patch stage hashes and needs the flow run again.
+  `flow/clock.tcl`, and `eco.tcl` and `patch.tcl` read the extraction twice around the constraints.
+  The fix stage reads the extraction twice as well. The cell snapshot, the lock around legalization
+  and the routing layers are shared procedures of `flow/eco_procs.tcl` (`cell_places`,
+  `with_unchanged_locked`, `route_layers`) since `REFACTOR`, which no layout has been built with;
+  `flow/eco1.tcl`, outside the build, keeps its own copies.
 
 ## Own scripts
 
