@@ -238,7 +238,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   `flow/clock.tcl`, and `eco.tcl` and `patch.tcl` read the extraction twice around the constraints.
   The fix stage reads the extraction twice as well. The cell snapshot, the lock around legalization
   and the routing layers are shared procedures of `flow/eco_procs.tcl` (`cell_places`,
-  `with_unchanged_locked`, `route_layers`) since `REFACTOR`, which no layout has been built with;
+  `with_unchanged_locked`, `route_layers`) since `3a7a9f9`, which no layout has been built with;
   `flow/eco1.tcl`, outside the build, keeps its own copies.
 
 ## Own scripts
