@@ -36,8 +36,8 @@ takes up to 41% of the ratio, and neither the sign-off nor `check_antennas` sees
 places a diode at every macro input, in its pin halo, and beside every gate that a macro output
 drives, and a diodes stage after the trim stage runs the strict check on the trimmed block and gives
 the failing cells diodes (`doc/spec.rst` section 6.4). `make check-antennas` runs that check on the
-final GDS. Run 026 laid the channel-return RTL out with the diodes (`runs/026-macro-diodes.rst`)
-and its sign-off failed: the macro diodes stood in the flipped rows without their rows'
+final GDS. Run 026 laid the channel-return RTL out with the diodes (`runs/026-macro-diodes.rst`,
+built at `3f4bda6` and from the fix stage on at `dcbbba6`), and its sign-off failed: the macro diodes stood in the flipped rows without their rows'
 orientation, so 1,828 of them were cut off from the supply, one shorted VDD to VSS and their wells
 broke 44,873 DRC rules (R107), and
 setup missed by 0.066 ns at lane 0's `su_daccel` registers, whose clock leaf routes across a macro
