@@ -289,7 +289,7 @@ CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (r
 (ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021), `01c52e6` (the repaired RTL), `931ecd7` (release 1.3), `e9b0653`, `6fad629` (the lane check), `364461c` (release 1.4), `257ec62` (the channel return), `e6df55f` (the floorplan and scan fixes) `a7215e7` (run 024's record), `3d030b0` (the trim stage's size lookup), `3f4bda6` (the macro diodes), `dcbbba6` (the fix stage's lock), `8fedc59` (the diodes' orientation) and `881dc8b` (the shared ECO procedures) with
 an empty HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17, 20, 23, 18, 17, 19, 32 (at low
 priority beside two flow builds), 20, 20, 18.5 (those two at low priority beside a flow build and a
-sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4, 30.9, 42.4, 27.0, 30.6 and 26.7 minutes (the last ten but one beside a flow build or a release or sign-off run, the last six at low priority; `make repairs` takes about 9 minutes since `old_channel` came in, and `hold_move` adds about one more). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
+sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4, 30.9, 42.4, 27.0, 30.6 and 26.7 minutes (the last alone on the machine, the nine before it beside a flow build or a release or sign-off run, the last six at low priority; `make repairs` takes about 9 minutes since `old_channel` came in, and `hold_move` adds about one more). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
 `signoff/dcd_slice.toml`, which now takes them from an included file; `00042cd` follows the
 include list.
 
