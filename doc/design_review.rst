@@ -1010,8 +1010,8 @@ in the RTL change wrote for it, and what the reader and the sign-off run found a
        another lane, so in R87's case lane 0 records channel 1 from then on. A later slot of channel
        0 finds no lane of its channel and must change a lane again.
      - low
-     - Fixed in release 1.5 (R95): the change stays tentative, and the lane returns to its previous
-       channel when the slot passes on.
+     - Fixed in ``rtl/`` after release 1.4 (R95): the change stays tentative, and the lane returns
+       to its previous channel when the slot passes on.
      - ``make repairs``, test ``old_channel``.
    * - R90
      - The check is made once, at the offer. With B's delay at -500 samples lane 1 fits at the
@@ -1059,8 +1059,8 @@ in the RTL change wrote for it, and what the reader and the sign-off run found a
        cover of the macro.
      - ``make check-clock-nets`` of run 023.
 
-12. Channel return of release 1.5
-=================================
+12. Channel return
+==================
 
 A port-level test showed that R89 loses slots: the lane that changed channel for a slot that then
 passed on had lost the previous channel's samples that a later slot needed. The rows below give that
@@ -1092,10 +1092,10 @@ fault, its repair and what the repair leaves.
      - A table read that waits for a hold more than about five pairs lets more than 16 pairs arrive
        before the drop. The lane then returns with only the last 16 pairs of its previous channel, so
        a later slot of that channel whose first sample lies before them is cut.
-     - low
-     - Open: reading the delay word ahead of the hold, which the write-back never changes (interface
-       5.2), would bring the drop before the wait.
-     - Reasoning; the system model refuses such a return as ambiguous.
+     - high
+     - Fixed (R109): the evaluator reads a held entry once ahead of the hold and drops the lane
+       from that read.
+     - ``make repairs``, test ``held_return``.
    * - R97
      - A returned lane is not idle while it writes the kept pairs back (at most 16 cycles), so a
        set-up that would change its channel waits, and a burst of its channel set up in it reads
@@ -1270,3 +1270,42 @@ below gives what that found, and the rows after it what the fix cost in run 026.
      - high
      - Open: not traced. Run 024 had no such leaf.
      - ``make check-clocks`` and the sign-off's ``clocks`` and ``slack`` checks of run 026.
+
+
+16. Channel return after a held read
+====================================
+
+A port-level run of R95's plan with slot B's table read held by A2 showed that R96 loses slots
+with two lanes. The rows below give the case, its repair and what the repair leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R109
+     - Two lanes, R95's plan with terminal Q at a delay of -300 to -420 samples, so that B's table
+       read waits for Q's hold until A2's write-back at about 1970, some 267 pairs after B's claim
+       changed lane 0 to channel 1 at 1703. Lane 0 was dropped after the wait and returned with 16
+       kept pairs, so it held channel 0 only from 1964. Slot C (start 2000, terminal U at -397
+       samples) was set up at about 1990, its first sample 1603 was gone, and lane 0 cut it. C was
+       reported BROKEN in every frame of every run, with either channel assignment.
+     - high
+     - Fixed: a read of a held terminal is first granted as a look-ahead that sets no hold. The
+       evaluator computes the starting position from it and checks the lanes in step 9, so a
+       claimed lane that does not fit returns at most 15 core cycles after its change, with at
+       most 14 pairs arrived, and its previous channel's run is restored whole. The read is then
+       made again and waits for the hold (interface section 6.3). The delay words of both reads
+       are the same, since a write-back changes only the Doppler word.
+     - ``make repairs``, test ``held_return``; it fails on the RTL before the fix.
+   * - R110
+     - A TRAJ_WRITE that changes a held terminal's delay words while its slot waits for the hold
+       leaves the lane check of the look-ahead on the old words. A lane dropped on them is not
+       claimed again, so where only that lane would fit the new entry, the burst is cut.
+     - low
+     - Open: interface section 6.3 states it.
+     - Reasoning.

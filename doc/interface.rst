@@ -295,7 +295,8 @@ are:
 - A lane holds its terminal from the evaluator's read until its write-back or the end of its burst
   without write-back. An evaluator read of a terminal held by any lane waits until the hold is
   released, so a terminal's next burst always starts from the corrected entry. That burst then starts
-  late and catches up from the window.
+  late and catches up from the window. Before it waits, the evaluator reads the held entry once as a
+  look-ahead, which takes the port for one cycle and sets no hold (6.3).
 - A TRAJ_WRITE to a held terminal is written at once and cancels the write-back of every burst that
   holds the terminal. Those bursts report CANCELLED, so a new seed is never overwritten by a correction
   of the old one.
@@ -374,10 +375,14 @@ channel and the burst's first sample is readable there or has not yet arrived. A
 does not fit passes the slot, with its terminal's hold, to the lowest-numbered lane that fits, as
 soon as that lane can take a new burst. The evaluator holds the slot until then, and no later slot
 is set up meanwhile. A chosen lane that changed channel for the slot and does not fit, while another
-lane does, returns to its previous channel 13 core cycles after the table read is granted. It writes
-the kept pairs back into its window (``doc/lane.rst`` section 3.4), so the samples of that channel
-are readable as if it had never changed, except that after a table read that waited more than
-about five pairs for a hold only the last 16 pairs before the return are kept. Where no lane fits,
+lane does, returns to its previous channel 13 core cycles after the slot's first table read is
+granted. Where the terminal is held, that first read is the look-ahead of 5.3: the evaluator computes
+the starting position from it, checks the lanes and then reads the entry again, waiting for the hold.
+The delay words that the check uses are the same in both reads, because a write-back changes only the
+Doppler word. The returning lane writes the kept pairs back into its window (``doc/lane.rst`` section
+3.4), so the samples of that channel are readable as if it had never changed. Where a TRAJ_WRITE
+changes the terminal's delay words during the wait, the check at the offer uses the new entry, and a
+lane that returned on the old one is not claimed again. Where no lane fits,
 the chosen lane takes the burst and cuts it (6.4). The check is made once, at the offer, so a burst
 that waits in its new lane behind another burst is still cut if its first sample is overwritten
 before it starts.

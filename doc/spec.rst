@@ -612,7 +612,8 @@ message and in ``doc/design_review.rst``, and is followed by the bench, coverage
 and gate-level checks of CI.
 
 The changes made after the freeze are listed below with their reasons. Rows three to eight came in
-release 1.3, the ninth row in release 1.4 and the last row in release 1.5.
+release 1.3 and the ninth row in release 1.4. The last two rows are in ``rtl/`` after release 1.4,
+which no release carries yet.
 
 ================= =============================================== ===========================================
 Unit              Change                                          Reason
@@ -678,6 +679,14 @@ Unit              Change                                          Reason
                                                                   of its first samples and was reported
                                                                   BROKEN in every frame (R95, test
                                                                   ``old_channel``).
+``traj_eval``,    A read of a held terminal is first granted as a With two lanes and slot B's table read
+``traj_store``    look-ahead that sets no hold. The evaluator     held about 267 pairs for its terminal, the
+                  checks the lanes on it in step 9, so a claimed  claimed lane returned to its previous
+                  lane that passes the slot returns before the    channel with 16 kept pairs, and slot C of
+                  wait, and then reads the entry again, waiting   that channel, whose first sample came 387
+                  for the hold (interface section 6.3).           pairs before its set-up, was reported
+                                                                  BROKEN in every frame (R109, test
+                                                                  ``held_return``).
 ================= =============================================== ===========================================
 
 No other RTL change is made.

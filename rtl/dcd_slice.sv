@@ -404,6 +404,8 @@ module dcd_slice #(
 
   logic        ev_rd_valid;
   logic        ev_rd_ready;
+  logic        ev_rd_ahead;
+  logic        ev_ahead_ready;
   logic [8:0]  ev_rd_term;
   logic [1:0]  ev_rd_lane;
   logic        ev_rd_rvalid;
@@ -451,6 +453,8 @@ module dcd_slice #(
     .seq_start        (seq_start),
     .ev_rd_valid      (ev_rd_valid),
     .ev_rd_ready      (ev_rd_ready),
+    .ev_rd_ahead      (ev_rd_ahead),
+    .ev_ahead_ready   (ev_ahead_ready),
     .ev_rd_term       (ev_rd_term),
     .ev_rd_lane       (ev_rd_lane),
     .ev_rd_rvalid     (ev_rd_rvalid),
@@ -505,6 +509,8 @@ module dcd_slice #(
     .wb_cancelled    (wb_cancelled),
     .ev_rd_valid     (ev_rd_valid),
     .ev_rd_ready     (ev_rd_ready),
+    .ev_rd_ahead     (ev_rd_ahead),
+    .ev_ahead_ready  (ev_ahead_ready),
     .ev_rd_term      (ev_rd_term),
     .ev_rd_lane      (ev_rd_lane),
     .ev_rd_rvalid    (ev_rd_rvalid),

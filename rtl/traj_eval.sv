@@ -22,6 +22,8 @@ module traj_eval #(
   input  logic [19:0]      seq_start,
   output logic             ev_rd_valid,
   input  logic             ev_rd_ready,
+  output logic             ev_rd_ahead,
+  input  logic             ev_ahead_ready,
   output logic [8:0]       ev_rd_term,
   output logic [1:0]       ev_rd_lane,
   input  logic             ev_rd_rvalid,
@@ -73,6 +75,8 @@ module traj_eval #(
   logic       handed;
   logic       retarget;
   logic [1:0] target;
+  logic       ahead_q;
+  logic       looked_q;
 
   assign take    = seq_valid & (state == IDLE);
   assign capture = ev_rd_rvalid & (state == WAIT);
@@ -90,7 +94,7 @@ module traj_eval #(
           end
         end
         READ: begin
-          if (ev_rd_ready) begin
+          if (ev_rd_ready || ev_ahead_ready) begin
             state <= WAIT;
           end
         end
@@ -100,7 +104,9 @@ module traj_eval #(
           end
         end
         COMPUTE: begin
-          if (step == 4'd15) begin
+          if (ahead_q && (step == 4'd9)) begin
+            state <= READ;
+          end else if (step == 4'd15) begin
             state <= OFFER;
           end
         end
@@ -124,8 +130,29 @@ module traj_eval #(
     end
   end
 
+  // Look-ahead pass
+  // A held terminal is first read without its hold and computed up to the
+  // lane check of step 9, so that a claimed lane which will not take the
+  // burst returns to its channel before the wait. The read is then made
+  // again and waits for the hold.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ahead_q  <= 1'b0;
+      looked_q <= 1'b0;
+    end else if (take) begin
+      ahead_q  <= 1'b0;
+      looked_q <= 1'b0;
+    end else if ((state == READ) && ev_ahead_ready) begin
+      ahead_q  <= 1'b1;
+      looked_q <= 1'b1;
+    end else if ((state == READ) && ev_rd_ready) begin
+      ahead_q  <= 1'b0;
+    end
+  end
+
   assign seq_ready   = (state == IDLE);
   assign ev_rd_valid = (state == READ);
+  assign ev_rd_ahead = ~looked_q;
   assign ev_rd_term  = su_term;
   assign ev_rd_lane  = lane;
 
@@ -145,8 +172,9 @@ module traj_eval #(
   assign retarget   = (state == OFFER) & ~lane_fits[lane] & |fit_free;
 
   // The fits of su_pos are known from step 9. A claimed lane that does not
-  // fit where another lane does is dropped then, so that it returns to its
-  // previous channel while the slot waits, and at a move in any case.
+  // fit where another lane does is dropped then, in the look-ahead pass of a
+  // held terminal, so that it returns to its previous channel before the
+  // slot waits, and at a move in any case.
   assign drop = (state == MOVE)
               | ((state == COMPUTE) & (step == 4'd9) & ~lane_fits[lane] & |lane_fits);
 

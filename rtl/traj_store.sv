@@ -21,6 +21,8 @@ module traj_store #(
 
   input  logic                ev_rd_valid,
   output logic                ev_rd_ready,
+  input  logic                ev_rd_ahead,
+  output logic                ev_ahead_ready,
   input  logic [8:0]          ev_rd_term,
   input  logic [1:0]          ev_rd_lane,
   output logic                ev_rd_rvalid,
@@ -107,15 +109,24 @@ module traj_store #(
   // --------------------------------------------------------------------------
 
   logic ev_grant;
+  logic ahead_grant;
+  logic ev_access;
   logic cfg_grant;
   logic cfg_store;
 
-  assign ev_grant  = ev_rd_valid && !wb_any && !read_held && read_free;
-  assign cfg_grant = cfg_traj_valid && !wb_any && !ev_grant;
-  assign cfg_store = cfg_grant && cfg_traj_write;
+  // A read of a held terminal may first be taken as a look-ahead, which
+  // returns the entry but sets no hold. The delay word it returns is final,
+  // since a write-back changes only the Doppler word, so the evaluator can
+  // check the lanes before it waits for the hold.
+  assign ev_grant    = ev_rd_valid && !wb_any && !read_held && read_free;
+  assign ahead_grant = ev_rd_valid && ev_rd_ahead && !wb_any && read_held;
+  assign ev_access   = ev_grant || ahead_grant;
+  assign cfg_grant   = cfg_traj_valid && !wb_any && !ev_access;
+  assign cfg_store   = cfg_grant && cfg_traj_write;
 
   assign wb_ready       = wb_grant;
   assign ev_rd_ready    = ev_grant;
+  assign ev_ahead_ready = ahead_grant;
   assign cfg_traj_ready = cfg_grant;
 
   logic       read;
@@ -124,15 +135,15 @@ module traj_store #(
   logic       doppler_access;
   logic [8:0] access_term;
 
-  assign read           = ev_grant || (cfg_grant && !cfg_traj_write);
-  assign delay_access   = ev_grant || cfg_grant;
+  assign read           = ev_access || (cfg_grant && !cfg_traj_write);
+  assign delay_access   = ev_access || cfg_grant;
   assign doppler_store  = wb_store || cfg_store;
-  assign doppler_access = doppler_store || ev_grant || cfg_grant;
+  assign doppler_access = doppler_store || ev_access || cfg_grant;
 
   always_comb begin
     if (wb_any) begin
       access_term = wb_term;
-    end else if (ev_rd_valid && !read_held && read_free) begin
+    end else if (ev_rd_valid && (read_held ? ev_rd_ahead : read_free)) begin
       access_term = ev_rd_term;
     end else begin
       access_term = cfg_traj_term;
@@ -312,7 +323,7 @@ module traj_store #(
       track_tag_q       <= '0;
     end else begin
       track_valid_q     <= {track_valid_q[1:0], read};
-      track_evaluator_q <= {track_evaluator_q[1:0], ev_grant};
+      track_evaluator_q <= {track_evaluator_q[1:0], ev_access};
       track_tag_q       <= {track_tag_q[1:0], read_tag};
     end
   end

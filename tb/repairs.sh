@@ -9,8 +9,8 @@ cd "$(dirname "$0")/.." || exit 1
 out=build/repairs
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-tests="ctl_ready lane_pick plan_tear pilot_symbol last_pilot early_samples old_channel hold_move"
-compared="old_channel"
+tests="ctl_ready lane_pick plan_tear pilot_symbol last_pilot early_samples old_channel hold_move held_return"
+compared="old_channel held_return"
 failures=""
 
 fail() {
@@ -89,6 +89,17 @@ runs() {
       echo "3 +test=hold_move +seed=4 +cancel_at=1800"
       echo "2 +test=hold_move +seed=5 +cancel_at=1960"
       echo "3 +test=hold_move +seed=6 +cancel_at=1960" ;;
+    # B's table read waits for A2's hold until about 1970. With swapped
+    # channels and three lanes B takes lane 2 without a claim, so that pair
+    # compares C with a lane that never changed channel.
+    held_return)
+      echo "2 +test=held_return +seed=1 +delay_q=-402 +start_c=2000 +delay_u=-397"
+      echo "2 +test=held_return +seed=2"
+      echo "2 +test=held_return +seed=3 +swap=1"
+      echo "2 +test=held_return +seed=4 +delay_q=-300 +start_c=2020 +delay_u=-140"
+      echo "2 +test=held_return +seed=5 +delay_q=-420 +start_c=1980 +delay_u=-400 +swap=1"
+      echo "3 +test=held_return +seed=1 +delay_q=-402 +start_c=2000 +delay_u=-397"
+      echo "3 +test=held_return +seed=5 +delay_q=-420 +start_c=1980 +delay_u=-400 +swap=1" ;;
   esac
 }
 
@@ -110,6 +121,7 @@ message() {
     early_samples) echo "reported BROKEN" ;;
     old_channel)   echo "reported BROKEN" ;;
     hold_move)     echo "table entry of terminal" ;;
+    held_return)   echo "reported BROKEN" ;;
   esac
 }
 

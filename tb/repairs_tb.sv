@@ -1215,11 +1215,15 @@ module repairs_tb #(
   endtask
 
   // ==========================================================================
-  // old_channel: both channels served while a slot waits for its lane
+  // old_channel, held_return: both channels served while a slot waits for
+  // its lane
   // ==========================================================================
   localparam int TERM_U = 344;
 
-  task automatic test_old_channel();
+  // In held_return B is Q's second slot, so B's table read waits for A2's
+  // hold until A2's write-back at about 1970, and only then is the lane that
+  // B claimed found not to fit.
+  task automatic test_old_channel(string name, bit held);
     int           frames = 2;
     int           first_seed = seed;
     int           swap = 0;
@@ -1245,7 +1249,7 @@ module repairs_tb #(
     names[3] = "C";
     terminals[0] = TERM_P;
     terminals[1] = TERM_Q;
-    terminals[2] = TERM_R;
+    terminals[2] = held ? TERM_Q : TERM_R;
     terminals[3] = TERM_U;
     starts[0] = 1000;
     starts[1] = 1900;
@@ -1268,7 +1272,7 @@ module repairs_tb #(
     offset = draw(0, 16);
     pattern = $random(seed);
     delays[0] = draw(0, 20 << 16);
-    delays[1] = draw(0, 20 << 16);
+    delays[1] = held ? -draw(300 << 16, 420 << 16) : draw(0, 20 << 16);
     delays[2] = -draw(300 << 16, 460 << 16);
     delays[3] = -draw(140 << 16, 400 << 16);
     starts[3] = draw(1980, 2020);
@@ -1288,13 +1292,16 @@ module repairs_tb #(
       delays[3] = pinned * 65536;
     if ($value$plusargs("start_c=%d", pinned))
       starts[3] = pinned;
+    if (held)
+      delays[2] = delays[1];
 
     // Carrier channels, exchanged by swap
     carrier_channels = swap ? 16'h00FF : 16'hFF00;
-    $display("old_channel: %0d lanes, CARRIER_CHAN %04h, channel %0d slots A (%0d at 1000, 900), A2 (%0d at 1900, 64), B (%0d at 1964, 400), channel %0d slot C (%0d at %0d, 400), %0d frames",
-             LANES, carrier_channels, swap ? 0 : 1, TERM_P, TERM_Q, TERM_R, swap ? 1 : 0, TERM_U, starts[3], frames);
-    $display("old_channel: delays %0.3f, %0.3f, %0.3f and %0.3f samples, C's first sample at %0.3f, carriers %0d, %0d, %0d and %0d, PILOT_OFFSET %0d, seed %0d",
-             real'(delays[0]) / 65536.0, real'(delays[1]) / 65536.0, real'(delays[2]) / 65536.0,
+    $display("%s: %0d lanes, CARRIER_CHAN %04h, channel %0d slots A (%0d at 1000, 900), A2 (%0d at 1900, 64), B (%0d at 1964, 400), channel %0d slot C (%0d at %0d, 400), %0d frames",
+             name, LANES, carrier_channels, swap ? 0 : 1, TERM_P, TERM_Q, terminals[2], swap ? 1 : 0, TERM_U,
+             starts[3], frames);
+    $display("%s: delays %0.3f, %0.3f, %0.3f and %0.3f samples, C's first sample at %0.3f, carriers %0d, %0d, %0d and %0d, PILOT_OFFSET %0d, seed %0d",
+             name, real'(delays[0]) / 65536.0, real'(delays[1]) / 65536.0, real'(delays[2]) / 65536.0,
              real'(delays[3]) / 65536.0, starts[3] + real'(delays[3]) / 65536.0, carriers[0], carriers[1],
              carriers[2], carriers[3], offset, first_seed);
 
@@ -1320,45 +1327,45 @@ module repairs_tb #(
         if (words[8:0] == 9'(terminals[i]) && words[51:32] == 20'(starts[i]))
           slot = i;
       if (slot < 0) begin
-        fail($sformatf("old_channel: report for terminal %0d at start %0d matches no slot", words[8:0],
+        fail($sformatf("%s: report for terminal %0d at start %0d matches no slot", name, words[8:0],
                        words[51:32]));
         continue;
       end
       if (words[63:52] != 12'(reported[slot]))
-        fail($sformatf("old_channel: slot %s reported for frame %0d, frame %0d expected", names[slot],
+        fail($sformatf("%s: slot %s reported for frame %0d, frame %0d expected", name, names[slot],
                        words[63:52], reported[slot]));
       reported[slot]++;
       if (status != WRITTEN && status != WRITTEN_CLAMPED)
-        fail($sformatf("old_channel: slot %s of terminal %0d at start %0d of frame %0d reported %s by lane %0d",
+        fail($sformatf("%s: slot %s of terminal %0d at start %0d of frame %0d reported %s by lane %0d", name,
                        names[slot], words[8:0], words[51:32], words[63:52], status_name(status), words[23:20]));
       if (slot >= 2)
-        $display("old_channel: %s of frame %0d reported %s by lane %0d", names[slot], words[63:52],
+        $display("%s: %s of frame %0d reported %s by lane %0d", name, names[slot], words[63:52],
                  status_name(status), words[23:20]);
     end
     for (int i = 0; i < 4; i++)
       if (reported[i] != frames)
-        fail($sformatf("old_channel: slot %s reported %0d times in %0d frames", names[i], reported[i], frames));
+        fail($sformatf("%s: slot %s reported %0d times in %0d frames", name, names[i], reported[i], frames));
 
     // Output bursts
     for (int frame = 0; frame < frames; frame++)
       for (int i = 0; i < 4; i++)
-        check_burst(terminals[i], lengths[i], $sformatf("old_channel %s (%0d of %0d)", names[i], frame + 1, frames));
+        check_burst(terminals[i], lengths[i], $sformatf("%s %s (%0d of %0d)", name, names[i], frame + 1, frames));
     if (burst_terms.size() != 0)
       fail($sformatf("%0d output bursts more than slots", burst_terms.size()));
 
     // Counters
     reg_read(CNT_BURSTS, value);
     if (value != 32'(4 * frames))
-      fail($sformatf("old_channel: CNT_BURSTS %0d, %0d expected", value, 4 * frames));
+      fail($sformatf("%s: CNT_BURSTS %0d, %0d expected", name, value, 4 * frames));
     reg_read(CNT_BROKEN, value);
     if (value != 0)
-      fail($sformatf("old_channel: CNT_BROKEN %0d", value));
+      fail($sformatf("%s: CNT_BROKEN %0d", name, value));
     reg_read(CNT_MISSED, value);
     if (value != 0)
-      fail($sformatf("old_channel: CNT_MISSED %0d", value));
+      fail($sformatf("%s: CNT_MISSED %0d", name, value));
     reg_read(CNT_REPORT_DROP, value);
     if (value != 0)
-      fail($sformatf("old_channel: CNT_REPORT_DROP %0d", value));
+      fail($sformatf("%s: CNT_REPORT_DROP %0d", name, value));
   endtask
 
   // ==========================================================================
@@ -1593,7 +1600,10 @@ module repairs_tb #(
       test_early_samples();
     end else if (test == "old_channel") begin
       test_label = "OLD_CHANNEL";
-      test_old_channel();
+      test_old_channel("old_channel", 1'b0);
+    end else if (test == "held_return") begin
+      test_label = "HELD_RETURN";
+      test_old_channel("held_return", 1'b1);
     end else if (test == "hold_move") begin
       test_label = "HOLD_MOVE";
       test_hold_move();
