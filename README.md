@@ -19,10 +19,10 @@ listed in `signoff/pending`. The die is 2382.24 x 1602.72 um, so pins and outlin
 release 1.3 (`doc/integration.rst` section 1.1).
 
 `rtl/` has moved on from release 1.4 and has no signed-off layout yet. It adds the channel return
-(`doc/interface.rst` section 6.3, `doc/lane.rst` section 3.4, review row R95): a lane that changed
-channel for a slot that then passes to another lane returns to its previous channel with that
-channel's samples whole, so a later slot of that channel is served (`make repairs`, test
-`old_channel`). Run 024 laid this RTL out (`runs/024-channel-return.rst`) and its sign-off failed
+(`doc/interface.rst` section 6.3, `doc/lane.rst` section 3.4, review rows R95 and R109): a lane that
+changed channel for a slot that then passes to another lane returns to its previous channel with that
+channel's samples whole, so a later slot of that channel is served, also when the slot's table read
+waits for a hold (`make repairs`, tests `old_channel` and `held_return`). Run 024 laid this RTL out (`runs/024-channel-return.rst`) and its sign-off failed
 (SIGNOFF FAIL, 27 passed: `crossings` failed on a scan chain ending on a synchronizer's first
 stage, and the outline goal on a die of 3,946,004 um2; timing, DRC and LVS passed). The flow now
 keeps the frozen netlist's outline and finds a synchronizer's first stage through inverters when it
@@ -78,10 +78,12 @@ on release 1.3 (run 022). Function figures come from the sign-off run.
 | Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.448 ns** (listed) | 2.427 ns (listed) |
 | Logic cells | about 31,000 in the first plan | 129,851 at synthesis (sign-off figure `synth_cells`) | 128,357 |
 
-On `rtl/` as it stands (the channel return, RTL of commit `00eefbd`), `make function` gives the bench
-at 196.92 Ms/s, 97.40% of lines and 95.95% of branches covered, and 27 of 30 mutants caught, 18 of
-20 of control; `make repairs` passes with `old_channel`, and slot C of R95's plan is served in every
-run, while the unmended form cuts it in 8 of 14 runs.
+On `rtl/` as it stands (the channel return with the look-ahead read of a held terminal, RTL of
+commit `8745bed`), `make function` gives the bench at 196.92 Ms/s, 97.42% of lines and 95.97% of
+branches covered, and 27 of 30 mutants caught, 18 of 20 of control. `make repairs` passes with
+`old_channel` and `held_return`, and slot C of R95's plan is served in every run, with B's table read
+granted at once and with it held until A2's write-back. The unmended forms cut C in 8 of 14 and 5 of
+7 runs.
 
 ## Status
 
@@ -139,10 +141,10 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   lose its first sample before it starts at delays below about -490 samples, and its BROKEN report
   can then be dropped by the lane's full report queue (R90). The evaluator's wait holds later
   set-ups (R91).
-- A lane dropped for a slot returns to its previous channel with only the last 16 pairs of that
-  channel when the table read waited for a hold for more than about five pairs, so a later slot of
-  that channel whose first sample lies before them is cut (R96). A returned lane is not idle while
-  it writes its kept pairs back, at most 16 cycles (R97).
+- A returned lane is not idle while it writes its kept pairs back, at most 16 cycles (R97).
+- The lane check that drops a claimed lane uses the look-ahead read of a held terminal. A
+  TRAJ_WRITE that changes that terminal's delay words during the hold wait can leave the burst
+  without a fitting lane, and it is then cut (R110).
 - The bench does not reach the lane check or the channel return, since the system model refuses
   bursts that start more than 48 samples after their first sample; both are tested by `make
   repairs` only, and the mutant that takes the reset off the lane's fit register survives (R92).
@@ -247,7 +249,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 |---|---|---|
 | `make xcheck` | no control output unknown after reset | passes |
 | `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases, three steps driven into the step hold and the held output at step 1.0 meet 26; the read-ahead limit held from the burst start and the lane without the step hold fail at 27, as they must; one listed miss reported (R26, held output at step 0.76, 27 counted) |
-| `make repairs` | the RTL repairs of releases 1.3 to 1.5 at the ports (eight tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) and the fault form of `hold_move` (`tests/cases/hold_move_fault.traj_store.sed`) fails with its fault's message; `hold_move` reads the trajectory table back after a hold has moved between lanes (R103); `old_channel` compares slot C's output beats of two- and three-lane runs, and its bad-restore form (`tests/cases/old_channel_bad_restore.corr_lane_window.sed`) must make the swapped pairs differ; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
+| `make repairs` | the RTL repairs of releases 1.3 and 1.4 and of `rtl/` after release 1.4 at the ports (nine tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) and the fault form of `hold_move` (`tests/cases/hold_move_fault.traj_store.sed`) fails with its fault's message; `hold_move` reads the trajectory table back after a hold has moved between lanes (R103); `old_channel` and `held_return` (B's table read held until A2's write-back, R109) compare slot C's output beats of two- and three-lane runs, and their bad-restore forms (`tests/cases/*_bad_restore.corr_lane_window.sed`) must make the swapped pairs differ; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
 | `make scan-shift` | every chain shifts | passes on the placed netlist (CI), on the final netlist of run 026 (8 chains, 1,701 shifts) and on that of run 019 (8 chains, 1,554 shifts) |
 | `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on run 026's floorplan and placement (core 3,673,180 um2, 54.3%, chain 7 ends on an ordinary register); fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
 | `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | **fails** on run 026 (latest register 3.607 ns at lane 0's `su_daccel[31]`, skew 1.672 ns, R108; schedule error -0.108 ns passes) and on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
