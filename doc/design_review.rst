@@ -1268,8 +1268,18 @@ below gives what that found, and the rows after it what the fix cost in run 026.
        the fix stage found no pin to hand over. Setup missed by 0.066 ns into ``su_pos[31]`` from
        ``su_daccel[5]``.
      - high
-     - Open: not traced. Run 024 had no such leaf.
-     - ``make check-clocks`` and the sign-off's ``clocks`` and ``slack`` checks of run 026.
+     - Fixed in the tree stage. The registers are the evaluator's, split 23 to 9 across FIFO ch1 by
+       their loads in the lanes. The builder moves each clock gate to the middle of its registers'
+       box, which lay on the FIFO, and the legalizer put the ``daccel`` gate north of it, away from
+       its parent and root buffers, so its ``slgcp_1`` drove 844 um round the FIFO's east end
+       (1.05 ns). The slot buffer's entry gates moved the same way. A gate whose net to its parent
+       or its root buffer crosses a macro now goes back to its root buffer, and where a leaf across
+       a macro has no free load above, its smaller side joins a sibling leaf on that side
+       (specification section 7.1). On run 026's placement, scratch global routes read setup
+       -0.589 ns before and +0.152 ns after, and the latest ``clk_core`` register 2.969 and
+       2.176 ns.
+     - ``make check-clocks``, ``make check-clock-nets`` and the sign-off's ``clocks`` and
+       ``slack`` checks.
 
 
 16. Channel return after a held read

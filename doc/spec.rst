@@ -438,8 +438,14 @@ several hundred microns long before the slew limit, and a leaf that the sizing g
 A leaf net that is routed around a macro is not. Each leaf buffer whose net reaches across a macro or its keep-out is
 therefore moved to the median of its sinks. A leaf whose sinks lie on both sides of a macro gets a
 second buffer for the far side, driven from the net above when that net has a free load, so both
-sides keep one leaf level. Otherwise the leaf stays across the macro and is counted in the
-clock-tree log.
+sides keep one leaf level. Otherwise the sinks on the smaller side join the nearest leaf of the same
+net above that lies wholly on their side and has room for them, and only where there is none does
+the leaf stay across the macro, counted in the clock-tree log.
+
+The builder moves each clock gate to the middle of its registers' box. Where that middle falls on a
+macro, the legalizer puts the gate on either side, and the gate, the smallest of the kit's gates,
+can then drive its output round the macro. A gate whose net to its parent driver or to its root
+buffer crosses a macro is therefore placed back at its root buffer before the tree is legalized.
 
 The tree stage times clock wires at 1.1 ohm a micron, half the fitted value of the leaf nets. Long
 trunk nets are routed on Metal4 and Metal5 and their routed delay grows about in proportion to their

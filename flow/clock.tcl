@@ -211,13 +211,18 @@ proc median {values} {
 # the wide rule. Sinks on both sides of a macro get a second buffer for
 # the far side, driven from the net above when it has a free load. A far
 # buffer below the near one was tried and left its sinks 0.14 to 0.24 ns
-# late with nothing to balance them. Returns the counts of moved buffers,
-# of far buffers, and of leaves left across a macro.
+# late with nothing to balance them. Where the net above has no free load,
+# the sinks on the smaller side go to a sibling leaf on their own side
+# (run 026 left one lane register of the evaluator's daccel leaf across
+# FIFO ch1, routed at 2.34 times its box with 192 ps of clock slew).
+# Returns the counts of moved buffers, of far buffers, of sinks handed to
+# a sibling, and of leaves left across a macro.
 proc pull_leaf_buffers {margin limit} {
     set block [ord::get_db_block]
     set boxes [macro_boxes $margin]
     set moved 0
     set split 0
+    set handed 0
     set left 0
     set drivers {}
     foreach inst [$block getInsts] {
@@ -251,7 +256,22 @@ proc pull_leaf_buffers {margin limit} {
                 if {$source ne "NULL" && [load_count $source] < $limit} {
                     set groups [list $below $above]
                 } else {
-                    incr left
+                    # No free load above: the smaller side joins a sibling
+                    # leaf that lies wholly on that side, if one has room.
+                    set smaller [expr {[llength $below] < [llength $above] ? $below : $above}]
+                    set sibling ""
+                    if {$source ne "NULL"} { set sibling [far_sibling $net $source $smaller $macro $limit] }
+                    if {$sibling eq ""} {
+                        incr left
+                    } else {
+                        foreach sink $smaller {
+                            set iterm [lindex $sink 2]
+                            $iterm disconnect
+                            $iterm connect $sibling
+                        }
+                        set groups [list [expr {$smaller eq $below ? $above : $below}]]
+                        incr handed [llength $smaller]
+                    }
                 }
             }
         }
@@ -279,7 +299,67 @@ proc pull_leaf_buffers {margin limit} {
         }
         incr moved
     }
-    return [list $moved $split $left]
+    return [list $moved $split $handed $left]
+}
+
+# The nearest leaf on the same net above as NET that has room for the
+# sinks SINKS and whose pins all lie on their side of the middle of the
+# macro box MACRO; "" if none
+proc far_sibling {net source sinks macro limit} {
+    lassign $macro mx0 my0 mx1 my1
+    set middle [expr {($my0 + $my1) / 2}]
+    set x [median [lmap sink $sinks {lindex $sink 0}]]
+    set y [median [lmap sink $sinks {lindex $sink 1}]]
+    set below [expr {$y < $middle}]
+    set best ""
+    foreach iterm [$source getITerms] {
+        if {![$iterm isInputSignal] || ![is_tree_buffer [$iterm getInst]]} continue
+        set sibling [[[$iterm getInst] findITerm X] getNet]
+        if {$sibling eq "NULL" || $sibling eq $net || ![clock_leaf $sibling]} continue
+        if {[load_count $sibling] + [llength $sinks] > $limit} continue
+        set apart 0
+        foreach load [$sibling getITerms] {
+            if {([[$load getBBox] yCenter] < $middle) != $below} { set apart 1 }
+        }
+        if {$apart} continue
+        lassign [[$iterm getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $sibling] }
+    }
+    return [lindex $best 1]
+}
+
+# The builder moves each clock gate to the middle of its registers' box
+# and builds the gated tree from a root buffer clear of the macros. Where
+# that middle falls on a macro, legalization puts the gate on whichever
+# side has room: in run 026 the evaluator's daccel gate went north of FIFO
+# ch1, away from its parent buffer, its root buffer and 23 of its 32
+# registers, and its smallest-size gate drove 844 um round the macro
+# (1.05 ns). A gate whose nets to its parent driver or its root buffer
+# cross a macro goes to its root buffer. Returns the count of moved gates.
+proc place_gates_at_roots {} {
+    set boxes [macro_boxes 0]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_clock_gate $inst]} continue
+        set output [[$inst findITerm GCLK] getNet]
+        set input [[$inst findITerm CLK] getNet]
+        if {$output eq "NULL" || $input eq "NULL"} continue
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![is_tree_buffer [[lindex $loads 0] getInst]]} continue
+        set root [[lindex $loads 0] getInst]
+        set parent [driver_iterm $input]
+        set gate [$inst getLocation]
+        set across 0
+        foreach other [concat [list $root] [expr {$parent eq "NULL" ? {} : [$parent getInst]}]] {
+            if {[box_hit [points_box [list $gate [$other getLocation]]] $boxes] ne ""} { set across 1 }
+        }
+        if {!$across} continue
+        $inst setLocation {*}[$root getLocation]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
 }
 
 # Height of a clock buffer in its tree: 0 for a leaf, whose loads are no

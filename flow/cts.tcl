@@ -81,8 +81,9 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 
 utl::info FLW 35 "[split_clock_fanout $cts_cluster_size] clock nets split to a fanout of $cts_cluster_size."
-lassign [pull_leaf_buffers [expr {int($halo_pin * $dbu)}] $cts_cluster_size] moved split left
-utl::info FLW 38 "$moved leaf buffers moved to their sinks, $split far buffers across a macro, $left leaves left across one."
+lassign [pull_leaf_buffers [expr {int($halo_pin * $dbu)}] $cts_cluster_size] moved split handed left
+utl::info FLW 38 "$moved leaf buffers moved to their sinks, $split far buffers across a macro, $handed sinks to a sibling leaf, $left leaves left across one."
+utl::info FLW 124 "[place_gates_at_roots] clock gates moved to their root buffers across a macro."
 detailed_placement
 
 set_propagated_clock [all_clocks]
