@@ -525,6 +525,13 @@ it left the evaluator's multiplier at -0.091 ns, on a path through two ``sg13g2_
 ``sg13g2_a22oi_1`` at 0.38 ns. The rule of 0.35 ns took 21 nets in run 024 and left the final
 database at +0.058 ns.
 
+The trim and diodes stages route new nets after the fix stage's last repair, so the closure stage
+after the diodes stage reads the extraction of the block with its diodes. Each signal net over its
+slew limit at the slow corner takes an ``sg13g2_buf_8`` at its driver, and each endpoint under
+0.02 ns of hold takes an ``sg13g2_buf_1`` at its pin where its setup slack is at least 0.25 ns. The
+hold target also covers the typical corner, which the flow does not time. Only the new buffers move,
+only the changed nets are routed again, and no clock net may change.
+
 The leaf nets that still route over 1.5 times their pin box after the patch stage do so because of
 the spread of their pins: in run 017 the 18 such nets routed at 0.90 to 1.14 times the rectilinear
 spanning tree of their pins (median 0.94 over all leaves), and their spanning trees were 1.35 to

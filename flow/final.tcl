@@ -7,7 +7,7 @@ source flow/common.tcl
 source flow/clock.tcl
 source flow/spef.tcl
 
-open_stage $build/5_diodes.odb
+open_stage $build/5_closure.odb
 
 # ----------------------------------------------------------------------------
 # Hand-off files

@@ -56,6 +56,9 @@ trim_recipe      = (EXTRACT_NAME=5_fix $(OPENROAD_RUN) flow/extract.tcl && $(OPE
 # The diodes stage runs the strict antenna check on the trimmed block and
 # gives the failing cells' inputs diodes.
 diodes_recipe    = $(OPENROAD_RUN) flow/diodes.tcl
+# The closure stage buffers the last nets over their slew limit and the
+# last endpoints under the hold target, and routes only the changed nets.
+closure_recipe   = (EXTRACT_NAME=5_diodes $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/closure.tcl)
 final_recipe     = $(OPENROAD_RUN) flow/final.tcl
 gds_recipe       = $(KLAYOUT) -b -r flow/gds.py -rd build=$(FLOW_BUILD) -rd picture=runs/layout.png
 
@@ -70,7 +73,8 @@ patch_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/cloc
 fix_hash       := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/fix.tcl $(SDC_FILES),$(patch_hash) $(fix_recipe))
 trim_hash      := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/trim.tcl $(SDC_FILES),$(fix_hash) $(trim_recipe))
 diodes_hash    := $(call hash_of,Routing and finishing,flow/common.tcl flow/eco_procs.tcl flow/diodes.tcl flow/gds.py scripts/check_antennas.py,$(trim_hash) $(diodes_recipe))
-final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/spef.tcl flow/final.tcl flow/skew_schedule.csv,$(diodes_hash) $(final_recipe))
+closure_hash   := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/closure.tcl $(SDC_FILES),$(diodes_hash) $(closure_recipe))
+final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/spef.tcl flow/final.tcl flow/skew_schedule.csv,$(closure_hash) $(final_recipe))
 gds_hash       := $(call hash_of,Routing and finishing,flow/gds.py,$(final_hash) $(gds_recipe))
 
 stamp = $(FLOW_BUILD)/$(1).$($(1)_hash).stamp
@@ -83,7 +87,7 @@ define run_stage
 	@echo $($(1)_hash) > $(call stamp,$(1))
 endef
 
-.PHONY: synth floorplan pdn place cts route eco_1 eco patch fix trim diodes final gds views power-sources flow-ci check-floorplan \
+.PHONY: synth floorplan pdn place cts route eco_1 eco patch fix trim diodes closure final gds views power-sources flow-ci check-floorplan \
         check-clock-nets check-clock-nets-bad \
         check-floorplan-bad check-reports-bad check-clocks check-clocks-bad insertion-table compare-builds compare-builds-bad
 
@@ -92,7 +96,7 @@ endef
 # ----------------------------------------------------------------------------
 
 # Each stage runs its recipe after the stage before it, in this order
-STAGES := synth floorplan pdn place cts route eco_1 patch fix trim diodes final gds
+STAGES := synth floorplan pdn place cts route eco_1 patch fix trim diodes closure final gds
 
 define stage_rule
 $(1): $(call stamp,$(1))

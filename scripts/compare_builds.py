@@ -48,6 +48,7 @@ STAGES = [
     ("fix", ["5_patch.spef", "5_fix_1.odb", "5_fix_1.spef", "5_fix.odb"]),
     ("trim", ["5_fix.spef", "5_trim.odb"]),
     ("diodes", ["5_diodes.odb"]),
+    ("closure", ["5_diodes.spef", "5_closure.odb"]),
     ("final", ["6_final.odb", "6_final.v", "6_final.def", "6_final.spef",
                "6_final_slow.spef", "6_final_fast.spef", "6_final.sdc"]),
     ("gds", ["6_final.gds"]),
