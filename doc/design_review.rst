@@ -1277,7 +1277,9 @@ below gives what that found, and the rows after it what the fix cost in run 026.
        a macro has no free load above, its smaller side joins a sibling leaf on that side
        (specification section 7.1). On run 026's placement, scratch global routes read setup
        -0.589 ns before and +0.152 ns after, and the latest ``clk_core`` register 2.969 and
-       2.176 ns.
+       2.176 ns. In run 027 the gate stands south of the FIFO beside its root buffer, and the
+       sign-off's clock slew and setup checks pass, but the root net still crosses the FIFO to the
+       registers north of it, which come at 2.67 to 2.71 ns (R111).
      - ``make check-clocks``, ``make check-clock-nets`` and the sign-off's ``clocks`` and
        ``slack`` checks.
 
@@ -1319,3 +1321,35 @@ with two lanes. The rows below give the case, its repair and what the repair lea
      - low
      - Open: interface section 6.3 states it.
      - Reasoning.
+
+
+17. Layout of the look-ahead read
+=================================
+
+Run 027 laid out the RTL with the look-ahead read (``runs/027-look-ahead.rst``). Its sign-off
+passed, and the project's clock check found the row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R111
+     - Run 027's ``check-clocks``: the latest register 2.739 ns (limit 2.7) at
+       ``u_cfg_regs.counter[103]_reg``, skew 0.835 ns (limit 0.6) from 1.904 ns at lane 1's window
+       ``kept_clk`` registers, and the plan memory 0.480 ns after its scheduled target (limit
+       0.15). The register tree's root carries five of the builder's delay buffers (0.657 to
+       1.249 ns), and its buffer ``clkbuf_5_2__f_core_clk_regs`` south of FIFO ch1 drives leaf
+       parents north of it, 0.437 ns. The gated domains of lane 1's window, pipeline and estimator
+       come 0.2 to 0.3 ns before the rest. The plan memory's scheduled buffer hangs from a leaf net
+       with nine pins through a drive buffer 870 um away, and the fix stage's feed raise found no
+       free load on the net above.
+     - high
+     - Open, listed in ``signoff/pending``: bypassing a root delay buffer, delaying the early gated
+       domains at their gates and raising the plan memory's feed would move setup and hold across
+       every domain boundary, and were not tried.
+     - ``make check-clocks`` of run 027.

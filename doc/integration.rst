@@ -19,9 +19,11 @@ of its hand-off views are of that database. Tables and figures that name run 019
 and were not made again for releases 1.3 and 1.4; section 1.1 gives how release 1.4 differs from
 release 1.3. The RTL after release 1.4 adds the channel return (``doc/lane.rst`` section 3.4): a
 lane that changed channel for a slot that then passes to another lane returns to its previous
-channel with its samples whole. It adds no port, register or report field. Its layout is not
-signed off, and its die, kept at 2371.20 x 1595.16 um by the flow, will change the pins and
-outline again. The state that
+channel with its samples whole, also when the slot's table read waits for a hold. It adds no port,
+register or report field. Run 027 laid it out on a die of 2371.20 x 1595.16 um and passed the
+sign-off, but its ``clk_core`` tree misses the insertion delay (2.739 ns), skew (0.835 ns) and
+schedule limits of section 3 (``doc/design_review.rst`` R111), so it is not released, and its pins
+and outline will differ from those below. The state that
 matters to the chip is listed below. The worst hold path runs between registers, but hold at the
 SRAM inputs rests on the fast SRAM view and is an estimate (section 7.2).
 
