@@ -105,8 +105,8 @@ final, gds            5       routed and extracted: setup +0.083 ns, hold +0.031
 -----------
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``9df607f`` with the build folder of
-run 027 (every stage stamp current, so nothing was built again) gave SIGNOFF PASS. The DRC took 47
-of its 54 minutes:
+run 027 (every stage stamp current, so nothing was built again) gave SIGNOFF PASS in 48 minutes,
+the DRC ending last:
 
 .. code-block:: text
 
@@ -117,7 +117,15 @@ of its 54 minutes:
    SIGNOFF PASS dcd_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The macro diodes in their rows' orientation leave the grid, IR, routing, DRC and LVS checks clean,
-where run 026 broke all five. The own scripts of ``make signoff`` were run by the same command.
+where run 026 broke all five. The own scripts of ``make signoff`` then ran in the same command, for
+22 minutes. ``check-floorplan``, ``xcheck``, ``directed``, ``repairs`` (``held_return`` among them),
+the scan shift on the final netlist (8 chains, 1,702 shifts) and the strict antenna check passed:
+
+.. code-block:: text
+
+   Strict antenna deck on /work/sg/build/flow/6_final.gds: 22.0 minutes, 4 threads.
+   ANTENNA CHECK PASS
+
 Two of them failed:
 
 .. code-block:: text
