@@ -443,8 +443,8 @@ net above that lies wholly on their side and has room for them, and only where t
 the leaf stay across the macro, counted in the clock-tree log.
 
 The builder moves each clock gate to the middle of its registers' box. Where that middle falls on a
-macro, the legalizer puts the gate on either side, and the gate, the smallest of the kit's gates,
-can then drive its output round the macro. A gate whose net to its parent driver or to its root
+macro, the legalizer puts the gate on either side, and the gate, an ``sg13g2_slgcp_1``, can then
+drive its output round the macro. A gate whose net to its parent driver or to its root
 buffer crosses a macro is therefore placed back at its root buffer before the tree is legalized.
 
 The tree stage times clock wires at 1.1 ohm a micron, half the fitted value of the leaf nets. Long
