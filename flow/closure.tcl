@@ -3,17 +3,19 @@
 # Last slew and hold misses of the routed block
 # ============================================================================
 
-# The trim and diodes stages route new nets beside old ones after the fix
-# stage's last repair, and a clock leaf the fix stage could not mend can
-# leave a register's hold short. Here each net over its slew limit at the
-# slow corner takes a buffer at its driver, and each endpoint under the
-# hold target takes a buffer at its pin where its setup slack allows. Only
-# the changed nets are routed again. The stage reads 5_diodes and its
+# The trim, skew and diodes stages route new nets beside old ones after
+# the fix stage's last repair, and a clock leaf the fix stage could not
+# mend, or a clock edit of the skew stage, can leave a register's hold
+# short. Here each net over its slew limit at the slow corner takes a
+# buffer at its driver, and each endpoint under the hold target takes a
+# buffer at its pin where its setup slack allows. Only the changed nets
+# are routed again. The stage reads 5_diodes and its
 # extraction and writes 5_closure; with nothing to mend it changes nothing.
 
 source flow/common.tcl
 source flow/clock.tcl
 source flow/eco_procs.tcl
+source flow/routed_procs.tcl
 source flow/spef.tcl
 
 open_stage $build/5_diodes.odb
@@ -21,20 +23,12 @@ set_parasitics_model
 dont_use_cells
 set block [ord::get_db_block]
 
-proc read_extraction {} {
-    global build rc_scale
-    foreach {corner scale} $rc_scale {
-        read_spef -corner $corner $build/5_diodes_$corner.spef
-    }
-}
-
-read_extraction
+read_stage_extraction 5_diodes
 read_constraints 1
-read_extraction
+read_stage_extraction 5_diodes
 
 set report $build/closure_timing.rpt
 tee -file $report {report_timing_summary "5_diodes, extracted"}
-tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
 
 # The hold target covers the routing of the changed nets and the typical
 # corner, which the flow does not time. A hold buffer is placed only where
@@ -48,7 +42,10 @@ set closure_hold_buffer  sg13g2_buf_1
 # Misses
 # ----------------------------------------------------------------------------
 
+# The slew report is read once, for the stage's report and for the nets.
 tee -quiet -variable slew_text {report_check_types -max_slew -violators}
+tee -file $report -append {puts $slew_text}
+tee -file $report -append {report_check_types -max_capacitance -violators}
 set slew_nets {}
 foreach line [split $slew_text "\n"] {
     if {![string match "*VIOLATED*" $line]} continue
@@ -88,57 +85,16 @@ if {[info exists ::env(CLOSURE_DRY_RUN)]} { exit }
 # Buffers
 # ----------------------------------------------------------------------------
 
-set before [net_signatures]
-set placed [cell_places]
-
-remove_fillers
-route_layers
-global_route -start_incremental
-
-set index 0
-foreach name $slew_nets {
-    set net [sta::sta_to_db_net [get_nets $name]]
-    set driver [driver_iterm $net]
-    lassign [$driver getAvgXY] found x y
-    if {!$found} { lassign [[$driver getInst] getLocation] x y }
-    insert_buffer -buffer_cell $closure_slew_buffer -net [get_nets $name] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name closure_buffer_$index -net_name closure_net_$index
-    incr index
-}
-foreach name $hold_pins {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-    insert_buffer -buffer_cell $closure_hold_buffer -load_pins [get_pins $name] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name closure_buffer_$index -net_name closure_net_$index
-    incr index
-}
-
-# Cells that exist now keep their place; only the new buffers move.
-with_unchanged_locked $placed detailed_placement
-filler_placement $fill_cells
-global_connect
+set edit [begin_routed_edit]
+set count [buffer_at_drivers $slew_nets $closure_slew_buffer closure 0]
+set count [buffer_at_pins $hold_pins $closure_hold_buffer closure $count]
 
 # ----------------------------------------------------------------------------
 # Route of the changed nets
 # ----------------------------------------------------------------------------
 
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-        utl::error FLW 164 "Clock net $name changed in the closure stage."
-    }
-}
-set rerouted [unroute_changed_nets $before]
-utl::info FLW 165 "[llength $slew_nets] slew buffers, [llength $hold_pins] hold buffers, $rerouted changed nets to route again."
-
-global_route -end_incremental -congestion_report_file $build/closure_congestion.rpt
-detailed_route -output_drc $build/closure_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-
-repair_routed_antennas closure
-
-global_connect
+# Cells that exist now keep their place; only the new buffers move. No
+# clock net may change.
+set rerouted [finish_routed_edit $edit closure 1 164]
+utl::info FLW 165 "[llength $slew_nets] slew buffers, [llength $hold_pins] hold buffers, $rerouted changed nets routed again."
 save_stage 5_closure

@@ -5,22 +5,22 @@
 
 # The router's antenna repair judges a net as the kit's deck does, with
 # any diffusion on the net protecting every layer. The stage streams the
-# trimmed block out, runs the strict check on it (scripts/check_antennas.py),
-# and gives every input of each failing cell a diode beside the cell, then
-# routes the changed nets. It reads 5_trim and writes 5_diodes; with no
+# block out after the skew stage, runs the strict check on it
+# (scripts/check_antennas.py), and gives every input of each failing cell
+# a diode beside the cell, then routes the changed nets. It reads 5_skew and writes 5_diodes; with no
 # failing gate it changes nothing.
 
 source flow/common.tcl
 source flow/eco_procs.tcl
 
-open_stage $build/5_trim.odb
+open_stage $build/5_skew.odb
 dont_use_cells
 unset_dont_use [get_lib_cells $antenna_cell]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Strict check of the trimmed block
+# Strict check of the block
 # ----------------------------------------------------------------------------
 
 set check $build/diodes_check
@@ -28,7 +28,7 @@ file delete -force $check
 file mkdir $check
 write_def $check/6_final.def
 if {[catch {exec klayout -b -r flow/gds.py -rd build=$check >& $check/gds.log} message]} {
-    utl::error FLW 150 "GDS of the trimmed block failed: $message"
+    utl::error FLW 150 "GDS of the block failed: $message"
 }
 
 # Exit status 1 is a list of failing gates; any other failure stops the stage.
@@ -52,7 +52,7 @@ close $handle
 if {$status == 1 && ![llength $places]} {
     utl::error FLW 152 "Strict antenna check failed with no gate listed: see $check/antennas.log."
 }
-utl::info FLW 153 "[expr {[llength $places] / 2}] gates over the ratio on the trimmed block."
+utl::info FLW 153 "[expr {[llength $places] / 2}] gates over the ratio on the block."
 
 # ----------------------------------------------------------------------------
 # Failing cells

@@ -29,6 +29,7 @@
 source flow/common.tcl
 source flow/clock.tcl
 source flow/eco_procs.tcl
+source flow/routed_procs.tcl
 source flow/spef.tcl
 
 set fix_round $::env(FIX_ROUND)
@@ -114,11 +115,6 @@ set leaf_hand_reach   120.0
 # routes can take the other way, so it hands over from 1.2 times its box.
 set leaf_macro_route_limit 1.2
 
-proc iterm_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [$box xCenter] [$box yCenter]]
-}
-
 # Half perimeter of the box of POINTS in um, at least 20 um, as in
 # scripts/clock_nets.py
 proc points_span {points} {
@@ -172,17 +168,17 @@ proc routed_ratio {net} {
 proc net_points {net {without ""} {with ""}} {
     set points {}
     foreach iterm [$net getITerms] {
-        if {$iterm ne $without} { lappend points [iterm_centre $iterm] }
+        if {$iterm ne $without} { lappend points [iterm_point $iterm] }
     }
-    if {$with ne ""} { lappend points [iterm_centre $with] }
+    if {$with ne ""} { lappend points [iterm_point $with] }
     return $points
 }
 
 # Manhattan distance in um from ITERM to the driver of NET
 proc driver_distance {iterm net} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [iterm_centre $iterm] x y
-    lassign [iterm_centre [driver_iterm $net]] dx dy
+    lassign [iterm_point $iterm] x y
+    lassign [iterm_point [driver_iterm $net]] dx dy
     return [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
 }
 
@@ -348,8 +344,7 @@ proc hand_over_leaf_pins {route_limit spread_limit reach} {
                     break
                 }
                 lassign $choice cover sink sibling
-                $sink disconnect
-                $sink connect $sibling
+                move_sink $sink $sibling
                 lappend changed [$net getName] [$sibling getName]
                 utl::info FLW 131 [format "%s routed at %.2f of its box across a macro: %s to %s, %.0f um2 of its box left over macros." \
                     [$net getName] $ratio [[$sink getInst] getName] [$sibling getName] $cover]
@@ -375,12 +370,10 @@ proc hand_over_leaf_pins {route_limit spread_limit reach} {
                 break
             }
             lassign $choice spread sink sibling other
-            $sink disconnect
-            $sink connect $sibling
+            move_sink $sink $sibling
             lappend changed [$net getName] [$sibling getName]
             if {$other ne ""} {
-                $other disconnect
-                $other connect $net
+                move_sink $other $net
                 utl::info FLW 110 [format "%s routed at %.2f of its box: %s to %s and %s back, spanning trees within %.2f." \
                     [$net getName] $ratio [[$sink getInst] getName] [$sibling getName] [[$other getInst] getName] $spread]
                 break

@@ -53,8 +53,12 @@ fix_recipe       = (($(call FIX_ROUND_RUN,5_patch,1) && $(call FIX_ROUND_RUN,5_f
 # The trim stage buffers long nets of the setup paths that the fix stage
 # leaves short, and routes only the changed nets.
 trim_recipe      = (EXTRACT_NAME=5_fix $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/trim.tcl)
-# The diodes stage runs the strict antenna check on the trimmed block and
-# gives the failing cells' inputs diodes.
+# The skew stage mends the clock tree's late and early branches, the plan
+# memory's feed and the clock leaves routed round a macro, and routes only
+# the changed nets.
+skew_recipe      = (EXTRACT_NAME=5_trim $(OPENROAD_RUN) flow/extract.tcl && $(OPENROAD_RUN) flow/skew.tcl)
+# The diodes stage runs the strict antenna check on the block and gives
+# the failing cells' inputs diodes.
 diodes_recipe    = $(OPENROAD_RUN) flow/diodes.tcl
 # The closure stage buffers the last nets over their slew limit and the
 # last endpoints under the hold target, and routes only the changed nets.
@@ -70,10 +74,11 @@ cts_hash       := $(call hash_of,Clock tree,flow/common.tcl flow/clock.tcl flow/
 route_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/route.tcl $(SDC_FILES),$(cts_hash) $(route_recipe))
 eco_1_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/eco.tcl $(SDC_FILES),$(route_hash) $(eco_1_recipe))
 patch_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/patch.tcl $(SDC_FILES),$(eco_1_hash) $(patch_recipe))
-fix_hash       := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/fix.tcl $(SDC_FILES),$(patch_hash) $(fix_recipe))
-trim_hash      := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/trim.tcl $(SDC_FILES),$(fix_hash) $(trim_recipe))
-diodes_hash    := $(call hash_of,Routing and finishing,flow/common.tcl flow/eco_procs.tcl flow/diodes.tcl flow/gds.py scripts/check_antennas.py,$(trim_hash) $(diodes_recipe))
-closure_hash   := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/spef.tcl flow/extract.tcl flow/closure.tcl $(SDC_FILES),$(diodes_hash) $(closure_recipe))
+fix_hash       := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/routed_procs.tcl flow/spef.tcl flow/extract.tcl flow/fix.tcl $(SDC_FILES),$(patch_hash) $(fix_recipe))
+trim_hash      := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/routed_procs.tcl flow/spef.tcl flow/extract.tcl flow/trim.tcl $(SDC_FILES),$(fix_hash) $(trim_recipe))
+skew_hash      := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/routed_procs.tcl flow/spef.tcl flow/extract.tcl flow/skew.tcl flow/skew_schedule.csv scripts/clock_nets.py $(SDC_FILES),$(trim_hash) $(skew_recipe))
+diodes_hash    := $(call hash_of,Routing and finishing,flow/common.tcl flow/eco_procs.tcl flow/diodes.tcl flow/gds.py scripts/check_antennas.py,$(skew_hash) $(diodes_recipe))
+closure_hash   := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/eco_procs.tcl flow/routed_procs.tcl flow/spef.tcl flow/extract.tcl flow/closure.tcl $(SDC_FILES),$(diodes_hash) $(closure_recipe))
 final_hash     := $(call hash_of,Routing and finishing,flow/common.tcl flow/clock.tcl flow/spef.tcl flow/final.tcl flow/skew_schedule.csv,$(closure_hash) $(final_recipe))
 gds_hash       := $(call hash_of,Routing and finishing,flow/gds.py,$(final_hash) $(gds_recipe))
 
@@ -87,7 +92,7 @@ define run_stage
 	@echo $($(1)_hash) > $(call stamp,$(1))
 endef
 
-.PHONY: synth floorplan pdn place cts route eco_1 eco patch fix trim diodes closure final gds views power-sources flow-ci check-floorplan \
+.PHONY: synth floorplan pdn place cts route eco_1 eco patch fix trim skew diodes closure final gds views power-sources flow-ci check-floorplan \
         check-clock-nets check-clock-nets-bad \
         check-floorplan-bad check-reports-bad check-clocks check-clocks-bad insertion-table compare-builds compare-builds-bad
 
@@ -96,7 +101,7 @@ endef
 # ----------------------------------------------------------------------------
 
 # Each stage runs its recipe after the stage before it, in this order
-STAGES := synth floorplan pdn place cts route eco_1 patch fix trim diodes closure final gds
+STAGES := synth floorplan pdn place cts route eco_1 patch fix trim skew diodes closure final gds
 
 define stage_rule
 $(1): $(call stamp,$(1))

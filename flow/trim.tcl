@@ -15,6 +15,7 @@
 source flow/common.tcl
 source flow/clock.tcl
 source flow/eco_procs.tcl
+source flow/routed_procs.tcl
 source flow/spef.tcl
 
 open_stage $build/5_fix.odb
@@ -22,16 +23,9 @@ set_parasitics_model
 dont_use_cells
 set block [ord::get_db_block]
 
-proc read_extraction {} {
-    global build rc_scale
-    foreach {corner scale} $rc_scale {
-        read_spef -corner $corner $build/5_fix_$corner.spef
-    }
-}
-
-read_extraction
+read_stage_extraction 5_fix
 read_constraints 1
-read_extraction
+read_stage_extraction 5_fix
 
 set report $build/trim_timing.rpt
 tee -file $report {report_timing_summary "5_fix, extracted"}
@@ -89,49 +83,18 @@ if {[info exists ::env(TRIM_DRY_RUN)]} { exit }
 # Buffers
 # ----------------------------------------------------------------------------
 
-set before [net_signatures]
-set placed [cell_places]
-
-remove_fillers
-route_layers
-global_route -start_incremental
-
-set index 0
+set edit [begin_routed_edit]
 foreach name $long_nets {
-    set net [sta::sta_to_db_net [get_nets $name]]
-    set driver [driver_iterm $net]
-    lassign [$driver getAvgXY] found x y
-    if {!$found} { lassign [[$driver getInst] getLocation] x y }
-    insert_buffer -buffer_cell $trim_buffer -net [get_nets $name] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name trim_buffer_$index -net_name trim_net_$index
-    utl::info FLW 141 "trim_buffer_$index ($trim_buffer) placed at the driver of $name."
-    incr index
+    utl::info FLW 141 "$name takes a $trim_buffer at its driver."
 }
-
-# Cells that exist now keep their place; only the new buffers move.
-with_unchanged_locked $placed detailed_placement
-filler_placement $fill_cells
-global_connect
+set count [buffer_at_drivers $long_nets $trim_buffer trim 0]
 
 # ----------------------------------------------------------------------------
 # Route of the changed nets
 # ----------------------------------------------------------------------------
 
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-        utl::error FLW 142 "Clock net $name changed in the trim stage."
-    }
-}
-set rerouted [unroute_changed_nets $before]
-utl::info FLW 143 "$index buffers, $rerouted changed nets to route again."
-
-global_route -end_incremental -congestion_report_file $build/trim_congestion.rpt
-detailed_route -output_drc $build/trim_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-
-repair_routed_antennas trim
-
-global_connect
+# Cells that exist now keep their place; only the new buffers move. No
+# clock net may change.
+set rerouted [finish_routed_edit $edit trim 1 142]
+utl::info FLW 143 "$count buffers, $rerouted changed nets routed again."
 save_stage 5_trim

@@ -47,6 +47,7 @@ STAGES = [
     ("patch", ["5_eco_1.spef", "5_patch.odb"]),
     ("fix", ["5_patch.spef", "5_fix_1.odb", "5_fix_1.spef", "5_fix.odb"]),
     ("trim", ["5_fix.spef", "5_trim.odb"]),
+    ("skew", ["5_trim.spef", "5_skew.odb"]),
     ("diodes", ["5_diodes.odb"]),
     ("closure", ["5_diodes.spef", "5_closure.odb"]),
     ("final", ["6_final.odb", "6_final.v", "6_final.def", "6_final.spef",
