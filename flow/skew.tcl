@@ -48,7 +48,7 @@ tee -file $report {report_timing_summary "5_trim, extracted"}
 # about 0.10 ns at the slow corner (run 027). A gated domain with at least
 # the share of its registers under the floor is delayed as a whole; its
 # other early registers go to a leaf of their domain within reach.
-set skew_latest       2.62
+set skew_latest       2.55
 set skew_window       0.565
 set skew_floor        [expr {$skew_latest - $skew_window}]
 set skew_delay_cell   sg13g2_buf_1
@@ -56,7 +56,7 @@ set skew_delay_step   0.10
 set skew_domain_share 0.10
 set skew_reach        150.0
 set skew_branch_reach 300.0
-set skew_trunk_loads  6
+set skew_trunk_loads  8
 set skew_leaf_loads   8
 # A scheduled buffer's drive and its own stage take about 0.35 ns when the
 # drive sits near its feed (the window memories' buffers in run 027). The
@@ -121,11 +121,56 @@ proc net_span {net latencies} {
     return [sink_span $sinks $latencies]
 }
 
+# What-if of a clock edit on the extracted block: the arc of KIND (-cell
+# or -net) from iterm FROM to iterm TO takes DELTA ns more at the slow
+# corner and half of it at the fast corner. The change is kept where setup
+# at the slow corner stays at the floor or no worse than before, and hold
+# at the fast corner no worse than before or at most the hold allowance
+# under zero, which the closure stage mends. Returns 1 if kept.
+set skew_setup_floor    0.06
+set skew_hold_allowance 0.03
+
+proc assign_arc {kind from to delays} {
+    foreach {scene bound edge value} $delays {
+        set_assigned_delay $kind -$edge -scene $scene -$bound -from $from -to $to $value
+    }
+}
+
+proc try_clock_delay {kind from to delta} {
+    global setup_now hold_now setup_tried hold_tried skew_setup_floor skew_hold_allowance
+    set from [sta_pin $from]
+    set to [sta_pin $to]
+    set old {}
+    set new {}
+    foreach edge {rise fall} {
+        # Arrivals are read in ns, the slow corner's as the latest and the
+        # fast corner's as the earliest.
+        set slow [expr {[get_property $to arrival_max_$edge] - [get_property $from arrival_max_$edge]}]
+        set fast [expr {[get_property $to arrival_min_$edge] - [get_property $from arrival_min_$edge]}]
+        foreach bound {max min} {
+            lappend old slow $bound $edge $slow fast $bound $edge $fast
+            lappend new slow $bound $edge [expr {$slow + $delta}] fast $bound $edge [expr {$fast + $delta / 2.0}]
+        }
+    }
+    assign_arc $kind $from $to $new
+    set setup_tried [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set hold_tried  [expr {[sta::worst_slack_cmd min] * 1e9}]
+    if {($setup_tried >= $skew_setup_floor || $setup_tried >= $setup_now - 0.001)
+        && $hold_tried >= min($hold_now - 0.001, -$skew_hold_allowance)} {
+        set setup_now $setup_tried
+        set hold_now  $hold_tried
+        return 1
+    }
+    assign_arc $kind $from $to $old
+    return 0
+}
+
 # ----------------------------------------------------------------------------
 # Reading
 # ----------------------------------------------------------------------------
 
-sta::worst_slack_cmd max
+set setup_now [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_now  [expr {[sta::worst_slack_cmd min] * 1e9}]
 set latencies [register_latencies clk_core]
 set domains [domain_registers]
 set all [dict values $latencies]
@@ -145,58 +190,75 @@ set plan_feeds    {}
 
 # The buffer moves to its loads, and its input to a trunk net of its domain
 # on their side that is reached no later than its present input, within
-# reach of them. Late registers are taken latest first; each buffer on
-# their clock path, from the leaf up, is tried.
+# reach of them, with a free load under the fanout limit. A leaf buffer
+# fed from across a macro keeps its place and takes such a net on its own
+# side. Late registers are taken latest first, and each buffer on their
+# clock path is tried from the leaf up: first for loads across a macro,
+# then, for the registers under no buffer planned so far, for a leaf
+# buffer fed from across one.
 set late {}
 dict for {iterm latency} $latencies {
     if {$latency > $skew_latest} { lappend late $iterm $latency }
 }
-set tried {}
-foreach {iterm latency} [lsort -real -decreasing -stride 2 -index 1 $late] {
-    foreach step [lreverse [clock_path $iterm]] {
-        set inst [[lindex $step 2] getInst]
-        if {![is_tree_buffer $inst]} break
-        if {[dict exists $tried [$inst getName]]} break
-        dict set tried [$inst getName] 1
-        set output [[$inst findITerm X] getNet]
-        set loads [real_loads $output]
-        set here [inst_centre $inst]
-        set across 1
-        set xs {}
-        set ys {}
-        foreach load $loads {
-            set point [iterm_point $load]
-            if {![across_macro $here $point]} { set across 0 }
-            lappend xs [lindex $point 0]
-            lappend ys [lindex $point 1]
+set planned {}
+foreach pass {loads feed} {
+    set tried {}
+    foreach {iterm latency} [lsort -real -decreasing -stride 2 -index 1 $late] {
+        set path [lreverse [clock_path $iterm]]
+        if {[llength [lmap step $path {expr {[dict exists $planned [lindex $step 1]] ? 1 : [continue]}}]]} continue
+        foreach step $path {
+            set inst [[lindex $step 2] getInst]
+            if {![is_tree_buffer $inst]} break
+            if {[dict exists $tried [$inst getName]]} break
+            dict set tried [$inst getName] 1
+            set output [[$inst findITerm X] getNet]
+            set loads [real_loads $output]
+            if {![llength $loads]} continue
+            set here [inst_centre $inst]
+            set across 1
+            set xs {}
+            set ys {}
+            foreach load $loads {
+                set point [iterm_point $load]
+                if {![across_macro $here $point]} { set across 0 }
+                lappend xs [lindex $point 0]
+                lappend ys [lindex $point 1]
+            }
+            # A leaf buffer across a macro from the driver of its input stays
+            # by its registers and takes the new input alone.
+            set parent [driver_iterm [[$inst findITerm A] getNet]]
+            set fed_across [expr {[clock_leaf $output] && $parent ne "NULL"
+                                  && [across_macro $here [inst_centre [$parent getInst]]]}]
+            if {$pass eq "loads" ? !$across : !$fed_across} continue
+            set centre [expr {$across ? [list [median $xs] [median $ys]] : $here}]
+            set input [[$inst findITerm A] getNet]
+            set reached [arrival [$inst findITerm A]]
+            # A net below the buffer itself would make a loop.
+            lassign [tree_below $output] below
+            set best ""
+            foreach net [domain_nets [domain_root $input]] {
+                if {$net eq $input || $net eq $output || ![drives_buffers_only $net]} continue
+                if {[lsearch -exact $below $net] >= 0} continue
+                if {[load_count $net] >= $skew_trunk_loads} continue
+                set driver [driver_iterm $net]
+                if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
+                set there [inst_centre [$driver getInst]]
+                if {[across_macro $there $centre] || [point_distance $there $centre] > $skew_branch_reach} continue
+                set time [arrival $driver]
+                if {$time eq "" || $time > $reached} continue
+                if {$best eq "" || $time > [lindex $best 0]} { set best [list $time $net $centre] }
+            }
+            set why [expr {$across ? "drives loads across a macro" : "is fed from across a macro"}]
+            if {$best eq ""} {
+                utl::info FLW 171 "[$inst getName] $why; no trunk net of its domain on its side."
+                continue
+            }
+            lappend plan_branches [list $inst {*}$best]
+            dict set planned [$inst getName] 1
+            utl::info FLW 172 [format "%s %s: it hangs on %s there (%.3f ns against %.3f)." \
+                [$inst getName] $why [[lindex $best 1] getName] [lindex $best 0] $reached]
+            break
         }
-        if {!$across || ![llength $loads]} continue
-        set centre [list [median $xs] [median $ys]]
-        set input [[$inst findITerm A] getNet]
-        set reached [arrival [$inst findITerm A]]
-        # A net below the buffer itself would make a loop.
-        lassign [tree_below $output] below
-        set best ""
-        foreach net [domain_nets [domain_root $input]] {
-            if {$net eq $input || $net eq $output || ![drives_buffers_only $net]} continue
-            if {[lsearch -exact $below $net] >= 0} continue
-            if {[load_count $net] >= $skew_trunk_loads} continue
-            set driver [driver_iterm $net]
-            if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
-            set there [inst_centre [$driver getInst]]
-            if {[across_macro $there $centre] || [point_distance $there $centre] > $skew_branch_reach} continue
-            set time [arrival $driver]
-            if {$time eq "" || $time > $reached} continue
-            if {$best eq "" || $time > [lindex $best 0]} { set best [list $time $net $centre] }
-        }
-        if {$best eq ""} {
-            utl::info FLW 171 "[$inst getName] drives loads across a macro; no trunk net of its domain on their side."
-            continue
-        }
-        lappend plan_branches [list $inst {*}$best]
-        utl::info FLW 172 [format "%s drives loads across a macro: moves to them and hangs on %s (%.3f ns against %.3f)." \
-            [$inst getName] [[lindex $best 1] getName] [lindex $best 0] $reached]
-        break
     }
 }
 
@@ -221,9 +283,14 @@ dict for {root entries} $domains {
             $root $low $high [[$feeder getInst] getName]]
         continue
     }
+    if {![try_clock_delay -cell [[$feeder getInst] findITerm A] $feeder [expr {-$delay}]]} {
+        utl::info FLW 173 [format "%s: %.3f to %.3f ns; without %s setup would be %+.3f ns, hold %+.3f ns." \
+            $root $low $high [[$feeder getInst] getName] $setup_tried $hold_tried]
+        continue
+    }
     lappend plan_bypass [list $clock_in [$feeder getInst]]
-    utl::info FLW 174 [format "%s: %.3f to %.3f ns; %s (%.3f ns) goes from its gate's clock." \
-        $root $low $high [[$feeder getInst] getName] $delay]
+    utl::info FLW 174 [format "%s: %.3f to %.3f ns; %s (%.3f ns) goes from its gate's clock (setup %+.3f ns, hold %+.3f ns)." \
+        $root $low $high [[$feeder getInst] getName] $delay $setup_now $hold_now]
 }
 
 # ----------------------------------------------------------------------------
@@ -244,23 +311,36 @@ foreach net [$block getNets] {
     dict lappend leaves_of [[domain_root $net] getName] $net
 }
 
+# Domains are taken earliest first, and the candidate leaves of a register
+# latest first under its own latency, nearest the floor.
+set early_domains {}
 dict for {root entries} $domains {
     lassign [latency_span $entries] low high
-    if {$low >= $skew_floor} continue
+    if {$low < $skew_floor} { lappend early_domains [list $low $high $root $entries] }
+}
+foreach domain [lsort -real -index 0 $early_domains] {
+    lassign $domain low high root entries
     set early [lmap entry $entries {expr {[lindex $entry 1] < $skew_floor ? [lindex $entry 0] : [continue]}}]
     set gate [driver_iterm [$block findNet $root]]
     set gated [expr {$gate ne "NULL" && [is_clock_gate [$gate getInst]]}]
     set cells [expr {int(ceil(($skew_floor + 0.01 - $low) / $skew_delay_step))}]
     if {$gated && [llength $early] >= $skew_domain_share * [llength $entries]
         && $high + $cells * $skew_delay_step <= $skew_latest} {
-        lappend plan_delays [list [[$gate getInst] findITerm CLK] $cells]
-        utl::info FLW 175 [format "%s: %d of %d registers under the floor, %.3f to %.3f ns; %d delay cells at its gate." \
-            $root [llength $early] [llength $entries] $low $high $cells]
-        continue
+        set clock_in [[$gate getInst] findITerm CLK]
+        set gate_out [[$gate getInst] findITerm GCLK]
+        if {[try_clock_delay -cell $clock_in $gate_out [expr {$cells * $skew_delay_step}]]} {
+            lappend plan_delays [list $clock_in $cells]
+            utl::info FLW 175 [format "%s: %d of %d registers under the floor, %.3f to %.3f ns; %d delay cells at its gate (setup %+.3f ns, hold %+.3f ns)." \
+                $root [llength $early] [llength $entries] $low $high $cells $setup_now $hold_now]
+            continue
+        }
+        utl::info FLW 175 [format "%s: %d of %d registers under the floor, %.3f to %.3f ns; %d delay cells at its gate would leave setup %+.3f ns, hold %+.3f ns." \
+            $root [llength $early] [llength $entries] $low $high $cells $setup_tried $hold_tried]
     }
     foreach iterm $early {
+        set latency [dict get $latencies $iterm]
         set point [iterm_point $iterm]
-        set best ""
+        set candidates {}
         foreach leaf [expr {[dict exists $leaves_of $root] ? [dict get $leaves_of $root] : {}}] {
             if {$leaf eq [$iterm getNet] || [load_count $leaf] >= $skew_leaf_loads} continue
             set span [net_span $leaf $latencies]
@@ -268,16 +348,26 @@ dict for {root entries} $domains {
             set there [inst_centre [[driver_iterm $leaf] getInst]]
             set far [point_distance $point $there]
             if {$far > $skew_reach || [across_macro $point $there]} continue
-            if {$best eq "" || $far < [lindex $best 0]} { set best [list $far $leaf [lindex $span 0]] }
+            lappend candidates [list [lindex $span 0] $leaf $far]
         }
-        if {$best eq ""} {
-            utl::warn FLW 176 [format "%s at %.3f ns: no leaf of its domain within reach." \
-                [iterm_name $iterm] [dict get $latencies $iterm]]
+        set chosen ""
+        foreach candidate [lsort -real -index 0 $candidates] {
+            lassign $candidate later leaf far
+            set driver [driver_iterm [$iterm getNet]]
+            if {[try_clock_delay -net $driver $iterm [expr {$later - $latency}]]} {
+                set chosen $candidate
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            utl::warn FLW 176 [format "%s at %.3f ns: no leaf of its domain within reach keeps setup and hold (%d tried)." \
+                [iterm_name $iterm] $latency [llength $candidates]]
             continue
         }
-        lappend plan_moves [list $iterm [lindex $best 1]]
-        utl::info FLW 177 [format "%s at %.3f ns goes to %s (from %.3f ns, %.0f um)." \
-            [iterm_name $iterm] [dict get $latencies $iterm] [[lindex $best 1] getName] [lindex $best 2] [lindex $best 0]]
+        lassign $chosen later leaf far
+        lappend plan_moves [list $iterm $leaf]
+        utl::info FLW 177 [format "%s at %.3f ns goes to %s (from %.3f ns, %.0f um; setup %+.3f ns, hold %+.3f ns)." \
+            [iterm_name $iterm] $latency [$leaf getName] $later $far $setup_now $hold_now]
     }
 }
 
@@ -310,7 +400,7 @@ foreach group [read_schedule flow/skew_schedule.csv] {
             foreach net [domain_nets [domain_root $old]] {
                 if {$net eq $feed || [$net getName] eq [[$iterm getNet] getName]} continue
                 set driver [driver_iterm $net]
-                if {$driver eq "NULL" || [load_count $net] >= $skew_trunk_loads + 4} continue
+                if {$driver eq "NULL" || [load_count $net] >= $skew_trunk_loads} continue
                 set time [arrival $driver]
                 if {$time eq ""} continue
                 set closest ""
@@ -447,6 +537,12 @@ foreach net [$block getNets] {
     utl::info FLW 186 [format "%s routed at %.2f of its box: its buffer moves to the middle of its registers." \
         [$net getName] $ratio]
 }
+# The hold ends that the planned clock edits leave under the closure
+# stage's target at the fast corner, as the what-if times them
+set handle [open $report a]
+puts $handle [format "Planned clock edits: setup %+.3f ns, hold %+.3f ns" $setup_now $hold_now]
+close $handle
+tee -file $report -append {report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max 0.02 -format end}
 if {[info exists ::env(SKEW_DRY_RUN)]} { exit }
 
 # ----------------------------------------------------------------------------
