@@ -481,7 +481,8 @@ nets that drive buffers and registers together, use the signal layers and the de
 reach the clock pins directly. The global router routes the clock nets before the signal nets, and
 detailed routing follows its guides. The ratio of routed length to the pins' bounding box is
 reported for every clock net (``scripts/clock_nets.py``), and no leaf net may exceed 1.5. The ECO
-stages may size clock buffers but add none to a leaf net.
+stages may size clock buffers but add none to a leaf net; the skew stage below adds delay cells at
+clock gate inputs only.
 
 The patch stage routes every clock net again, after the signal routes are finished, because the
 router reported broken clock nets on any database that an ECO round had written (run 009). It does
@@ -489,7 +490,7 @@ so on the default rule: on the wide rule, among the finished signal routes, trun
 to 4.3 times their box and the latest register came 1 ns late. The trunk of the final database is
 therefore on the default rule, and its latency (2.628 ns at the latest register in run 017, 2.719 ns
 in run 012, 2.544 ns in runs 010 and 011) comes from the tree as built and routed, with no buffer
-added after the trees.
+added after the trees before the skew stage.
 
 The fix stage after the patch repairs in two rounds, each on the extraction of the database before
 it, and routes only the nets that it changed. A net whose driver is sized is routed again, and its
@@ -525,7 +526,46 @@ it left the evaluator's multiplier at -0.091 ns, on a path through two ``sg13g2_
 ``sg13g2_a22oi_1`` at 0.38 ns. The rule of 0.35 ns took 21 nets in run 024 and left the final
 database at +0.058 ns.
 
-The trim and diodes stages route new nets after the fix stage's last repair, so the closure stage
+The tree builder balances ``clk_core`` on its own estimate of the wires, and on the routed block of
+run 027 the registers spread from 1.904 to 2.739 ns at the slow corner: the latest register over the
+2.7 ns limit, the skew over the 0.6 ns limit, and the plan memory 0.48 ns after its schedule. The
+causes were few and local (``doc/design_review.rst`` R111), so the skew stage after the trim stage
+mends them on the extracted block, aiming the latest register at 2.55 ns and the earliest at 0.565 ns
+under it:
+
+- a tree buffer whose loads all lie across a macro from it moves to its loads and hangs on a trunk
+  net of its own domain on their side, reached no later than its old input, within 300 um and with
+  fewer than 8 loads; a leaf buffer fed from across a macro keeps its place and takes such a net on
+  its own side (in run 027, ``clkbuf_5_2__f_core_clk_regs`` drove the register tree's leaf parents
+  north of FIFO ch1 from south of it, 0.44 ns, and the slot register's leaf buffer was fed round the
+  FIFO's east end);
+- a late gated domain whose gate is driven by one of the builder's delay buffers alone loses that
+  buffer, where its earliest register stays over the floor (the evaluator's ``daccel_clk``, whose
+  registers north of FIFO ch1 came at 2.67 to 2.71 ns);
+- a gated domain with at least a tenth of its registers under the floor takes ``sg13g2_buf_1`` cells
+  (0.10 ns each at the slow corner) at its gate's clock pin, as many as lift its earliest register
+  over the floor, where its latest stays under 2.55 ns; otherwise its early registers, like those
+  of the ungated tree, go one by one to a leaf of their domain within 150 um whose registers lie
+  within the targets and that has a free load, the leaf nearest the floor first;
+- a scheduled buffer more than 0.15 ns off its schedule whose feed comes through a drive buffer has
+  the drive moved beside the nearest pin of the trunk net of its domain, within 500 um, whose arrival
+  plus 0.35 ns (the drive and the scheduled buffer) comes nearest the schedule (the plan memory's
+  drive sat 870 um from its scheduled buffer, on a full leaf net);
+- a diode on a clock net more than 40 um from every other pin of that net goes to the net of the
+  clock pin beside it, a register across a macro from its leaf buffer on a leaf routed over 1.45
+  times its box goes to a leaf of its domain on its side within 150 um, and a leaf buffer over that
+  ratio with no macro in its box moves to the middle of its registers.
+
+Each delay and each register move is first timed on the extracted block as a change of its arc's
+delay (the full step at the slow corner, half of it at the fast one) and is kept only where setup
+stays at 0.06 ns or no worse than before, and hold no worse than before or at most 0.03 ns under
+zero, which the closure stage mends. Registers stay in their gating domain. Only the moved and new
+cells are legalized, and only the changed nets are routed again. The fix stage's hand-over of leaf
+pins takes along the diodes of the old net that lie nearer to the moved pin than to any other pin of
+that net, within 40 um: in run 027 two diodes left behind kept two of the slot buffer's entry leaves
+routed round FIFO ch1 at 2.09 and 2.16 times their box.
+
+The trim, skew and diodes stages route new nets after the fix stage's last repair, so the closure stage
 after the diodes stage reads the extraction of the block with its diodes. Each signal net over its
 slew limit at the slow corner takes an ``sg13g2_buf_8`` at its driver, and each endpoint under
 0.02 ns of hold takes an ``sg13g2_buf_1`` at its pin where its setup slack is at least 0.25 ns. The

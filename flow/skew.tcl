@@ -46,8 +46,8 @@ tee -file $report {report_timing_summary "5_trim, extracted"}
 # limit of 2.7 ns and the earliest within the window of it, under the skew
 # limit of 0.6 ns. A delay cell driving one gate input next to it takes
 # about 0.10 ns at the slow corner (run 027). A gated domain with at least
-# the share of its registers under the floor is delayed as a whole; its
-# other early registers go to a leaf of their domain within reach.
+# the share of its registers under the floor is delayed as a whole;
+# otherwise its early registers go to leaves of their domain within reach.
 set skew_latest       2.55
 set skew_window       0.565
 set skew_floor        [expr {$skew_latest - $skew_window}]
@@ -101,10 +101,10 @@ proc drop_idle_buffer {net} {
     odb::dbNet_destroy $net
 }
 
-# Registers of clk_core by domain root net: lists of clock pin and latency
-proc domain_registers {} {
+# Registers of LATENCIES by domain root net: lists of clock pin and latency
+proc domain_registers {latencies} {
     set domains {}
-    dict for {iterm latency} [register_latencies clk_core] {
+    dict for {iterm latency} $latencies {
         dict lappend domains [[domain_root [$iterm getNet]] getName] [list $iterm $latency]
     }
     return $domains
@@ -115,7 +115,7 @@ proc latency_span {entries} {
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Latest and earliest register below the loads of NET
+# Earliest and latest register below the loads of NET
 proc net_span {net latencies} {
     lassign [tree_below $net] nets sinks
     return [sink_span $sinks $latencies]
@@ -172,7 +172,7 @@ proc try_clock_delay {kind from to delta} {
 set setup_now [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_now  [expr {[sta::worst_slack_cmd min] * 1e9}]
 set latencies [register_latencies clk_core]
-set domains [domain_registers]
+set domains [domain_registers $latencies]
 set all [dict values $latencies]
 utl::info FLW 170 [format "Registers of clk_core from %.3f to %.3f ns; targets %.3f to %.3f ns." \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $skew_floor $skew_latest]
@@ -299,10 +299,10 @@ dict for {root entries} $domains {
 
 # A gated domain with its share of registers under the floor takes delay
 # cells at its gate's clock pin, as many as lift its earliest register
-# over the floor, where its latest stays under the latest target. Its
-# other early registers, and those of the ungated tree, go to the nearest
-# leaf of their domain within reach whose registers are all within the
-# targets and that has a free load.
+# over the floor, where its latest stays under the latest target.
+# Otherwise its early registers, like those of the ungated tree, go one by
+# one to a leaf of their domain within reach whose registers are all
+# within the targets and that has a free load.
 set leaves_of {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![clock_leaf $net]} continue
@@ -311,8 +311,8 @@ foreach net [$block getNets] {
     dict lappend leaves_of [[domain_root $net] getName] $net
 }
 
-# Domains are taken earliest first, and the candidate leaves of a register
-# latest first under its own latency, nearest the floor.
+# Domains are taken earliest first, and a register's candidate leaves
+# earliest first, so that it moves no later than it needs.
 set early_domains {}
 dict for {root entries} $domains {
     lassign [latency_span $entries] low high
