@@ -44,7 +44,9 @@ set closure_hold_buffer  sg13g2_buf_1
 
 # The slew report is read once, for the stage's report and for the nets.
 tee -quiet -variable slew_text {report_check_types -max_slew -violators}
-tee -file $report -append {puts $slew_text}
+set handle [open $report a]
+puts $handle $slew_text
+close $handle
 tee -file $report -append {report_check_types -max_capacitance -violators}
 set slew_nets {}
 foreach line [split $slew_text "\n"] {
