@@ -102,29 +102,15 @@ proc drop_idle_buffer {net} {
 }
 
 # Loads that the planned edits add to each net, by name: a net keeps at
-# most the fanout limit of 8 (constraints/common.sdc), diodes counted.
+# most the fanout limit of 8 (constraints/common.sdc) of loads other than
+# diodes, which carry no logic and which the sign-off's fanout check does
+# not count either.
 set planned_loads {}
 
 proc loads_after {net} {
     set name [$net getName]
     set added [expr {[dict exists $::planned_loads $name] ? [dict get $::planned_loads $name] : 0}]
-    return [expr {[load_count $net] + $added}]
-}
-
-# The diodes of ITERM's net within reach of it, which a move of ITERM may
-# take along (move_sink takes those nearest to it)
-proc pin_diodes {iterm} {
-    set count 0
-    set point [iterm_point $iterm]
-    foreach other [[$iterm getNet] getITerms] {
-        if {[is_diode [$other getInst]] && [point_distance $point [iterm_point $other]] <= $::diode_reach} { incr count }
-    }
-    return $count
-}
-
-# A pin planned to move to NET charges NET with itself and those diodes
-proc plan_pin_move {iterm net} {
-    dict incr ::planned_loads [$net getName] [expr {1 + [pin_diodes $iterm]}]
+    return [expr {[llength [real_loads $net]] + $added}]
 }
 
 # Registers of LATENCIES by domain root net: lists of clock pin and latency
@@ -369,7 +355,7 @@ foreach domain [lsort -real -index 0 $early_domains] {
         set point [iterm_point $iterm]
         set candidates {}
         foreach leaf [expr {[dict exists $leaves_of $root] ? [dict get $leaves_of $root] : {}}] {
-            if {$leaf eq [$iterm getNet] || [loads_after $leaf] + 1 + [pin_diodes $iterm] > $skew_leaf_loads} continue
+            if {$leaf eq [$iterm getNet] || [loads_after $leaf] >= $skew_leaf_loads} continue
             set span [net_span $leaf $latencies]
             if {![llength $span] || [lindex $span 0] < $skew_floor + 0.02 || [lindex $span 1] > $skew_latest} continue
             set there [inst_centre [[driver_iterm $leaf] getInst]]
@@ -393,7 +379,7 @@ foreach domain [lsort -real -index 0 $early_domains] {
         }
         lassign $chosen later leaf far
         lappend plan_moves [list $iterm $leaf]
-        plan_pin_move $iterm $leaf
+        dict incr planned_loads [$leaf getName]
         utl::info FLW 177 [format "%s at %.3f ns goes to %s (from %.3f ns, %.0f um; setup %+.3f ns, hold %+.3f ns)." \
             [iterm_name $iterm] $latency [$leaf getName] $later $far $setup_now $hold_now]
     }
@@ -502,15 +488,15 @@ foreach net [$block getNets] {
         set home ""
         foreach entry $clock_pins {
             set far [point_distance $point [lindex $entry 1]]
-            if {$far > $diode_reach || [loads_after [[lindex $entry 0] getNet]] >= $skew_leaf_loads} continue
-            if {$home eq "" || $far < [lindex $home 0]} { set home [list $far [lindex $entry 0]] }
+            if {$far <= $diode_reach && ($home eq "" || $far < [lindex $home 0])} {
+                set home [list $far [lindex $entry 0]]
+            }
         }
         if {$home eq ""} {
-            utl::warn FLW 182 "[[$iterm getInst] getName] on [$net getName] has no clock pin with a free load within reach."
+            utl::warn FLW 182 "[[$iterm getInst] getName] on [$net getName] has no clock pin within reach."
             continue
         }
         lappend plan_diodes [list $iterm [[lindex $home 1] getNet]]
-        dict incr planned_loads [[[lindex $home 1] getNet] getName]
         utl::info FLW 183 [format "%s on %s lies %.0f um from %s: it goes to %s." [[$iterm getInst] getName] \
             [$net getName] [lindex $home 0] [iterm_name [lindex $home 1]] [[[lindex $home 1] getNet] getName]]
     }
@@ -542,7 +528,7 @@ foreach net [$block getNets] {
         if {![across_macro $here $point]} continue
         set best ""
         foreach leaf [dict get $leaves_of $root] {
-            if {$leaf eq $net || [loads_after $leaf] + 1 + [pin_diodes $iterm] > $skew_leaf_loads} continue
+            if {$leaf eq $net || [loads_after $leaf] >= $skew_leaf_loads} continue
             set there [inst_centre [[driver_iterm $leaf] getInst]]
             set far [point_distance $point $there]
             if {$far > $skew_reach || [across_macro $point $there]} continue
@@ -554,7 +540,7 @@ foreach net [$block getNets] {
             continue
         }
         lappend plan_leaf_moves [list $iterm [lindex $best 1]]
-        plan_pin_move $iterm [lindex $best 1]
+        dict incr planned_loads [[lindex $best 1] getName]
         set moved 1
         utl::info FLW 185 [format "%s routed at %.2f of its box: %s lies across a macro and goes to %s." \
             [$net getName] $ratio [iterm_name $iterm] [[lindex $best 1] getName]]
