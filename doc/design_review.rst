@@ -1327,7 +1327,8 @@ with two lanes. The rows below give the case, its repair and what the repair lea
 =================================
 
 Run 027 laid out the RTL with the look-ahead read (``runs/027-look-ahead.rst``). Its sign-off
-passed, and the project's clock check found the row below.
+passed, and the project's clock checks found the rows below; run 028 lays the same RTL out with
+their fixes (``runs/028-skew-stage.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1349,7 +1350,31 @@ passed, and the project's clock check found the row below.
        with nine pins through a drive buffer 870 um away, and the fix stage's feed raise found no
        free load on the net above.
      - high
-     - Open, listed in ``signoff/pending``: bypassing a root delay buffer, delaying the early gated
-       domains at their gates and raising the plan memory's feed would move setup and hold across
-       every domain boundary, and were not tried.
-     - ``make check-clocks`` of run 027.
+     - Fixed: the skew stage after the trim stage (specification section 7.2) moves a buffer whose
+       loads lie across a macro to them and hangs it on a trunk net of its domain on their side,
+       does the same for a leaf buffer fed from across a macro, drops the delay buffer in front of
+       a late gated domain's gate, delays early gated domains at their gates by ``sg13g2_buf_1``
+       cells, moves single early registers to a leaf of their domain, and moves the plan memory's
+       drive buffer next to a trunk net that meets its schedule. Each delay and move is timed on
+       the extracted block first. The root delay buffers stay: bypassing one would move every
+       ungated register. In run 028 the stage took the register tree's late branch and the slot
+       register's leaf, the evaluator's ``daccel_clk`` delay buffer, 4 delay cells at 4 gates, 11
+       early registers and the plan memory's drive; on the final database ``check-clocks`` read
+       1.986 to 2.520 ns (skew 0.534 ns), the plan memory -0.013 ns from its schedule and a worst
+       schedule error of -0.123 ns at the Doppler table.
+     - ``make check-clocks`` of run 028.
+   * - R112
+     - Run 027's ``check-clock-nets``: 4 of 1,964 leaf nets over 1.5 times their box, worst 2.25.
+       Two of the slot buffer's entry leaves routed round FIFO ch1 to a diode alone on its far side:
+       the fix stage had handed the register beside it to another leaf and left the diode on the
+       old net. A third kept a register across the FIFO, and a core leaf of 7 pins routed at 1.51
+       with its buffer at the edge of its registers.
+     - medium
+     - Fixed: the fix stage's hand-over takes along the diodes of the old net that lie nearer to
+       the moved pin than to any other pin of that net, within 40 um, and the skew stage moves a
+       diode left alone on a clock net to the clock pin beside it, hands a register across a macro
+       from its leaf buffer to a leaf on its side, and moves the buffer of a leaf over 1.45 times
+       its box with no macro in it to the middle of its registers. In run 028 no diode was left
+       behind, one register and three leaf buffers moved, and no leaf net routed over 1.5 times
+       its box (worst 1.45).
+     - ``make check-clock-nets`` of run 028.

@@ -20,10 +20,10 @@ and were not made again for releases 1.3 and 1.4; section 1.1 gives how release 
 release 1.3. The RTL after release 1.4 adds the channel return (``doc/lane.rst`` section 3.4): a
 lane that changed channel for a slot that then passes to another lane returns to its previous
 channel with its samples whole, also when the slot's table read waits for a hold. It adds no port,
-register or report field. Run 027 laid it out on a die of 2371.20 x 1595.16 um and passed the
-sign-off, but its ``clk_core`` tree misses the insertion delay (2.739 ns), skew (0.835 ns) and
-schedule limits of section 3 (``doc/design_review.rst`` R111), so it is not released, and its pins
-and outline will differ from those below. The state that
+register or report field. Run 028 laid it out on a die of 2371.20 x 1595.16 um and passed the
+sign-off and the project's own checks, the ``clk_core`` limits of section 3 among them
+(``runs/028-skew-stage.rst``), but it is not released: its hand-off views were not written, and its
+pins and outline differ from those below. The state that
 matters to the chip is listed below. The worst hold path runs between registers, but hold at the
 SRAM inputs rests on the fast SRAM view and is an estimate (section 7.2).
 

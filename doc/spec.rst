@@ -556,11 +556,16 @@ under it:
   times its box goes to a leaf of its domain on its side within 150 um, and a leaf buffer over that
   ratio with no macro in its box moves to the middle of its registers.
 
-Each delay and each register move is first timed on the extracted block as a change of its arc's
-delay (the full step at the slow corner, half of it at the fast one) and is kept only where setup
-stays at 0.06 ns or no worse than before, and hold no worse than before or at most 0.03 ns under
-zero, which the closure stage mends. Registers stay in their gating domain. Only the moved and new
-cells are legalized, and only the changed nets are routed again. The fix stage's hand-over of leaf
+The bypass, each delay and each move of an early register are first timed on the extracted block as
+a change of the delay of the arc concerned (the full step at the slow corner, half of it at the fast
+one) and kept only where setup stays at 0.06 ns or no worse than before, and hold no worse than
+before or at most 0.03 ns under zero, which the closure stage mends. The branch moves, the feed
+moves and the leaf clean-up are not timed ahead; the final database's timing and clock checks judge
+them. Registers stay in their gating domain, and the loads that the
+edits add to a net keep it within the fanout limit of 8, counted as the sign-off counts it, without
+the diodes (a trial build of run 028 moved five registers onto one leaf, 10 loads, which the
+sign-off's fanout check failed). Only the
+moved and new cells are legalized, and only the changed nets are routed again. The fix stage's hand-over of leaf
 pins takes along the diodes of the old net that lie nearer to the moved pin than to any other pin of
 that net, within 40 um: in run 027 two diodes left behind kept two of the slot buffer's entry leaves
 routed round FIFO ch1 at 2.09 and 2.16 times their box.

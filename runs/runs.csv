@@ -26,3 +26,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,c
 024-channel-return,2026-12-24,9904ecd,signoff,0.058,0.000,0.032,0,0,1261932,76820
 026-macro-diodes,2026-12-25,dcbbba6,signoff,-0.066,-0.066,0.015,0,44873,1280168,79324
 027-look-ahead,2026-12-26,9df607f,signoff,0.083,0.000,0.031,0,0,1286791,80049
+028-skew-stage,2026-12-26,f978b63,signoff,0.081,0.000,0.020,0,0,1286776,80051

@@ -22,13 +22,15 @@ release 1.3 (`doc/integration.rst` section 1.1).
 `doc/lane.rst` section 3.4, review rows R95 and R109): a lane that changed channel for a slot that
 then passes to another lane returns to its previous channel with that channel's samples whole, so a
 later slot of that channel is served, also when the slot's table read waits for a hold (`make
-repairs`, tests `old_channel` and `held_return`). Run 027 laid this RTL out from synthesis to GDS
-with the flow of `9df607f` (`runs/027-look-ahead.rst`), and `make signoff` on a clean checkout of that
-commit gave SIGNOFF PASS (29 checks passed, the power goals among them). Two own scripts fail on
-it, so it is not a release: `check-clocks` (latest register 2.739 ns against 2.7, skew 0.835 ns
-against 0.6, the plan memory 0.480 ns after its scheduled latency against 0.15, review row R111) and
-`check-clock-nets` (4 of 1,964 leaf nets over 1.5 times their box, worst 2.25). Runs 024 and 026 laid
-out earlier forms of this RTL and failed the sign-off, and run 025 did not finish.
+repairs`, tests `old_channel` and `held_return`). Run 028 laid this RTL out with the flow of
+`f978b63` (`runs/028-skew-stage.rst`), whose skew stage mends the clock misses that run 027 left
+(review rows R111 and R112), and `make signoff` on a clean checkout of that commit gave SIGNOFF PASS
+(29 checks passed, the power goals among them), and every own script passed in it, `check-clocks`
+(latest register 2.520 ns, skew 0.534 ns, worst schedule error -0.123 ns), `check-clock-nets` (no
+leaf over 1.5, worst 1.45) and `check-antennas` among them. It is not a release: the views, their
+checks and `make release` were not run on it. Run 027 laid the same RTL out before the skew stage
+and missed `check-clocks` and `check-clock-nets`; runs 024 and 026 laid out earlier forms of this
+RTL and failed the sign-off, and run 025 did not finish.
 
 The GDS of release 1.4 breaks the kit's antenna rule at one SRAM input
 (`u_traj_store.u_doppler_mem.u_mem/A_BIST_ADDR[2]`, 225 on Metal2 against 200) when a diffusion
@@ -37,16 +39,17 @@ takes up to 41% of the ratio, and neither the sign-off nor `check_antennas` sees
 places a diode at every macro input, in its pin halo and in its row's orientation, and beside every
 gate that a macro output drives, and a diodes stage after the trim stage runs the strict check on
 the trimmed block and gives the failing cells diodes (`doc/spec.rst` section 6.4). `make
-check-antennas` runs that check on the final GDS, and passes on run 027's. Run 026 placed the macro
-diodes without their rows' orientation and broke the supply, DRC and LVS (R107); run 027 is clean.
+check-antennas` runs that check on the final GDS, and passes on those of runs 027 and 028. Run 026
+placed the macro diodes without their rows' orientation and broke the supply, DRC and LVS (R107);
+runs 027 and 028 are clean.
 
 ## Targets and results
 
 Each target of the specification is listed with the figure measured on release 1.4 (run 023) and
-on `rtl/` after release 1.4 (run 027, signed off and not released). Function figures come from the
+on `rtl/` after release 1.4 (run 028, signed off and not released). Function figures come from the
 sign-off runs.
 
-| Target | Specification | Release 1.4 (run 023) | `rtl/` after release 1.4 (run 027) |
+| Target | Specification | Release 1.4 (run 023) | `rtl/` after release 1.4 (run 028) |
 |---|---|---|---|
 | Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | 196.92 Ms/s |
 | Terminal's second burst uses its corrected trajectory | shown by a test | passes, same channel and across channels | passes |
@@ -60,17 +63,17 @@ sign-off runs.
 | Control outputs known after reset | none unknown | none unknown (476 samples) | none unknown (476 samples) |
 | Scan shift through every chain | eight chains | 8 chains, 8,485 registers, on the final netlist | 8 chains, 9,368 registers, on the final netlist |
 | Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | 2382.24 x 1602.72 um, 3,818,064 um2 | 2371.20 x 1595.16 um, 3,782,443 um2 |
-| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.083 ns (func, slow); typical +2.430 ns, fast +3.104 ns; shift slow +1.718 ns | +0.083 ns (func, slow); typical +2.571 ns, fast +3.196 ns; shift slow +1.804 ns |
-| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.032 ns (fast, both modes); typical +0.078 ns, slow +0.134 ns | +0.031 ns (fast, both modes); typical +0.065 ns, slow +0.121 ns |
+| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.083 ns (func, slow); typical +2.430 ns, fast +3.104 ns; shift slow +1.718 ns | +0.081 ns (func, slow); typical +2.575 ns, fast +3.199 ns; shift slow +1.801 ns |
+| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.032 ns (fast, both modes); typical +0.078 ns, slow +0.134 ns | +0.020 ns (fast, both modes); typical +0.066 ns, slow +0.124 ns |
 | Electrical: slew, capacitance, fanout | within Liberty and SDC limits | met (19 of 19 items) | met (19 of 19 items) |
-| clk_core insertion delay, every sink | at most 2.7 ns | 2.460 ns (9 scheduled SRAM pins included) | **2.739 ns** at a register (listed, R111) |
-| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.513 ns (1.947 to 2.460 ns) | **0.835 ns** (1.904 to 2.739 ns, listed, R111) |
-| Scheduled latency error | within 150 ps | -111 ps at lane 1's window | **+480 ps at the plan memory** (listed, R111) |
-| Hold buffers | under 8% of cell area | 0.84% (610 cells) | 1.09% (861 cells) |
-| Clock leaf nets, routed length against pin box | at most 1.5 | **3 of 1,833 over, worst 1.99** (listed, R94) | **4 of 1,964 over, worst 2.25** (listed) |
-| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.019 ns, -0.044 ns (mean clk_scan arrival against clk_core's, `final_clocks.rpt`) | +0.134 ns, +0.007 ns |
-| Static IR drop per rail | at most 3% | worst rail 0.054% (0.65 mV) | worst rail 0.070% (0.84 mV) |
-| Power, `test=workload` (own goals: at most 68.4 mW, clock at most 19.5 mW) | recorded | 63.0 mW, clock network 14.6 mW (goals met); registers 21.4, SRAMs 17.6, logic 9.4 mW | 64.4 mW, clock network 14.8 mW (goals met); registers 22.2, SRAMs 17.6, logic 9.8 mW |
+| clk_core insertion delay, every sink | at most 2.7 ns | 2.460 ns (9 scheduled SRAM pins included) | 2.520 ns at a register (9 scheduled SRAM pins included) |
+| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.513 ns (1.947 to 2.460 ns) | 0.534 ns (1.986 to 2.520 ns) |
+| Scheduled latency error | within 150 ps | -111 ps at lane 1's window | -123 ps at the Doppler table; the plan memory -13 ps |
+| Hold buffers | under 8% of cell area | 0.84% (610 cells) | 1.09% (860 cells) |
+| Clock leaf nets, routed length against pin box | at most 1.5 | **3 of 1,833 over, worst 1.99** (listed, R94) | 0 of 1,957 over, worst 1.45 |
+| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.019 ns, -0.044 ns (mean clk_scan arrival against clk_core's, `final_clocks.rpt`) | +0.134 ns, +0.009 ns |
+| Static IR drop per rail | at most 3% | worst rail 0.054% (0.65 mV) | worst rail 0.074% (0.89 mV) |
+| Power, `test=workload` (own goals: at most 68.4 mW, clock at most 19.5 mW) | recorded | 63.0 mW, clock network 14.6 mW (goals met); registers 21.4, SRAMs 17.6, logic 9.4 mW | 64.3 mW, clock network 14.6 mW (goals met); registers 22.2, SRAMs 17.6, logic 9.8 mW |
 | Signal layers | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5 | the same |
 | DRC, LVS | clean | clean: 0 violations (macros as black boxes), LVS matched | clean, matched |
 | Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.448 ns** (listed) | **2.429 ns** (listed) |
@@ -92,26 +95,25 @@ one ECO round on the extraction, a patch stage that repairs and routes every clo
 fix stage that repairs in two rounds on each round's own extraction, hands clock pins of spread
 leaves and of leaves across a macro to neighbouring leaves, aims each scheduled SRAM clock again
 and routes only the changed nets, a trim stage that buffers long nets of setup paths still
-short at their drivers, a diodes stage that gives the cells failing the strict antenna check
-diodes, and a closure stage that buffers the last nets over their slew limit and the last endpoints
-under 0.02 ns of hold. The tree stage puts a clock gate whose net to its parent or root buffer
+short at their drivers, a skew stage that mends the clock tree's late and early branches, the plan
+memory's feed and the clock leaves routed round a macro on the extracted block, a diodes stage that
+gives the cells failing the strict antenna check diodes, and a closure stage that buffers the last
+nets over their slew limit and the last endpoints under 0.02 ns of hold. The tree stage puts a clock gate whose net to its parent or root buffer
 crosses a macro back at its root buffer. The route stage places a diode at every macro input and
 beside every gate that a macro output drives before global routing. Run 021 built the block twice from empty folders on clean clones of the
 same commit, and every netlist, DEF, extraction, database and the GDS were equal byte for byte
-(`make compare-builds`). Runs 022, 023, 024, 026 and 027 were built once and not compared.
+(`make compare-builds`). Runs 022, 023, 024, 026, 027 and 028 were built once and not compared.
 
 The project's own misses, each in `signoff/pending` with its figure and cause:
 
-- `rtl/` after release 1.4 is signed off in run 027 but fails two own scripts: `check-clocks`
-  (latest register 2.739 ns against 2.7, unscheduled skew 0.835 ns against 0.6, the plan memory
-  +0.480 ns from its scheduled latency against 0.15, R111) and `check-clock-nets` (4 of 1,964 leaf
-  nets over 1.5, worst 2.25 at a slot buffer entry leaf across FIFO ch1);
+- `rtl/` after release 1.4 is signed off in run 028 with every own script passing, but no release
+  carries it: its views, their checks and `make release` were not run;
 - the GDS of release 1.4 breaks the antenna rule at one SRAM input (225 against 200, R105);
 - the tree latency budget, 2.448 ns against 2.35 ns at the latest register on placement parasitics
-  (2.460 ns routed against the 2.7 ns limit), 2.429 ns in run 027;
+  (2.460 ns routed against the 2.7 ns limit), 2.429 ns in runs 027 and 028;
 - a contended write-back at step 0.76 that counts 27 cycles with the held cycles left out (R26);
-- three clock leaf nets routed over 1.5 times their pin box, worst 1.99 at a slot buffer entry leaf
-  across an SRAM (R94).
+- in release 1.4, three clock leaf nets routed over 1.5 times their pin box, worst 1.99 at a slot
+  buffer entry leaf across an SRAM (R94); run 028 has none.
 
 ## Known weaknesses
 
@@ -214,7 +216,9 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 - The fix stage's hand-over of clock pins of leaves across a macro (R86) does not compare the
   receiving leaf's arrival with the donor's, and stops when no pin lessens a leaf's cover of the
   macro: in run 023 one entry leaf of the slot buffer moved two pins and stays across its SRAM at
-  1.99 times its box (R94, listed).
+  1.99 times its box (R94, listed). Since `046005f` the moved pins take their diodes along, and the
+  skew stage hands a register left across a macro to a leaf on its side, without timing that move
+  (R112); in run 028 it moved one.
 - The fix stage adds no buffer on a setup path: the resizer builds buffers from the global routes,
   which an extracted block does not match (RSZ-0074), and pin swaps and clones were left out because
   their nets lose their extracted wire (`runs/011-fix-stage.rst`). The trim stage after it buffers,
@@ -237,10 +241,18 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   again, but the ECO round itself does not repair it.
 - `split_fanout_nets` in `flow/patch.tcl` repeats the grouping of `split_clock_fanout` in
   `flow/clock.tcl`, and `eco.tcl` and `patch.tcl` read the extraction twice around the constraints.
-  The fix stage reads the extraction twice as well. The cell snapshot, the lock around legalization
-  and the routing layers are shared procedures of `flow/eco_procs.tcl` (`cell_places`,
-  `with_unchanged_locked`, `route_layers`) since `3a7a9f9`, with which run 027 was built;
-  `flow/eco1.tcl`, outside the build, keeps its own copies.
+  The fix stage reads the extraction twice as well, with its own procedure for the wire margin. The
+  cell snapshot, the lock around legalization and the routing layers are shared procedures of
+  `flow/eco_procs.tcl` (`cell_places`, `with_unchanged_locked`, `route_layers`) since `3a7a9f9`, and
+  the extraction read, the buffers at drivers and pins, the reroute of the changed nets and the move
+  of a pin with its diodes are shared by the fix, trim, skew and closure stages in
+  `flow/routed_procs.tcl` since `046005f`; `flow/eco1.tcl`, outside the build, keeps its own copies.
+- The skew stage times its clock delays and its moves of early registers before it takes them, but
+  not its branch and feed moves or its leaf clean-up, which the final database's checks judge. Its
+  delay cell is taken at 0.10 ns, measured once in run 027, and its targets leave little room: in
+  run 028 the earliest register came 1 ps over the floor of 1.985 ns, and the skew was 0.534 ns
+  against 0.6. The stage's what-if times an arc change at half its slow-corner step at the fast
+  corner, an estimate.
 
 ## Own scripts
 
@@ -249,14 +261,14 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | `make xcheck` | no control output unknown after reset | passes |
 | `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases, three steps driven into the step hold and the held output at step 1.0 meet 26; the read-ahead limit held from the burst start and the lane without the step hold fail at 27, as they must; one listed miss reported (R26, held output at step 0.76, 27 counted) |
 | `make repairs` | the RTL repairs of releases 1.3 and 1.4 and of `rtl/` after release 1.4 at the ports (nine tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) and the fault form of `hold_move` (`tests/cases/hold_move_fault.traj_store.sed`) fails with its fault's message; `hold_move` reads the trajectory table back after a hold has moved between lanes (R103); `old_channel` and `held_return` (B's table read held until A2's write-back, R109) compare slot C's output beats of two- and three-lane runs, and their bad-restore forms (`tests/cases/*_bad_restore.corr_lane_window.sed`) must make the swapped pairs differ; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
-| `make scan-shift` | every chain shifts | passes on the placed netlist (CI), on the final netlist of run 027 (8 chains, 1,702 shifts), on that of run 026 (8 chains, 1,701 shifts) and on that of run 019 (8 chains, 1,554 shifts) |
-| `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on run 027's floorplan and placement (core 3,673,180 um2, 54.7%, 8 chains of 9,368 scan registers) and on run 026's; fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
-| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | **fails** on run 027 (latest register 2.739 ns at `u_cfg_regs.counter[103]`, skew 0.835 ns from lane 1's window `kept_clk` registers at 1.904 ns, schedule error +0.480 ns at the slot plan memory, R111; hold cells 1.09% pass), on run 026 (latest register 3.607 ns at lane 0's `su_daccel[31]`, skew 1.672 ns, R108; schedule error -0.108 ns passes) and on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
-| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | **fails** on run 027 (4 of 1,964 over, worst 2.25 at a slot buffer entry leaf across FIFO ch1), on run 026 (7 of 1,977 over) and on run 024 (2 of 1,982 over, worst 1.60) and on run 023: 3 of 1,833 over, worst 1.99 at a slot buffer entry leaf across an SRAM (listed in `signoff/pending`, R94); passed on run 022 (0 of 1,818 over, worst 1.48) |
-| `make check-antennas` | kit's antenna deck on the final GDS with a diffusion counted only from the layer that joins it, SRAM wiring included; every gate at most the kit's cumulative ratio of 200 | passes on run 027's final GDS (22.0 minutes at 4 threads in its `make signoff`) and on run 026's (21.9 minutes at 4 threads), whose macro diodes stood in the wrong orientation (R107); on run 027's trimmed block the diodes stage found 2 gates in 1 cell (200.9) and gave its inputs 4 diodes; on run 026's routed block before the ECO round it failed 6 gates in 3 ordinary cells (worst 364.0), and on its trimmed block 6 gates in 2 cells (worst 201.0), which the diodes stage then mended; not run on release 1.4's GDS; `check-antennas-bad` fails a gate with no diode and one whose diode joins only through Metal3 |
+| `make scan-shift` | every chain shifts | passes on the placed netlist (CI), on the final netlists of runs 028 and 027 (8 chains, 1,702 shifts each), on that of run 026 (8 chains, 1,701 shifts) and on that of run 019 (8 chains, 1,554 shifts) |
+| `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on the floorplan and placement of runs 027 and 028, which share them (core 3,673,180 um2, 54.7%, 8 chains of 9,368 scan registers), and on run 026's; fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
+| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 028: latest clk_core sink 2.520 ns at lane 0's `su_daccel[31]` (limit 2.7), skew 0.534 ns from 1.986 ns (0.6), schedule error -0.123 ns at the Doppler table (0.15), the plan memory -0.013 ns, hold cells 1.09% (8%); **failed** on run 027 (latest register 2.739 ns at `u_cfg_regs.counter[103]`, skew 0.835 ns from lane 1's window `kept_clk` registers at 1.904 ns, schedule error +0.480 ns at the slot plan memory, R111; hold cells 1.09% pass), on run 026 (latest register 3.607 ns at lane 0's `su_daccel[31]`, skew 1.672 ns, R108; schedule error -0.108 ns passes) and on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
+| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | passes on run 028 (0 of 1,957 over, worst 1.45 at a slot buffer entry leaf); **failed** on run 027 (4 of 1,964 over, worst 2.25 at a slot buffer entry leaf across FIFO ch1, R112), on run 026 (7 of 1,977 over) and on run 024 (2 of 1,982 over, worst 1.60) and on run 023: 3 of 1,833 over, worst 1.99 at a slot buffer entry leaf across an SRAM (listed in `signoff/pending`, R94); passed on run 022 (0 of 1,818 over, worst 1.48) |
+| `make check-antennas` | kit's antenna deck on the final GDS with a diffusion counted only from the layer that joins it, SRAM wiring included; every gate at most the kit's cumulative ratio of 200 | passes on run 028's final GDS (19.3 minutes at 4 threads in its `make signoff`, where its diodes stage had found the 2 gates in 1 cell of run 027 and given them 4 diodes), on run 027's (22.0 minutes) and on run 026's (21.9 minutes at 4 threads), whose macro diodes stood in the wrong orientation (R107); on run 027's trimmed block the diodes stage found 2 gates in 1 cell (200.9) and gave its inputs 4 diodes; on run 026's routed block before the ECO round it failed 6 gates in 3 ordinary cells (worst 364.0), and on its trimmed block 6 gates in 2 cells (worst 201.0), which the diodes stage then mended; not run on release 1.4's GDS; `check-antennas-bad` fails a gate with no diode and one whose diode joins only through Metal3 |
 | `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 023: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 24 ps; the damaged model fails |
 | `make check-lef-gds` | LEF abstract against the GDS | passes on run 023 (227 of 227 pins); a pin moved by 2 um fails |
-| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/027-worst-paths.rst`; release 1.4's in `runs/023-worst-paths.rst` |
+| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/028-worst-paths.rst`, run 027's in `runs/027-worst-paths.rst`; release 1.4's in `runs/023-worst-paths.rst` |
 | flat timing across a hierarchy | one flat level | not applicable: the block is a single hardened level |
 | `make compare-builds` | two builds stage by stage, databases judged as DEF | passes on run 021 (builds A and B equal in every file); not run on runs 022 and 023, each built once; `make compare-builds-bad` fails on a DEF that lost a line |
 | `scripts/clock_power.tcl` | clock power by clock and tree level, with the workload's activity | run on release 1.1's and run 021's final databases (`runs/021-clock-power.rst`); seen to stop with an error on a missing database and on an activity file that holds no activity |
@@ -287,22 +299,24 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
 `e41f997`, `0fa7788`, `b0a7c8a`, `7485a8a` (run 017), `7023813`, `396a533` (run 018),
 `895d395`, `4f10368` (run 019, release 1.1), `e23885e` (ECO 1 patch), `609e8e1`, `00042cd`
-(ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021), `01c52e6` (the repaired RTL), `931ecd7` (release 1.3), `e9b0653`, `6fad629` (the lane check), `364461c` (release 1.4), `257ec62` (the channel return), `e6df55f` (the floorplan and scan fixes) `a7215e7` (run 024's record), `3d030b0` (the trim stage's size lookup), `3f4bda6` (the macro diodes), `dcbbba6` (the fix stage's lock), `8fedc59` (the diodes' orientation), `881dc8b` (the shared ECO procedures), `ed51b88` (the look-ahead read) and `4f8010b` (run 027) with
+(ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021), `01c52e6` (the repaired RTL), `931ecd7` (release 1.3), `e9b0653`, `6fad629` (the lane check), `364461c` (release 1.4), `257ec62` (the channel return), `e6df55f` (the floorplan and scan fixes) `a7215e7` (run 024's record), `3d030b0` (the trim stage's size lookup), `3f4bda6` (the macro diodes), `dcbbba6` (the fix stage's lock), `8fedc59` (the diodes' orientation), `881dc8b` (the shared ECO procedures), `ed51b88` (the look-ahead read), `4f8010b` (run 027), `fef1ad8` (the skew stage) and `f978b63` (run 028) with
 an empty HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17, 20, 23, 18, 17, 19, 32 (at low
 priority beside two flow builds), 20, 20, 18.5 (those two at low priority beside a flow build and a
-sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4, 30.9, 42.4, 27.0, 30.6, 26.7, 34.5 and 35.5 minutes (the last alone on the machine, the one before it at low priority beside two flow builds, the one before that alone, the nine before that beside a flow build or a release or sign-off run, the last six of them at low priority; `make repairs` takes about 9 minutes since `old_channel` came in, `hold_move` adds about one more and `held_return` about one and a half). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
+sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4, 30.9, 42.4, 27.0, 30.6, 26.7, 34.5, 35.5, 34.6 and 31.7 minutes (the last two at low priority beside a flow build and a sign-off run, the one before them alone on the machine, the one before that at low priority beside two flow builds, the one before that alone, the nine before that beside a flow build or a release or sign-off run, the last six of them at low priority; `make repairs` takes about 9 minutes since `old_channel` came in, `hold_move` adds about one more and `held_return` about one and a half). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
 `signoff/dcd_slice.toml`, which now takes them from an included file; `00042cd` follows the
 include list.
 
 `make gds` builds the block to GDS through the stages of `flow/flow.mk` (synth, floorplan, pdn,
-place, cts, route, eco_1, patch, fix, trim, diodes, closure, final, gds). Each stage's stamp is named after a hash of its
+place, cts, route, eco_1, patch, fix, trim, skew, diodes, closure, final, gds). Each stage's stamp is named after a hash of its
 scripts, its settings, its recipe with the thread count and the previous stage's hash, so a stage is
 redone only when the content of its inputs changes. `make signoff` builds the block to GDS, runs the
 full sign-off and every own script on it, and fails if any of them fails. In run 023 at 8 threads
 on a 15-core machine the flow took about 130 minutes from synthesis to GDS, the trim stage
 included, and the sign-off with the own scripts about 55 minutes, each beside other work. Run 027
 took about 170 minutes to GDS beside a second flow build, and its `make -j4 signoff` about 70
-minutes, 47 of them in the DRC. With `SIGNOFF_FLAGS=--record` it
+minutes, 47 of them in the DRC. Run 028 took run 027's stages to the patch stage as they were, and
+82 minutes from the fix stage to GDS (the skew stage 12), beside other runs; its `make -j4 signoff`
+took 43 minutes to SIGNOFF PASS and about 25 more for the own scripts. With `SIGNOFF_FLAGS=--record` it
 writes `runs/signoff.csv` from its own figures, to be committed; without it the record check
 compares the build with that file, which tests that a rebuild repeats. `make release` runs the
 sign-off's release bars. `make compare-builds COMPARE_WITH=FOLDER` compares the build folder with
