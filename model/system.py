@@ -112,6 +112,11 @@ BUFFER_SLOTS = 4
 DROP_AFTER_READ = 11
 KEEP_PAIRS = 16
 
+# A lane that kept the slot's channel starts the burst in time when the
+# slot's first read lies less than this many pairs before the end of the
+# lane's last burst, taken at a step of 1.
+IN_TIME_LEAD = 384
+
 
 class Datapath:
     """The lane, evaluator and estimator models, as the system model calls them."""
@@ -833,11 +838,25 @@ class System:
             raise Ambiguous(f"the first samples of terminal {slot.terminal} are at the edge of lane {lane.index}'s window")
         return needed >= oldest
 
+    def in_time(self, lane, slot):
+        """The slot's first read lies less than IN_TIME_LEAD pairs before the end of the lane's last burst."""
+        if not lane.holding:
+            return True
+        ahead = lane.holding[-1]
+        lead = ahead.tick + ahead.first + 1 + ahead.length - (slot.tick + slot.first)
+        if abs(lead - IN_TIME_LEAD) < MARGIN:
+            raise Ambiguous(f"the first read of terminal {slot.terminal} is near the start limit of lane {lane.index}")
+        return lead < IN_TIME_LEAD
+
     def drop_lane(self, slot, lane):
-        """A lane that changed channel for the slot and does not fit returns when another lane fits."""
-        if slot.change is None or self.fits(lane, slot):
+        """A lane that changed channel for the slot returns when another lane fits and it does not,
+        or when another lane fits and can start the burst in time."""
+        if slot.change is None:
             return
-        if not any(self.fits(other, slot) for other in self.lanes if other is not lane):
+        fitting = [other for other in self.lanes if other is not lane and self.fits(other, slot)]
+        if not fitting:
+            return
+        if self.fits(lane, slot) and not any(self.in_time(other, slot) for other in fitting):
             return
         channel, since, tick = slot.change
         kept = self.tick + DROP_AFTER_READ - tick

@@ -56,6 +56,8 @@ module corr_lane #(
   output logic        lane_busy,
   output logic        lane_chan,
   output logic        lane_fits,
+  output logic        lane_in_time,
+  output logic        lane_changed,
   output logic        lane_burst_start,
 
   output logic        out_valid,
@@ -268,6 +270,31 @@ module corr_lane #(
   end
 
   assign lane_fits = fits_q;
+
+  // Start of the burst on offer
+  // The last burst taken ends about its length after its first sample, at a
+  // step of 1. The burst on offer can start in time when its first read
+  // lies less than IN_TIME_LEAD pairs before that end, which leaves a
+  // quarter of the window for the write-back before the take and the start.
+  localparam logic signed [15:0] IN_TIME_LEAD = 16'sd384;
+
+  logic [15:0] ahead_end;
+  logic [15:0] ahead_lead;
+  logic        in_time_q;
+
+  assign ahead_end  = shadow_pos_q[31:16] + shadow_length_q;
+  assign ahead_lead = ahead_end - (su_pos[31:16] - 16'd1);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_time_q <= 1'b0;
+    end else begin
+      in_time_q <= (holds_q == 2'd0) || ($signed(ahead_lead) < IN_TIME_LEAD);
+    end
+  end
+
+  assign lane_in_time = in_time_q;
+  assign lane_changed = chan_tentative;
 
   // --------------------------------------------------------------------------
   // Delay and phase accumulators

@@ -249,6 +249,8 @@ module dcd_slice #(
   logic [LANES-1:0] lane_idle;
   logic [LANES-1:0] lane_can_take;
   logic [LANES-1:0] lane_fits;
+  logic [LANES-1:0] lane_in_time;
+  logic [LANES-1:0] lane_changed;
   logic [LANES-1:0] lane_burst_start;
 
   logic [1:0] ev_written;
@@ -465,6 +467,8 @@ module dcd_slice #(
     .ev_move_lane     (ev_move_lane),
     .ev_move_tag      (ev_move_tag),
     .lane_fits        (lane_fits),
+    .lane_in_time     (lane_in_time),
+    .lane_changed     (lane_changed),
     .lane_can_take    (lane_can_take),
     .su_claim         (su_claim),
     .su_drop          (su_drop),
@@ -595,6 +599,8 @@ module dcd_slice #(
       .lane_busy        (lane_busy[lane]),
       .lane_chan        (lane_chan[lane]),
       .lane_fits        (lane_fits[lane]),
+      .lane_in_time     (lane_in_time[lane]),
+      .lane_changed     (lane_changed[lane]),
       .lane_burst_start (lane_burst_start[lane]),
       .out_valid        (ln_valid[lane]),
       .out_ready        (ln_ready[lane]),

@@ -34,6 +34,8 @@ module traj_eval #(
   output logic [1:0]       ev_move_lane,
   input  logic             ev_move_tag,
   input  logic [LANES-1:0] lane_fits,
+  input  logic [LANES-1:0] lane_in_time,
+  input  logic [LANES-1:0] lane_changed,
   input  logic [LANES-1:0] lane_can_take,
   output logic [LANES-1:0] su_claim,
   output logic [LANES-1:0] su_drop,
@@ -160,23 +162,29 @@ module traj_eval #(
   // A lane fits the burst when it records the slot's channel and holds, or
   // will record, the burst's first sample. A claimed lane that changed
   // channel after that sample passes the slot, with its hold, to the lowest
-  // lane that fits once that lane can take it. With no lane fitting, the
-  // claimed lane takes the burst and cuts it.
+  // lane that fits once that lane can take it. So does a claimed lane that
+  // changed channel for the slot while a lane that kept the slot's channel
+  // fits and can start the burst in time, because the change would lose
+  // what the claimed lane held of its previous channel. With no lane
+  // fitting, the claimed lane takes the burst and cuts it.
   logic [LANES-1:0] fit_free;
+  logic             kept_fits;
   logic             offer_open;
   logic             drop;
   logic             dropped_q;
 
   assign fit_free   = lane_fits & lane_can_take;
+  assign kept_fits  = |(lane_fits & lane_in_time & ~lane_changed);
   assign offer_open = lane_fits[lane] | ~|lane_fits;
   assign retarget   = (state == OFFER) & ~lane_fits[lane] & |fit_free;
 
-  // The fits of su_pos are known from step 9. A claimed lane that does not
-  // fit where another lane does is dropped then, in the look-ahead pass of a
-  // held terminal, so that it returns to its previous channel before the
-  // slot waits, and at a move in any case.
+  // The fits of su_pos are known from step 9. A claimed lane to be passed
+  // over is dropped then, in the look-ahead pass of a held terminal, so that
+  // it returns to its previous channel before the slot waits, and at a move
+  // in any case. Once returned it no longer fits.
   assign drop = (state == MOVE)
-              | ((state == COMPUTE) & (step == 4'd9) & ~lane_fits[lane] & |lane_fits);
+              | ((state == COMPUTE) & (step == 4'd9)
+                 & ((~lane_fits[lane] & |lane_fits) | (lane_changed[lane] & kept_fits)));
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
