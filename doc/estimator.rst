@@ -53,14 +53,20 @@ the transfer on ``seq_*`` starts a setup and the next transfer can take place on
 the lane has taken it. The setup then runs as follows:
 
 1. ``ev_rd_valid`` is asserted with ``ev_rd_term`` and ``ev_rd_lane`` from the cycle after the slot
-   transfer until ``ev_rd_ready``.
+   transfer until ``ev_rd_ready``. For a held terminal the first read is the look-ahead of interface
+   section 5.3 (``ev_rd_ahead`` 1, granted by ``ev_ahead_ready``): the evaluator computes up to step
+   9, checks the lanes and asserts ``ev_rd_valid`` again until ``ev_rd_ready``. Steps 2 to 4 follow
+   the last read.
 2. The evaluator waits for the ``ev_rd_rvalid`` pulse and takes ``ev_rd_delay``, ``ev_rd_doppler``
    and ``ev_rd_tag`` in that cycle.
 3. The three products are formed one after the other, eight multiplier bits a cycle.
 4. ``su_valid`` of the slot's lane rises 17 cycles after the ``ev_rd_rvalid`` pulse and stays 1, with
-   every ``su_*`` output unchanged, until ``su_ready`` of that lane.
+   every ``su_*`` output unchanged, until ``su_ready`` of that lane. Where the lane check of
+   interface section 6.3 passes the slot to another lane, ``su_valid`` of that lane rises instead,
+   once it can take the burst.
 
-The setup therefore takes 17 cycles after the table read, whatever the values.
+The setup therefore takes 17 cycles after the last table read, whatever the values, unless the slot
+waits for another lane.
 
 3. Pilot estimator
 ==================
