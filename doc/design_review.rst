@@ -1378,3 +1378,51 @@ their fixes (``runs/028-skew-stage.rst``).
        behind, one register and three leaf buffers moved, and no leaf net routed over 1.5 times
        its box (worst 1.45).
      - ``make check-clock-nets`` of run 028.
+
+
+18. Lane kept for its own channel
+=================================
+
+A port-level test with a legal two-lane plan showed that the channel return of section 12 still
+loses slots where the claimed lane fits the burst. The rows below give the case, its repair and
+what the repair leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R113
+     - Two lanes, on one channel slots A (1000, 900), A2 (1900, 64) and B (1964, 400) with A's and
+       A2's terminals at a delay of 0 to 20 samples and B's at -200 to +20, and on the other
+       channel slot C (start 1980 to 2020, 400 samples) with its terminal at -400 to -30. At B's
+       set-up (about 1701) the lane of B's channel ran A and held A2, so B claimed the idle lane
+       of the other channel. That lane fitted, since B's first sample had not arrived, and kept
+       B, although the lane of B's channel could take B when A ended (about 1930) with B's first
+       sample still to come. The claimed lane lost the other channel's samples at the setup
+       transfer, and C, set up at about 1989 with its first sample before its set-up, was
+       reported BROKEN in every frame of every run, with either channel assignment.
+     - high
+     - Fixed: in step 9 the evaluator also drops a claimed lane that changed channel for the slot
+       when a lane that kept the slot's channel fits and can start the burst in time, that is,
+       holds no terminal or has the burst's first read less than 384 pairs before the end of the
+       last burst it took (``lane_in_time``, ``doc/lane.rst`` section 10.4). The claimed lane
+       returns with its samples whole and the slot passes to the kept lane once it can take it
+       (interface section 6.3). In R88's ``spread`` plan the kept lane holds a burst that ends about
+       650 pairs after the third slot's first read, by the plan's delays, so the claimed lane
+       keeps that slot.
+     - ``make repairs``, test ``own_lane`` (ten runs, two lanes in eight). It fails on the RTL
+       before the fix in all eight two-lane runs.
+   * - R114
+     - The end of the kept lane's last burst is counted at a step of 1. A burst ahead whose step
+       differs from 1 by more than about 128 pairs over its length, or a decoder that holds
+       ``dec_ready`` low for long, can make the kept lane start the slot after its first sample
+       has left the window, and the burst is then cut where the claimed lane would have served
+       it.
+     - low
+     - Open: interface section 6.3 and ``doc/lane.rst`` section 10.4 state it.
+     - Reasoning.

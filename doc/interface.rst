@@ -374,8 +374,13 @@ are ready, the evaluator therefore checks the chosen lane. The lane fits when it
 channel and the burst's first sample is readable there or has not yet arrived. A chosen lane that
 does not fit passes the slot, with its terminal's hold, to the lowest-numbered lane that fits, as
 soon as that lane can take a new burst. The evaluator holds the slot until then, and no later slot
-is set up meanwhile. A chosen lane that changed channel for the slot and does not fit, while another
-lane does, returns to its previous channel 13 core cycles after the slot's first table read is
+is set up meanwhile. A chosen lane that changed channel for the slot passes it on in the same way when
+a lane that kept the slot's channel fits and can start the burst in time, even where the chosen lane
+fits as well, so that the chosen lane keeps the samples of its previous channel for a later slot. A
+lane can start the burst in time when it holds no terminal, or when the burst's first read lies less
+than 384 pairs before the end of the last burst that it has taken, counted at a step of 1
+(``doc/lane.rst`` section 10.4). A chosen lane that changed channel for the slot and is passed over,
+on either rule, returns to its previous channel 13 core cycles after the slot's first table read is
 granted. Where the terminal is held, that first read is the look-ahead of 5.3: the evaluator computes
 the starting position from it, checks the lanes and then reads the entry again, waiting for the hold.
 The delay words that the check uses are the same in both reads, because a write-back changes only the
@@ -385,7 +390,8 @@ changes the terminal's delay words during the wait, the check at the offer uses 
 lane that returned on the old one is not claimed again. Where no lane fits,
 the chosen lane takes the burst and cuts it (6.4). The check is made once, at the offer, so a burst
 that waits in its new lane behind another burst is still cut if its first sample is overwritten
-before it starts.
+before it starts. The same holds where the burst ahead has a step far from 1 or the decoder holds
+``dec_ready`` low for long.
 
 Clearing ``CTRL.RUN`` discards the buffered slots without reports and stops the sequencer. A request
 already offered to the evaluator completes, and bursts already set up run to their end. The sequencer

@@ -670,7 +670,7 @@ message and in ``doc/design_review.rst``, and is followed by the bench, coverage
 and gate-level checks of CI.
 
 The changes made after the freeze are listed below with their reasons. Rows three to eight came in
-release 1.3 and the ninth row in release 1.4. The last two rows are in ``rtl/`` after release 1.4,
+release 1.3 and the ninth row in release 1.4. The last three rows are in ``rtl/`` after release 1.4,
 which no release carries yet.
 
 ================= =============================================== ===========================================
@@ -745,6 +745,15 @@ Unit              Change                                          Reason
                   for the hold (interface section 6.3).           pairs before its set-up, was reported
                                                                   BROKEN in every frame (R109, test
                                                                   ``held_return``).
+``traj_eval``,    At step 9 the evaluator also drops a claimed    With two lanes slot B of one channel was
+``corr_lane``     lane that changed channel for the slot when a   set up while the lane of its channel ran A
+                  lane that kept the slot's channel fits and can  and held A2, claimed the idle lane of the
+                  start the burst in time, its first read less    other channel and kept it, since both lanes
+                  than 384 pairs before the end of that lane's    fitted. That lane lost the other channel's
+                  last burst (``lane_in_time``, ``lane_changed``, samples, and slot C of that channel, whose
+                  ``doc/lane.rst`` section 10.4).                 first sample came before its set-up, was
+                                                                  reported BROKEN in every frame (R113, test
+                                                                  ``own_lane``).
 ================= =============================================== ===========================================
 
 No other RTL change is made.

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.." || exit 1
 out=build/repairs
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-tests="ctl_ready lane_pick plan_tear pilot_symbol last_pilot early_samples old_channel hold_move held_return"
+tests="ctl_ready lane_pick plan_tear pilot_symbol last_pilot early_samples old_channel hold_move held_return own_lane"
 compared="old_channel held_return"
 failures=""
 
@@ -100,6 +100,19 @@ runs() {
       echo "2 +test=held_return +seed=5 +delay_q=-420 +start_c=1980 +delay_u=-400 +swap=1"
       echo "3 +test=held_return +seed=1 +delay_q=-402 +start_c=2000 +delay_u=-397"
       echo "3 +test=held_return +seed=5 +delay_q=-420 +start_c=1980 +delay_u=-400 +swap=1" ;;
+    # B's first sample comes after its set-up here. With three lanes a lane
+    # of C's channel stays free whichever lane B takes.
+    own_lane)
+      echo "2 +test=own_lane +seed=1"
+      echo "2 +test=own_lane +seed=2 +swap=1"
+      echo "2 +test=own_lane +seed=3"
+      echo "2 +test=own_lane +seed=4 +delay_r=-12 +delay_u=-256 +start_c=2018"
+      echo "2 +test=own_lane +seed=5 +delay_r=-200 +swap=1"
+      echo "2 +test=own_lane +seed=6 +delay_r=20"
+      echo "2 +test=own_lane +seed=7 +delay_u=-30"
+      echo "2 +test=own_lane +seed=8 +delay_u=-60 +swap=1"
+      echo "3 +test=own_lane +seed=4 +delay_r=-12 +delay_u=-256 +start_c=2018"
+      echo "3 +test=own_lane +seed=3 +swap=1" ;;
   esac
 }
 
@@ -122,6 +135,7 @@ message() {
     old_channel)   echo "reported BROKEN" ;;
     hold_move)     echo "table entry of terminal" ;;
     held_return)   echo "reported BROKEN" ;;
+    own_lane)      echo "reported BROKEN" ;;
   esac
 }
 

@@ -1215,15 +1215,17 @@ module repairs_tb #(
   endtask
 
   // ==========================================================================
-  // old_channel, held_return: both channels served while a slot waits for
-  // its lane
+  // old_channel, held_return, own_lane: both channels served while a slot
+  // waits for its lane
   // ==========================================================================
   localparam int TERM_U = 344;
 
   // In held_return B is Q's second slot, so B's table read waits for A2's
   // hold until A2's write-back at about 1970, and only then is the lane that
-  // B claimed found not to fit.
-  task automatic test_old_channel(string name, bit held);
+  // B claimed found not to fit. The delays of R and U are drawn as leads on
+  // their slots, in samples between the bounds given.
+  task automatic test_old_channel(string name, bit held, int r_ahead_low = 300, int r_ahead_high = 460,
+                                  int u_ahead_low = 140, int u_ahead_high = 400);
     int           frames = 2;
     int           first_seed = seed;
     int           swap = 0;
@@ -1266,15 +1268,21 @@ module repairs_tb #(
     // B is set up while A2 fills the shadow set of the lane of its channel.
     // C's first sample arrives between 1580 and 1880, before B has a lane
     // and so before C can be set up, and only a lane that recorded C's
-    // channel all along still holds it.
+    // channel all along still holds it. In own_lane it can arrive as late as
+    // 1990, and B's first sample is still in the window of the lane of its
+    // channel when A ends there at about 1930, so that lane can take B and
+    // leave the other lane on C's channel.
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("swap=%d", swap));
     offset = draw(0, 16);
     pattern = $random(seed);
     delays[0] = draw(0, 20 << 16);
     delays[1] = held ? -draw(300 << 16, 420 << 16) : draw(0, 20 << 16);
-    delays[2] = -draw(300 << 16, 460 << 16);
-    delays[3] = -draw(140 << 16, 400 << 16);
+
+    // The leads are drawn from 0 and offset by their low bounds, because
+    // draw zero-extends a negative low bound and then spans all of int.
+    delays[2] = -(r_ahead_low << 16) - draw(0, (r_ahead_high - r_ahead_low) << 16);
+    delays[3] = -(u_ahead_low << 16) - draw(0, (u_ahead_high - u_ahead_low) << 16);
     starts[3] = draw(1980, 2020);
     for (int i = 0; i < 4; i++) begin
       carriers[i] = i < 3 ? draw(8, 15) : draw(0, 7);
@@ -1604,6 +1612,9 @@ module repairs_tb #(
     end else if (test == "held_return") begin
       test_label = "HELD_RETURN";
       test_old_channel("held_return", 1'b1);
+    end else if (test == "own_lane") begin
+      test_label = "OWN_LANE";
+      test_old_channel("own_lane", 1'b0, -20, 200, 30, 400);
     end else if (test == "hold_move") begin
       test_label = "HOLD_MOVE";
       test_hold_move();
