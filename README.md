@@ -53,7 +53,7 @@ sign-off runs.
 |---|---|---|---|
 | Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | 196.92 Ms/s |
 | Terminal's second burst uses its corrected trajectory | shown by a test | passes, same channel and across channels | passes |
-| Every slot of a legal plan served, first samples before the set-up | shown by a test | served in every run of `early_samples` (`make repairs`, two and three lanes, delays -300 to -460) | served in every run of `early_samples`, `old_channel` and `held_return` (`make repairs`) |
+| Every slot of a legal plan served, first samples before the set-up | shown by a test | served in every run of `early_samples` (`make repairs`, two and three lanes, delays -300 to -460) | served in every run of `early_samples`, `old_channel`, `held_return` and `own_lane` (`make repairs`) |
 | Predict-correct latency, without contention | at most 26 cycles | at most 26 in the eight step cases and the three steps driven into the hold (26, 26, 24) | the same (`make directed`) |
 | Predict-correct latency, contended, held cycles left out | at most 26 cycles | **27** at step 0.76 held 4 cycles (listed miss, R26) | **27** (R26) |
 | `CNT_OVERFLOW` at a sample reset | never torn | none torn in 84 reads | none torn in 84 reads |
@@ -79,12 +79,13 @@ sign-off runs.
 | Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.448 ns** (listed) | **2.429 ns** (listed) |
 | Logic cells | about 31,000 in the first plan | 129,851 at synthesis (sign-off figure `synth_cells`) | 135,325 at synthesis |
 
-On `rtl/` as it stands (the channel return with the look-ahead read of a held terminal, RTL of
-commit `8745bed`), `make function` gives the bench at 196.92 Ms/s, 97.42% of lines and 95.97% of
-branches covered, and 27 of 30 mutants caught, 18 of 20 of control. `make repairs` passes with
-`old_channel` and `held_return`, and slot C of R95's plan is served in every run, with B's table read
-granted at once and with it held until A2's write-back. The unmended forms cut C in 8 of 14 and 5 of
-7 runs.
+On `rtl/` as it stands (the channel return with the look-ahead read of a held terminal and the
+lane kept for its own channel, RTL of commit `25b3505`), `make function` gives the bench at 196.92
+Ms/s, 97.42% of lines and 95.98% of branches covered, and 27 of 30 mutants caught, 18 of 20 of
+control. `make repairs` passes with `old_channel`, `held_return` and `own_lane`: slot C of R95's
+plan is served in every run, with B's table read granted at once and with it held until A2's
+write-back, and in R113's plan slot B passes to the lane of its channel and C is served by the
+other lane in all ten runs. The unmended forms cut C in 8 of 14, 5 of 7 and 8 of 10 runs.
 
 ## Status
 
@@ -144,6 +145,14 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   can then be dropped by the lane's full report queue (R90). The evaluator's wait holds later
   set-ups (R91).
 - A returned lane is not idle while it writes its kept pairs back, at most 16 cycles (R97).
+- A claimed lane that changed channel is passed over for a lane that kept the slot's channel when
+  the burst's first read lies less than 384 pairs before the end of that lane's last burst, counted
+  at a step of 1. A burst ahead with a step far from 1, or a decoder that holds `dec_ready` low for
+  long, can make that lane start after the first sample has left its window, and the burst is then
+  cut where the claimed lane would have served it (R114). No test drives that case.
+- `hold_move` draws its Doppler seeds with `draw(-(1 << 24), 1 << 24)`, but `draw` does not take a
+  negative low bound, so the seeds span every 32-bit value instead of +-2^24. Its runs pass with
+  the seeds as drawn, but the range that the test names is not the one it drives.
 - The lane check that drops a claimed lane uses the look-ahead read of a held terminal. A
   TRAJ_WRITE that changes that terminal's delay words during the hold wait can leave the burst
   without a fitting lane, and it is then cut (R110).
@@ -261,7 +270,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 |---|---|---|
 | `make xcheck` | no control output unknown after reset | passes |
 | `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases, three steps driven into the step hold and the held output at step 1.0 meet 26; the read-ahead limit held from the burst start and the lane without the step hold fail at 27, as they must; one listed miss reported (R26, held output at step 0.76, 27 counted) |
-| `make repairs` | the RTL repairs of releases 1.3 and 1.4 and of `rtl/` after release 1.4 at the ports (nine tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) and the fault form of `hold_move` (`tests/cases/hold_move_fault.traj_store.sed`) fails with its fault's message; `hold_move` reads the trajectory table back after a hold has moved between lanes (R103); `old_channel` and `held_return` (B's table read held until A2's write-back, R109) compare slot C's output beats of two- and three-lane runs, and their bad-restore forms (`tests/cases/*_bad_restore.corr_lane_window.sed`) must make the swapped pairs differ; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
+| `make repairs` | the RTL repairs of releases 1.3 and 1.4 and of `rtl/` after release 1.4 at the ports (ten tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) and the fault form of `hold_move` (`tests/cases/hold_move_fault.traj_store.sed`) fails with its fault's message; `hold_move` reads the trajectory table back after a hold has moved between lanes (R103); `old_channel` and `held_return` (B's table read held until A2's write-back, R109) compare slot C's output beats of two- and three-lane runs, and their bad-restore forms (`tests/cases/*_bad_restore.corr_lane_window.sed`) must make the swapped pairs differ; `own_lane` (R113) runs a legal two-lane plan whose slot B claims the idle lane of the other channel while the lane of B's channel can take it in time; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
 | `make scan-shift` | every chain shifts | passes on the placed netlist (CI), on the final netlists of runs 028 and 027 (8 chains, 1,702 shifts each), on that of run 026 (8 chains, 1,701 shifts) and on that of run 019 (8 chains, 1,554 shifts) |
 | `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on the floorplan and placement of runs 027 and 028, which share them (core 3,673,180 um2, 54.7%, 8 chains of 9,368 scan registers), and on run 026's; fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
 | `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 028: latest clk_core sink 2.520 ns at lane 0's `su_daccel[31]` (limit 2.7), skew 0.534 ns from 1.986 ns (0.6), schedule error -0.123 ns at the Doppler table (0.15), the plan memory -0.013 ns, hold cells 1.09% (8%); **failed** on run 027 (latest register 2.739 ns at `u_cfg_regs.counter[103]`, skew 0.835 ns from lane 1's window `kept_clk` registers at 1.904 ns, schedule error +0.480 ns at the slot plan memory, R111; hold cells 1.09% pass), on run 026 (latest register 3.607 ns at lane 0's `su_daccel[31]`, skew 1.672 ns, R108; schedule error -0.108 ns passes) and on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
@@ -303,7 +312,7 @@ CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (r
 (ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021), `01c52e6` (the repaired RTL), `931ecd7` (release 1.3), `e9b0653`, `6fad629` (the lane check), `364461c` (release 1.4), `257ec62` (the channel return), `e6df55f` (the floorplan and scan fixes) `a7215e7` (run 024's record), `3d030b0` (the trim stage's size lookup), `3f4bda6` (the macro diodes), `dcbbba6` (the fix stage's lock), `8fedc59` (the diodes' orientation), `881dc8b` (the shared ECO procedures), `ed51b88` (the look-ahead read), `4f8010b` (run 027), `fef1ad8` (the skew stage), `f978b63` and `bce8db9` (run 028) with
 an empty HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17, 20, 23, 18, 17, 19, 32 (at low
 priority beside two flow builds), 20, 20, 18.5 (those two at low priority beside a flow build and a
-sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4, 30.9, 42.4, 27.0, 30.6, 26.7, 34.5, 35.5, 34.6, 31.7 and 30.7 minutes (the last alone on the machine, the two before it at low priority beside a flow build and a sign-off run, the one before them alone, the one before that at low priority beside two flow builds, the one before that alone, the nine before that beside a flow build or a release or sign-off run, the last six of them at low priority; `make repairs` takes about 9 minutes since `old_channel` came in, `hold_move` adds about one more and `held_return` about one and a half). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
+sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4, 30.9, 42.4, 27.0, 30.6, 26.7, 34.5, 35.5, 34.6, 31.7 and 30.7 minutes (the last alone on the machine, the two before it at low priority beside a flow build and a sign-off run, the one before them alone, the one before that at low priority beside two flow builds, the one before that alone, the nine before that beside a flow build or a release or sign-off run, the last six of them at low priority; `make repairs` takes about 9 minutes since `old_channel` came in, `hold_move` adds about one more, `held_return` about one and a half and `own_lane` about two and a half). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
 `signoff/dcd_slice.toml`, which now takes them from an included file; `00042cd` follows the
 include list.
 
