@@ -15,7 +15,8 @@
 #    registers across a macro came late;
 #  - gated domains whose gates sat high in the tree, up to 0.36 ns early,
 #    and single registers hung from nets above the leaves;
-#  - a scheduled buffer fed through a drive buffer 870 um away;
+#  - a scheduled buffer fed through a drive buffer 870 um away, and in a
+#    later build a window memory's scheduled buffer 0.19 ns early;
 #  - diodes left on a leaf when the fix stage handed their register to
 #    another leaf, and registers across a macro from their leaf buffer.
 # Each rule below mends one of these on the extracted block, and only the
@@ -392,16 +393,34 @@ foreach domain [lsort -real -index 0 $early_domains] {
 # A scheduled buffer more than the limit late whose feed comes from a drive
 # buffer: the drive moves next to the nearest pin of the trunk net of its
 # domain, within reach of the scheduled buffer, whose arrival with the
-# drive's and the buffer's delay comes nearest the schedule.
+# drive's and the buffer's delay comes nearest the schedule. One more than
+# the limit early gets the delay cells at its input that bring it nearest.
 set mean [mean_register_latency clk_core]
+set delayed_buffers {}
 foreach group [read_schedule flow/skew_schedule.csv] {
     dict with group {
         if {$clock ne "clk_core"} continue
         foreach iterm [schedule_iterms $instances $pins] {
             set target [expr {$mean + $offset}]
             set error [expr {[arrival $iterm] - $target}]
-            if {$error <= $schedule_limit} continue
             set scheduled [driver_iterm [$iterm getNet]]
+            if {$error < -$schedule_limit} {
+                set buffer [$scheduled getInst]
+                if {[dict exists $delayed_buffers [$buffer getName]]} continue
+                dict set delayed_buffers [$buffer getName] 1
+                set cells [expr {int(round(-$error / $skew_delay_step))}]
+                set input [$buffer findITerm A]
+                if {[try_clock_delay -cell $input $scheduled [expr {$cells * $skew_delay_step}]]} {
+                    lappend plan_delays [list $input $cells]
+                    utl::info FLW 189 [format "%s is %+.3f ns off its schedule: %d delay cells at %s (setup %+.3f ns, hold %+.3f ns)." \
+                        [iterm_name $iterm] $error $cells [$buffer getName] $setup_now $hold_now]
+                } else {
+                    utl::warn FLW 189 [format "%s is %+.3f ns off its schedule: %d delay cells at %s would leave setup %+.3f ns, hold %+.3f ns." \
+                        [iterm_name $iterm] $error $cells [$buffer getName] $setup_tried $hold_tried]
+                }
+                continue
+            }
+            if {$error <= $schedule_limit} continue
             set feed [[[$scheduled getInst] findITerm A] getNet]
             set drive [driver_iterm $feed]
             if {$drive eq "NULL" || ![string match *_drive [[$drive getInst] getName]]} {
