@@ -61,10 +61,12 @@ set skew_trunk_loads  8
 set skew_leaf_loads   8
 # A scheduled buffer's drive and its own stage take about 0.35 ns when the
 # drive sits near its feed (the window memories' buffers in run 027). The
-# schedule limit is the specification's.
+# schedule limit is the specification's; an early scheduled buffer is
+# brought the margin inside it.
 set skew_feed_delay   0.35
 set skew_feed_reach   500.0
 set schedule_limit    0.15
+set schedule_margin   0.05
 # A leaf's routed length against its pin box, as scripts/clock_nets.py
 # measures it
 set skew_leaf_ratio   1.45
@@ -394,7 +396,9 @@ foreach domain [lsort -real -index 0 $early_domains] {
 # buffer: the drive moves next to the nearest pin of the trunk net of its
 # domain, within reach of the scheduled buffer, whose arrival with the
 # drive's and the buffer's delay comes nearest the schedule. One more than
-# the limit early gets the delay cells at its input that bring it nearest.
+# the limit early gets the fewest delay cells at its input that bring it
+# the margin inside the limit, because each cell costs hold at the macro's
+# inputs (0.1 ns at lane 1's window took its data inputs to -0.02 ns).
 set mean [mean_register_latency clk_core]
 set delayed_buffers {}
 foreach group [read_schedule flow/skew_schedule.csv] {
@@ -408,7 +412,7 @@ foreach group [read_schedule flow/skew_schedule.csv] {
                 set buffer [$scheduled getInst]
                 if {[dict exists $delayed_buffers [$buffer getName]]} continue
                 dict set delayed_buffers [$buffer getName] 1
-                set cells [expr {int(round(-$error / $skew_delay_step))}]
+                set cells [expr {max(1, int(ceil((-$error - $schedule_limit + $schedule_margin) / $skew_delay_step)))}]
                 set input [$buffer findITerm A]
                 if {[try_clock_delay -cell $input $scheduled [expr {$cells * $skew_delay_step}]]} {
                     lappend plan_delays [list $input $cells]
