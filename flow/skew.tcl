@@ -68,8 +68,10 @@ set skew_feed_reach   500.0
 set schedule_limit    0.15
 set schedule_margin   0.05
 # A leaf's routed length against its pin box, as scripts/clock_nets.py
-# measures it
+# measures it. A compact leaf of 6 to 8 registers has them within about
+# 15 um of their middle.
 set skew_leaf_ratio   1.45
+set skew_leaf_spread  20.0
 
 set macro_boxes [macro_boxes 0]
 
@@ -527,10 +529,12 @@ foreach net [$block getNets] {
 
 # A register across a macro from its leaf buffer, on a leaf routed over the
 # ratio, goes to the nearest leaf of its domain on its side within reach
-# with a free load. A leaf over the ratio with no macro in its box takes
-# its buffer to the middle of its registers.
+# with a free load. A leaf over the ratio with no macro in its box hands
+# its registers far from their middle to other leaves and takes its
+# buffer to the middle of the rest.
 set plan_leaf_moves {}
 set plan_centres {}
+set planned_sinks [lmap entry $plan_moves {lindex $entry 0}]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![clock_leaf $net] || ![dict exists $routed [$net getName]]} continue
     set driver [driver_iterm $net]
@@ -572,6 +576,49 @@ foreach net [$block getNets] {
                                  [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] $macro_boxes] ne ""} continue
     set sinks [lmap iterm [real_loads $net] {iterm_point $iterm}]
     set centre [list [median [lmap point $sinks {lindex $point 0}]] [median [lmap point $sinks {lindex $point 1}]]]
+
+    # Registers far from the middle go to the nearest leaf of their domain
+    # within reach whose registers lie within the targets, timed first.
+    set kept {}
+    foreach iterm [real_loads $net] {
+        set point [iterm_point $iterm]
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [lsearch -exact $planned_sinks $iterm] >= 0
+            || ![dict exists $latencies $iterm] || [point_distance $point $centre] <= $skew_leaf_spread} {
+            lappend kept $point
+            continue
+        }
+        set candidates {}
+        foreach leaf [dict get $leaves_of $root] {
+            if {$leaf eq $net || [loads_after $leaf] >= $skew_leaf_loads} continue
+            set span [net_span $leaf $latencies]
+            if {![llength $span] || [lindex $span 0] < $skew_floor + 0.02 || [lindex $span 1] > $skew_latest} continue
+            set there [inst_centre [[driver_iterm $leaf] getInst]]
+            set far [point_distance $point $there]
+            if {$far > $skew_reach || [across_macro $point $there]} continue
+            lappend candidates [list $far $leaf [lindex $span 0]]
+        }
+        set chosen ""
+        foreach candidate [lsort -real -index 0 $candidates] {
+            lassign $candidate far leaf later
+            if {[try_clock_delay -net $driver $iterm [expr {$later - [dict get $latencies $iterm]}]]} {
+                set chosen $candidate
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            lappend kept $point
+            continue
+        }
+        lassign $chosen far leaf later
+        lappend plan_leaf_moves [list $iterm $leaf]
+        lappend planned_sinks $iterm
+        dict incr planned_loads [$leaf getName]
+        utl::info FLW 190 [format "%s routed at %.2f of its box: %s lies %.0f um from the middle of its registers and goes to %s (%.0f um; setup %+.3f ns, hold %+.3f ns)." \
+            [$net getName] $ratio [iterm_name $iterm] [point_distance $point $centre] [$leaf getName] $far $setup_now $hold_now]
+    }
+    if {[llength $kept] < [llength $sinks]} {
+        set centre [list [median [lmap point $kept {lindex $point 0}]] [median [lmap point $kept {lindex $point 1}]]]
+    }
     lappend plan_centres [list [$driver getInst] $centre]
     utl::info FLW 186 [format "%s routed at %.2f of its box: its buffer moves to the middle of its registers." \
         [$net getName] $ratio]
