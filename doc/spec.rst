@@ -547,16 +547,23 @@ under it:
   over the floor, where its latest stays under 2.55 ns; otherwise its early registers, like those
   of the ungated tree, go one by one to a leaf of their domain within 150 um whose registers lie
   within the targets and that has a free load, the leaf nearest the floor first;
-- a scheduled buffer more than 0.15 ns off its schedule whose feed comes through a drive buffer has
-  the drive moved beside the nearest pin of the trunk net of its domain, within 500 um, whose arrival
-  plus 0.35 ns (the drive and the scheduled buffer) comes nearest the schedule (the plan memory's
-  drive sat 870 um from its scheduled buffer, on a full leaf net);
+- a scheduled buffer more than 0.15 ns late whose feed comes through a drive buffer has the drive
+  moved beside the nearest pin of the trunk net of its domain, within 500 um, whose arrival plus
+  0.35 ns (the drive and the scheduled buffer) comes nearest the schedule (the plan memory's drive
+  sat 870 um from its scheduled buffer, on a full leaf net); a scheduled buffer more than 0.15 ns
+  early takes the fewest ``sg13g2_buf_1`` cells at its input that bring it 0.05 ns inside the limit,
+  since each cell takes hold margin from the macro's inputs (in the build of the mended lane choice
+  lane 1's window came 0.194 ns early, and a what-if of one cell put its data inputs at -0.02 ns
+  of hold);
 - a diode on a clock net more than 40 um from every other pin of that net goes to the net of the
   clock pin beside it, a register across a macro from its leaf buffer on a leaf routed over 1.45
-  times its box goes to a leaf of its domain on its side within 150 um, and a leaf buffer over that
-  ratio with no macro in its box moves to the middle of its registers.
+  times its box goes to a leaf of its domain on its side within 150 um, and a leaf over that ratio
+  with no macro in its box hands its registers more than 20 um from the middle of its registers to
+  the nearest leaf of their domain within 150 um whose registers lie within the targets, and its
+  buffer moves to the middle of the rest (in the build of the mended lane choice a leaf of six
+  registers, two of them some 20 um east of the others, stayed at 1.53 of its box after centring).
 
-The bypass, each delay and each move of an early register are first timed on the extracted block as
+The bypass, each delay and each move of an early or far register are first timed on the extracted block as
 a change of the delay of the arc concerned (the full step at the slow corner, half of it at the fast
 one) and kept only where setup stays at 0.06 ns or no worse than before, and hold no worse than
 before or at most 0.03 ns under zero, which the closure stage mends. The branch moves, the feed

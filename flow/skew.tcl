@@ -68,9 +68,12 @@ set skew_feed_reach   500.0
 set schedule_limit    0.15
 set schedule_margin   0.05
 # A leaf's routed length against its pin box, as scripts/clock_nets.py
-# measures it. A compact leaf of 6 to 8 registers has them within about
+# measures it. A larger leaf centred on its registers routes within the
+# ratio, but on a small one the detours to pins spread over both axes
+# weigh more, and a compact leaf of 6 to 8 registers has them within about
 # 15 um of their middle.
 set skew_leaf_ratio   1.45
+set skew_leaf_small   60.0
 set skew_leaf_spread  20.0
 
 set macro_boxes [macro_boxes 0]
@@ -529,9 +532,9 @@ foreach net [$block getNets] {
 
 # A register across a macro from its leaf buffer, on a leaf routed over the
 # ratio, goes to the nearest leaf of its domain on its side within reach
-# with a free load. A leaf over the ratio with no macro in its box hands
-# its registers far from their middle to other leaves and takes its
-# buffer to the middle of the rest.
+# with a free load. A leaf over the ratio with no macro in its box takes
+# its buffer to the middle of its registers; a small one first hands its
+# registers far from that middle to other leaves.
 set plan_leaf_moves {}
 set plan_centres {}
 set planned_sinks [lmap entry $plan_moves {lindex $entry 0}]
@@ -582,8 +585,9 @@ foreach net [$block getNets] {
     set kept {}
     foreach iterm [real_loads $net] {
         set point [iterm_point $iterm]
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [lsearch -exact $planned_sinks $iterm] >= 0
-            || ![dict exists $latencies $iterm] || [point_distance $point $centre] <= $skew_leaf_spread} {
+        if {$span > $skew_leaf_small || [[$iterm getMTerm] getSigType] ne "CLOCK"
+            || [lsearch -exact $planned_sinks $iterm] >= 0 || ![dict exists $latencies $iterm]
+            || [point_distance $point $centre] <= $skew_leaf_spread} {
             lappend kept $point
             continue
         }
