@@ -1426,3 +1426,42 @@ what the repair leaves.
      - low
      - Open: interface section 6.3 and ``doc/lane.rst`` section 10.4 state it.
      - Reasoning.
+
+
+19. Layout of the lane kept for its own channel
+===============================================
+
+Run 029 lays out the RTL with the lane kept for its own channel (``runs/029-own-lane.rst``). The
+project's clock checks, run on the fixed block and on the skew stage's block ahead of the later
+stages, found the rows below, and the skew stage now mends both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R115
+     - After the fix stage lane 1's window memory clock came 0.194 ns before its schedule (limit
+       0.15), at ``schedule_window_1``, an ``sg13g2_buf_8`` that no smaller size brings later, and
+       the skew stage moved only late scheduled buffers. A what-if of two delay cells at its input
+       put the window's data inputs at -0.129 ns of hold, and one cell at -0.024 ns.
+     - medium
+     - Fixed: the skew stage gives a scheduled buffer more than 0.15 ns early the fewest
+       ``sg13g2_buf_1`` cells at its input that bring it 0.05 ns inside the limit, timed first,
+       and the closure stage buffers the data inputs left under its hold target.
+     - ``make check-clocks`` of run 029.
+   * - R116
+     - ``clknet_leaf_425_core_clk_regs``, a leaf of six ``u_ctl_link`` registers in a box of 48.6
+       um, routed at 1.53 times its box after the skew stage had centred its buffer, since two of
+       its registers lay 21 and 31 um east of the middle of the others.
+     - medium
+     - Fixed: on a leaf over 1.45 that spans at most 60 um with no macro in its box, the skew stage
+       hands each register more than 20 um from the middle of the leaf's registers to the nearest
+       leaf of its domain within 150 um whose registers lie within the targets, timed first, and
+       centres the buffer on the rest. A first form without the 60 um bound also planned to move 14
+       registers of four larger leaves by up to 137 um, and its build was stopped.
+     - ``make check-clock-nets`` of run 029.
