@@ -38,6 +38,13 @@ set closure_setup_floor  0.25
 set closure_slew_buffer  sg13g2_buf_8
 set closure_hold_buffer  sg13g2_buf_1
 
+# An SRAM's hold time grows as its input slew falls: a buf_1 beside the
+# window memory's A_DIN[8] added 0.15 ns and raised the hold time from 0.84
+# to 0.99 ns at the slow corner. A macro input takes a delay gate of about
+# 0.6 ns at the slow corner instead, where setup leaves room for it.
+set closure_macro_buffer sg13g2_dlygate4sd3_1
+set closure_macro_floor  1.0
+
 # ----------------------------------------------------------------------------
 # Misses
 # ----------------------------------------------------------------------------
@@ -72,13 +79,20 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
     if {![dict exists $hold_ends $name]} { dict set hold_ends $name [get_property $path slack] }
 }
 set hold_pins {}
+set macro_pins {}
 dict for {name hold} $hold_ends {
     set setup [get_property [get_pins $name] slack_max]
-    if {$setup < $closure_setup_floor} {
+    set master [[[sta::sta_to_db_pin [get_pins $name]] getInst] getMaster]
+    set macro [$master isBlock]
+    if {$setup < ($macro ? $closure_macro_floor : $closure_setup_floor)} {
         utl::warn FLW 162 [format "%s: hold %+.3f ns, setup %+.3f ns, no room for a buffer." $name $hold $setup]
         continue
     }
-    lappend hold_pins $name
+    if {$macro} {
+        lappend macro_pins $name
+    } else {
+        lappend hold_pins $name
+    }
     utl::info FLW 163 [format "%s: hold %+.3f ns, setup %+.3f ns." $name $hold $setup]
 }
 if {[info exists ::env(CLOSURE_DRY_RUN)]} { exit }
@@ -90,6 +104,7 @@ if {[info exists ::env(CLOSURE_DRY_RUN)]} { exit }
 set edit [begin_routed_edit]
 set count [buffer_at_drivers $slew_nets $closure_slew_buffer closure 0]
 set count [buffer_at_pins $hold_pins $closure_hold_buffer closure $count]
+set count [buffer_at_pins $macro_pins $closure_macro_buffer closure $count]
 
 # ----------------------------------------------------------------------------
 # Route of the changed nets
@@ -98,5 +113,5 @@ set count [buffer_at_pins $hold_pins $closure_hold_buffer closure $count]
 # Cells that exist now keep their place; only the new buffers move. No
 # clock net may change.
 set rerouted [finish_routed_edit $edit closure 1 164]
-utl::info FLW 165 "[llength $slew_nets] slew buffers, [llength $hold_pins] hold buffers, $rerouted changed nets routed again."
+utl::info FLW 165 "[llength $slew_nets] slew buffers, [expr {[llength $hold_pins] + [llength $macro_pins]}] hold buffers, $rerouted changed nets routed again."
 save_stage 5_closure
