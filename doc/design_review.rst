@@ -1433,7 +1433,8 @@ what the repair leaves.
 
 Run 029 lays out the RTL with the lane kept for its own channel (``runs/029-own-lane.rst``). The
 project's clock checks, run on the fixed block and on the skew stage's block ahead of the later
-stages, found the rows below, and the skew stage now mends both.
+stages, found the first two rows below, and the final timing report the third. The skew and
+closure stages now mend them.
 
 .. list-table::
    :header-rows: 1
@@ -1465,3 +1466,12 @@ stages, found the rows below, and the skew stage now mends both.
        centres the buffer on the rest. A first form without the 60 um bound also planned to move 14
        registers of four larger leaves by up to 137 um, and its build was stopped.
      - ``make check-clock-nets`` of run 029.
+   * - R117
+     - The delay cell of R115 came to 0.139 ns, and the window's ``A_DIN[8]`` reached the closure
+       stage at -0.044 ns of hold at the slow corner. The closure stage's ``sg13g2_buf_1`` at the
+       pin added 0.152 ns, but its sharper slew raised the SRAM's hold time from 0.84 to 0.99 ns,
+       and the pin ended at -0.047 ns on the final database of the build's first closure.
+     - high
+     - Fixed: the closure stage puts an ``sg13g2_dlygate4sd3_1`` at a macro input under its hold
+       target where setup leaves 1 ns (specification section 7.2).
+     - ``signoff`` slack of run 029.

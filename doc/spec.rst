@@ -580,8 +580,12 @@ routed round FIFO ch1 at 2.09 and 2.16 times their box.
 The trim, skew and diodes stages route new nets after the fix stage's last repair, so the closure stage
 after the diodes stage reads the extraction of the block with its diodes. Each signal net over its
 slew limit at the slow corner takes an ``sg13g2_buf_8`` at its driver, and each endpoint under
-0.02 ns of hold takes an ``sg13g2_buf_1`` at its pin where its setup slack is at least 0.25 ns. The
-hold target also covers the typical corner, which the flow does not time. Only the new buffers move,
+0.02 ns of hold takes an ``sg13g2_buf_1`` at its pin where its setup slack is at least 0.25 ns. A
+macro input takes an ``sg13g2_dlygate4sd3_1`` instead, where its setup slack is at least 1 ns,
+because an SRAM's hold time grows as its input slew falls: in the build of the mended lane choice a
+``sg13g2_buf_1`` at lane 1's window ``A_DIN[8]`` added 0.15 ns, and the hold time rose from 0.84 to
+0.99 ns at the slow corner. The hold target also covers the typical corner, which the flow does not
+time. Only the new buffers move,
 only the changed nets are routed again, and no clock net may change.
 
 The leaf nets that still route over 1.5 times their pin box after the patch stage do so because of
