@@ -262,7 +262,9 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   delay cell is taken at 0.10 ns, measured once in run 027, and its targets leave little room: in
   run 028 the earliest register came 1 ps over the floor of 1.985 ns, and the skew was 0.534 ns
   against 0.6. The stage's what-if times an arc change at half its slow-corner step at the fast
-  corner, an estimate.
+  corner, an estimate. Its delay cells at an early scheduled buffer take hold from the macro's
+  inputs, which the closure stage must give back (R115), and its hand-over of far registers on a
+  small leaf rests on one leaf of one build for its 20 um and 60 um bounds (R116).
 
 ## Own scripts
 
