@@ -19,11 +19,13 @@ of its hand-off views are of that database. Tables and figures that name run 019
 and were not made again for releases 1.3 and 1.4; section 1.1 gives how release 1.4 differs from
 release 1.3. The RTL after release 1.4 adds the channel return (``doc/lane.rst`` section 3.4): a
 lane that changed channel for a slot that then passes to another lane returns to its previous
-channel with its samples whole, also when the slot's table read waits for a hold. It adds no port,
-register or report field. Run 028 laid it out on a die of 2371.20 x 1595.16 um and passed the
-sign-off and the project's own checks, the ``clk_core`` limits of section 3 among them
-(``runs/028-skew-stage.rst``), but it is not released: its hand-off views were not written, and its
-pins and outline differ from those below. The state that
+channel with its samples whole, also when the slot's table read waits for a hold. A slot set up in
+the idle lane of the other channel also passes to a lane of its own channel that fits and can start
+the burst in time, so the idle lane keeps its channel's samples for a later slot
+(``doc/interface.rst`` section 6.3). It adds no port, register or report field. Run 029 laid it
+out on a die of 2371.20 x 1595.16 um and passed the sign-off and the project's own checks, the
+``clk_core`` limits of section 3 among them (``runs/029-own-lane.rst``), but it is not released:
+its hand-off views were not written, and its pins and outline differ from those below. The state that
 matters to the chip is listed below. The worst hold path runs between registers, but hold at the
 SRAM inputs rests on the fast SRAM view and is an estimate (section 7.2).
 

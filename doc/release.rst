@@ -5,14 +5,15 @@ dcd_slice release notes
 Release 1.4 below is the current release. ``make signoff`` on ``7e1ec46`` rebuilds it, on
 ``a89054d`` release 1.3, on ``9f2cbcc`` release 1.2 and on ``3a5958d`` release 1.1.
 
-``rtl/`` has moved on since release 1.4 with the channel return (``doc/lane.rst`` section 3.4) and
-the look-ahead read of a held terminal (``doc/interface.rst`` section 6.3). Run 028 laid it out
-with the flow's skew stage (``runs/028-skew-stage.rst``), and ``make signoff`` on ``f978b63`` gave
-SIGNOFF PASS with every own script passing, ``check-clocks``, ``check-clock-nets`` and
-``check-antennas`` among them. There is no release of that RTL yet: its views, their checks and
-``make release`` were not run. Run 027 laid it out before the skew stage and missed the clock
-limits (``doc/design_review.rst`` R111, R112); runs 024 and 026 laid out its earlier forms and
-failed the sign-off.
+``rtl/`` has moved on since release 1.4 with the channel return (``doc/lane.rst`` section 3.4),
+the look-ahead read of a held terminal and the lane kept for its own channel (``doc/interface.rst``
+section 6.3). Run 029 laid it out (``runs/029-own-lane.rst``), and ``make signoff`` on
+``d1bfa6d`` gave SIGNOFF PASS with every own script passing, ``check-clocks``,
+``check-clock-nets`` and ``check-antennas`` among them. There is no release of that RTL yet: its
+views, their checks and ``make release`` were not run. Run 028 laid out the RTL before the lane kept
+for its own channel and signed off on ``f978b63``; run 027 missed the clock limits
+(``doc/design_review.rst`` R111, R112), and runs 024 and 026 laid out earlier forms and failed the
+sign-off.
 
 The GDS of release 1.4 breaks the kit's antenna rule at one SRAM input
 (``u_traj_store.u_doppler_mem.u_mem/A_BIST_ADDR[2]``, 225 on Metal2 against 200) when a diffusion
@@ -386,7 +387,7 @@ No netlist, database, GDS, SPEF or view is committed. They are rebuilt from the 
 ==========
 
 The figures of each release come from its sign-off runs. ``runs/signoff.csv`` holds those of run
-028, the last block signed off, which is no release. Those of release 1.4 are of run 023's ``make signoff`` and ``check-clocks`` and
+029, the last block signed off, which is no release. Those of release 1.4 are of run 023's ``make signoff`` and ``check-clocks`` and
 ``check-clock-nets`` in it, those of release 1.3 of build B's ``make signoff`` in run 022 and
 ``check-clocks`` in it. Those of release 1.2 are of run 020's ``make signoff`` and,
 for the clock limits, of ``make eco1-checks`` in it; those of release 1.1 of build A's ``make

@@ -27,3 +27,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,c
 026-macro-diodes,2026-12-25,dcbbba6,signoff,-0.066,-0.066,0.015,0,44873,1280168,79324
 027-look-ahead,2026-12-26,9df607f,signoff,0.083,0.000,0.031,0,0,1286791,80049
 028-skew-stage,2026-12-26,f978b63,signoff,0.081,0.000,0.020,0,0,1286776,80051
+029-own-lane,2026-12-26,d1bfa6d,signoff,0.103,0.000,0.020,0,0,1279500,80082

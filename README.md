@@ -22,15 +22,18 @@ release 1.3 (`doc/integration.rst` section 1.1).
 `doc/lane.rst` section 3.4, review rows R95 and R109): a lane that changed channel for a slot that
 then passes to another lane returns to its previous channel with that channel's samples whole, so a
 later slot of that channel is served, also when the slot's table read waits for a hold (`make
-repairs`, tests `old_channel` and `held_return`). Run 028 laid this RTL out with the flow of
-`f978b63` (`runs/028-skew-stage.rst`), whose skew stage mends the clock misses that run 027 left
-(review rows R111 and R112), and `make signoff` on a clean checkout of that commit gave SIGNOFF PASS
-(29 checks passed, the power goals among them), and every own script passed in it, `check-clocks`
-(latest register 2.520 ns, skew 0.534 ns, worst schedule error -0.123 ns), `check-clock-nets` (no
-leaf over 1.5, worst 1.45) and `check-antennas` among them. It is not a release: the views, their
-checks and `make release` were not run on it. Run 027 laid the same RTL out before the skew stage
-and missed `check-clocks` and `check-clock-nets`; runs 024 and 026 laid out earlier forms of this
-RTL and failed the sign-off, and run 025 did not finish.
+repairs`, tests `old_channel` and `held_return`). A slot that claimed the idle lane of the other
+channel also passes to a lane of its own channel that fits and can start the burst in time, so the
+idle lane keeps its channel for a later slot (review row R113, test `own_lane`). Run 029 laid this
+RTL out with the flow of `b72e864` (`runs/029-own-lane.rst`), whose skew and closure stages mend
+the clock and hold misses of its first passes (review rows R115 to R117), and `make signoff` on a
+clean checkout of `d1bfa6d` gave SIGNOFF PASS (29 checks passed, the power goals among them), and
+every own script passed in it, `check-clocks` (latest register 2.495 ns, skew 0.479 ns, worst
+schedule error -0.101 ns), `check-clock-nets` (no leaf over 1.5, worst 1.46) and `check-antennas`
+among them. It is not a release: the views, their checks and `make release` were not run on it.
+Run 028 laid out the RTL before the lane kept for its own channel and signed off on `f978b63`
+(`runs/028-skew-stage.rst`); run 027 missed `check-clocks` and `check-clock-nets`, runs 024 and 026
+laid out earlier forms of this RTL and failed the sign-off, and run 025 did not finish.
 
 The GDS of release 1.4 breaks the kit's antenna rule at one SRAM input
 (`u_traj_store.u_doppler_mem.u_mem/A_BIST_ADDR[2]`, 225 on Metal2 against 200) when a diffusion
@@ -39,17 +42,17 @@ takes up to 41% of the ratio, and neither the sign-off nor `check_antennas` sees
 places a diode at every macro input, in its pin halo and in its row's orientation, and beside every
 gate that a macro output drives, and a diodes stage after the trim stage runs the strict check on
 the trimmed block and gives the failing cells diodes (`doc/spec.rst` section 6.4). `make
-check-antennas` runs that check on the final GDS, and passes on those of runs 027 and 028. Run 026
+check-antennas` runs that check on the final GDS, and passes on those of runs 027, 028 and 029. Run 026
 placed the macro diodes without their rows' orientation and broke the supply, DRC and LVS (R107);
 runs 027 and 028 are clean.
 
 ## Targets and results
 
 Each target of the specification is listed with the figure measured on release 1.4 (run 023) and
-on `rtl/` after release 1.4 (run 028, signed off and not released). Function figures come from the
+on `rtl/` after release 1.4 (run 029, signed off and not released). Function figures come from the
 sign-off runs.
 
-| Target | Specification | Release 1.4 (run 023) | `rtl/` after release 1.4 (run 028) |
+| Target | Specification | Release 1.4 (run 023) | `rtl/` after release 1.4 (run 029) |
 |---|---|---|---|
 | Sustained throughput (bench figure `msps`) | at least 190 Ms/s | 196.92 Ms/s | 196.92 Ms/s |
 | Terminal's second burst uses its corrected trajectory | shown by a test | passes, same channel and across channels | passes |
@@ -58,26 +61,26 @@ sign-off runs.
 | Predict-correct latency, contended, held cycles left out | at most 26 cycles | **27** at step 0.76 held 4 cycles (listed miss, R26) | **27** (R26) |
 | `CNT_OVERFLOW` at a sample reset | never torn | none torn in 84 reads | none torn in 84 reads |
 | No transfer taken while the logic behind the port is in reset | shown by a test | no control word taken in 20 core resets at random phases (`make repairs`) | the same (`make repairs`) |
-| Line and branch coverage | at least 90% each | 98.20% lines, 97.43% branches | 97.42% lines, 95.97% branches |
+| Line and branch coverage | at least 90% each | 98.20% lines, 97.43% branches | 97.42% lines, 95.98% branches |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 |
 | Control outputs known after reset | none unknown | none unknown (476 samples) | none unknown (476 samples) |
-| Scan shift through every chain | eight chains | 8 chains, 8,485 registers, on the final netlist | 8 chains, 9,368 registers, on the final netlist |
+| Scan shift through every chain | eight chains | 8 chains, 8,485 registers, on the final netlist | 8 chains, 9,370 registers, on the final netlist |
 | Outline (locked goal `die_area_um2`) | 3,745,000 to 3,820,000 um2, 3:2 at 52% | 2382.24 x 1602.72 um, 3,818,064 um2 | 2371.20 x 1595.16 um, 3,782,443 um2 |
-| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.083 ns (func, slow); typical +2.430 ns, fast +3.104 ns; shift slow +1.718 ns | +0.081 ns (func, slow); typical +2.575 ns, fast +3.199 ns; shift slow +1.801 ns |
-| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.032 ns (fast, both modes); typical +0.078 ns, slow +0.134 ns | +0.020 ns (fast, both modes); typical +0.066 ns, slow +0.124 ns |
+| Setup, 8.333 ns, OCV 5%, 250 ps, both modes, every corner | slack at least 0 | +0.083 ns (func, slow); typical +2.430 ns, fast +3.104 ns; shift slow +1.718 ns | +0.103 ns (func, slow); typical +2.072 ns, fast +2.855 ns; shift slow +2.651 ns |
+| Hold, every corner, 50 ps, both modes | slack at least 0 | +0.032 ns (fast, both modes); typical +0.078 ns, slow +0.134 ns | +0.020 ns (fast, both modes); typical +0.021 ns, slow +0.032 ns |
 | Electrical: slew, capacitance, fanout | within Liberty and SDC limits | met (19 of 19 items) | met (19 of 19 items) |
-| clk_core insertion delay, every sink | at most 2.7 ns | 2.460 ns (9 scheduled SRAM pins included) | 2.520 ns at a register (9 scheduled SRAM pins included) |
-| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.513 ns (1.947 to 2.460 ns) | 0.534 ns (1.986 to 2.520 ns) |
-| Scheduled latency error | within 150 ps | -111 ps at lane 1's window | -123 ps at the Doppler table; the plan memory -13 ps |
-| Hold buffers | under 8% of cell area | 0.84% (610 cells) | 1.09% (860 cells) |
-| Clock leaf nets, routed length against pin box | at most 1.5 | **3 of 1,833 over, worst 1.99** (listed, R94) | 0 of 1,957 over, worst 1.45 |
-| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.019 ns, -0.044 ns (mean clk_scan arrival against clk_core's, `final_clocks.rpt`) | +0.134 ns, +0.009 ns |
-| Static IR drop per rail | at most 3% | worst rail 0.054% (0.65 mV) | worst rail 0.074% (0.89 mV) |
-| Power, `test=workload` (own goals: at most 68.4 mW, clock at most 19.5 mW) | recorded | 63.0 mW, clock network 14.6 mW (goals met); registers 21.4, SRAMs 17.6, logic 9.4 mW | 64.3 mW, clock network 14.6 mW (goals met); registers 22.2, SRAMs 17.6, logic 9.8 mW |
+| clk_core insertion delay, every sink | at most 2.7 ns | 2.460 ns (9 scheduled SRAM pins included) | 2.495 ns at a register (9 scheduled SRAM pins included) |
+| Skew among unscheduled clk_core registers | at most 0.6 ns | 0.513 ns (1.947 to 2.460 ns) | 0.479 ns (2.017 to 2.495 ns) |
+| Scheduled latency error | within 150 ps | -111 ps at lane 1's window | -101 ps at the Doppler table |
+| Hold buffers | under 8% of cell area | 0.84% (610 cells) | 0.96% (754 cells) |
+| Clock leaf nets, routed length against pin box | at most 1.5 | **3 of 1,833 over, worst 1.99** (listed, R94) | 0 of 1,969 over, worst 1.46 |
+| clk_smp, clk_ctl trees against clk_core (shift) | within 0.3 ns | +0.019 ns, -0.044 ns (mean clk_scan arrival against clk_core's, `final_clocks.rpt`) | +0.136 ns, -0.054 ns |
+| Static IR drop per rail | at most 3% | worst rail 0.054% (0.65 mV) | worst rail 0.054% (0.65 mV) |
+| Power, `test=workload` (own goals: at most 68.4 mW, clock at most 19.5 mW) | recorded | 63.0 mW, clock network 14.6 mW (goals met); registers 21.4, SRAMs 17.6, logic 9.4 mW | 64.3 mW, clock network 15.0 mW (goals met); registers 22.2, SRAMs 17.6, logic 9.4 mW |
 | Signal layers | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5 | the same |
 | DRC, LVS | clean | clean: 0 violations (macros as black boxes), LVS matched | clean, matched |
-| Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.448 ns** (listed) | **2.429 ns** (listed) |
-| Logic cells | about 31,000 in the first plan | 129,851 at synthesis (sign-off figure `synth_cells`) | 135,325 at synthesis |
+| Tree latency budget by level, placement parasitics | at most 2.35 ns (spec section 7.1) | **2.448 ns** (listed) | **2.459 ns** (listed) |
+| Logic cells | about 31,000 in the first plan | 129,851 at synthesis (sign-off figure `synth_cells`) | 136,245 at synthesis |
 
 On `rtl/` as it stands (the channel return with the look-ahead read of a held terminal and the
 lane kept for its own channel, RTL of commit `25b3505`), `make function` gives the bench at 196.92
@@ -103,19 +106,19 @@ nets over their slew limit and the last endpoints under 0.02 ns of hold. The tre
 crosses a macro back at its root buffer. The route stage places a diode at every macro input and
 beside every gate that a macro output drives before global routing. Run 021 built the block twice from empty folders on clean clones of the
 same commit, and every netlist, DEF, extraction, database and the GDS were equal byte for byte
-(`make compare-builds`). Runs 022, 023, 024, 026, 027 and 028 were built once and not compared.
+(`make compare-builds`). Runs 022, 023, 024, 026, 027, 028 and 029 were built once and not compared.
 
-`rtl/` after release 1.4 is signed off in run 028 with every own script passing, and nothing fails
+`rtl/` after release 1.4 is signed off in run 029 with every own script passing, and nothing fails
 on it; no release carries it yet, since its views, their checks and `make release` were not run.
 
 The project's own misses, each in `signoff/pending` with its figure and cause:
 
 - the GDS of release 1.4 breaks the antenna rule at one SRAM input (225 against 200, R105);
 - the tree latency budget, 2.448 ns against 2.35 ns at the latest register on placement parasitics
-  (2.460 ns routed against the 2.7 ns limit), 2.429 ns in runs 027 and 028;
+  (2.460 ns routed against the 2.7 ns limit), 2.459 ns in run 029;
 - a contended write-back at step 0.76 that counts 27 cycles with the held cycles left out (R26);
 - in release 1.4, three clock leaf nets routed over 1.5 times their pin box, worst 1.99 at a slot
-  buffer entry leaf across an SRAM (R94); run 028 has none.
+  buffer entry leaf across an SRAM (R94); run 029 has none.
 
 ## Known weaknesses
 
@@ -273,14 +276,14 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
 | `make xcheck` | no control output unknown after reset | passes |
 | `make directed` | torn `CNT_OVERFLOW` read, predict-correct bound | passes: eight step cases, three steps driven into the step hold and the held output at step 1.0 meet 26; the read-ahead limit held from the burst start and the lane without the step hold fail at 27, as they must; one listed miss reported (R26, held output at step 0.76, 27 counted) |
 | `make repairs` | the RTL repairs of releases 1.3 and 1.4 and of `rtl/` after release 1.4 at the ports (ten tests), and the `ctl_in_ready` release bounds | passes: every test on `rtl/`, and each unmended form (`tests/cases/unmended_*.sed`) and the fault form of `hold_move` (`tests/cases/hold_move_fault.traj_store.sed`) fails with its fault's message; `hold_move` reads the trajectory table back after a hold has moved between lanes (R103); `old_channel` and `held_return` (B's table read held until A2's write-back, R109) compare slot C's output beats of two- and three-lane runs, and their bad-restore forms (`tests/cases/*_bad_restore.corr_lane_window.sed`) must make the swapped pairs differ; `own_lane` (R113) runs a legal two-lane plan whose slot B claims the idle lane of the other channel while the lane of B's channel can take it in time; core and control resets release `ctl_in_ready` in 7 to 9 and 10 to 11 `clk_ctl` cycles against 10 and 12 |
-| `make scan-shift` | every chain shifts | passes on the placed netlist (CI), on the final netlists of runs 028 and 027 (8 chains, 1,702 shifts each), on that of run 026 (8 chains, 1,701 shifts) and on that of run 019 (8 chains, 1,554 shifts) |
-| `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on the floorplan and placement of runs 027 and 028, which share them (core 3,673,180 um2, 54.7%, 8 chains of 9,368 scan registers), and on run 026's; fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
-| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 028: latest clk_core sink 2.520 ns at lane 0's `su_daccel[31]` (limit 2.7), skew 0.534 ns from 1.986 ns (0.6), schedule error -0.123 ns at the Doppler table (0.15), the plan memory -0.013 ns, hold cells 1.09% (8%); **failed** on run 027 (latest register 2.739 ns at `u_cfg_regs.counter[103]`, skew 0.835 ns from lane 1's window `kept_clk` registers at 1.904 ns, schedule error +0.480 ns at the slot plan memory, R111; hold cells 1.09% pass), on run 026 (latest register 3.607 ns at lane 0's `su_daccel[31]`, skew 1.672 ns, R108; schedule error -0.108 ns passes) and on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
-| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | passes on run 028 (0 of 1,957 over, worst 1.45 at a slot buffer entry leaf); **failed** on run 027 (4 of 1,964 over, worst 2.25 at a slot buffer entry leaf across FIFO ch1, R112), on run 026 (7 of 1,977 over) and on run 024 (2 of 1,982 over, worst 1.60) and on run 023: 3 of 1,833 over, worst 1.99 at a slot buffer entry leaf across an SRAM (listed in `signoff/pending`, R94); passed on run 022 (0 of 1,818 over, worst 1.48) |
-| `make check-antennas` | kit's antenna deck on the final GDS with a diffusion counted only from the layer that joins it, SRAM wiring included; every gate at most the kit's cumulative ratio of 200 | passes on run 028's final GDS (19.3 minutes at 4 threads in its `make signoff`, where its diodes stage had found the 2 gates in 1 cell of run 027 and given them 4 diodes), on run 027's (22.0 minutes) and on run 026's (21.9 minutes at 4 threads), whose macro diodes stood in the wrong orientation (R107); on run 027's trimmed block the diodes stage found 2 gates in 1 cell (200.9) and gave its inputs 4 diodes; on run 026's routed block before the ECO round it failed 6 gates in 3 ordinary cells (worst 364.0), and on its trimmed block 6 gates in 2 cells (worst 201.0), which the diodes stage then mended; not run on release 1.4's GDS; `check-antennas-bad` fails a gate with no diode and one whose diode joins only through Metal3 |
+| `make scan-shift` | every chain shifts | passes on the placed netlist (CI), on the final netlists of runs 029, 028 and 027 (8 chains, 1,702 shifts each), on that of run 026 (8 chains, 1,701 shifts) and on that of run 019 (8 chains, 1,554 shifts) |
+| `make check-floorplan` | core of the frozen netlist, utilization, keep-outs, pin sides, macro orientation, chains, layers, SRAM-input resets | passes on the floorplan and placement of run 029 (core 3,673,180 um2, 54.6%, 8 chains of 9,370 scan registers) and on those of runs 027 and 028, which share them (54.7%, 9,368 scan registers), and on run 026's; fails run 024's on the core (3,834,386 against 3,672,781 um2) and on chain 7's end, as it must |
+| `make check-clocks` | insertion, unscheduled skew, schedule error, hold-buffer share | passes on run 029: latest clk_core sink 2.495 ns at `u_slot_seq.u_port.mem_addr_q[6]` (limit 2.7), skew 0.479 ns from 2.017 ns (0.6), schedule error -0.101 ns at the Doppler table (0.15), lane 1's window -0.063 ns after the skew stage's delay cell (R115), hold cells 0.96% (8%); passes on run 028: latest clk_core sink 2.520 ns at lane 0's `su_daccel[31]` (limit 2.7), skew 0.534 ns from 1.986 ns (0.6), schedule error -0.123 ns at the Doppler table (0.15), the plan memory -0.013 ns, hold cells 1.09% (8%); **failed** on run 027 (latest register 2.739 ns at `u_cfg_regs.counter[103]`, skew 0.835 ns from lane 1's window `kept_clk` registers at 1.904 ns, schedule error +0.480 ns at the slot plan memory, R111; hold cells 1.09% pass), on run 026 (latest register 3.607 ns at lane 0's `su_daccel[31]`, skew 1.672 ns, R108; schedule error -0.108 ns passes) and on run 024 (schedule error -196 ps at the slot plan memory, R102); passes on run 023: latest clk_core sink 2.460 ns (limit 2.7), skew 0.513 ns (0.6), schedule error -111 ps at lane 1's window clock (150), hold cells 0.84% (8%) |
+| `make check-clock-nets` | routed length of every clock leaf net at most 1.5 times its pin box | passes on run 029 (0 of 1,969 over, worst 1.46 at a slot buffer entry leaf, after the skew stage moved two registers of a leaf at 1.53, R116) and on run 028 (0 of 1,957 over, worst 1.45); **failed** on run 027 (4 of 1,964 over, worst 2.25 at a slot buffer entry leaf across FIFO ch1, R112), on run 026 (7 of 1,977 over) and on run 024 (2 of 1,982 over, worst 1.60) and on run 023: 3 of 1,833 over, worst 1.99 at a slot buffer entry leaf across an SRAM (listed in `signoff/pending`, R94); passed on run 022 (0 of 1,818 over, worst 1.48) |
+| `make check-antennas` | kit's antenna deck on the final GDS with a diffusion counted only from the layer that joins it, SRAM wiring included; every gate at most the kit's cumulative ratio of 200 | passes on run 029's final GDS (29.1 minutes at 4 threads in its `make signoff`, where its diodes stage found no gate over the ratio), on run 028's (19.3 minutes at 4 threads in its `make signoff`, where its diodes stage had found the 2 gates in 1 cell of run 027 and given them 4 diodes), on run 027's (22.0 minutes) and on run 026's (21.9 minutes at 4 threads), whose macro diodes stood in the wrong orientation (R107); on run 027's trimmed block the diodes stage found 2 gates in 1 cell (200.9) and gave its inputs 4 diodes; on run 026's routed block before the ECO round it failed 6 gates in 3 ordinary cells (worst 364.0), and on its trimmed block 6 gates in 2 cells (worst 201.0), which the diodes stage then mended; not run on release 1.4's GDS; `check-antennas-bad` fails a gate with no diode and one whose diode joins only through Metal3 |
 | `make check-timing-model` | Liberty models against the flat block, within 50 ps at every port | passes on run 023: 214 of 225 ports compared in func (slow, typ, fast) and 220 in shift, worst difference 24 ps; the damaged model fails |
 | `make check-lef-gds` | LEF abstract against the GDS | passes on run 023 (227 of 227 pins); a pin moved by 2 um fails |
-| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/028-worst-paths.rst`, run 027's in `runs/027-worst-paths.rst`; release 1.4's in `runs/023-worst-paths.rst` |
+| `make path-excerpts` | worst setup and hold path of each mode and corner, every stage | `runs/029-worst-paths.rst`, run 028's and run 027's in `runs/028-worst-paths.rst` and `runs/027-worst-paths.rst`; release 1.4's in `runs/023-worst-paths.rst` |
 | flat timing across a hierarchy | one flat level | not applicable: the block is a single hardened level |
 | `make compare-builds` | two builds stage by stage, databases judged as DEF | passes on run 021 (builds A and B equal in every file); not run on runs 022 and 023, each built once; `make compare-builds-bad` fails on a DEF that lost a line |
 | `scripts/clock_power.tcl` | clock power by clock and tree level, with the workload's activity | run on release 1.1's and run 021's final databases (`runs/021-clock-power.rst`); seen to stop with an error on a missing database and on an activity file that holds no activity |
@@ -311,10 +314,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
 `e41f997`, `0fa7788`, `b0a7c8a`, `7485a8a` (run 017), `7023813`, `396a533` (run 018),
 `895d395`, `4f10368` (run 019, release 1.1), `e23885e` (ECO 1 patch), `609e8e1`, `00042cd`
-(ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021), `01c52e6` (the repaired RTL), `931ecd7` (release 1.3), `e9b0653`, `6fad629` (the lane check), `364461c` (release 1.4), `257ec62` (the channel return), `e6df55f` (the floorplan and scan fixes) `a7215e7` (run 024's record), `3d030b0` (the trim stage's size lookup), `3f4bda6` (the macro diodes), `dcbbba6` (the fix stage's lock), `8fedc59` (the diodes' orientation), `881dc8b` (the shared ECO procedures), `ed51b88` (the look-ahead read), `4f8010b` (run 027), `fef1ad8` (the skew stage), `f978b63` and `bce8db9` (run 028) with
+(ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021), `01c52e6` (the repaired RTL), `931ecd7` (release 1.3), `e9b0653`, `6fad629` (the lane check), `364461c` (release 1.4), `257ec62` (the channel return), `e6df55f` (the floorplan and scan fixes) `a7215e7` (run 024's record), `3d030b0` (the trim stage's size lookup), `3f4bda6` (the macro diodes), `dcbbba6` (the fix stage's lock), `8fedc59` (the diodes' orientation), `881dc8b` (the shared ECO procedures), `ed51b88` (the look-ahead read), `4f8010b` (run 027), `fef1ad8` (the skew stage), `f978b63` and `bce8db9` (run 028), `3d6828b` (the `own_lane` test) and `d1bfa6d` (run 029) with
 an empty HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17, 20, 23, 18, 17, 19, 32 (at low
 priority beside two flow builds), 20, 20, 18.5 (those two at low priority beside a flow build and a
-sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4, 30.9, 42.4, 27.0, 30.6, 26.7, 34.5, 35.5, 34.6, 31.7 and 30.7 minutes (the last alone on the machine, the two before it at low priority beside a flow build and a sign-off run, the one before them alone, the one before that at low priority beside two flow builds, the one before that alone, the nine before that beside a flow build or a release or sign-off run, the last six of them at low priority; `make repairs` takes about 9 minutes since `old_channel` came in, `hold_move` adds about one more, `held_return` about one and a half and `own_lane` about two and a half). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
+sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4, 30.9, 42.4, 27.0, 30.6, 26.7, 34.5, 35.5, 34.6, 31.7, 30.7, 36.9 and 43.2 minutes (the last two at low priority beside a flow build and beside a sign-off run, the one before them alone on the machine, the two before it at low priority beside a flow build and a sign-off run, the one before them alone, the one before that at low priority beside two flow builds, the one before that alone, the nine before that beside a flow build or a release or sign-off run, the last six of them at low priority; `make repairs` takes about 9 minutes since `old_channel` came in, `hold_move` adds about one more, `held_return` about one and a half and `own_lane` about two and a half). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
 `signoff/dcd_slice.toml`, which now takes them from an included file; `00042cd` follows the
 include list.
 
@@ -328,7 +331,10 @@ included, and the sign-off with the own scripts about 55 minutes, each beside ot
 took about 170 minutes to GDS beside a second flow build, and its `make -j4 signoff` about 70
 minutes, 47 of them in the DRC. Run 028 took run 027's stages to the patch stage as they were, and
 82 minutes from the fix stage to GDS (the skew stage 12), beside other runs; its `make -j4 signoff`
-took 43 minutes to SIGNOFF PASS and about 25 more for the own scripts. With `SIGNOFF_FLAGS=--record` it
+took 43 minutes to SIGNOFF PASS and about 25 more for the own scripts. Run 029 took 132 minutes
+from synthesis to the trim stage, 54 from the skew stage to GDS and 14 for a second pass from the
+closure stage, beside other runs, and its `make -j4 signoff` 54 minutes to SIGNOFF PASS, the DRC ending last, and 29 more
+for the own scripts. With `SIGNOFF_FLAGS=--record` it
 writes `runs/signoff.csv` from its own figures, to be committed; without it the record check
 compares the build with that file, which tests that a rebuild repeats. `make release` runs the
 sign-off's release bars. `make compare-builds COMPARE_WITH=FOLDER` compares the build folder with
