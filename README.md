@@ -44,7 +44,7 @@ gate that a macro output drives, and a diodes stage after the trim stage runs th
 the trimmed block and gives the failing cells diodes (`doc/spec.rst` section 6.4). `make
 check-antennas` runs that check on the final GDS, and passes on those of runs 027, 028 and 029. Run 026
 placed the macro diodes without their rows' orientation and broke the supply, DRC and LVS (R107);
-runs 027 and 028 are clean.
+runs 027, 028 and 029 are clean.
 
 ## Targets and results
 
@@ -231,7 +231,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   macro: in run 023 one entry leaf of the slot buffer moved two pins and stays across its SRAM at
   1.99 times its box (R94, listed). Since `046005f` the moved pins take their diodes along, and the
   skew stage hands a register left across a macro to a leaf on its side, without timing that move
-  (R112); in run 028 it moved one.
+  (R112); in run 028 it moved one, in run 029 two.
 - The fix stage adds no buffer on a setup path: the resizer builds buffers from the global routes,
   which an extracted block does not match (RSZ-0074), and pin swaps and clones were left out because
   their nets lose their extracted wire (`runs/011-fix-stage.rst`). The trim stage after it buffers,
@@ -264,7 +264,7 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   not its branch and feed moves or its leaf clean-up, which the final database's checks judge. Its
   delay cell is taken at 0.10 ns, measured once in run 027, and its targets leave little room: in
   run 028 the earliest register came 1 ps over the floor of 1.985 ns, and the skew was 0.534 ns
-  against 0.6. The stage's what-if times an arc change at half its slow-corner step at the fast
+  against 0.6 (run 029: 2.017 ns and 0.479 ns). The stage's what-if times an arc change at half its slow-corner step at the fast
   corner, an estimate. Its delay cells at an early scheduled buffer take hold from the macro's
   inputs, which the closure stage must give back (R115), and its hand-over of far registers on a
   small leaf rests on one leaf of one build for its 20 um and 60 um bounds (R116).
