@@ -267,7 +267,11 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   against 0.6 (run 029: 2.017 ns and 0.479 ns). The stage's what-if times an arc change at half its slow-corner step at the fast
   corner, an estimate. Its delay cells at an early scheduled buffer take hold from the macro's
   inputs, which the closure stage must give back (R115), and its hand-over of far registers on a
-  small leaf rests on one leaf of one build for its 20 um and 60 um bounds (R116).
+  small leaf rests on one leaf of one build for its 20 um and 60 um bounds (R116). In that
+  hand-over the candidate leaf's latency span is held in the variable that holds the leaf's own box
+  span, so from a leaf's second far register on the 60 um bound is compared with a list, as text.
+  The outcome is the same, since the leaf's own span was already under the bound, but the name must
+  change, and mending it reruns the flow from the skew stage.
 
 ## Own scripts
 
