@@ -19,7 +19,7 @@ The GDS of release 1.4 breaks the kit's antenna rule at one SRAM input
 (``u_traj_store.u_doppler_mem.u_mem/A_BIST_ADDR[2]``, 225 on Metal2 against 200) when a diffusion
 counts only from the metal layer that joins it to the gate (``doc/design_review.rst`` R105). The
 sign-off of release 1.4 did not see it. The flow now places diodes at the macro pins and checks the
-final GDS with ``make check-antennas``, which passes on the GDS of runs 027 and 028; no release
+final GDS with ``make check-antennas``, which passes on the GDS of runs 027, 028 and 029; no release
 carries that fix yet.
 
 1. Release 1.4
