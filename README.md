@@ -318,10 +318,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 CI passed on clean checkouts of `db38284` (release 1.0), `443b884`, `c4b589b` (run 012),
 `e41f997`, `0fa7788`, `b0a7c8a`, `7485a8a` (run 017), `7023813`, `396a533` (run 018),
 `895d395`, `4f10368` (run 019, release 1.1), `e23885e` (ECO 1 patch), `609e8e1`, `00042cd`
-(ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021), `01c52e6` (the repaired RTL), `931ecd7` (release 1.3), `e9b0653`, `6fad629` (the lane check), `364461c` (release 1.4), `257ec62` (the channel return), `e6df55f` (the floorplan and scan fixes) `a7215e7` (run 024's record), `3d030b0` (the trim stage's size lookup), `3f4bda6` (the macro diodes), `dcbbba6` (the fix stage's lock), `8fedc59` (the diodes' orientation), `881dc8b` (the shared ECO procedures), `ed51b88` (the look-ahead read), `4f8010b` (run 027), `fef1ad8` (the skew stage), `f978b63` and `bce8db9` (run 028), `3d6828b` (the `own_lane` test) and `d1bfa6d` (run 029) with
+(ECO 1 stages), `c4a9e21` (release 1.2), `5512908`, `80af02f` and `e9136b9` (run 021), `01c52e6` (the repaired RTL), `931ecd7` (release 1.3), `e9b0653`, `6fad629` (the lane check), `364461c` (release 1.4), `257ec62` (the channel return), `e6df55f` (the floorplan and scan fixes) `a7215e7` (run 024's record), `3d030b0` (the trim stage's size lookup), `3f4bda6` (the macro diodes), `dcbbba6` (the fix stage's lock), `8fedc59` (the diodes' orientation), `881dc8b` (the shared ECO procedures), `ed51b88` (the look-ahead read), `4f8010b` (run 027), `fef1ad8` (the skew stage), `f978b63` and `bce8db9` (run 028), `3d6828b` (the `own_lane` test), `d1bfa6d` (run 029) and `3cb9aed` (its record) with
 an empty HOME, in 21.8, 20.8, 23, 22, 22, 22, 14, 13, 15, 13, 17, 20, 23, 18, 17, 19, 32 (at low
 priority beside two flow builds), 20, 20, 18.5 (those two at low priority beside a flow build and a
-sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4, 30.9, 42.4, 27.0, 30.6, 26.7, 34.5, 35.5, 34.6, 31.7, 30.7, 36.9 and 43.2 minutes (the last two at low priority beside a flow build and beside a sign-off run, the one before them alone on the machine, the two before it at low priority beside a flow build and a sign-off run, the one before them alone, the one before that at low priority beside two flow builds, the one before that alone, the nine before that beside a flow build or a release or sign-off run, the last six of them at low priority; `make repairs` takes about 9 minutes since `old_channel` came in, `hold_move` adds about one more, `held_return` about one and a half and `own_lane` about two and a half). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
+sign-off run), 17.6, 24.0, 22.7, 33.1, 31.4, 30.4, 30.9, 42.4, 27.0, 30.6, 26.7, 34.5, 35.5, 34.6, 31.7, 30.7, 36.9, 43.2 and 34.5 minutes (the last alone on the machine, the two before it at low priority beside a flow build and beside a sign-off run, the one before them alone on the machine, the two before it at low priority beside a flow build and a sign-off run, the one before them alone, the one before that at low priority beside two flow builds, the one before that alone, the nine before that beside a flow build or a release or sign-off run, the last six of them at low priority; `make repairs` takes about 9 minutes since `old_channel` came in, `hold_move` adds about one more, `held_return` about one and a half and `own_lane` about two and a half). On `9f2cbcc` CI stopped at `path-excerpts-bad`: the script read the modes from
 `signoff/dcd_slice.toml`, which now takes them from an included file; `00042cd` follows the
 include list.
 
