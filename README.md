@@ -271,7 +271,10 @@ Each was found by a test, a review or by reasoning, and is not yet removed.
   hand-over the candidate leaf's latency span is held in the variable that holds the leaf's own box
   span, so from a leaf's second far register on the 60 um bound is compared with a list, as text.
   The outcome is the same, since the leaf's own span was already under the bound, but the name must
-  change, and mending it reruns the flow from the skew stage.
+  change, and mending it reruns the flow from the skew stage. The hand-over's search for a receiving
+  leaf also repeats the early-register move's search (free load, latencies within the targets,
+  reach, no macro between, timed first) and should be one procedure for both; that too waits for a
+  rebuild from the skew stage.
 
 ## Own scripts
 
